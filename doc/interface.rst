@@ -1,0 +1,768 @@
+Buteo-TGX interface
+===================
+
+Buteo-TGX sends scripted USB4 transport-layer traffic over two lanes, checks
+the traffic that comes back, and is controlled by the host over two 32-bit
+AXI4-Stream ports. This document gives everything that is visible at the
+ports: pins, the transport stream and its packets, the lane coding, the host
+command packets, registers, response and event records, and the outcome
+wherever two requests meet on one address or resource. The unit structure
+behind it is in the specification.
+
+All multi-bit fields are little-endian: bit 0 is the least significant bit,
+and a 32-bit dword sent over a 16-bit lane path sends bits 15:0 first.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.25 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - ``core_clk``
+     - host ingress data
+   * - ``s_axis_tkeep``
+     - in
+     - 4
+     - ``core_clk``
+     - byte enables, must be ``4'hF``
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``core_clk``
+     -
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``core_clk``
+     - last dword of a command packet
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``core_clk``
+     -
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``core_clk``
+     - host egress data
+   * - ``m_axis_tkeep``
+     - out
+     - 4
+     - ``core_clk``
+     - always ``4'hF`` while ``m_axis_tvalid`` is high
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     -
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - last dword of a response or event record
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``core_clk``
+     -
+   * - ``tx0_data``, ``tx1_data``
+     - out
+     - 16
+     - ``tx_lclk`` both edges
+     - TX lane data, DDR
+   * - ``tx_lclk0``, ``tx_lclk1``
+     - out
+     - 1
+     -
+     - forwarded TX clocks, 625 MHz, edges centred in the data eye
+   * - ``rx0_data``, ``rx1_data``
+     - in
+     - 16
+     - ``rx_lclkN`` both edges
+     - RX lane data, DDR, centre-aligned
+   * - ``rx_lclk0``, ``rx_lclk1``
+     - in
+     - 1
+     -
+     - forwarded RX clocks from the PHY
+   * - ``rx0_rst_n``, ``rx1_rst_n``
+     - in
+     - 1
+     - async
+     - lane resets from the PHY, active low
+   * - ``phy_pll_locked``
+     - in
+     - 1
+     - async
+     - PHY PLL locked
+   * - ``phy_rx_detect``
+     - in
+     - 2
+     - async
+     - far-end receiver detected, one bit per lane
+   * - ``phy_tx_enable``
+     - out
+     - 2
+     - ``core_clk``
+     - enable of each TX lane driver
+   * - ``phy_rx_enable``
+     - out
+     - 2
+     - ``core_clk``
+     - enable of each RX lane receiver
+   * - ``sb_rx``
+     - in
+     - 1
+     - async
+     - sideband receive line, idle high
+   * - ``sb_tx``
+     - out
+     - 1
+     - ``core_clk``
+     - sideband transmit line, idle high
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test; bypasses the TX clock dividers and the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 12
+     - each chain's clock
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 12
+     - each chain's clock
+     - scan chain outputs
+
+Host ports follow AXI4-Stream: a dword moves on a rising ``core_clk`` edge at
+which ``tvalid`` and ``tready`` are both high. ``tkeep`` other than ``4'hF``
+on any ingress dword makes the whole command fail with status ``BAD_KEEP``.
+
+Transport stream
+----------------
+
+The TX framer produces, and the RX merge delivers, a stream of 32-bit dwords.
+A dword slot that carries no packet holds the idle dword ``32'h0000_0000``.
+
+Header dword
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - ``pdf``: 1 data packet, 2 credit grant, 0 idle; other values are undefined
+   * - 27:20
+     - ``hop_id``
+   * - 19:16
+     - reserved, 0
+   * - 15:8
+     - data packet: payload length in dwords, 0 to 64. Credit grant: number of credits, 1 to 255
+   * - 7:0
+     - ``hec``: CRC-8 over bits 31:8
+
+The HEC is CRC-8 with polynomial ``x^8 + x^2 + x + 1`` (0x07), initial value 0,
+taken over header bits 31 down to 8 in that order, with no reflection and no
+final XOR. The idle dword has a correct HEC of 0 and ``pdf`` 0.
+
+Data packet payload
+~~~~~~~~~~~~~~~~~~~
+
+A data packet of length L (1 to 64) is the header followed by L payload
+dwords. A data packet of length 0 is a header only. Payload dword 0 is the
+sequence dword ``{hop_id, 8'h00, seq[15:0]}``. Payload dwords 1 to L-1 come
+from the path's pattern, which is given by a mode and a 32-bit seed:
+
+* mode 0 (PRBS): a 32-bit Galois LFSR with polynomial
+  ``x^32 + x^22 + x^2 + x + 1``. One bit step is
+  ``s = (s >> 1) ^ (s[0] ? 32'h8020_0003 : 0)``. The state starts at
+  ``seed ^ {16'h0000, seq}``, replaced by ``32'hFFFF_FFFF`` where that is zero.
+  Payload dword k (k >= 1) is the state after 32*k bit steps.
+* mode 1 (count): payload dword k is ``seed + k``, modulo 2^32.
+* mode 2 (fixed): every payload dword is ``seed``.
+* mode 3 behaves as mode 1.
+
+The sequence number of a path starts at 0 when its slot is bound and
+increments after each data packet of length 1 or more. A data packet of
+length 0 carries no sequence number and does not advance it.
+
+Credit grant
+~~~~~~~~~~~~
+
+A credit grant is a header only. It returns ``count`` credits (bits 15:8) to
+the path ``hop_id``. A grant with a bad HEC is dropped and counted as a header
+error.
+
+Lane coding
+-----------
+
+Each lane carries 132-bit blocks: a 4-bit sync header followed by 128 payload
+bits. Block bit 0 is sent first. Bits 3:0 are the sync header, bits 131:4 the
+payload bits 0 to 127.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sync header (bits 3:0)
+     - block type
+   * - ``4'b1010``
+     - data block, scrambled
+   * - ``4'b0101``
+     - ordered set, not scrambled
+   * - any other
+     - invalid
+
+Striping. The transport stream is cut into groups of eight dwords. Dword k
+(0 to 7) of a group gives bits 15:0 to payload bits 16k+15:16k of lane 0's
+data block, and bits 31:16 to the same bits of lane 1's data block. Both
+lanes send the blocks of one group at the same time.
+
+Scrambling. Each lane has a 23-bit additive scrambler ``s[22:0]``. For each
+payload bit of a data block, in order from bit 0: the payload bit is XORed
+with ``s[22]``, then ``s = {s[21:0], s[22]^s[20]^s[15]^s[7]^s[4]^s[1]}``.
+The scrambler is loaded with the lane's seed (lane 0 ``23'h1DBFBC``, lane 1
+``23'h0607BB``) whenever an ordered set is sent or received, and runs only
+over data blocks. Sync headers and ordered sets are not scrambled.
+
+Ordered sets. Payload bits 7:0 give the type, bits 15:8 the lane number, and
+every other byte is ``8'h4A``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - name
+     - use
+   * - ``8'h1E``
+     - TS1
+     - lane initialization, first phase
+   * - ``8'h2D``
+     - TS2
+     - lane initialization, second phase
+
+Rate. A lane sends 16 bits per ``core_clk`` cycle (32 bits per ``tx_lclk``
+cycle, 16 on each edge), so four 132-bit blocks take 33 cycles. The framer
+therefore sends 32 dwords in every 33 cycles while the link is active, and
+the transport stream rate is 32/33 of one dword per cycle.
+
+DDR timing at the pins. Within one ``tx_lclk`` cycle the rising-edge half
+carries word bits 15:0 and the falling-edge half bits 31:16, where the lane's
+32-bit word holds its next 32 stream bits with the first in bit 0. RX data is
+captured the same way: bits 15:0 on the rising edge of ``rx_lclkN``, bits
+31:16 on the following falling edge.
+
+Lane initialization and link states
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - code
+     - lanes send
+     - left when
+   * - ``DISABLED``
+     - 0
+     - nothing (``phy_tx_enable`` = 0)
+     - ``CONTROL.link_enable`` is 1, or a sideband ``LANE_INIT`` request arrives
+   * - ``WAIT_PHY``
+     - 1
+     - nothing
+     - ``phy_pll_locked`` and both ``phy_rx_detect`` bits are 1 (synchronized)
+   * - ``TS1``
+     - 2
+     - TS1 on both lanes
+     - both lanes have block lock and have each received 2 TS1 or TS2
+   * - ``TS2``
+     - 3
+     - TS2 on both lanes
+     - at least 16 TS2 sent and 8 TS2 received on each lane
+   * - ``ACTIVE``
+     - 4
+     - data blocks
+     - a lane loses block lock, receives an ordered set, or is reset; or ``link_enable`` is cleared
+
+From ``TS1`` or ``TS2``, 65,536 cycles without progress return the trainer to
+``TS1`` and increment ``TRAIN_RETRIES``. Leaving ``ACTIVE`` for any reason but
+``link_enable`` = 0 goes to ``TS1`` and emits a link event. Clearing
+``link_enable`` goes to ``DISABLED`` from any state. ``phy_tx_enable`` and
+``phy_rx_enable`` are both ``2'b11`` in every state but ``DISABLED``.
+
+Deskew. Each lane's received data blocks enter a deskew FIFO. The first data
+block after the last TS2 on each lane marks the alignment point, and the
+merge reads both FIFOs together from there on. In ``ACTIVE`` the merge
+delivers up to one dword per cycle and never back-pressures the lanes.
+
+Sideband
+--------
+
+``sb_tx`` and ``sb_rx`` are UART lines: idle high, one start bit (0), eight
+data bits LSB first, one stop bit (1). The bit time is ``SB_BIT_TIME``
+``core_clk`` cycles (reset value 1250, which is 1 Mbit/s). ``sb_rx`` is
+sampled in the middle of each bit after a two-flop synchronizer.
+
+A sideband transaction is a request frame and a response frame, each of five
+bytes sent back to back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - request
+     - response
+   * - 0
+     - ``8'h5A``
+     - ``8'hA5``
+   * - 1
+     - ``{seq, 3'b000, type[3:0]}``
+     - ``{seq, 3'b000, status[3:0]}``
+   * - 2
+     - register address
+     - register address
+   * - 3
+     - write data, or 0
+     - read data, or the written data
+   * - 4
+     - XOR of bytes 1 to 3
+     - XOR of bytes 1 to 3
+
+Request types: 1 read, 2 write, 3 ``LANE_INIT``. Response status: 0 done,
+1 unknown address or type. Either end may send requests, and each end has at
+most one request of its own outstanding.
+
+Requester. A request from the host (command ``SB_REQUEST``) is sent with the
+requester's sequence bit, which toggles after every completed transaction. A
+response must start within ``SB_TIMEOUT`` bit times (reset value 64) of the
+request's last stop bit. Otherwise the identical request is sent again, up
+to three retries, after which the command completes with status
+``TIMEOUT``. A response whose sequence bit or address does not match the
+outstanding request, or whose checksum fails, is dropped.
+
+Responder. A request with a bad checksum is dropped. A request with the same
+sequence bit as the previous request that was answered gets the previous
+response again, without acting a second time. Any other request is acted on
+and answered within 4 bit times.
+
+Sideband registers, which the partner reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - access
+     - content
+   * - ``8'h00``
+     - R
+     - ``8'hB7``, identification
+   * - ``8'h01``
+     - R
+     - link state code (bits 2:0), lane 0 lock (bit 4), lane 1 lock (bit 5)
+   * - ``8'h02`` to ``8'h05``
+     - R/W
+     - scratch bytes, reset to 0
+
+A ``LANE_INIT`` request with ``link_enable`` = 1 restarts lane initialization
+at ``TS1`` (or ``WAIT_PHY`` from ``DISABLED``) and is answered with status 0.
+
+Host command packets
+--------------------
+
+Every packet on ``s_axis`` is one command. Its first dword is the command
+header, and data dwords follow. ``tlast`` marks the last dword. Each command
+is answered by exactly one response on ``m_axis``, in command order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:24
+     - ``opcode``
+   * - 23:16
+     - ``index``
+   * - 15:0
+     - ``argument``
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - data dwords
+     - action
+   * - ``8'h01``
+     - ``WRITE_DESCRIPTOR``
+     - 4
+     - writes descriptor ``index`` (dword 1 gives bits 31:0)
+   * - ``8'h02``
+     - ``WRITE_PATH``
+     - 1
+     - writes the path configuration of HopID ``index`` and binds or unbinds its slot
+   * - ``8'h03``
+     - ``WRITE_EXPECT``
+     - 2
+     - writes the expected sequence and seed of HopID ``index`` (dword 1 gives bits 31:0)
+   * - ``8'h04``
+     - ``WRITE_PATTERN``
+     - 2
+     - writes payload pattern ``index``
+   * - ``8'h05``
+     - ``WRITE_REGISTER``
+     - 1
+     - writes register ``index``
+   * - ``8'h06``
+     - ``READ_REGISTER``
+     - 0
+     - reads register ``index``
+   * - ``8'h07``
+     - ``READ_COUNTERS``
+     - 0
+     - reads the counters of HopID ``index``; argument bit 0 set clears them
+   * - ``8'h08``
+     - ``READ_TRACE``
+     - 0
+     - reads out a closed trace bank
+   * - ``8'h09``
+     - ``START_SLOT``
+     - 0
+     - starts slot ``index`` at descriptor ``argument[7:0]``
+   * - ``8'h0A``
+     - ``STOP_SLOT``
+     - 0
+     - stops slot ``index`` after its current packet
+   * - ``8'h0B``
+     - ``SB_REQUEST``
+     - 0
+     - sends a sideband request: type ``argument[11:8]``, address ``index``, data ``argument[7:0]``
+   * - ``8'h0C``
+     - ``READ_MEMORY``
+     - 0
+     - reads entry ``index`` of memory ``argument[2:0]`` (0 descriptors, 1 path configuration, 2 expected sequence, 3 payload patterns)
+
+A packet whose length differs from the table, or with an unknown opcode,
+does nothing and completes with status ``BAD_COMMAND``. While the core is in
+reset ``s_axis_tready`` is low. Commands are taken one at a time: the next
+header is accepted once the previous command has been carried out, its
+response queued included.
+
+Responses
+~~~~~~~~~
+
+Response dword 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:24
+     - ``8'hC1``
+   * - 23:16
+     - opcode of the command
+   * - 15:8
+     - index of the command
+   * - 7:0
+     - status
+
+Status: 0 ``OK``, 1 ``REFUSED``, 2 ``BAD_COMMAND``, 3 ``TIMEOUT``, 4
+``BAD_KEEP``. Data follows for reads with status ``OK``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - data dwords after dword 0
+   * - ``READ_REGISTER``
+     - 1: the register
+   * - ``READ_COUNTERS``
+     - 2: byte count, error count
+   * - ``READ_TRACE``
+     - 1 + 4n: the entry count n (0 to 256), then n entries, each as four dwords from bits 31:0 upward
+   * - ``READ_MEMORY``
+     - 4, 1, 2 or 2 dwords, by memory, from bits 31:0 upward
+   * - ``SB_REQUEST``
+     - 1: ``{16'h0, status, read data}`` of the sideband response
+
+Event records
+~~~~~~~~~~~~~
+
+Events are sent between responses when their enable bit in ``CONTROL`` is
+set. Each is two dwords: ``{8'hE0 + type, byte a, byte b, byte c}`` and a
+32-bit timestamp. An event that finds the event queue (eight records) full is
+dropped and counted in ``EVENT_OVERFLOW``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - name
+     - a, b, c
+     - timestamp
+     - enable
+   * - 1
+     - grant
+     - HopID, slot, credit count
+     - cycle at which the grant header entered the return checker
+     - ``grant_events``
+   * - 2
+     - pick
+     - slot, HopID, 0
+     - cycle of the slot's first pick after a grant to it was applied
+     - ``grant_events``
+   * - 3
+     - descriptor done
+     - slot, descriptor number, 0
+     - cycle of the descriptor's last pick
+     - ``descriptor_events``
+   * - 4
+     - link
+     - new link state code, old code, 0
+     - cycle of the change
+     - ``link_events``
+   * - 5
+     - unmatched grant
+     - HopID, 0, credit count
+     - entry cycle of the grant header
+     - ``grant_events``
+
+The timestamp is a 32-bit count of ``core_clk`` cycles since the end of the
+last core reset (``TIMESTAMP`` register).
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - name
+     - access
+     - reset
+     - content
+   * - 0
+     - ``ID``
+     - R
+     - ``32'h4254_0001``
+     - identification
+   * - 1
+     - ``CONTROL``
+     - R/W
+     - 0
+     - bit 0 ``tx_enable`` (picks allowed), 1 ``trace_enable``, 2 ``grant_events``, 3 ``descriptor_events``, 4 ``link_events``, 5 ``link_enable``
+   * - 2
+     - ``STATUS``
+     - R
+     -
+     - bit 0 sweep done, 1 lane 0 block lock, 2 lane 1 block lock, 3 link active, 4 deskew aligned, 5 trace bank 0 closed, 6 trace bank 1 closed, bits 10:8 link state code
+   * - 3
+     - ``HEADER_ERRORS``
+     - R, clear on read
+     - 0
+     - headers with a bad HEC, unknown ``pdf`` or length over 64
+   * - 4
+     - ``GRANT_UNMATCHED``
+     - R, clear on read
+     - 0
+     - grants whose HopID is bound to no slot
+   * - 5
+     - ``TRACE_OVERFLOW``
+     - R, clear on read
+     - 0
+     - headers not logged because no trace bank was free
+   * - 6
+     - ``EVENT_OVERFLOW``
+     - R, clear on read
+     - 0
+     - events dropped
+   * - 7
+     - ``TRAIN_RETRIES``
+     - R, clear on read
+     - 0
+     - lane initialization time-outs
+   * - 8
+     - ``SB_BIT_TIME``
+     - R/W
+     - 1250
+     - sideband bit time in cycles, 16 to 65,535
+   * - 9
+     - ``SB_TIMEOUT``
+     - R/W
+     - 64
+     - sideband response time-out in bit times
+   * - 10
+     - ``TIMESTAMP``
+     - R
+     - 0
+     - current timestamp
+   * - 11
+     - ``RX_DWORDS``
+     - R
+     - 0
+     - dwords of data packets (headers and payload) received, modulo 2^32
+   * - 12
+     - ``TX_DWORDS``
+     - R
+     - 0
+     - dwords of data packets sent, modulo 2^32
+
+Counters saturate at ``32'hFFFF_FFFF`` except ``TIMESTAMP``, ``RX_DWORDS``
+and ``TX_DWORDS``, which wrap. A write to a read-only register completes with
+``REFUSED``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - index
+     - entry fields
+   * - descriptors, 256 x 128
+     - descriptor number
+     - 6:0 length in dwords (0 to 64), 15:8 pattern number, 31:16 packet count, 39:32 next descriptor, 40 chain, 41 done event, 63:48 gap in cycles, 127:64 reserved
+   * - path configuration, 256 x 32
+     - HopID
+     - 7:0 credit limit, 15:8 weight, 18:16 priority (7 highest), 29:24 slot, 31 enable
+   * - expected sequence and seed, 256 x 64
+     - HopID
+     - 31:0 seed, 47:32 expected sequence number, 49:48 mode
+   * - error and byte counters, 256 x 64
+     - HopID
+     - 31:0 payload bytes, 63:32 errors
+   * - payload patterns, 256 x 64
+     - pattern number
+     - 31:0 seed, 49:48 mode
+   * - capture trace, 2 x 256 x 128
+     - entry
+     - 31:0 timestamp, 63:32 header, 95:64 payload dword 0 or 0, 127:96 flags (bit 0 sequence mismatch, bit 1 grant unmatched, bit 2 grant)
+
+Memory contents are undefined after power-up. After every core reset a
+sweep of 256 cycles writes zero to every path configuration entry (all paths
+disabled) and every counter entry. ``STATUS.sweep_done`` is then set.
+Commands that touch those two memories wait for the sweep. The other
+memories keep their contents through a reset.
+
+Traffic
+-------
+
+Slots and binding. ``WRITE_PATH`` with ``enable`` = 1 binds HopID ``index``
+to slot ``slot`` (below ``N_SLOTS``), loading the slot's priority, weight and
+credit limit, setting its credit to the limit and its sequence number to 0.
+``enable`` = 0 unbinds the HopID's slot. The command completes with
+``REFUSED``, and neither writes the memory nor changes the slot, when the
+slot is bound to another HopID or is running, or when the slot is bound and
+its credit is below its limit or a grant to it is in the checker's pipeline.
+Rewriting the entry of the slot's own HopID follows the same rule.
+
+Descriptors. ``START_SLOT`` sets a bound slot running at a descriptor.
+While running, the slot sends ``packet count`` data packets of the
+descriptor's length with its pattern, leaving at least ``gap`` cycles
+between its own packet starts. When the count is done, a descriptor with
+``chain`` = 1 continues at ``next descriptor``, and otherwise the slot stops.
+A packet count of 0 sends nothing. ``START_SLOT`` on an unbound or running
+slot completes with ``REFUSED``. ``STOP_SLOT`` stops the slot after the
+packet that is being picked.
+
+Scheduling. While the link is ``ACTIVE`` and ``tx_enable`` is 1, one packet
+can be picked per cycle from the eligible slots: running, with work, with
+its gap elapsed, and with credit above 0. The pick takes the highest
+priority, and within it the first eligible slot at or after a round-robin
+pointer. A slot keeps the pointer for ``weight`` consecutive picks (weight 0
+counts as 1), after which the pointer moves past it. Each pick takes one
+credit.
+
+Credits. A grant adds its count to the credit of the slot bound to its HopID,
+up to the slot's limit. A grant header that enters the return checker in
+cycle 0 makes its slot eligible in cycle 4 at the latest, so the slot can be
+picked in cycle 4. A grant and a pick on one slot in one cycle both apply.
+A grant to a HopID bound to no slot is counted in ``GRANT_UNMATCHED``.
+
+Checking. For every data packet of length 1 or more on any HopID, the
+checker compares the sequence dword with the expected sequence number of the
+HopID and each later payload dword with the pattern of the expected entry,
+generated from the received sequence number. A sequence mismatch counts one
+error and sets the expected number to the received one. Each wrong payload
+dword counts one error. At the end of the packet the expected number becomes
+the received number plus 1, and the counters add the payload bytes and the
+errors. Data packets of length 0 and credit grants neither read nor change
+the expected entries or the counters.
+
+Trace. With ``trace_enable`` = 1, every header with a good HEC is logged with
+its timestamp into the filling bank. A bank is closed when it is full or when
+``READ_TRACE`` closes it. The checker then fills the other bank if it is
+free, and a header that finds no bank free is not logged and is counted in
+``TRACE_OVERFLOW``. ``READ_TRACE`` reads a closed bank, or if none is closed,
+closes the filling bank and reads it. The bank is free again once its read
+out has ended.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a grant and a pick on one slot in one cycle
+     - both apply: credit changes by count minus 1, capped at the limit
+   * - a host write and a descriptor fetch on the descriptor memory
+     - the host write goes first; the fetch follows in the next free cycle and reads the new entry
+   * - a host write and a pattern read by the framer
+     - the host write goes first and the framer waits one cycle; a packet picked after the write ends uses the new pattern
+   * - a host write of the expected entry and the checker
+     - the checker goes first and the host write waits for a free cycle. If the write's HopID is the packet in progress or waits in the write-back buffer, that write-back keeps its counters but drops its sequence and seed, and the next packet of the HopID uses the host's entry
+   * - a host counter read and the checker
+     - the checker goes first. The read returns the counters of the packets whose write-back was done before it; a packet in progress is not included
+   * - the counter sweep and host commands
+     - commands that touch path configuration or counters wait until the sweep is done
+   * - the checker filling a bank and the host reading one
+     - never the same bank: the checker only fills a free bank
+   * - back-to-back packets of one HopID
+     - each header sees the state left by the previous packet of that HopID, forwarded from the checker's registers or the write-back buffer
+   * - header-only packets back to back
+     - they touch neither memory, so the write-back of every packet with payload finds a free cycle
+   * - a slot rebound to another HopID
+     - refused until its credit is back at its limit and no grant to it is in flight
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - ``core_rst_n``
+     - every ``core_clk`` and ``tx_lclk`` register returns to its reset value: slots unbound and stopped, link ``DISABLED``, queues empty, both trace banks free, counters in registers zero, timestamp zero. ``s_axis_tready`` and ``m_axis_tvalid`` fall in the cycle after the first ``core_clk`` edge that sees ``core_rst_n`` low, and no dword moves until the reset has ended. Both elastic buffers are emptied. The sweep then clears path configuration and counters. The first command after the reset ends is accepted as soon as ``s_axis_tready`` rises, and one that touches path configuration or counters completes after the sweep
+   * - ``rx0_rst_n``
+     - lane 0's capture, elastic buffer write side, and through the buffer's reset handshake its read side, block sync, descrambler and deskew FIFO are emptied. Lane 0 loses block lock, so an ``ACTIVE`` link goes to ``TS1`` and a link event is sent. A packet cut off in the checker is ended at the cut: its received dwords are checked and counted, and the rest of its payload is not counted as errors. No stale word from before the reset reaches the checker
+   * - ``rx1_rst_n``
+     - the same for lane 1
