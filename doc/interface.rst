@@ -761,7 +761,7 @@ Resets
    * - reset
      - outcome
    * - ``core_rst_n``
-     - every ``core_clk`` and ``tx_lclk`` register returns to its reset value: slots unbound and stopped, link ``DISABLED``, queues empty, both trace banks free, counters in registers zero, timestamp zero. ``s_axis_tready`` and ``m_axis_tvalid`` fall in the cycle after the first ``core_clk`` edge that sees ``core_rst_n`` low, and no dword moves until the reset has ended. Both elastic buffers are emptied. The sweep then clears path configuration and counters. The first command after the reset ends is accepted as soon as ``s_axis_tready`` rises, and one that touches path configuration or counters completes after the sweep
+     - every ``core_clk`` and ``tx_lclk`` register returns to its reset value: slots unbound and stopped, link ``DISABLED``, queues empty, both trace banks free, counters in registers zero, timestamp zero. ``s_axis_tready`` and ``m_axis_tvalid`` fall right after the second ``core_clk`` rising edge that follows the fall of ``core_rst_n``, one edge before the registers behind them take the reset, and no dword moves until the reset has ended. Both elastic buffers are emptied. The sweep then clears path configuration and counters. The first command after the reset ends is accepted as soon as ``s_axis_tready`` rises, and one that touches path configuration or counters completes after the sweep
    * - ``rx0_rst_n``
      - lane 0's capture, elastic buffer write side, and through the buffer's reset handshake its read side, block sync, descrambler and deskew FIFO are emptied. Lane 0 loses block lock, so an ``ACTIVE`` link goes to ``TS1`` and a link event is sent. A packet cut off in the checker is ended at the cut: its received dwords are checked and counted, and the rest of its payload is not counted as errors. No stale word from before the reset reaches the checker
    * - ``rx1_rst_n``

@@ -1,0 +1,154 @@
+Buteo-TGX integration notes
+===========================
+
+Buteo-TGX is delivered as one flat hard block, ``buteo_tgx``, placed twice on
+the tester ASIC, each copy beside the SerDes of its USB4 port with its east
+edge facing the SerDes. Its behaviour at the ports is given in Buteo-TGX
+interface, and its structure and budgets in Buteo-TGX specification.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its short edges east and west. Pins sit on the
+west, east and south edges, and the north edge has none.
+
+===========================  ===================  ============================
+item                         planned              frozen
+===========================  ===================  ============================
+core                         192 x 137 um         at RTL freeze
+die (block outline)          about 196 x 141 um   at RTL freeze
+west edge                    80 pins              host streams, core clock
+east edge                    79 pins              PHY lanes, status, sideband
+south edge                   26 pins              test
+===========================  ===================  ============================
+
+The frozen outline, the die size and the coordinates and layers of every pin
+are entered in this section at RTL freeze, taken from the LEF view of the
+signed-off layout. Until then the figures above are estimates from the
+specification's core size.
+
+Signals use M1 to M7, and M8 and M9 carry the block's power straps, so the
+chip has no routing tracks over the block.
+
+SerDes pin order
+~~~~~~~~~~~~~~~~
+
+The east edge holds five groups, from north to south:
+
+#. TX lane 1: ``tx1_data[15:0]`` with ``tx_lclk1`` in the middle
+#. TX lane 0: ``tx0_data[15:0]`` with ``tx_lclk0`` in the middle
+#. PHY status and sideband: ``phy_pll_locked``, ``phy_rx_detect[1:0]``,
+   ``phy_tx_enable[1:0]``, ``phy_rx_enable[1:0]``, ``sb_rx``, ``sb_tx``
+#. RX lane 0: ``rx0_data[15:0]`` with ``rx_lclk0`` in the middle, and
+   ``rx0_rst_n`` at the end of the group
+#. RX lane 1: ``rx1_data[15:0]`` with ``rx_lclk1`` in the middle, and
+   ``rx1_rst_n`` at the end of the group
+
+The SerDes neighbour must present its pins in the same order. The per-pin
+order and pitch are listed here at freeze with the outline, and the hand-off
+is complete only when they match the signed-off layout.
+
+On the west edge, host ingress takes the north half, ``core_clk`` and
+``core_rst_n`` the middle, and host egress the south half. The host DMA is
+expected across the die, and the block leaves it 520 ps of each 800 ps cycle
+on every host port.
+
+Power
+-----
+
+We assume that the chip feeds VDD and VSS from bumps 40 um apart on each
+rail, landed directly on the block's M9 straps. Since the drops of the chip
+and block levels add, the block takes the whole 3% static drop budget of each
+rail (19 mV at 0.63 V, SS), which holds only if no chip grid lies between the
+bumps and these straps. If the chip needs a share of the 3%, the block must
+be signed off again against the smaller figure. The SRAMs are counted at
+2.5 mW per 256 x 128, 1.5 mW per 256 x 64 and 1.0 mW for the 256 x 32. The
+block's total power from the workload activity is added here at freeze.
+
+Clocks
+------
+
+================  ===========  =========================================
+clock             direction    supplied by and relation
+================  ===========  =========================================
+``core_clk``      in           tester PLL, 1.25 GHz, the master clock
+``rx_lclk0``      in           PHY, 625 MHz, lane 0, asynchronous
+``rx_lclk1``      in           PHY, 625 MHz, lane 1, asynchronous
+``tx_lclk0``      out          block, ``core_clk`` / 2, forwarded
+``tx_lclk1``      out          block, ``core_clk`` / 2, forwarded
+================  ===========  =========================================
+
+* ``rx_lclk0`` and ``rx_lclk1`` follow the far end within 300 ppm and are
+  asynchronous to ``core_clk`` and to each other. Each lane's data is
+  centre-aligned DDR, valid 260 ps before and after each edge of its clock at
+  the pins.
+* The forwarded TX clocks are centred in the data eye. TX data is valid
+  250 ps before and after each forwarded clock edge at the pins, and the two
+  TX lanes are within 200 ps of each other.
+* The forwarded clocks are timed from the falling edge of ``core_clk``, so
+  any duty-cycle error of ``core_clk`` moves them inside the data window one
+  for one. It must stay within the 48 ps setup uncertainty of the lane
+  clocks.
+* In scan shift the chip drives ``core_clk``, ``rx_lclk0`` and ``rx_lclk1`` at
+  100 MHz. The TX lane registers then shift on ``core_clk`` through the
+  bypass muxes.
+* ``phy_pll_locked``, ``phy_rx_detect`` and ``sb_rx`` are synchronized inside
+  the block and may change at any time. ``phy_tx_enable``, ``phy_rx_enable``
+  and ``sb_tx`` are register outputs on ``core_clk``.
+
+Resets
+------
+
+* ``core_rst_n`` is asynchronous and active low and must be free of glitches.
+  ``core_clk`` must run while it is low, because every register but the
+  reset synchronizers resets synchronously. Any low pulse resets the whole
+  core and TX side. ``s_axis_tready`` rises after the fifth ``core_clk`` edge
+  after release, and commands on the path configuration and counters complete
+  256 cycles later, after the clearing sweep.
+* ``rx0_rst_n`` and ``rx1_rst_n`` come from the PHY. Each is held low while
+  its lane's forwarded clock is unstable or stopped and may be released at
+  any time, since the block holds the lane in reset for two clock edges after
+  the clock restarts.
+* The three resets are independent and may be asserted and released in any
+  order.
+* At power-up the memory contents are undefined. The host writes the
+  descriptors, patterns and expected entries before use, and the block clears
+  the path configuration and counters itself.
+* ``test_mode`` and ``scan_en`` must be held at 0 in functional operation.
+
+Hand-off views
+--------------
+
+===================  =========================================================
+view                 content
+===================  =========================================================
+GDS                  the block merged with its standard cells and SRAMs
+LEF                  outline, pins, routing obstructions on M1 to M9
+Liberty              timing model at SS and FF, carrying the PHY-side windows
+netlist              Verilog of the signed-off layout, with scan chains
+SPEF                 extracted parasitics at both corners
+SDC                  ``func`` and ``shift``, one file per mode
+===================  =========================================================
+
+The Liberty model carries setup and hold of every ``rxN_data`` pin against
+both edges of its ``rx_lclkN``, the output windows of every ``txN_data`` pin
+against both edges of its ``tx_lclkN``, and the host port budgets against
+``core_clk``. The Makefile builds every view from the signed-off database.
+
+Scan
+----
+
+=========  ==================  ==================  ===================
+chain      pins                shift clock         contents
+=========  ==================  ==================  ===================
+0 to 8     ``scan_in[8:0]``    ``core_clk``        core registers
+9          ``scan_in[9]``      ``core_clk``        TX lane registers
+10         ``scan_in[10]``     ``rx_lclk0``        RX lane 0 registers
+11         ``scan_in[11]``     ``rx_lclk1``        RX lane 1 registers
+=========  ==================  ==================  ===================
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a
+clock domain. In test mode (``test_mode`` = 1) the TX dividers and the reset
+synchronizers are bypassed, so the tester controls the resets through the
+reset pins, and every clock gate is transparent. ``scan_en`` = 1 selects shift. The
+chain lengths are listed here at freeze.

@@ -1,0 +1,702 @@
+Buteo-TGX specification
+=======================
+
+Buteo-TGX is the USB4 Gen 3 x2 traffic generator and exerciser of the
+protocol tester. The tester ASIC carries two of them, one beside each USB4
+port's SerDes. The block sends scripted transport-layer traffic over two
+20 Gb/s lanes, checks the traffic that the far end returns, and is driven by
+the host over two 32-bit AXI4-Stream ports. It is built in ASAP7 as one flat
+level, ``buteo_tgx``, with a 1.25 GHz core clock, about 48,000 placed standard
+cells and seven single-port SRAMs.
+
+Data crosses the block twice. Received lane data enters at the PHY pins on
+the east edge and is captured on each lane's forwarded clock. An elastic
+buffer per lane carries it into ``core_clk``, where it is block-locked,
+descrambled, deskewed and merged into one 32-bit transport stream. The return
+checker parses that stream, checks payloads, hands credit grants to the
+scheduler and logs headers, and host egress sends the results out at the west
+edge. In the other direction host commands enter at the west edge, fill the
+memories and start slots. The descriptor engine offers work to the credit
+scheduler, which picks one packet a cycle for the TX framer, and the two TX
+lanes encode, scramble and send it at the east edge.
+
+Port behaviour, registers, memory fields and the outcome where requests meet
+are given in Buteo-TGX interface and are not repeated here.
+
+Clocks
+------
+
+=============  =======================  =======  ============  =========  =====
+clock          source                   period   kind          insertion  skew
+=============  =======================  =======  ============  =========  =====
+``core_clk``   pin, west edge           800 ps   master        350 ps     80 ps
+``tx_lclk``    ``core_clk`` / 2         1600 ps  generated     420 ps     80 ps
+``tx_lclk_q``  ``core_clk`` / 2, fall   1600 ps  generated     matched    80 ps
+``tx_lclkN``   output ports             1600 ps  on ports
+``rx_lclk0``   pin, east edge           1600 ps  asynchronous  350 ps     30 ps
+``rx_lclk1``   pin, east edge           1600 ps  asynchronous  350 ps     30 ps
+=============  =======================  =======  ============  =========  =====
+
+``core_clk`` comes from the tester PLL. ``tx_lclk`` is created at the output
+of the bypass mux ``u_lclk_mux`` in ``tx_clock_gen``, and ``tx_lclk_q`` at the
+output of ``u_lclk_q_mux``. The second divider copies the first on the falling
+edge, so the edges of ``tx_lclk_q`` sit 400 ps after those of ``tx_lclk``.
+Both are synchronous to ``core_clk``, and their insertion counts from the
+``core_clk`` pin (about 345 ps planned, matched to each other). The forwarded
+clocks ``tx_lclk0`` and ``tx_lclk1`` are generated on their output ports from
+``tx_lclk_q``. The RX clocks are asynchronous to every other clock and to each
+other, follow the far end within 300 ppm of 625 MHz, and have their 30 ps skew
+bound over their lane's capture flops.
+
+Setup uncertainty is 24 ps on ``core_clk`` and 48 ps on every lane clock, and
+hold uncertainty is 8 ps on all. Setup and hold are checked at SS (0.63 V,
+100 C) with a 5% OCV derate, and hold also at FF.
+
+=========  =============================  ======================================
+mode       clocks                         case analysis
+=========  =============================  ======================================
+``func``   all of the above               ``test_mode`` = 0, ``scan_en`` = 0
+``shift``  three clock pins at 10 ns      ``test_mode`` = 1, ``scan_en`` = 1
+=========  =============================  ======================================
+
+The modes are ``constraints/func.sdc`` and ``constraints/shift.sdc``. In shift
+``tx_lclk`` and ``tx_lclk_q`` are ``core_clk`` through the bypass muxes, each
+still created under its own name. The constraints used inside the layout flow
+leave ``test_mode`` and ``scan_en`` free, so that clock gates pass the clock
+in the timer, gated registers are timed and shift paths get hold repair. Only
+the sign-off modes hold the two pins by case analysis.
+
+Resets
+------
+
+Every register that has a reset has a synchronous one, except the eight flops
+of the four reset synchronizers (``reset_sync``). The ``sync_cell`` flops
+have no reset. A reset synchronizer asserts at once, releases
+after two edges of its own clock, and passes its pin straight through in
+``test_mode``.
+
+=====================  ==============  ============  =========================
+synchronizer           pin             clock         drives
+=====================  ==============  ============  =========================
+``u_core_reset_sync``  ``core_rst_n``  ``core_clk``  two flops to ``core_reset``
+``u_tx_reset_sync``    ``core_rst_n``  ``tx_lclk``   TX output stages
+``u_rx0_reset_sync``   ``rx0_rst_n``   ``rx_lclk0``  lane 0 capture, write side
+``u_rx1_reset_sync``   ``rx1_rst_n``   ``rx_lclk1``  lane 1 capture, write side
+=====================  ==============  ============  =========================
+
+Core reset pipeline
+~~~~~~~~~~~~~~~~~~~
+
+The core synchronizer's output falls asynchronously with ``core_rst_n``. Two
+more ``core_clk`` flops follow it, and the second is ``core_reset``, which
+drives every synchronous reset in the domain and the AND gates at
+``s_axis_tready`` and ``m_axis_tvalid``. The assertion is therefore
+synchronous too, and the gates are timed as ordinary paths with no exception.
+Edges are counted from the first ``core_clk`` edge that samples the pin's new
+level.
+
+====  ======================================  ================================
+edge  ``core_rst_n`` falls                    ``core_rst_n`` rises
+====  ======================================  ================================
+1     first flop sets                         synchronizer stage 1 releases
+2     ``core_reset`` rises, handshakes low    synchronizer output rises
+3     registers load reset values             first flop clears
+4                                             ``core_reset`` falls, gates open
+5                                             logic runs, sweeps start
+====  ======================================  ================================
+
+Edge 2 is the last edge at which a dword can move on either host port, and
+the registers behind the ports take reset one edge later. At edge 4 the
+registers load their reset values for the last time. The skid buffer's ready
+register resets low and sets at edge 5, so ``s_axis_tready`` rises after
+edge 5 and the first command dword can move at edge 6. The timestamp counts
+from edge 5.
+
+Outcome of each reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n``. Every ``core_clk`` register takes its reset value as listed in
+Buteo-TGX interface, section Resets. The TX synchronizer asserts with the pin.
+The divider still toggles at edges 1 and 2 and is held at 0 from edge 3, so
+both TX output register groups see at least one edge with ``tx_reset`` high.
+The TX data pins then hold zero and the forwarded clocks stop. ``phy_tx_enable`` and ``phy_rx_enable`` fall
+at edge 3. Each elastic buffer is emptied on both sides through its reset
+handshake, and the other lane registers on ``rx_lclkN`` are left alone.
+
+After release the divider toggles from edge 5. The TX synchronizer releases
+on the second ``tx_lclk`` rising edge and the TX output stage runs from the
+third. The path configuration and counter sweeps take 256 cycles from edge 5.
+Commands that touch those two memories complete after ``STATUS.sweep_done``
+is set, and all other commands complete at once. Descriptors, patterns,
+expected entries and trace contents keep their values, and both trace banks
+are free.
+
+``rx0_rst_n``. The PHY holds it low while ``rx_lclk0`` is unstable or stopped.
+Lane 0 capture and the buffer's write side reset on ``rx_lclk0`` edges, and
+the synchronizer holds them in reset for at least two edges after the clock
+restarts, whenever the pin is released. The write side's reset crosses to
+``core_clk`` and raises ``lane_reset_core``, which empties the read side and
+clears lane 0's block sync, descrambler and deskew FIFO. Lane 0 loses block
+lock, so an ``ACTIVE`` link goes to ``TS1`` with a link event. A packet cut
+off in the checker is ended at the cut, and its received dwords are checked,
+counted and written back as at a normal end. The missing payload is not
+counted as errors. Slots, credits, configuration, counters, trace, lane 1 and
+the TX side are untouched.
+
+The first access after release is a word at the lane 0 pins on the first
+``rx_lclk0`` edge. Neither side of the buffer moves its pointer until both
+have seen the reset end, so early words are discarded and no word captured
+before the reset reaches the checker. Lane 0 locks again after 16 consecutive
+valid sync headers, and the link retrains through ``TS1`` and ``TS2``.
+
+``rx1_rst_n`` does the same for lane 1.
+
+Units and data flow
+-------------------
+
+=============================  ==========  ====================================
+RX unit, east to west          clock       function
+=============================  ==========  ====================================
+``rx_capture`` (x2)            rx_lclkN    16 rising- and 16 falling-edge flops
+``rx_elastic_buffer`` (x2)     both        8 x 32-bit FIFO, Gray pointers
+``rx_block_sync`` (x2)         core_clk    gearbox to 132-bit blocks, lock
+``rx_descrambler`` (x2)        core_clk    descrambles data block payloads
+``rx_deskew_merge``            core_clk    deskew, one dword stream
+``return_checker``             core_clk    parse, check, grants, log, counters
+``host_egress``                core_clk    responses, trace readout, events
+=============================  ==========  ====================================
+
+=============================  ==========  ====================================
+TX unit, west to east          clock       function
+=============================  ==========  ====================================
+``host_ingress``               core_clk    skid buffer, commands, registers
+``descriptor_engine``          core_clk    slot transfer state, fetch
+``credit_scheduler``           core_clk    ``N_SLOTS`` slots, one pick a cycle
+``tx_framer``                  core_clk    headers, payloads, packet queue
+``tx_lane`` (x2)               both        encode, scramble, DDR output
+``tx_clock_gen``               core_clk    dividers and bypass muxes
+=============================  ==========  ====================================
+
+``link_trainer`` runs lane initialization and the sideband on ``core_clk``
+and synchronizes the PHY status pins and ``sb_rx`` with ``sync_cell``. The
+kit cells are reached only through the wrappers ``sram_256x128``,
+``sram_256x64``, ``sram_256x32``, ``clock_gate``, ``sync_cell``,
+``reset_sync`` and ``clock_mux``.
+
+Host memory ports
+~~~~~~~~~~~~~~~~~
+
+Every memory that the host reaches has the same port shape. ``host_ingress``
+holds ``host_X_valid`` with its write flag, index and data until
+``host_X_ready`` is high, and the request is taken in that cycle.
+``host_X_done`` pulses once per request when the write is done or the read
+data is on ``host_X_rdata``, which is valid only in that cycle. The path port
+adds ``host_path_refused``, valid with done. A counter read with
+``host_count_clear`` is a read-modify-write by the checker that leaves zero.
+
+The timestamp is owned by ``return_checker``. It is zero while ``core_reset``
+is high and increments every cycle after, and every event source samples it
+in the cycle of its event.
+
+Scheduler, engine and framer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* For each slot the engine drives two registered flags. ``work_if_idle`` and
+  ``work_if_picked`` say whether the slot has a packet ready next cycle if it
+  is not picked, or is picked, in this one. Work means running, a descriptor
+  with packets left, and the gap elapsed (after a pick at cycle t, the slot is
+  pickable from t + gap, and gaps 0 and 1 both allow t + 1).
+* The framer's registered ``pick_ready`` guarantees a place for one more
+  packet, because its four-entry queue then has two entries free.
+* A pick needs ``tx_enable``, ``link_active`` and ``pick_ready``.
+  ``pick_valid``, ``pick_onehot`` and ``pick_slot`` are combinational in the
+  pick cycle.
+* In the next cycle the engine pulses ``packet_valid`` with slot, length,
+  pattern and sequence number, the scheduler gives ``pick_hop_q``, and the
+  framer enqueues them.
+* ``slot_bound`` tells the engine which slots are bound. A ``slot_rebind``
+  pulse stops the slot and clears its sequence number.
+* Slot commands are held until ``slot_command_done``. ``START_SLOT`` is
+  refused on an unbound or running slot, and ``STOP_SLOT`` never is.
+* The engine makes one descriptor access a cycle, serves slots in turn, and
+  yields to the host.
+
+Eligibility of every slot is registered. Its next value is formed for both
+outcomes in parallel, as the matching work flag AND bound AND next credit
+nonzero, and the pick selects one. A grant and a pick on one slot in one
+cycle both apply, and the credit becomes the lower of the limit and
+credit + count - 1.
+
+A slot may change its HopID, by unbinding or by rewriting its own HopID's
+entry, only when it is not running, its credit is back at its limit and no
+grant for it is in the pipeline (matched in cycle 1 or being added in
+cycle 2). Otherwise ``WRITE_PATH`` is ``REFUSED``. A grant whose HopID
+compare comes after the change sees the new binding, and one that then finds
+no slot is counted in ``GRANT_UNMATCHED``. This keeps credit earned under
+the old HopID off the new one.
+
+Return checker
+~~~~~~~~~~~~~~
+
+The expected sequence, seed and counters of the packet in progress are held
+in registers. They are read at the header and written back at the packet end
+through a one-entry write-back buffer. Each new header's HopID is compared
+with the packet in progress and with the buffer, and a match is forwarded,
+so back-to-back packets of one HopID never read stale state.
+
+* Data packets of length 0 and credit grants neither read nor write the
+  expected or counter memories. Every packet with payload therefore has at
+  least one payload cycle with no header read, and the previous write-back
+  takes it, so the buffer is free whenever the next packet ends.
+* A host write of the expected entry whose HopID matches the packet in
+  progress or the buffer cancels the sequence and seed part of that
+  write-back and its forwarding. The counters are still written, and the next
+  header of that HopID uses the host's entry.
+* A counter clear of such a HopID makes that write-back start from zero, so
+  the packet's own bytes and errors are written after the clear.
+
+Grants leave the checker as ``grant_valid``, ``grant_hop``, ``grant_count``
+and ``grant_timestamp`` from registers (see the grant pipeline below).
+
+RX lanes
+~~~~~~~~
+
+``rx_capture`` registers ``{falling-edge bits, rising-edge bits}`` on the
+rising edge, one word per ``rx_lclkN`` cycle with stream bit 0 in word bit 0.
+The elastic buffer is written every ``rx_lclkN`` cycle and read whenever it
+is not empty. The core side runs at twice the write rate, so about every
+other core cycle carries a valid word and 300 ppm costs nothing.
+``lane_reset_core`` is high in ``core_clk`` while the lane is in reset or
+its buffer is being flushed, and every later RX unit clears on it.
+
+Block sync slips one bit at a time until 16 consecutive valid headers lock
+it, and loses lock after 4 invalid headers within 64 blocks. It passes blocks
+only while locked. The descrambler reloads its seed on every ordered set and
+lane reset and has a registered output. The merge keeps a deskew FIFO of at
+least four data blocks per lane, flushed on that lane's ordered set or
+reset. It reads one block from each lane together and emits their eight
+dwords at up to one a cycle. ``aligned`` is high once both lanes have had data
+blocks since their last ordered set and neither FIFO has overflowed. Every
+unit after the buffer is driven by the valid flag and can take a word every
+cycle.
+
+TX lanes
+~~~~~~~~
+
+The divider flop ``div_rise`` toggles on ``core_clk`` rising edges and is
+reset by ``core_reset``, and ``div_fall`` copies it on the falling edge.
+Each lane takes its 16-bit half of the framer dword in every cycle with
+``ready``, eight halves per block, and starts an ordered set at a block
+boundary while ``os_request`` is nonzero (1 TS1, 2 TS2). ``ready`` is high in
+32 of every 33 cycles while data blocks are sent, and low while an ordered set
+is sent. A phase flop reset together with the divider pairs two halves into
+one word per ``tx_lclk`` cycle.
+
+In the output stage each pin has a ``clock_mux`` selected by ``tx_lclk``,
+which passes the rising-edge register while ``tx_lclk`` is high and the
+falling-edge register while it is low. The forwarded clock leaves through an
+identical ``clock_mux`` selected by ``tx_lclk_q`` with constant inputs. Each
+register is loaded on the edge that selects it, so a pin first shows the
+register's old value through the select arc and settles one clock-to-q
+later.
+
+Memories
+--------
+
+================  ===============  =========  =================  ============  ===============
+memory            macro            size       owner              also          arbitration
+================  ===============  =========  =================  ============  ===============
+descriptors       fakeram_256x128  256 x 128  descriptor_engine  host_ingress  host first
+path config       fakeram7_256x32  256 x 32   credit_scheduler   host_ingress  sweep first
+expected entries  fakeram_256x64   256 x 64   return_checker     host_ingress  checker first
+counters          fakeram_256x64   256 x 64   return_checker     host_ingress  checker first
+patterns          fakeram_256x64   256 x 64   tx_framer          host_ingress  host first
+trace 0 and 1     fakeram_256x128  256 x 128  return_checker     host_egress   never one bank
+================  ===============  =========  =================  ============  ===============
+
+The path configuration holds slot, priority, weight and credit limit per
+HopID, and the expected entries hold sequence and seed per HopID. Where two
+requesters meet:
+
+* Descriptors. The host goes first, and the fetch follows in the next free
+  cycle and reads the new entry.
+* Path configuration. The sweep runs first, then only the host reaches it.
+* Expected entries and counters. The checker goes first, and the host waits
+  for a cycle with no checker access. At the line rate one cycle in 33
+  carries no dword, so the wait is short. The sweep clears the counters
+  before either reaches them.
+* Patterns. The host goes first and the framer waits one cycle.
+* Trace. The checker fills only a free bank and the host reads only a closed
+  one.
+
+Read data is valid in the cycle after the read only and goes straight into a
+register. The macros have a typical timing view only, so they carry a 10%
+derate and every figure that rests on them is an estimate.
+
+Throughput
+----------
+
+Each lane pin carries 1.25 Gb/s, so a 16-bit lane moves 16 bits per core
+cycle. Four 132-bit blocks are 528 bits, which is 33 cycles, and carry
+512 payload bits per lane. Across both lanes that is 32 dwords in 33 cycles,
+so 32 of every 33 cycles carry a dword (96.97%, or 38.8 Gb/s of transport
+data). The one stall is the cycle with ``lane_ready`` low.
+
+A 256-byte packet is a header and 64 payload dwords, so it issues in 65 ready
+cycles. The framer starts a packet in the cycle after the previous one ends,
+and header-only packets can go every ready cycle, because the scheduler picks
+once a cycle and ``work_if_picked`` lets a slot with a gap of 0 or 1 go again
+at once. The RX path takes a dword every cycle, more than the 32.0096 per 33
+cycles of a far end 300 ppm fast. Four blocks of deskew FIFO absorb up to
+three blocks (about 20 ns) of lane-to-lane skew.
+
+Timing budgets
+--------------
+
+Host ports
+~~~~~~~~~~
+
+The host DMA sits across the die and takes 520 ps (65%) of each 800 ps
+cycle, which leaves 280 ps inside the block. Budgets count from the mean clock arrival, so
+the port registers must sit near the mean of the tree.
+
+==========================  ==========================================  ======
+path                        taken from 280 ps                           left
+==========================  ==========================================  ======
+pin to input register       24 uncertainty, 30 setup, 10 derate         215 ps
+output register to pin      24 uncertainty, 95 clock-to-q, 10 derate    150 ps
+``m_axis_tready`` enables   24 uncertainty, setup, load mux, derate     150 ps
+==========================  ==========================================  ======
+
+Every host input and output is therefore registered at the pin with only a
+buffer between. ``m_axis_tready`` is the exception, because a registered
+ready would lose or repeat a beat, and it drives the load enables of about 40
+output registers placed around the pin. The reset gates on ``s_axis_tready``
+and ``m_axis_tvalid`` add one AND gate after a register.
+
+RX capture
+~~~~~~~~~~
+
+Data is valid 260 ps either side of each ``rx_lclkN`` edge at the pins in an
+800 ps unit interval, which gives input delays of 540 ps maximum and 260 ps
+minimum against both clock edges at the pin. With Dc the clock delay and Dd
+the data delay from the pins to a capture flop:
+
+* setup slack = 800 - 540 - 30 - 48 - (Dd - Dc) = 182 - (Dd - Dc) ps
+* hold slack = 260 - 10 - 8 - (Dc - Dd) = 242 - (Dc - Dd) ps
+
+The capture flops sit within a few microns of their pins on a small local
+tree, which holds Dc - Dd within about 100 ps and leaves at least 80 ps on
+each side before derate.
+
+TX output
+~~~~~~~~~
+
+Data leaves on ``tx_lclk`` edges and the forwarded clock on ``tx_lclk_q``
+edges 400 ps later. With Dd and Dfc the delays from the two clock sources to
+the data and clock pins, the 250 ps window either side of the forwarded edge
+needs:
+
+* setup: Dd + 250 <= 400 + Dfc - 48, so Dd - Dfc <= 102 ps
+* hold: 800 + Dd >= 400 + Dfc + 250 + 8, so Dd - Dfc >= -142 ps
+
+After about 20 ps of derate on each side, data must match the forwarded clock
+within -120 to +80 ps. Setup is set by the slower arc, through the output
+register's clock-to-q and the mux data input, and hold by the faster select
+arc, so the clock-to-q (about 60 ps) comes out of this range and both arcs
+are timed with no exception. Data and clock leave through identical muxes
+placed as one group per lane on matched trunks.
+The two lanes sit side by side, which keeps lane-to-lane skew well under the
+specification's 200 ps.
+
+Scheduler loop
+~~~~~~~~~~~~~~
+
+One cycle covers the priority pick over ``N_SLOTS``, the round-robin choice
+within the top priority, the one-hot grant, and the picked slot's credit and
+eligibility update.
+
+==============================  ======  ======
+item, ps                        RVT     LVT
+==============================  ======  ======
+period                          800     800
+setup uncertainty               -24     -24
+clock-to-output at SS           -95     -70
+setup                           -30     -20
+5% derate on the data path      -35     -35
+local skew and clock OCV        -55     -55
+logic left                      561     596
+==============================  ======  ======
+
+We therefore plan about 560 ps of logic with RVT scan flops and about 600 ps
+with LVT. The slot registers are never clock-gated, because an ICG's enable
+setup and early clock would cost another 40 to 120 ps. The round-robin
+pointer is held as a thermometer mask, and its next value comes from the same
+prefix OR that finds the pick, so it adds no depth. Computed a cycle ahead
+and registered are the engine's two work flags, each slot's eligibility split
+by priority level (which keeps the priority compare out of the loop), and the
+grant's match, count and count less one. If the trial synthesis still comes
+in above the budget, the grant's add moves into a cycle of its own, which the
+spare cycle of the grant pipeline allows. Long paths elsewhere are cut by
+pipeline registers, never by multicycle paths.
+
+Credit grant pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+=====  ========================================================================
+cycle  action
+=====  ========================================================================
+0      header at the checker input, timestamp taken, checked and registered
+1      grant fields from registers, HopID compared with every bound slot
+2      match and count from registers, credit updated with any pick, event
+3      slot eligible, the pick can take it
+4      latest cycle allowed for eligibility
+=====  ========================================================================
+
+The budget is eligibility in cycle 4, which meets the specification's
+6 cycles with 2 to spare. The scheduler applies the count in cycle 2 and
+registers eligibility at its end, so the slot is eligible from cycle 3. The
+cycle left over can take a register stage between the match and the add if
+the scheduler loop needs it.
+
+Crossings
+~~~~~~~~~
+
+Gray pointers, reset handshakes and asynchronous inputs (``phy_pll_locked``,
+``phy_rx_detect``, ``sb_rx`` and the three reset pins) are bounded with
+``set_max_delay -ignore_clock_latency`` at 800 ps, the faster clock's period,
+with hold cut. Elastic buffer data words are read only after the pointer has
+been synchronized, so they are bounded the same way and listed as qualified.
+``core_clk`` to ``tx_lclk`` is synchronous and timed normally.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+Utilization is the placed standard cells (taps included, fill and decap
+excluded) plus the SRAMs, over the core area, on the routed layout.
+
+=======================================  ======================================
+item                                     figure
+=======================================  ======================================
+standard cells                           48,000 x 0.135 um2 = 6,480 um2
+grown for scan, tree, repair, hold       x 1.15 = 7,452 um2
+SRAMs                                    3 x 1404.5 + 3 x 702.2 + 351.1
+                                         = 6,671 um2
+area at 54% utilization                  14,123 / 0.54 = 26,154 um2
+core at 1 : 1.4                          192 x 137 um
+=======================================  ======================================
+
+The macros are 16.72 x 84 um (``fakeram_256x128``), 16.72 x 42 um
+(``fakeram_256x64``) and 8.36 x 42 um (``fakeram7_256x32``). The short edges
+face east and west, and the die is about 196 x 141 um. The 678 SRAM inputs
+are expected to need about 3,400 hold buffers, most of the 15% growth. The
+cell area and growth factor will be replaced by the trial synthesis's area
+and the first routed run's growth before the outline is frozen at RTL freeze.
+
+Macros
+~~~~~~
+
+Every SRAM stands upright against the north or south core edge, because all
+its signal pins are on M4 along one long side. No macro is rotated (R0 puts
+the pins west, MY puts them east). Each has an 8 um pin channel in front of
+its pin edge and a 2 um halo elsewhere. Two 84 um macros never share an x
+range, and an 84 um macro never shares one with a macro on the opposite
+edge.
+
+=========  ==========================  ==========================  ============
+x (um)     north edge                  south edge                  logic
+=========  ==========================  ==========================  ============
+0-8                                                                host I/O
+8-61                                   trace 0 at 16.0, pins W     host units
+                                       trace 1 at 34.7, pins E     above
+61-69                                                              column
+69-96      path config at 77.0, W      counters at 77.0, W         band
+96-123     patterns at 98.0, E         expected at 98.0, E         band
+123-131                                                            column
+131-158    descriptors at 139.0, W                                 engine,
+                                                                   merge below
+160-192                                                            lane groups
+=========  ==========================  ==========================  ============
+
+The 84 um macros span y 0 to 84 (trace) and y 53 to 137 (descriptors), and
+the 42 um ones y 0 to 42 and y 95 to 137.
+
+* The middle band (y 44 to 93) and the two full-height columns carry the
+  flows. RX words run from the east strip to the checker and on to the trace
+  banks, and TX packets run from the scheduler to the framer and the east
+  strip. Long wires cross the macros on M5 to M7, which the macros leave
+  free.
+* ``credit_scheduler`` and ``return_checker`` share the middle band, so the
+  grant path is short. ``tx_framer`` sits near the patterns and the east
+  strip, ``link_trainer`` near the PHY status pins, and ``host_ingress`` and
+  ``host_egress`` above the trace banks (y 86 to 137).
+* ``descriptor_engine`` and ``rx_deskew_merge`` sit below the descriptors
+  (y 0 to 51).
+* Any path between the host and PHY edges that crosses more than about
+  100 um is pipelined.
+* There are no hard fences. Macros, pins and I/O registers are fixed by
+  script and found by query, and the timing-driven placer places the rest.
+
+Pins
+~~~~
+
+=======  ================================================================  ===
+edge     pins, in order                                                    n
+=======  ================================================================  ===
+west     host ingress (north), ``core_clk``, ``core_rst_n``, host egress   80
+east     tx1, tx0, PHY status and sideband, rx0, rx1 (north to south)      79
+south    ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``             26
+=======  ================================================================  ===
+
+Each lane clock pin sits in the middle of its 16 data pins, and each RX reset
+pin at the end of its lane group. The east order is the pin order handed to
+the SerDes neighbour, and a project script holds the layout to it. The test
+pins go in the gaps between the south macros (x 61 to 69 and 123 to 160).
+Each RX lane's capture registers and each TX lane's output registers are
+placed by script next to their pins, in the same pattern for both lanes.
+
+Clock trees
+-----------
+
+* ``core_clk`` is built by the tree builder from the west pin, with clock
+  wires estimated on M5 and bounded skew, so that gated branches are
+  balanced with the rest. Clock gates cover register groups that are idle
+  most cycles, never the slot registers. SRAM clock pins hang on the register
+  tree.
+* ``tx_clock_gen`` sits at the west middle beside the ``core_clk`` pin, and
+  its dividers are clocked from the root ahead of the tree. ``tx_lclk`` and
+  ``tx_lclk_q`` run east on two matched buffered trunks and end in a small
+  tree each. The planned insertion is 30 (root buffer) + 73 (divider) + 45
+  (mux) + 125 (trunk) + 70 (tree) = 345 ps against 420 ps. Hold on the
+  ``core_clk`` to ``tx_lclk`` paths in ``tx_lane`` carries the offset this
+  leaves.
+* Each ``rx_lclkN`` enters in the middle of its lane's pins and drives a
+  local tree of one or two levels with a skew bound, so that the 30 ps
+  capture skew holds.
+* Skew and insertion per domain are measured by script after every tree run.
+
+Power grid
+----------
+
+VDD and VSS rails run on M1 and M2, straps on M5 and M6 (M5 also over the
+SRAMs, whose supply pins are on M4), sparse M7 straps for the via stack, and
+wide straps on M8 and M9. Signals use M1 to M7 only, and M8 and M9 carry
+power only.
+
+We assume that the chip feeds each rail from bumps 40 um apart, landed on the
+M9 straps, which gives 15 to 20 feed points per rail over the core. Since
+drops at different levels add, the block's share of the 3% static drop must
+be stated. The bumps land directly on these straps with no chip grid in
+between, so we take the whole 3% at this block level, 19 mV per rail at
+0.63 V and SS. The SRAMs are taken at 2.5 mW per 256 x 128, 1.5 mW per
+256 x 64 and 1.0 mW for the 256 x 32, 13 mW in all. The standard cell power
+comes from the workload run's activity.
+
+Scan
+----
+
+The design is full scan with synchronous resets. The eight reset synchronizer
+flops are the only non-scan registers, and ``test_mode`` lets the reset pins
+through them. Clock gates are transparent in ``test_mode``.
+
+=======  ===================  ===============================================
+chains   shift clock          contents
+=======  ===================  ===============================================
+0-8      ``core_clk``         every ``core_clk`` flop, ``div_fall`` included
+9        ``core_clk`` by mux  ``tx_lclk`` flops of both lanes
+10       ``rx_lclk0``         lane 0 capture and write side
+11       ``rx_lclk1``         lane 1 capture and write side
+=======  ===================  ===============================================
+
+* Chains are stitched by location after global placement, one clock domain
+  per chain, with falling-edge flops first.
+* No chain ends on a synchronizer's first stage, so that flop never drives the
+  long wire to a scan-out pin.
+* ``scan_en`` gets its own buffer tree.
+
+Path slots
+----------
+
+``N_SLOTS`` is planned at 32 and may be set from 16 to 48 after the trial
+synthesis, to the value whose placed cell count comes nearest 48,000.
+Throughput does not depend on it. It is set in the RTL and never overridden
+by the testbench.
+
+The specification's locked planned size reads 96,000 cells, twice the 48,000
+that the requirements give. The design is sized to 48,000, and the locked
+figure is left as it stands.
+
+Verification
+------------
+
+This specification and Buteo-TGX interface come first, then a transaction
+level reference model in ``model/``, then the RTL. The self-checking testbench
+is written from the two documents by an engineer who does not write the RTL.
+Its link partner model loops TX back to RX, runs its own clock 300 ppm fast or
+slow, adds lane skew, injects credit grants and errors, and can send its own
+full-rate stream on its fast clock.
+
+=========================  ====================================================
+run                        checks
+=========================  ====================================================
+``test=workload``          sustained traffic both ways, figures below, activity
+``test=reset_core``        reset between edges in mid-traffic, no beat after
+                           edge 2, a command as soon as ready rises, counters
+                           in the first cycle the sweep allows
+``test=reset_rx0``         lane 0 reset with its clock stopped, release on the
+                           first edge after restart, no stale word, retraining
+``test=reset_rx1``         the same for lane 1
+``test=same_hop``          back-to-back packets of one HopID at 2 and 65
+                           dwords among header-only packets, host expected
+                           writes and counter clears during a packet
+``test=trace``             short packets for over 1,100 cycles, overflow count
+``test=backpressure``      random ``m_axis_tready``, every beat exactly once
+``test=fast_partner``      100,000 cycles at full rate 300 ppm fast, no loss
+``test=credit_rules``      grant with pick, cap, refused rebinding, unmatched
+=========================  ====================================================
+
+The workload run prints ``FIGURE tx_throughput_pct`` and
+``FIGURE rx_throughput_pct``, dwords over cycles in a window of a multiple of
+33 cycles, which must reach 96.9. It also prints
+``FIGURE grant_to_eligible_cycles``, the largest difference between a grant
+event's timestamp and the next pick event's timestamp of that slot with one
+slot active, which must not exceed 6. An assertion in ``credit_scheduler``
+checks every matched grant against cycle 4.
+
+Project scripts cover what sign-off does not measure: utilization, skew and
+insertion per domain, RX capture skew, TX lane-to-lane skew, the SLVT share
+(at most 25% of cells), a scan shift simulation through every chain, a
+four-state reset check with no control output unknown, a per-bit PHY margin
+report at both corners from extracted parasitics, and the floorplan check in
+CI (utilization, keep-outs, pin sides, macro orientation, chains, routing
+layers).
+
+Decisions settled by the protocol models
+----------------------------------------
+
+The sideband and lane initialization messages and the credit grant pipeline
+are each checked by a small protocol model in ``model/``, at the smallest size
+at which requests collide. Their findings, and what their writer had to
+decide, are listed in the protocol models document beside this one, and will
+be carried into this section.
+
+Known risks
+-----------
+
+* The scheduler loop under the 25% SLVT cap. We keep it to registered
+  eligibility, ungated slot registers and one-hot updates, and count SLVT
+  cells at every placement.
+* The host edge. Any logic between a pin and its register breaks the 280 ps
+  budget.
+* Data crossing the 192 um core between the host and PHY edges. Pipeline
+  stages are placed by the data flow.
+* RX capture matching on both edges, with scripted placement and a bounded
+  local tree per lane.
+* ``tx_lclk`` reaches the TX data pins both as a clock and through the mux
+  selects. The window check depends on the constraints timing both arcs
+  against the forwarded clocks.
+* The SRAM timing is typical-only, so every figure resting on it stays an
+  estimate.
