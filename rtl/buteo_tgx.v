@@ -255,6 +255,8 @@ module buteo_tgx #(
     );
 
     // RETURN CHECKER
+    wire         grant_event_valid;
+    wire         grant_event_matched;
     wire         grant_valid;
     wire [7:0]   grant_hop;
     wire [7:0]   grant_count;
@@ -296,6 +298,7 @@ module buteo_tgx #(
         .rx_dword_valid       (rx_dword_valid),
         .timestamp            (timestamp),
         .trace_enable         (trace_enable),
+        .grant_unmatched_flag (grant_event_valid & ~grant_event_matched),
         .grant_valid          (grant_valid),
         .grant_hop            (grant_hop),
         .grant_count          (grant_count),
@@ -348,8 +351,6 @@ module buteo_tgx #(
     wire                 host_path_done;
     wire                 host_path_refused;
     wire [31:0]          host_path_rdata;
-    wire                 grant_event_valid;
-    wire                 grant_event_matched;
     wire [7:0]           grant_event_hop;
     wire [SLOT_BITS-1:0] grant_event_slot;
     wire [7:0]           grant_event_count;
