@@ -1,0 +1,236 @@
+source flow/settings.tcl
+source flow/platform.tcl
+
+set flow_dir $::env(FLOW_DIR)
+file mkdir $flow_dir/reports
+
+read_verilog $::env(NETLIST)
+link_design $design_top
+set_dont_use $dont_use_cells
+set_flow_rc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc to_dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc round_up {value step} {
+  return [expr {round(ceil($value / $step - 1e-9)) * $step}]
+}
+
+# CORE SIZE FROM THE NETLIST
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site != "NULL"} {
+    break
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+set core_area [expr {($cell_area * $cell_growth + $sram_area) / $core_utilization}]
+set core_height [round_up [expr {sqrt($core_area / $core_aspect)}] [expr {2 * $row_height}]]
+set core_width [round_up [expr {$core_area / $core_height}] [expr {2 * $site_width}]]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_box [$block getCoreArea]
+set core_lx [microns [$core_box xMin]]
+set core_ly [microns [$core_box yMin]]
+set core_ux [microns [$core_box xMax]]
+set core_uy [microns [$core_box yMax]]
+
+# MACROS
+# Every SRAM stands upright against the north or south edge. Its signal pins
+# are on M4 along the west side in R0, so MY turns them to the east.
+proc find_sram {master pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set x_scale [expr {$core_width / $plan_core_width}]
+set macro_keepouts {}
+set placed_srams {}
+
+foreach band $macro_bands {
+  lassign $band band_name north_roles south_roles band_start band_end
+  set band_lx [expr {$core_lx + $band_start * $x_scale}]
+  set band_ux [expr {$core_lx + $band_end * $x_scale}]
+  foreach edge {north south} roles [list $north_roles $south_roles] {
+    foreach role $roles {
+      set entry [lsearch -inline -index 0 $sram_roles $role]
+      lassign $entry role master pattern pin_side
+      set candidates {}
+      foreach inst [find_sram $master $pattern] {
+        if {[lsearch $placed_srams $inst] < 0} {
+          lappend candidates $inst
+        }
+      }
+      if {[llength $candidates] != 1} {
+        utl::error FLW 1 "SRAM $role: [llength $candidates] instances of $master match $pattern"
+      }
+      set inst [lindex $candidates 0]
+      lappend placed_srams $inst
+
+      set width [microns [[$inst getMaster] getWidth]]
+      set height [microns [[$inst getMaster] getHeight]]
+      if {$pin_side eq "W"} {
+        set orient R0
+        set x [expr {$band_lx + $pin_channel}]
+      } else {
+        set orient MY
+        set x [expr {$band_ux - $pin_channel - $width}]
+      }
+      set x [expr {$core_lx + [round_up [expr {$x - $core_lx}] $site_width]}]
+      if {$edge eq "south"} {
+        set y $core_ly
+      } else {
+        set y [expr {$core_uy - $height}]
+      }
+      $inst setOrient $orient
+      $inst setLocation [to_dbu $x] [to_dbu $y]
+      $inst setPlacementStatus FIRM
+
+      set keep_lx [expr {$x - ($pin_side eq "W" ? $pin_channel : $macro_halo)}]
+      set keep_ux [expr {$x + $width + ($pin_side eq "E" ? $pin_channel : $macro_halo)}]
+      set keep_ly [expr {$edge eq "south" ? $core_ly : $y - $macro_halo}]
+      set keep_uy [expr {$edge eq "north" ? $core_uy : $y + $height + $macro_halo}]
+      lappend macro_keepouts [list $keep_lx $keep_ly $keep_ux $keep_uy]
+      puts [format "SRAM %-12s %-45s %s x %.3f y %.3f" $role [$inst getName] $orient $x $y]
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch $placed_srams $inst] < 0} {
+    utl::error FLW 2 "SRAM [$inst getName] has no place in the macro table"
+  }
+}
+
+# KEEP-OUTS
+# Rows are cut by hand because the pin channel is wider than the halo on the
+# other sides, which tapcell's symmetric halo can't express. A hard blockage
+# over each keep-out also keeps repair buffers out of the channels.
+foreach box $macro_keepouts {
+  lassign $box lx ly ux uy
+  odb::dbBlockage_create $block [to_dbu $lx] [to_dbu $ly] [to_dbu $ux] [to_dbu $uy]
+}
+
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set row_lx [microns [$row_box xMin]]
+  set row_ly [microns [$row_box yMin]]
+  set row_ux [microns [$row_box xMax]]
+  set row_uy [microns [$row_box yMax]]
+  set cuts {}
+  foreach box $macro_keepouts {
+    lassign $box lx ly ux uy
+    if {$ly < $row_uy - 1e-6 && $uy > $row_ly + 1e-6} {
+      lappend cuts [list $lx $ux]
+    }
+  }
+  if {$cuts eq {}} {
+    continue
+  }
+
+  set pieces [list [list $row_lx $row_ux]]
+  foreach cut [lsort -real -index 0 $cuts] {
+    lassign $cut cut_lx cut_ux
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece piece_lx piece_ux
+      if {$cut_ux <= $piece_lx || $cut_lx >= $piece_ux} {
+        lappend kept $piece
+        continue
+      }
+      if {$cut_lx > $piece_lx} {
+        lappend kept [list $piece_lx $cut_lx]
+      }
+      if {$cut_ux < $piece_ux} {
+        lappend kept [list $cut_ux $piece_ux]
+      }
+    }
+    set pieces $kept
+  }
+
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece piece_lx piece_ux
+    set first_site [expr {int(ceil(($piece_lx - $core_lx) / $site_width - 1e-6))}]
+    set last_site [expr {int(floor(($piece_ux - $core_lx) / $site_width + 1e-6))}]
+    set site_count [expr {$last_site - $first_site}]
+    if {$site_count * $site_width < $min_row_width} {
+      continue
+    }
+    odb::dbRow_create $block ${name}_$index $site \
+      [to_dbu [expr {$core_lx + $first_site * $site_width}]] [to_dbu $row_ly] \
+      $orient HORIZONTAL $site_count [$site getWidth]
+    incr index
+  }
+}
+
+# TAPS
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master $tap_master \
+  -halo_width_x 0 -halo_width_y 0
+
+# POWER GRID
+source flow/pdn.tcl
+
+# PINS
+source flow/pins.tcl
+
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
+# The constraints are read once the flops have their scan masters, since
+# exceptions on the pins of a swapped flop would be dropped with it.
+read_sdc $::env(SDC)
+
+# ROUTING LAYERS
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top \
+  -clock $clock_layer_bottom-$clock_layer_top
+
+# REPORTS
+set report [open $flow_dir/reports/floorplan.rpt w]
+puts $report [format "cell area from netlist   %10.1f um2" $cell_area]
+puts $report [format "SRAM area                %10.1f um2" $sram_area]
+puts $report [format "core                     %8.3f x %8.3f um" $core_width $core_height]
+puts $report [format "die                      %8.3f x %8.3f um" $die_width $die_height]
+puts $report [format "planned utilization      %10.3f" $core_utilization]
+close $report
+
+write_db $flow_dir/1_floorplan.odb
+write_def $flow_dir/1_floorplan.def

@@ -1,0 +1,204 @@
+# CLOCK DOMAINS
+# A flop's domain is found by walking from its clock pin back through the
+# clock tree cells to a clock port or to the tx_lclk mux of tx_clock_gen.
+# Inverters on the way count, so a rising flop behind one shifts on the
+# falling edge.
+set domain_chains [dict create core_clk {} \
+  tx_lclk $scan_core_chains \
+  rx_lclk0 [expr {$scan_core_chains + 1}] \
+  rx_lclk1 [expr {$scan_core_chains + 2}]]
+set clock_sources {
+  {*u_tx_clock_gen*u_lclk_q_mux*} tx_lclk_q
+  {*u_tx_clock_gen*u_lclk_mux*}   tx_lclk
+}
+
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver == "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    foreach {pattern source} $::clock_sources {
+      if {[string match $pattern [$cell getName]]} {
+        return [list $source $inverted]
+      }
+    }
+    set master [[$cell getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set clock_input [$cell findITerm CLK]
+    if {$clock_input == "NULL"} {
+      set clock_input [$cell findITerm A]
+    }
+    if {$clock_input == "NULL"} {
+      break
+    }
+    set net [$clock_input getNet]
+  }
+  utl::error FLW 30 "clock of [$inst getName] traces to no clock source"
+}
+
+set chain_flops [dict create]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  dict set chain_flops $chain {}
+}
+
+set core_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge]} {
+    continue
+  }
+  lassign [clock_domain $inst] domain inverted
+  if {![dict exists $domain_chains $domain]} {
+    utl::error FLW 31 "[$inst getName] is clocked by $domain, which has no chain"
+  }
+  set falling [expr {($edge eq "L") != $inverted}]
+  set box [$inst getBBox]
+  set flop [list $inst [$box xMin] [$box yMin] $falling]
+  set chain [dict get $domain_chains $domain]
+  if {$chain eq {}} {
+    lappend core_flops $flop
+  } else {
+    dict lappend chain_flops $chain $flop
+  }
+}
+
+# CORE CHAINS
+# core_clk flops are cut into vertical stripes of equal count, one a chain,
+# west to east.
+set core_flops [lsort -integer -index 1 $core_flops]
+set stripe_size [expr {int(ceil(double([llength $core_flops]) / $scan_core_chains))}]
+for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
+  set first [expr {$chain * $stripe_size}]
+  dict set chain_flops $chain [lrange $core_flops $first [expr {$first + $stripe_size - 1}]]
+}
+
+# ORDER
+# Within a chain the flops run in columns about 4 um wide, up one and down
+# the next. Falling-edge flops come first, so that no rising flop feeds a
+# falling one in the same shift cycle.
+set column_width [expr {4 * $dbu}]
+
+proc serpentine {flops} {
+  set ordered {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set column [expr {int($x / $::column_width)}]
+    set key [expr {$column % 2 ? -$y : $y}]
+    lappend ordered [list $column $key $inst]
+  }
+  set insts {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
+    lappend insts [lindex $entry 2]
+  }
+  return $insts
+}
+
+# A synchronizer's first stage never ends a chain, because its output
+# would reach scan_out straight from a crossing.
+proc is_first_stage {inst} {
+  return [string match {*stage1*} [$inst getName]]
+}
+
+# Removes a net that drives nothing, with its driver and whatever fed only that
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0 || [llength [net_loads $net]] > 0} {
+    return
+  }
+  set driver [net_driver $net]
+  odb::dbNet_destroy $net
+  if {$driver == "NULL"} {
+    return
+  }
+  set inst [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach input $inputs {
+    remove_unloaded $input
+  }
+}
+
+set stitched 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set falling {}
+  set rising {}
+  foreach flop [dict get $chain_flops $chain] {
+    if {[lindex $flop 3]} {
+      lappend falling $flop
+    } else {
+      lappend rising $flop
+    }
+  }
+  set order [concat [serpentine $falling] [serpentine $rising]]
+  if {$order eq {}} {
+    utl::error FLW 32 "scan chain $chain has no flops"
+  }
+
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index >= 0 && [is_first_stage [lindex $order $index]]} {incr index -1} {}
+  if {$index < 0} {
+    utl::error FLW 33 "scan chain $chain holds only synchronizer first stages"
+  }
+  if {$index != $last} {
+    set tail [lindex $order $index]
+    set order [concat [lreplace $order $index $index] [list $tail]]
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous == "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach inst $order {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set qn [$inst findITerm QN]
+    set previous [$qn getNet]
+    if {$previous == "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${chain}_[incr stitched]"]
+      $qn connect $previous
+    }
+    $inst setDoNotTouch $kept
+  }
+
+  # scan_out leaves its tie-low net
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  if {$old_net != "NULL"} {
+    remove_unloaded $old_net
+  }
+  if {[llength [$previous getBTerms]] > 0} {
+    # The last QN already drives a port: keep a net of its own for scan_out.
+    set out_net [odb::dbNet_create $block "scan_out_$chain"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    set previous $out_net
+  }
+  $scan_out connect $previous
+
+  utl::info FLW 34 [format "scan chain %2d: %5d flops, %d falling" $chain [llength $order] [llength $falling]]
+}
+
+global_connect

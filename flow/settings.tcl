@@ -1,0 +1,74 @@
+set design_top buteo_tgx
+set_thread_count 4
+
+# LIBRARIES
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+# Weak x1p and xp cells, and cells that repair must never create
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+
+# FLOORPLAN
+set site_name asap7sc7p5t
+set core_utilization 0.54
+set utilization_tolerance 0.05  ;# band held by the floorplan check
+set cell_growth 1.15            ;# scan, clock tree, repair and SRAM hold buffers
+set core_aspect 1.4             ;# width over height, long edges north and south
+set core_margin 2.16
+set macro_halo 2.0
+set pin_channel 8.0
+set min_row_width 5.0           ;# narrower row pieces between keep-outs are dropped
+
+# Macro bands west to east as {name north_roles south_roles x_start x_end},
+# in um of a 192 um core and scaled to the real core width.
+set plan_core_width 192.0
+set macro_bands {
+  {trace      {}             {trace0 trace1}  8.0  61.0}
+  {middle_a   path_config    counters        69.0  96.0}
+  {middle_b   patterns       expected        96.0 123.0}
+  {descriptor descriptors    {}             131.0 158.0}
+}
+
+# Role, master, instance path pattern, side of the signal pins (W or E)
+set sram_roles {
+  {trace0       fakeram_256x128 {u_return_checker*trace*0*}        W}
+  {trace1       fakeram_256x128 {u_return_checker*trace*1*}        E}
+  {path_config  fakeram7_256x32 {u_credit_scheduler*path*}         W}
+  {counters     fakeram_256x64  {u_return_checker*count*}          W}
+  {patterns     fakeram_256x64  {u_tx_framer*pattern*}             E}
+  {expected     fakeram_256x64  {u_return_checker*expect*}         E}
+  {descriptors  fakeram_256x128 {u_descriptor_engine*descriptor*}  W}
+}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+# The east edge, north to south, is the pin order handed to the SerDes.
+set east_pin_order {tx1 tx0 status rx0 rx1}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set lane_pin_pitch 1.296        ;# east edge
+set host_pin_pitch 1.296        ;# west edge, clock and reset
+set test_pin_pitch 1.008        ;# south edge
+
+# ROUTING LAYERS
+# M1 holds the cell pins and rails, so signal routing starts on M2. M8 and
+# M9 carry the supplies only.
+set signal_layer_bottom M2
+set signal_layer_top M7
+set clock_layer_bottom M4
+set clock_layer_top M7
+
+# POWER GRID
+set supply_pin_layer M9
+
+# SCAN
+set scan_chain_count 12
+set scan_core_chains 9          ;# chains 0 to 8 on core_clk
+
+# GLOBAL PLACEMENT
+set placement_density_margin 0.10
+set global_padding_sites 1
+
+# DETAILED PLACEMENT
+set detail_padding_sites 0

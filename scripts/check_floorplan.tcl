@@ -1,0 +1,473 @@
+set settings_file [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
+set layout_file [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "build/flow/2_place.def"}]
+source $settings_file
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+if {[file extension $layout_file] eq ".odb"} {
+  read_db $layout_file
+} else {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $sram_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  read_def $layout_file
+}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {name passed detail} {
+  puts [format "%-5s %-16s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+set core [$block getCoreArea]
+set core_lx [$core xMin]
+set core_ly [$core yMin]
+set core_ux [$core xMax]
+set core_uy [$core yMax]
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# UTILIZATION
+set area 0
+foreach inst [concat $macros $cells] {
+  set name [[$inst getMaster] getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+}
+set utilization [expr {$area / (double($core_ux - $core_lx) * ($core_uy - $core_ly))}]
+verdict utilization [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}] \
+  [format "%.1f %% (%.1f %% +- %.1f)" [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}]]
+
+# MACROS
+# Inside the core, on the manufacturing grid and the site columns, fixed, and
+# clear of each other
+set grid [expr {round([$tech getManufacturingGrid])}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set problems {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < $core_lx || [$box yMin] < $core_ly || [$box xMax] > $core_ux || [$box yMax] > $core_uy} {
+    lappend problems "$name outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid || ([$box xMin] - $core_lx) % $site_width} {
+    lappend problems "$name off the grid"
+  }
+  if {![$inst isFixed]} {
+    lappend problems "$name not fixed"
+  }
+  foreach other $macros {
+    if {$other eq $inst || [$other getName] < $name} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin] &&
+        [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+      lappend problems "$name overlaps [$other getName]"
+    }
+  }
+}
+verdict macros_legal [expr {[llength $macros] == [llength $sram_roles] && $problems eq {}}] \
+  "[llength $macros] SRAMs [join $problems {, }]"
+
+# Upright against the north or south edge. A tall macro (84 um) shares its
+# x range with no other tall one, nor with any macro on the opposite edge.
+set core_height [expr {$core_uy - $core_ly}]
+set problems {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend problems "[$inst getName] is [$inst getOrient]"
+  }
+  if {[$box yMin] != $core_ly && [$box yMax] != $core_uy} {
+    lappend problems "[$inst getName] not flush with the north or south edge"
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} {
+      continue
+    }
+    set box_a [$first getBBox]
+    set box_b [$second getBBox]
+    if {[$box_a xMin] >= [$box_b xMax] || [$box_a xMax] <= [$box_b xMin]} {
+      continue
+    }
+    set tall_a [expr {[$box_a getDY] > $core_height / 2}]
+    set tall_b [expr {[$box_b getDY] > $core_height / 2}]
+    set opposite [expr {([$box_a yMin] == $core_ly) != ([$box_b yMin] == $core_ly)}]
+    if {($tall_a && $tall_b) || (($tall_a || $tall_b) && $opposite)} {
+      lappend problems "[$first getName] and [$second getName] share an x range"
+    }
+  }
+}
+verdict macro_placement [expr {$problems eq {}}] [join $problems {, }]
+
+# KEEP-OUTS
+# The pin channel lies in front of the side that holds the signal pins, in
+# the macro's own orientation, and the halo on the other sides.
+proc pin_side {inst} {
+  set master [$inst getMaster]
+  set sum 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$mterm getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    incr count
+  }
+  set west [expr {$sum / $count < [$master getWidth] / 2.0}]
+  if {[$inst getOrient] in {MY R180}} {
+    set west [expr {!$west}]
+  }
+  return [expr {$west ? "W" : "E"}]
+}
+
+set channel [expr {round($pin_channel * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+set keepouts {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set side [pin_side $inst]
+  lappend keepouts [list $inst \
+    [expr {[$box xMin] - ($side eq "W" ? $channel : $halo)}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + ($side eq "E" ? $channel : $halo)}] [expr {[$box yMax] + $halo}]]
+}
+set intruders 0
+set example ""
+foreach inst $cells {
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout macro lx ly ux uy
+    if {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly} {
+      incr intruders
+      set example "[$inst getName] beside [$macro getName]"
+    }
+  }
+}
+verdict keepouts [expr {$intruders == 0}] "$intruders cells inside channels or halos $example"
+
+# PINS
+set die [$block getDieArea]
+set pins [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pin_box NULL
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set pin_box $box
+      set layer [[$box getTechLayer] getName]
+    }
+  }
+  if {$pin_box == "NULL"} {
+    dict set pins $name [list none 0 0 none]
+    continue
+  }
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$x <= $core_lx} {
+    set edge west
+  } elseif {$x >= $core_ux} {
+    set edge east
+  } elseif {$y <= $core_ly} {
+    set edge south
+  } else {
+    set edge north
+  }
+  dict set pins $name [list $edge $x $y $layer]
+}
+
+proc pin_group {name} {
+  foreach {group patterns} {
+    tx1    {tx1_data* tx_lclk1}
+    tx0    {tx0_data* tx_lclk0}
+    status {phy_* sb_*}
+    rx0    {rx0_data* rx_lclk0 rx0_rst_n}
+    rx1    {rx1_data* rx_lclk1 rx1_rst_n}
+    host   {core_clk core_rst_n s_axis_* m_axis_*}
+    test   {test_mode scan_en scan_in* scan_out*}
+  } {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $group
+      }
+    }
+  }
+  return other
+}
+
+set problems {}
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+dict for {name pin} $pins {
+  lassign $pin edge x y
+  set group [pin_group $name]
+  set expected [dict get {tx1 east tx0 east status east rx0 east rx1 east host west test south other none} $group]
+  if {$edge ne $expected} {
+    lappend problems "$name on the $edge edge"
+  }
+  if {[string match s_axis_* $name] && $y <= $middle} {
+    lappend problems "$name in the south half"
+  }
+  if {[string match m_axis_* $name] && $y >= $middle} {
+    lappend problems "$name in the north half"
+  }
+}
+foreach name {core_clk core_rst_n} {
+  if {[dict exists $pins $name] && abs([lindex [dict get $pins $name] 2] - $middle) > 5 * $dbu} {
+    lappend problems "$name not in the middle of the west edge"
+  }
+}
+verdict pin_sides [expr {$problems eq {}}] "[dict size $pins] pins [join [lrange $problems 0 5] {, }]"
+
+# East-edge order, north to south, with each lane clock between its data pins
+set east {}
+dict for {name pin} $pins {
+  if {[lindex $pin 0] eq "east"} {
+    lappend east [list $name [lindex $pin 2]]
+  }
+}
+set order {}
+foreach entry [lsort -integer -decreasing -index 1 $east] {
+  set group [pin_group [lindex $entry 0]]
+  if {[lindex $order end] ne $group} {
+    lappend order $group
+  }
+}
+set problems {}
+if {$order ne $east_pin_order} {
+  lappend problems "order $order"
+}
+foreach {clock data} {tx_lclk1 tx1_data tx_lclk0 tx0_data rx_lclk0 rx0_data rx_lclk1 rx1_data} {
+  set above 0
+  set below 0
+  set clock_y [lindex [dict get $pins $clock] 2]
+  dict for {name pin} $pins {
+    if {[string match $data* $name]} {
+      if {[lindex $pin 2] > $clock_y} {
+        incr above
+      } else {
+        incr below
+      }
+    }
+  }
+  if {$above != $below} {
+    lappend problems "$clock has $above data pins above and $below below"
+  }
+}
+verdict east_order [expr {$problems eq {}}] [expr {$problems eq {} ? $order : [join $problems {, }]}]
+
+# ROUTING LAYERS
+# Signals stay on M1 to M7, and M8 and M9 carry only the supplies.
+set top_signal [[$tech findLayer $signal_layer_top] getRoutingLevel]
+set limit [[$tech findLayer M7] getRoutingLevel]
+set problems {}
+if {$top_signal > $limit || [[$tech findLayer $clock_layer_top] getRoutingLevel] > $limit} {
+  lappend problems "settings reach above M7"
+}
+dict for {name pin} $pins {
+  set layer [lindex $pin 3]
+  if {$layer ne "none" && [[$tech findLayer $layer] getRoutingLevel] > $limit} {
+    lappend problems "pin $name on $layer"
+  }
+}
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    continue
+  }
+  incr wired
+  foreach shape [$wire getGeometry] {
+    set layer [$shape getTechLayer]
+    if {[$layer getRoutingLevel] > $limit} {
+      lappend problems "[$net getName] on [$layer getName]"
+      break
+    }
+  }
+}
+verdict routing_layers [expr {$problems eq {}}] \
+  "signals $signal_layer_bottom-$signal_layer_top, $wired nets wired [join [lrange $problems 0 5] {, }]"
+
+# SCAN CHAINS
+# Each chain is followed from scan_in through buffers, SI and QN to
+# scan_out, and every flop on it must share one clock domain.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver == "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[string match {*u_tx_clock_gen*u_lclk_mux*} [$cell getName]]} {
+      return [list tx_lclk $inverted]
+    }
+    if {[string match {*u_tx_clock_gen*u_lclk_q_mux*} [$cell getName]]} {
+      return [list tx_lclk_q $inverted]
+    }
+    if {[string match INV* [[$cell getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set input [$cell findITerm CLK]
+    if {$input == "NULL"} {
+      set input [$cell findITerm A]
+    }
+    if {$input == "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [list unknown 0]
+}
+
+# Next scan input or scan_out port reached from a net through buffers
+proc next_in_chain {net} {
+  set queue [list $net]
+  set found {}
+  while {$queue ne {}} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] != "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst $cells {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+
+set chain_domains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend chain_domains [expr {$chain < $scan_core_chains ? "core_clk" : [lindex {tx_lclk rx_lclk0 rx_lclk1} [expr {$chain - $scan_core_chains}]]}]
+}
+
+set problems {}
+set chained 0
+set summary {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm == "NULL" || [$bterm getNet] == "NULL"} {
+    lappend problems "scan_in\[$chain\] missing"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set domains {}
+  set seen_rising 0
+  set last_flop NULL
+  set ended ""
+  while {$length <= $scan_flops} {
+    set next [next_in_chain $net]
+    if {[llength $next] != 1} {
+      set ended "[llength $next] successors after $length flops"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      set ended $object
+      break
+    }
+    incr length
+    set last_flop $object
+    lassign [clock_domain $object] domain inverted
+    if {$domain ni $domains} {
+      lappend domains $domain
+    }
+    set falling [expr {[string match SDFL* [[$object getMaster] getName]] != $inverted}]
+    if {$falling && $seen_rising} {
+      lappend problems "chain $chain has [$object getName] falling after a rising flop"
+    }
+    set seen_rising [expr {$seen_rising || !$falling}]
+    set net [[$object findITerm QN] getNet]
+    if {$net == "NULL"} {
+      set ended "open after $length flops"
+      break
+    }
+  }
+  incr chained $length
+  if {$ended ne "scan_out\[$chain\]"} {
+    lappend problems "chain $chain ends at $ended"
+  }
+  if {$domains ne [list [lindex $chain_domains $chain]]} {
+    lappend problems "chain $chain clocked by $domains"
+  }
+  if {$last_flop != "NULL" && [string match {*stage1*} [$last_flop getName]]} {
+    lappend problems "chain $chain ends on [$last_flop getName]"
+  }
+  lappend summary $length
+}
+if {$chained != $scan_flops} {
+  lappend problems "$chained of $scan_flops scan flops on chains"
+}
+verdict scan_chains [expr {$problems eq {}}] "lengths [join $summary /] [join [lrange $problems 0 5] {, }]"
+
+if {$failures > 0} {
+  puts "$failures checks failed"
+  exit 1
+}
+puts "all checks passed"
