@@ -37,10 +37,14 @@
   ],
   "bench": {
     "top": "tb_buteo_tgx",
-    "files": ["tb/tb_buteo_tgx.sv"],
+    "files": ["model/reference_model.sv", "tb/macros/fakeram_256x128.v", "tb/macros/fakeram_256x64.v",
+              "tb/macros/fakeram7_256x32.v", "tb/link_partner.sv", "tb/tb_buteo_tgx.sv"],
     "inc": ["tb"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=core_reset", "+test=lane_reset +lane=0", "+test=lane_reset +lane=1",
+                 "+test=back_to_back", "+test=trace", "+test=backpressure", "+test=fast_partner +ppm=300",
+                 "+test=credit", "+test=descriptors", "+test=sideband", "+test=workload +ppm=-300 +skew=3 +seed=2"]
   },
   "spec": "doc/spec.rst",
   "model": "model/reference_model.sv",

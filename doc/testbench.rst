@@ -1,0 +1,204 @@
+Testbench
+=========
+
+The top-level testbench ``tb_buteo_tgx`` checks Buteo-TGX at its ports only.
+It was written from the interface description and never looks inside the
+design. It contains four parts:
+
+* Clocks and resets. ``core_clk`` comes from ``+period_ns``. The link
+  partner makes ``rx_lclk0`` and ``rx_lclk1`` at twice that period, offset by
+  ``+ppm`` (positive is fast), with lane 1 a fraction of a nanosecond apart
+  in phase. Edges are placed on an absolute time grid, so a 300 ppm offset
+  stays exact at a picosecond resolution.
+* The host driver and monitor. The driver sends command packets on
+  ``s_axis`` and keeps every command in order. The monitor takes every beat
+  of ``m_axis`` once, splits responses from event records, matches each
+  response to the oldest command, and checks its opcode, index and length.
+  It drives ``m_axis_tready`` at a random duty where a run asks for
+  backpressure, and checks that an offered beat holds until it is taken.
+* The link partner (``tb/link_partner.sv``). It receives both TX lanes on
+  ``tx_lclk0`` and ``tx_lclk1``, locks each lane, descrambles, destripes and
+  parses the transport stream, and checks every packet against the
+  descriptors and patterns that the host wrote. It sends on its own clocks a
+  stream of TS1, TS2 and data blocks, built from the looped TX packets, its
+  own packets, injected grants and bit errors. It also runs both sides of
+  the sideband.
+* The reference model (``model/reference_model.sv``). It holds the HEC, the
+  payload patterns, the lane scrambler and ordered sets, a model of the
+  return checker that predicts bytes and errors per HopID from what the
+  partner sends, and a model of the slots that gives the next packet due
+  from each HopID's descriptors.
+
+Every run ends with ``BENCH PASS`` only when no check failed. A watchdog
+ends a run that hangs with ``BENCH FAIL``. Behavioural models of the three
+fakeram macros are in ``tb/macros`` and are listed with the bench files,
+because the sign-off bench check brings models for the kit cells only.
+
+Link partner
+------------
+
+The partner locks a lane only on a whole ordered set (sync header, type,
+lane number and the ``8'h4A`` filler). A header search alone can lock
+falsely inside a TS1, because the filler byte holds the data sync pattern,
+and a period of one block keeps such a false lock stable.
+
+Training mirrors the states of the design. The partner sends TS1 until both
+lanes are locked and each has received two TS1 or TS2, and TS2 until it has
+received eight TS2 on each lane and sent eight. It then sends data blocks,
+ignores a late TS2 and returns to TS1 on a received TS1. We stop sending TS2
+after eight, not sixteen, so that none of ours reaches the design after it
+has entered ``ACTIVE``.
+
+Lane skew is given in whole blocks (``+skew``, positive makes lane 1 late).
+The phase offset goes on the early lane, so the skew in time stays just
+under the number of blocks. The specification absorbs up to three blocks,
+and the runs use one and three.
+
+A retrain leaves the TX side of the design alone, so a TX packet cut by
+ordered sets continues in the first data blocks after them. The partner
+follows the stream across the ordered sets. A core reset, seen as
+``phy_tx_enable`` falling, starts the parse afresh.
+
+Checks in every run
+-------------------
+
+* Every TX packet has a good HEC, ``pdf`` 1, zero reserved bits and the
+  length, sequence number and payload of the next packet due on its HopID.
+  A packet on an unbound HopID, or after its descriptors are done, fails.
+* Every response matches its command in order, with the right length for
+  its opcode and status. Every event record is two dwords.
+* ``m_axis_tkeep`` is ``4'hF`` with every beat.
+* While ``core_rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are
+  low from the third ``core_clk`` edge of the reset on.
+* At the end no command is left unanswered.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic
+     - checks
+   * - ``test=workload``
+     - one slot with credit limit 1 and a grant per packet, then four
+       slots (priorities 7, 4, 4 and 1, weights 1 and 3, one with a gap of
+       700 cycles) looped back for 23,100 cycles
+     - ``FIGURE grant_to_eligible_cycles`` (largest pick minus grant
+       timestamp, at most 6), ``FIGURE tx_throughput_pct`` and
+       ``FIGURE rx_throughput_pct`` (at least 96.9), the weighted runs in
+       TX order, the starved low-priority slot and its 20 packets after the
+       others stop, the gap, exact counters, ``RX_DWORDS`` and ``TX_DWORDS``
+   * - ``test=core_reset``
+     - one slot, the partner stream and host reads under 50% backpressure,
+       reset asserted 0.85 of a cycle after an edge with beats offered both
+       ways
+     - handshakes low from the third edge, first command accepted at once
+       and answered after the sweep with zero counters, ``STATUS``,
+       ``TIMESTAMP``, register reset values, path entries cleared, patterns
+       kept, traffic and exact counters after retraining
+   * - ``test=lane_reset +lane=0``, ``+lane=1``
+     - one slot and the partner stream, then the lane clock stopped, the
+       lane reset asserted and released on the first edge after restart
+     - link events ``ACTIVE`` to ``TS1`` to ``ACTIVE``, no header error and
+       no payload error across the cut, TX traffic resumes, exact counters
+       afterwards
+   * - ``test=back_to_back``
+     - one HopID looped at 2 dwords (300 packets) then 65 dwords (40), then
+       3,000 partner packets, half of them header-only, over ten HopIDs,
+       then one HopID at full rate at 2, 65 and mixed lengths
+     - 11,440 bytes and no error on the looped HopID, exact counters on
+       every HopID, ``RX_DWORDS`` delta equal to the dwords sent
+   * - ``test=trace``
+     - 2-dword packets for about 3,000 cycles with ``trace_enable``
+     - both banks closed after 1,400 cycles, 256 entries in each closed
+       bank, every entry equal to a sent header and its first dword, in
+       order and with rising timestamps, grant flags, logged plus
+       ``TRACE_OVERFLOW`` equal to the headers sent
+   * - ``test=backpressure``
+     - ``m_axis_tready`` high 15% of cycles, 300 commands with known
+       answers and a looping descriptor chain with done events
+     - link events at start-up in order, every response value, descriptor
+       events in order, seen plus ``EVENT_OVERFLOW`` equal to the
+       descriptors done
+   * - ``test=fast_partner +ppm=300``
+     - the partner 300 ppm fast sending its own full-rate stream on eight
+       HopIDs for 100,000 cycles
+     - exact counters, no header error, ``RX_DWORDS`` delta, no retraining
+   * - ``test=credit``
+     - header-only packets with limit 8 and 300 grants of one credit,
+       rebinding, a grant sweep, host expected-entry writes, injected
+       errors
+     - exactly 308 packets, unbind and rebind ``REFUSED`` with credit out,
+       ``OK`` once it is back, a rewrite refused only for a short, unbroken
+       range of grant offsets, one sequence error for a host write during a
+       packet stream, no error for new seeds written during and after the
+       packet before, seven injected errors counted, a bad-HEC grant in
+       ``HEADER_ERRORS``, an unmatched grant in ``GRANT_UNMATCHED`` and as
+       event 5
+   * - ``test=descriptors``
+     - a three-descriptor chain, a gap of 300, a long descriptor stopped and
+       restarted
+     - seven chain packets and two done events in order, ``START_SLOT``
+       refused unbound and running, packet spacing, nothing after
+       ``STOP_SLOT``, memory read-back, ``BAD_COMMAND``, ``BAD_KEEP``,
+       ``REFUSED`` on read-only registers
+   * - ``test=sideband``
+     - bit time 16 cycles, requests from the partner and from the host
+     - identification, link state, scratch write and read, a repeated
+       sequence bit answered with the previous response, a bad checksum
+       dropped, unknown address and type, answers within 4 bit times, a
+       retry after a dropped frame, a bad answer and a wrong sequence bit
+       dropped, ``TIMEOUT`` after four frames, requests from both ends at
+       once, ``LANE_INIT`` retraining
+   * - ``test=workload +ppm=-300 +skew=3 +seed=2``
+     - the workload with the partner 300 ppm slow and lane 1 three blocks
+       late
+     - as the workload
+
+Review findings and cases
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding or case
+     - run
+   * - R1, back-to-back packets of one HopID at 2 and 65 dwords
+     - ``test=back_to_back``
+   * - R2, trace banks under short packets
+     - ``test=trace``
+   * - R3, random egress backpressure
+     - ``test=backpressure``, and the monitor in every run
+   * - R4, a far end 300 ppm fast at full rate
+     - ``test=fast_partner +ppm=300``
+   * - R10, core reset between clock edges
+     - ``test=core_reset``
+   * - R11, lane reset with its clock stopped
+     - ``test=lane_reset +lane=0`` and ``+lane=1``
+   * - R12, counter read in the first cycle the sweep allows
+     - ``test=core_reset``
+   * - R13, grant to eligibility from the ports
+     - ``test=workload``
+   * - header-only packets back to back on different HopIDs
+     - ``test=back_to_back``
+   * - core reset asserted late in a cycle
+     - ``test=core_reset``
+   * - slot HopID change with credit out or a grant in flight
+     - ``test=credit``
+   * - host seed write during a packet of that HopID
+     - ``test=credit``
+
+Limits
+------
+
+* The deskew FIFO levels and the pick of each cycle are not visible at the
+  ports. We check the outcome instead: no loss, exact counters and the
+  order of packets on the lanes.
+* Whether a grant and a pick met in one cycle is inferred from the count of
+  packets, which is exact only if both apply.
+* The refusal for a grant in flight is found by sweeping the grant against
+  the command, so its exact window is not checked.
+* The partner answers sideband requests one bit time after their stop bit.
+  Other answer delays are not tried.
