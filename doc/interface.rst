@@ -315,6 +315,11 @@ From ``TS1`` or ``TS2``, 65,536 cycles without progress return the trainer to
 ``link_enable`` goes to ``DISABLED`` from any state. ``phy_tx_enable`` and
 ``phy_rx_enable`` are both ``2'b11`` in every state but ``DISABLED``.
 
+A packet that the TX framer is sending when the link leaves ``ACTIVE`` is
+cut there and never resumed, because the far end's checker ends it at the
+cut. Packets that were picked but not yet started are sent whole once the
+link is ``ACTIVE`` again. The credit of a cut packet stays spent.
+
 Deskew. Each lane's received data blocks enter a deskew FIFO. The first data
 block after the last TS2 on each lane marks the alignment point, and the
 merge reads both FIFOs together from there on. In ``ACTIVE`` the merge

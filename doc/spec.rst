@@ -140,8 +140,10 @@ clears lane 0's block sync, descrambler and deskew FIFO. Lane 0 loses block
 lock, so an ``ACTIVE`` link goes to ``TS1`` with a link event. A packet cut
 off in the checker is ended at the cut, and its received dwords are checked,
 counted and written back as at a normal end. The missing payload is not
-counted as errors. Slots, credits, configuration, counters, trace, lane 1 and
-the TX side are untouched.
+counted as errors. Slots, credits, configuration, counters, trace and lane 1
+are untouched. On the TX side the packet being sent when the link leaves
+``ACTIVE`` is cut and dropped, so that the far end's checker, which ends it
+at the cut, sees a header as the first dword after retraining.
 
 The first access after release is a word at the lane 0 pins on the first
 ``rx_lclk0`` edge. Neither side of the buffer moves its pointer until both

@@ -1,6 +1,6 @@
 // Buteo-TGX top level: USB4 Gen 3 x2 traffic generator and exerciser.
 module buteo_tgx #(
-    parameter N_SLOTS = 32
+    parameter N_SLOTS = 16
 ) (
     // CORE CLOCK AND RESET
     input  wire        core_clk,
@@ -60,6 +60,7 @@ module buteo_tgx #(
     wire rx1_rst_sync_n;
     reg  core_reset_stage;
     reg  core_reset;        // synchronous reset of the core_clk domain
+    reg  handshake_reset;   // copy of core_reset placed at the host pins
     wire tx_lclk;
     wire tx_lclk_q;
 
@@ -75,6 +76,7 @@ module buteo_tgx #(
     always @(posedge core_clk) begin
         core_reset_stage <= ~core_rst_sync_n;
         core_reset       <= core_reset_stage;
+        handshake_reset  <= core_reset_stage;
     end
 
     reset_sync u_tx_reset_sync (
@@ -469,6 +471,8 @@ module buteo_tgx #(
 
     // TX FRAMER
     wire        lane_ready;
+    wire        tx_os_sent;
+    wire        tx_os_slot;
     wire [31:0] tx_dword;
     wire        host_pattern_valid;
     wire        host_pattern_write;
@@ -498,6 +502,7 @@ module buteo_tgx #(
         .host_pattern_ready (host_pattern_ready),
         .host_pattern_done  (host_pattern_done),
         .host_pattern_rdata (host_pattern_rdata),
+        .ordered_set_slot   (tx_os_slot),
         .lane_ready         (lane_ready),
         .tx_dword           (tx_dword),
         .tx_dwords          (tx_dwords)
@@ -505,7 +510,6 @@ module buteo_tgx #(
 
     // TX LANES
     wire [1:0] tx_os_request;
-    wire       tx_os_sent;
 
     tx_lane #(
         .SEED (23'h1DBFBC)
@@ -516,6 +520,7 @@ module buteo_tgx #(
         .ready       (lane_ready),
         .os_request  (tx_os_request),
         .os_sent     (tx_os_sent),
+        .os_slot     (tx_os_slot),
         .lane_number (8'd0),
         .test_mode   (test_mode),
         .tx_lclk     (tx_lclk),
@@ -534,6 +539,7 @@ module buteo_tgx #(
         .ready       (),
         .os_request  (tx_os_request),
         .os_sent     (),
+        .os_slot     (),
         .lane_number (8'd1),
         .test_mode   (test_mode),
         .tx_lclk     (tx_lclk),
@@ -759,9 +765,11 @@ module buteo_tgx #(
     // HANDSHAKE GATES
     // Both handshakes drop one cycle before the registers behind them take
     // the synchronous reset, so no transfer is counted by the host while
-    // the logic is in reset.
-    assign s_axis_tready = s_axis_tready_raw & ~core_reset;
-    assign m_axis_tvalid = m_axis_tvalid_raw & ~core_reset;
+    // the logic is in reset. The gates use their own copy of core_reset,
+    // placed at the west pins, because the shared one is buffered across
+    // the die and left no room in the 280 ps port budget.
+    assign s_axis_tready = s_axis_tready_raw & ~handshake_reset;
+    assign m_axis_tvalid = m_axis_tvalid_raw & ~handshake_reset;
 
     // SCAN
     // Chains are stitched after placement; the outputs are driven then.

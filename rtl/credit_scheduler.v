@@ -557,7 +557,7 @@ module credit_scheduler #(
     // and an eligible slot must then be picked unless picks are held.
     generate
         for (slot = 0; slot < N_SLOTS; slot = slot + 1) begin : g_grant_check
-            grant_to_eligible: assert property (@(posedge core_clk) disable iff (core_reset)
+            grant_to_eligible: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
                 !($past(grant_match[slot], 3) && $past(grant_count != 8'd0, 3) && $past(limit_nonzero[slot], 3)
                   && $past(work_if_idle[slot], 2) && !$past(pick_vector[slot], 2)
                   && $past(work_if_idle[slot], 1) && !$past(pick_vector[slot], 1))
@@ -565,7 +565,7 @@ module credit_scheduler #(
         end
     endgenerate
 
-    pick_onehot_check: assert property (@(posedge core_clk) disable iff (core_reset)
+    pick_onehot_check: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
         ((pick_vector & (pick_vector - 1'b1)) == {N_SLOTS{1'b0}}) && (pick_valid == |pick_vector));
 
 endmodule

@@ -452,25 +452,13 @@ module host_egress #(
     end
 
     // ASSERTIONS
-    reg        stalled;
-    reg [31:0] stalled_data;
-    reg        stalled_last;
+    // Checks wait until the reset is known, so four-state runs stay quiet
+    // before the first reset edge.
+    held_on_stall: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+        !$past(m_axis_tvalid & !m_axis_tready)
+        || (m_axis_tvalid && (m_axis_tdata == $past(m_axis_tdata)) && (m_axis_tlast == $past(m_axis_tlast))));
 
-    always @(posedge core_clk) begin
-        if (core_reset) begin
-            stalled      <= 1'b0;
-            stalled_data <= 32'd0;
-            stalled_last <= 1'b0;
-        end else begin
-            stalled      <= m_axis_tvalid & !m_axis_tready;
-            stalled_data <= m_axis_tdata;
-            stalled_last <= m_axis_tlast;
-            if (stalled) begin
-                assert (m_axis_tvalid & (m_axis_tdata == stalled_data) & (m_axis_tlast == stalled_last));
-            end
-            assert (!(push & queue_full));
-            assert (event_count <= 4'd8);
-        end
-    end
+    queue_never_overrun: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+        !(push & queue_full) && (event_count <= 4'd8));
 
 endmodule

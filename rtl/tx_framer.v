@@ -21,6 +21,7 @@ module tx_framer #(
     output wire                       host_pattern_done,
     output wire [63:0]                host_pattern_rdata,
 
+    input  wire                       ordered_set_slot,
     input  wire                       lane_ready,
     output wire [31:0]                tx_dword,
     output wire [31:0]                tx_dwords
@@ -316,6 +317,14 @@ module tx_framer #(
             seq_dword     <= 32'd0;
             tx_dword_q    <= 32'd0;
             tx_data_q     <= 1'b0;
+        end else if (ordered_set_slot) begin
+            // A packet cut by retraining is dropped at the first ordered
+            // set, not resumed, because the far end's checker ends it there.
+            // The lane takes no data in ordered-set slots, so every data
+            // block before the cut still carries the packet's own dwords.
+            phase      <= PHASE_HEADER;
+            tx_dword_q <= 32'd0;
+            tx_data_q  <= 1'b0;
         end else if (lane_ready) begin
             case (phase)
                 PHASE_SEQ: begin
