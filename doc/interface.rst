@@ -307,7 +307,7 @@ Lane initialization and link states
    * - ``ACTIVE``
      - 4
      - data blocks
-     - a lane loses block lock, receives an ordered set, or is reset; or ``link_enable`` is cleared
+     - a lane loses block lock, receives an ordered set other than TS2, or is reset; or ``link_enable`` is cleared
 
 From ``TS1`` or ``TS2``, 65,536 cycles without progress return the trainer to
 ``TS1`` and increment ``TRAIN_RETRIES``. Leaving ``ACTIVE`` for any reason but
@@ -319,6 +319,14 @@ A packet that the TX framer is sending when the link leaves ``ACTIVE`` is
 cut there and never resumed, because the far end's checker ends it at the
 cut. Packets that were picked but not yet started are sent whole once the
 link is ``ACTIVE`` again. The credit of a cut packet stays spent.
+
+Block lock. The receiver slips one bit at a time until it has seen 16
+consecutive valid sync headers that include at least one complete ordered
+set (right type and filler), and loses lock after 4 invalid headers within
+64 blocks. A run of data headers alone never locks, because the filler byte
+``8'h4A`` holds both sync header patterns and a stream of ordered sets shows
+valid headers at many wrong offsets. A TS2 received in ``ACTIVE`` is
+ignored, since the far end can still be finishing its own TS2 phase.
 
 Deskew. Each lane's received data blocks enter a deskew FIFO. The first data
 block after the last TS2 on each lane marks the alignment point, and the
@@ -363,7 +371,8 @@ Request types: 1 read, 2 write, 3 ``LANE_INIT``. Response status: 0 done,
 most one request of its own outstanding.
 
 Requester. A request from the host (command ``SB_REQUEST``) is sent with the
-requester's sequence bit, which toggles after every completed transaction. A
+requester's sequence bit, which toggles after every completed transaction (a
+transaction that ends in ``TIMEOUT`` is not completed and leaves it). A
 response must start within ``SB_TIMEOUT`` bit times (reset value 64) of the
 request's last stop bit. Otherwise the identical request is sent again, up
 to three retries, after which the command completes with status
@@ -373,7 +382,9 @@ outstanding request, or whose checksum fails, is dropped.
 Responder. A request with a bad checksum is dropped. A request with the same
 sequence bit as the previous request that was answered gets the previous
 response again, without acting a second time. Any other request is acted on
-and answered within 4 bit times.
+and answered within 4 bit times, or, when a frame of our own is being sent,
+right after that frame's stop bit. A write to a read-only address is
+answered with status 1 and the data echoed.
 
 Sideband registers, which the partner reaches:
 
@@ -395,6 +406,7 @@ Sideband registers, which the partner reaches:
 
 A ``LANE_INIT`` request with ``link_enable`` = 1 restarts lane initialization
 at ``TS1`` (or ``WAIT_PHY`` from ``DISABLED``) and is answered with status 0.
+With ``link_enable`` = 0 it is answered with status 0 and does nothing.
 
 Host command packets
 --------------------

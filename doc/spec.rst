@@ -271,11 +271,15 @@ other core cycle carries a valid word and 300 ppm costs nothing.
 ``lane_reset_core`` is high in ``core_clk`` while the lane is in reset or
 its buffer is being flushed, and every later RX unit clears on it.
 
-Block sync slips one bit at a time until 16 consecutive valid headers lock
-it, and loses lock after 4 invalid headers within 64 blocks. It passes blocks
+Block sync slips one bit at a time until 16 consecutive valid headers,
+with at least one complete ordered set among them, lock it, and loses lock
+after 4 invalid headers within 64 blocks. The ordered set is needed because
+the filler byte holds both sync header patterns, so a TS1 stream shows valid
+headers at about 28 wrong offsets. It passes blocks
 only while locked. The descrambler reloads its seed on every ordered set and
 lane reset and has a registered output. The merge keeps a deskew FIFO of at
-least four data blocks per lane, flushed on that lane's ordered set or
+five data blocks per lane (the head block keeps its entry while its eight
+dwords leave), flushed on that lane's ordered set or
 reset. It reads one block from each lane together and emits their eight
 dwords at up to one a cycle. ``aligned`` is high once both lanes have had data
 blocks since their last ordered set and neither FIFO has overflowed. Every
@@ -349,8 +353,11 @@ cycles. The framer starts a packet in the cycle after the previous one ends,
 and header-only packets can go every ready cycle, because the scheduler picks
 once a cycle and ``work_if_picked`` lets a slot with a gap of 0 or 1 go again
 at once. The RX path takes a dword every cycle, more than the 32.0096 per 33
-cycles of a far end 300 ppm fast. Four blocks of deskew FIFO absorb up to
-three blocks (about 20 ns) of lane-to-lane skew.
+cycles of a far end 300 ppm fast. Five blocks of deskew FIFO absorb up to
+three blocks (about 20 ns) of lane-to-lane skew. Skew beyond that overflows
+the FIFO and drops ``aligned`` without delivering a wrong dword, but the
+link stays ``ACTIVE`` with no RX data, which only the host sees in
+``STATUS``.
 
 Timing budgets
 --------------
