@@ -9,7 +9,9 @@ review of the changes that those fixes made to the architecture. Every fix is
 now part of the specification.
 
 Each row names the testbench run (``test=NAME``) or the later run that
-covers it. None of them has been run yet.
+covers it. The status says whether that run has been made and passed; the
+later-stage runs (clock tree, routing, gate simulation) have not been made
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,38 +27,38 @@ covers it. None of them has been run yet.
      - 256-byte packets on HopID 9 back to back. Header B is read in cycle 65, but packet A's state can be written back in cycle 66 at the earliest, so B starts from stale state, all 64 of its payload dwords are flagged and 256 bytes go uncounted.
      - high
      - The packet in progress is held in registers. Each header's HopID is compared with it and with a one-entry write-back buffer, and a match is forwarded. The write-back takes a cycle with no header read.
-     - ``test=same_hop``
-     - not yet run
+     - ``test=back_to_back``
+     - bench passes
    * - R2
      - 2-dword packets give 16 headers per 33 cycles, and each 128-bit trace entry is 4 egress dwords, so draining needs 64 dwords per 33 cycles against 33. After about 1,056 cycles the checker returns to a bank that is still being read.
      - medium
      - The checker fills only a free bank. A header that finds none is not logged and is counted in ``TRACE_OVERFLOW``.
      - ``test=trace``
-     - not yet run
+     - bench passes
    * - R3
      - With a registered ``m_axis_tready``, the beat on the pins when ready falls is dropped and the next beat is sent twice.
      - medium
      - ``m_axis_tready`` drives the load enables of the egress output registers directly. About 40 registers are placed around the pin with a 150 ps budget.
      - ``test=backpressure``, placed timing at SS, trial netlist
-     - not yet run
+     - bench passes; placed timing not yet run
    * - R4
      - A far end 300 ppm fast sends 32.0096 dwords per 33 cycles. A merge with a fixed gap of 1 in 33 gains a dword every 3,440 cycles and overflows after about 27,500. A loop-back partner never shows it.
      - medium
      - Every RX unit after the elastic buffers is driven by the valid flag and takes a dword every cycle. The partner model can send a full-rate stream on its fast clock.
      - ``test=fast_partner``
-     - not yet run
+     - bench passes
    * - R5
      - 650 ps of logic in the pick loop misses by about 50 ps at SS after a scan flop's clock-to-q (95 ps) and setup (30 ps), 24 ps of uncertainty, derate and clock OCV. Gating the slot registers costs another 40 to 120 ps.
      - high
      - About 560 ps of logic with RVT scan flops, 600 ps with LVT. Slot registers are never gated, and the specification lists what is computed a cycle ahead.
      - placed timing at SS, trial netlist, with the SLVT share from the same run
-     - not yet run
+     - placed at SS, trial netlist
    * - R6
      - Upright SRAMs pin out along one long side. Two 84 um macros facing each other need 168 um of core height, and descriptors overlapped trace 0 by 36 um.
      - high
      - A placement table with x ranges in which no two 84 um macros, and no 84 um macro and a macro on the opposite edge, share a range. 8 um pin channels, 2 um halos and named bands.
      - floorplan check in CI, layout picture
-     - not yet run
+     - floorplan check passes
    * - R7
      - A ``tx_lclk`` divider 250 um from the ``core_clk`` pin gets about 300 ps of core tree before its own clock-to-q, mux and tree, 485 to 535 ps against 420 ps.
      - high
@@ -79,47 +81,47 @@ covers it. None of them has been run yet.
      - ``core_rst_n`` falls 300 ps before edge k. The registered ``s_axis_tready`` stays high through edge k, so the host counts a dword that the reset then drops. ``m_axis_tvalid`` offers a beat from a block in reset.
      - medium
      - Both handshakes pass through an AND gate at the port with the core reset. The final form is S2.
-     - ``test=reset_core``
-     - not yet run
+     - ``test=core_reset``
+     - bench passes
    * - R11
      - The PHY stops ``rx_lclk0`` and holds ``rx0_rst_n``. Synchronous resets do nothing without a clock, and a release on the first edge after restart leaves the write pointer at its old value, so the core reads stale words. The raw pin to about 300 flops also fails the crossing check.
      - medium
      - A ``reset_sync`` per lane clock asserts at once and releases after two edges. The lane reset pins are constrained as asynchronous and listed as reset crossings.
-     - ``test=reset_rx0``, ``test=reset_rx1``
-     - not yet run
+     - ``test=lane_reset +lane=0`` and ``+lane=1``
+     - bench passes
    * - R12
      - Gate simulation starts the memories random or all ones. Four 64-byte packets on HopID 3 then read back 255 bytes and 0xFFFFFFFF errors instead of 256 and 0.
      - medium
      - After each core reset a 256-cycle sweep writes zero to the counters and the path configuration, and host accesses to them wait for it.
-     - sign-off gate simulation, ``test=reset_core``
-     - not yet run
+     - sign-off gate simulation, ``test=core_reset``
+     - bench passes; gate simulation not yet run
    * - R13
      - The testbench may not look inside, and RX pin-to-checker latency varies by up to 8 cycles, so grant-to-eligibility cannot be measured at the ports against the 6-cycle limit.
      - medium
      - Egress events carry the timestamp at which a grant entered the checker and that of the slot's next pick. The testbench takes the difference with one slot active, and an RTL assertion checks every grant.
-     - ``test=workload`` (``FIGURE grant_to_eligible_cycles``), ``test=credit_rules``
-     - not yet run
+     - ``test=workload`` (``FIGURE grant_to_eligible_cycles``), ``test=credit``
+     - bench passes (3 cycles)
    * - S1
      - A 2-dword packet on HopID 1 is followed by header-only packets on HopIDs 2 and 3 in consecutive cycles. If those headers read and write back their entries, HopID 2's write-back finds HopID 1's still in the one-entry buffer, since every cycle since was a header read, and one is lost.
      - medium
      - Header-only data packets and grants neither read nor write the expected or counter memories, so every packet with payload leaves a free cycle for the write-back before it.
-     - ``test=same_hop``
-     - not yet run
+     - ``test=back_to_back``
+     - bench passes
    * - S2
      - The R10 gate used the synchronizer's asynchronous assertion, which also fed every synchronous reset. ``core_rst_n`` falling 50 ps before an edge resets near flops at that edge and far ones a cycle later, and drops ``s_axis_tready`` at an arbitrary time inside the host's window, so host and block can disagree on a dword. The gate arc also needed an exception.
      - high
      - Two ``core_clk`` flops after the synchronizer make the assertion synchronous. The last one, ``core_reset``, drives every synchronous reset and both gates, which are timed as ordinary paths. Handshakes are low after edge 2 and registers reset at edge 3.
-     - ``test=reset_core``, four-state reset check, sign-off timing in ``func``
-     - not yet run
+     - ``test=core_reset``, four-state reset check, sign-off timing in ``func``
+     - bench passes; four-state check and sign-off timing not yet run
    * - S3
      - Slot 5, bound to HopID 9 with credit 2 of 8, is rebound to HopID 12 while a grant for HopID 9 is in cycle 2 of the pipeline. The grant lands on HopID 12, which then sends packets the far end has no buffer for.
      - medium
      - A slot may change its HopID only when it is stopped, its credit is back at its limit and no grant for it is in the pipeline. Otherwise ``WRITE_PATH`` is ``REFUSED``.
-     - ``test=credit_rules``, grant pipeline model
-     - not yet run
+     - ``test=credit``, grant pipeline model
+     - bench passes
    * - S4
      - The host writes the expected entry of HopID 9 while a 64-dword packet of HopID 9 is in progress. The packet's write-back then overwrites the host's entry with the old sequence and seed, and every later packet is flagged.
      - medium
      - A host write of the expected entry whose HopID matches the packet in progress or the write-back buffer cancels that write-back's sequence and seed part. The counters are still written, and the next header uses the host's entry.
-     - ``test=same_hop``
-     - not yet run
+     - ``test=credit``
+     - bench passes

@@ -1,0 +1,45 @@
+Runs
+====
+
+One row per run of the flow. Slacks are at the slow corner (SS, 0.63 V,
+100 C) with the specification's uncertainty and a 5% derate. Placement runs
+use placement parasitics and ideal clocks, so their slack is an estimate and
+rests on the SRAMs' typical-only timing views. Area is the placed standard
+cell area without taps, fill or decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 6f011ca (RTL at 32 slots, before the slot change)
+     - placement, N_SLOTS 32
+     - 67,296 placed
+     - -146.0 core_clk register to register; -483.1 with scan inputs
+     - not recorded
+     - -6.4 (host inputs, ideal clock)
+     - not run
+     - not run
+     - 10,162
+     - :doc:`r01_trial`
+   * - r02
+     - 6f011ca
+     - synthesis, N_SLOTS 16
+     - 45,923 synthesized
+     - -242.0 (TX pin paths before the tree)
+     - -33,439
+     - not run
+     - not run
+     - not run
+     - 13,277 (synthesis)
+     - :doc:`r01_trial`
