@@ -379,6 +379,15 @@ to three retries, after which the command completes with status
 ``TIMEOUT``. A response whose sequence bit or address does not match the
 outstanding request, or whose checksum fails, is dropped.
 
+After a ``TIMEOUT`` the requester cannot know whether the far end acted on
+the request, so the two sequence bits may be out of step. The next host
+request is then preceded by a read of address ``8'h00`` with the unchanged
+sequence bit. Any good response with that bit, whatever its address, puts
+both ends back in step, and the host's request follows with the toggled bit.
+If that read times out too, the host's command completes with ``TIMEOUT``.
+A responder whose partner may be sending a frame of its own answers within
+about 54 bit times, so ``SB_TIMEOUT`` should be at least 60.
+
 Responder. A request with a bad checksum is dropped. A request with the same
 sequence bit as the previous request that was answered gets the previous
 response again, without acting a second time. Any other request is acted on
@@ -697,7 +706,13 @@ credit limit, setting its credit to the limit and its sequence number to 0.
 ``REFUSED``, and neither writes the memory nor changes the slot, when the
 slot is bound to another HopID or is running, or when the slot is bound and
 its credit is below its limit or a grant to it is in the checker's pipeline.
-Rewriting the entry of the slot's own HopID follows the same rule.
+Rewriting the entry of the slot's own HopID follows the same rule. A ``WRITE_PATH`` that gives a bound HopID another slot moves it: the
+old slot is unbound and the new one bound, and both must pass the rule, so
+a HopID is never bound to two slots. "A grant to it in the checker's
+pipeline" covers a decoded grant with the slot's HopID that has not yet been
+matched, and the matched grants not yet added to its credit. A slot whose
+registered eligibility is high counts as running, which covers a pick in
+the cycle of an unbind right after ``STOP_SLOT``.
 
 Descriptors. ``START_SLOT`` sets a bound slot running at a descriptor.
 While running, the slot sends ``packet count`` data packets of the

@@ -488,6 +488,11 @@ module link_trainer (
     // REQUESTER
     // The request is sent again, unchanged, when no response has started
     // within sb_timeout bit times of its last stop bit, up to three times.
+    // After a time-out the far end may or may not have acted on the request,
+    // so the sequence bits are out of step. The next host request is then
+    // preceded by a read of address 0 with the unchanged bit, and any good
+    // response with that bit, whatever its address, brings both ends back in
+    // step before the real request is sent with the toggled bit.
     localparam [1:0] REQ_IDLE = 2'd0;
     localparam [1:0] REQ_SEND = 2'd1;
     localparam [1:0] REQ_WAIT = 2'd2;
@@ -498,13 +503,18 @@ module link_trainer (
     reg  [7:0]  request_address_held;
     reg  [7:0]  request_data_held;
     reg  [1:0]  retry_count;
+    reg         out_of_step;
+    reg         probing;
+    reg  [3:0]  host_type_held;
+    reg  [7:0]  host_address_held;
+    reg  [7:0]  host_data_held;
     reg  [15:0] wait_cycles;
     reg  [15:0] wait_bits;
     wire        response_match;
     wire        response_late;
 
     assign sb_request_ready = (request_state == REQ_IDLE);
-    assign response_match   = response_received & frame_in_time & (request_state == REQ_WAIT) & (frame_seq == request_seq_bit) & (frame_byte2 == request_address_held);
+    assign response_match   = response_received & frame_in_time & (request_state == REQ_WAIT) & (frame_seq == request_seq_bit) & (probing | (frame_byte2 == request_address_held));
     assign response_late    = (request_state == REQ_WAIT) & (wait_bits >= sb_timeout) & ~(frame_active & frame_in_time);
 
     always @(posedge core_clk) begin
@@ -529,6 +539,11 @@ module link_trainer (
             request_address_held <= 8'd0;
             request_data_held    <= 8'd0;
             retry_count          <= 2'd0;
+            out_of_step          <= 1'b0;
+            probing              <= 1'b0;
+            host_type_held       <= 4'd0;
+            host_address_held    <= 8'd0;
+            host_data_held       <= 8'd0;
             wait_cycles          <= 16'd0;
             wait_bits            <= 16'd0;
             sb_response_valid    <= 1'b0;
@@ -541,10 +556,20 @@ module link_trainer (
                 REQ_IDLE: begin
                     if (sb_request_valid) begin
                         request_state        <= REQ_SEND;
-                        request_type_held    <= sb_request_type;
-                        request_address_held <= sb_request_address;
-                        request_data_held    <= sb_request_data;
                         retry_count          <= 2'd0;
+                        probing              <= out_of_step;
+                        host_type_held       <= sb_request_type;
+                        host_address_held    <= sb_request_address;
+                        host_data_held       <= sb_request_data;
+                        if (out_of_step) begin
+                            request_type_held    <= SB_READ;
+                            request_address_held <= 8'h00;
+                            request_data_held    <= 8'h00;
+                        end else begin
+                            request_type_held    <= sb_request_type;
+                            request_address_held <= sb_request_address;
+                            request_data_held    <= sb_request_data;
+                        end
                     end
                 end
                 REQ_SEND: begin
@@ -563,7 +588,16 @@ module link_trainer (
                     end else begin
                         wait_cycles <= wait_cycles + 16'd1;
                     end
-                    if (response_match) begin
+                    if (response_match & probing) begin
+                        request_state        <= REQ_SEND;
+                        request_seq_bit      <= ~request_seq_bit;
+                        out_of_step          <= 1'b0;
+                        probing              <= 1'b0;
+                        retry_count          <= 2'd0;
+                        request_type_held    <= host_type_held;
+                        request_address_held <= host_address_held;
+                        request_data_held    <= host_data_held;
+                    end else if (response_match) begin
                         request_state       <= REQ_IDLE;
                         request_seq_bit     <= ~request_seq_bit;
                         sb_response_valid   <= 1'b1;
@@ -572,6 +606,8 @@ module link_trainer (
                         sb_response_timeout <= 1'b0;
                     end else if (response_late) begin
                         if (retry_count == 2'd3) begin
+                            out_of_step         <= 1'b1;
+                            probing             <= 1'b0;
                             request_state       <= REQ_IDLE;
                             sb_response_valid   <= 1'b1;
                             sb_response_status  <= 4'd0;
