@@ -187,6 +187,31 @@ foreach pattern {s_axis_* m_axis_* tx0_data* tx_lclk0 tx1_data* tx_lclk1 rx0_dat
 }
 
 set io_cells {}
+
+# HANDSHAKE RESET
+# handshake_reset gates both s_axis_tready and m_axis_tvalid, whose pins
+# stand a few rows apart, so it goes midway between them ahead of the
+# search, which then places each gate at its own pin.
+set handshake_y 0
+foreach port_name {s_axis_tready m_axis_tvalid} {
+  set pin_box [[$block findBTerm $port_name] getBBox]
+  incr handshake_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 4}]
+}
+set handshake_reset {}
+foreach inst [$block getInsts] {
+  if {[regexp {^handshake_reset(\$|$)} [$inst getName]]} {
+    lappend handshake_reset $inst
+  }
+}
+if {[llength $handshake_reset] != 1} {
+  utl::error FLW 23 "[llength $handshake_reset] instances match handshake_reset"
+}
+if {![place_inward $handshake_reset $handshake_y west]} {
+  utl::error FLW 24 "no room for handshake_reset beside the host handshake pins"
+}
+$handshake_reset setDoNotTouch 1
+lappend io_cells $handshake_reset
+
 foreach port_name $io_ports {
   set bterm [$block findBTerm $port_name]
   set pin_box [$bterm getBBox]
@@ -219,4 +244,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# PIN REGISTER THRESHOLD
+# Repair may not touch the fixed pin cells, so their RVT registers take the
+# LVT flop of the same size here. The DDR outputs leave only about 100 ps
+# for clock-to-output and the data mux.
+set swapped_registers 0
+foreach inst $io_cells {
+  set master_name [[$inst getMaster] getName]
+  if {![is_register $inst] || ![regsub {_ASAP7_75t_R$} $master_name _ASAP7_75t_L fast_name]} {
+    continue
+  }
+  set fast_master [[ord::get_db] findMaster $fast_name]
+  if {$fast_master == "NULL"} {
+    continue
+  }
+  $inst setDoNotTouch 0
+  if {[$inst swapMaster $fast_master]} {
+    incr swapped_registers
+  }
+  $inst setDoNotTouch 1
+}
+
 utl::info FLW 21 "[llength $io_cells] cells fixed beside the host, PHY and clock pins"
+utl::info FLW 25 "$swapped_registers pin registers moved from RVT to LVT"

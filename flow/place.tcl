@@ -1,6 +1,7 @@
 source flow/settings.tcl
 
 set flow_dir $::env(FLOW_DIR)
+file mkdir $flow_dir/reports
 read_db $flow_dir/1_floorplan.odb
 source flow/platform.tcl
 set_dont_use $dont_use_cells
@@ -45,6 +46,7 @@ source flow/scan_stitch.tcl
 # REPAIR
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left $detail_padding_sites -right $detail_padding_sites

@@ -67,6 +67,58 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SLACK BY CLOCK
+# Ends are sorted by their capture clock. Scan inputs and the forwarded
+# clock outputs count in the first table, so the second, register to
+# register, is the one that placement can be judged by.
+proc slack_by_clock {args} {
+  set result [dict create]
+  foreach path [find_timing_paths -path_delay max -endpoint_path_count 1 {*}$args] {
+    set clock [get_property $path endpoint_clock]
+    if {$clock eq ""} {
+      continue
+    }
+    set name [get_name $clock]
+    set slack [get_property $path slack]
+    if {![dict exists $result $name]} {
+      dict set result $name [list $slack 0.0 0]
+    }
+    lassign [dict get $result $name] worst total failing
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+    dict set result $name [list [expr {min($worst, $slack)}] $total $failing]
+  }
+  return $result
+}
+
+proc merge_slacks {worst failing} {
+  set result [dict create]
+  dict for {name entry} $worst {
+    set total 0.0
+    set count 0
+    if {[dict exists $failing $name]} {
+      lassign [dict get $failing $name] - total count
+    }
+    dict set result $name [list [lindex $entry 0] $total $count]
+  }
+  return $result
+}
+
+set all_paths [merge_slacks [slack_by_clock -group_path_count 1] \
+  [slack_by_clock -group_path_count 100000 -slack_max 0]]
+set register_paths [merge_slacks \
+  [slack_by_clock -from [all_registers] -to [all_registers] -group_path_count 1] \
+  [slack_by_clock -from [all_registers] -to [all_registers] -group_path_count 100000 -slack_max 0]]
+
+set scheduler_slack {}
+if {$scheduler_registers ne {}} {
+  set path [find_timing_paths -path_delay max -from $scheduler_registers -to $scheduler_registers]
+  set scheduler_slack [get_property $path slack]
+}
+
+# SUMMARY
 set summary [open $summary_report w]
 puts $summary [format "core area              %10.1f um2 (%.3f x %.3f um)" $core_area [microns [$core dx]] [microns [$core dy]]]
 puts $summary [format "placed cells           %10d" $placed]
@@ -75,12 +127,16 @@ puts $summary [format "tap area               %10.1f um2" $tap_area]
 puts $summary [format "SRAM area              %10.1f um2" $sram_area]
 puts $summary [format "utilization            %10.1f %%" [expr {100.0 * ($cell_area + $tap_area + $sram_area) / $core_area}]]
 puts $summary [format "SLVT cells             %10d (%.1f %%)" $slvt [expr {100.0 * $slvt / max(1, $placed)}]]
-puts $summary "\nWorst setup per path group"
-close $summary
-report_checks -path_delay max -format slack_only -digits 1 >> $summary_report
+if {$scheduler_slack ne {}} {
+  puts $summary [format "scheduler loop slack   %10.1f ps" $scheduler_slack]
+}
 
-# Port and scan input delays aside, as they stand after the clock tree
-set summary [open $summary_report a]
-puts $summary "Worst setup per path group, register to register"
+foreach {title table} [list "All paths" $all_paths "Register to register" $register_paths] {
+  puts $summary "\n$title"
+  puts $summary [format "%-12s %10s %10s %8s" clock "WNS (ps)" "TNS (ps)" failing]
+  foreach name [lsort [dict keys $table]] {
+    lassign [dict get $table $name] worst total failing
+    puts $summary [format "%-12s %10.1f %10.1f %8d" $name $worst $total $failing]
+  }
+}
 close $summary
-report_checks -path_delay max -from [all_registers] -to [all_registers] -format slack_only -digits 1 >> $summary_report

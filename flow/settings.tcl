@@ -3,14 +3,17 @@ set_thread_count 4
 
 # LIBRARIES
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
-# Weak x1p and xp cells, and cells that repair must never create
+# Weak x1p and xp cells, and cells that repair must never create. SLVT stays
+# usable by repair, which kept core_clk 30 ps better with it than without.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 
 # FLOORPLAN
 set site_name asap7sc7p5t
 set core_utilization 0.54
 set utilization_tolerance 0.05  ;# band held by the floorplan check
-set cell_growth 1.15            ;# scan, clock tree, repair and SRAM hold buffers
+# Cell area grew 1.16 times from the netlist to placement (scan flops and
+# repair). Another 4% is kept for the clock tree and the hold buffers.
+set cell_growth 1.20
 set core_aspect 1.4             ;# width over height, long edges north and south
 set core_margin 2.16
 set macro_halo 2.0
@@ -69,6 +72,9 @@ set scan_core_chains 9          ;# chains 0 to 8 on core_clk
 # GLOBAL PLACEMENT
 set placement_density_margin 0.10
 set global_padding_sites 1
+
+# TIMING REPAIR
+set setup_margin 20             ;# ps kept for clock skew and routed wires
 
 # DETAILED PLACEMENT
 set detail_padding_sites 0

@@ -363,16 +363,18 @@ proc clock_domain {inst} {
   return [list unknown 0]
 }
 
-# Next scan input or scan_out port reached from a net through buffers
+# Next scan input or scan_out port reached from a net through buffers and
+# inverter pairs. Repair puts pairs of inverters on long scan nets, so a
+# stop counts only behind an even number of inverters.
 proc next_in_chain {net} {
-  set queue [list $net]
+  set queue [list [list $net 0]]
   set found {}
   while {$queue ne {}} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net inverted
     set queue [lrange $queue 1 end]
     foreach bterm [$net getBTerms] {
       if {[string match scan_out* [$bterm getName]]} {
-        lappend found [list port [$bterm getName]]
+        lappend found [list port [$bterm getName] $inverted]
       }
     }
     foreach iterm [$net getITerms] {
@@ -382,11 +384,11 @@ proc next_in_chain {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend found [list flop $inst $inverted]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         set output [$inst findITerm Y]
         if {[$output getNet] != "NULL"} {
-          lappend queue [$output getNet]
+          lappend queue [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
         }
       }
     }
@@ -427,7 +429,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       set ended "[llength $next] successors after $length flops"
       break
     }
-    lassign [lindex $next 0] kind object
+    lassign [lindex $next 0] kind object inverted
+    if {$inverted} {
+      set ended "an odd count of inverters after $length flops"
+      break
+    }
     if {$kind eq "port"} {
       set ended $object
       break
