@@ -43,3 +43,14 @@ cell area without taps, fill or decap.
      - not run
      - 13,277 (synthesis)
      - :doc:`r01_trial`
+   * - r03
+     - ba17e23
+     - placement, N_SLOTS 16, setup repair
+     - 51,612 placed (47,079 synthesized)
+     - +46.8 core_clk register to register; -425.4 with scan inputs; -160.4 TX pins before the tree
+     - 0.0 register to register
+     - -6.8 (host inputs, ideal clock)
+     - not run
+     - not run
+     - 7,996
+     - :doc:`r03_placement`
