@@ -74,13 +74,24 @@ foreach inst [$block getInsts] {
 
 # CORE CHAINS
 # core_clk flops are cut into vertical stripes of equal count, one a chain,
-# west to east.
-set core_flops [lsort -integer -index 1 $core_flops]
-set stripe_size [expr {int(ceil(double([llength $core_flops]) / $scan_core_chains))}]
+# west to east. Every falling-edge core_clk flop goes to chain 0, which the
+# constraints time from the falling edge at scan_in.
+set core_falling {}
+set core_rising {}
+foreach flop $core_flops {
+  if {[lindex $flop 3]} {
+    lappend core_falling $flop
+  } else {
+    lappend core_rising $flop
+  }
+}
+set core_rising [lsort -integer -index 1 $core_rising]
+set stripe_size [expr {int(ceil(double([llength $core_rising]) / $scan_core_chains))}]
 for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
   set first [expr {$chain * $stripe_size}]
-  dict set chain_flops $chain [lrange $core_flops $first [expr {$first + $stripe_size - 1}]]
+  dict set chain_flops $chain [lrange $core_rising $first [expr {$first + $stripe_size - 1}]]
 }
+dict set chain_flops 0 [concat $core_falling [dict get $chain_flops 0]]
 
 # ORDER
 # Within a chain the flops run in columns about 4 um wide, up one and down
