@@ -502,8 +502,11 @@ The macros are 16.72 x 84 um (``fakeram_256x128``), 16.72 x 42 um
 (``fakeram_256x64``) and 8.36 x 42 um (``fakeram7_256x32``). The short edges
 face east and west, and the die is about 196 x 141 um. The 678 SRAM inputs
 are expected to need about 3,400 hold buffers, most of the 15% growth. The
-cell area and growth factor will be replaced by the trial synthesis's area
-and the first routed run's growth before the outline is frozen at RTL freeze.
+cell area and growth factor are now the trial's. At 16 slots synthesis gives
+6,912 um2 of standard cells, and placement grew it 1.157 times. The flow
+sizes the core from the netlist area times 1.20 (the measured growth plus
+about 4% for the tree and hold buffers), which gives a 196.7 x 140.9 um core.
+The routed run corrects the factor again before the outline is frozen.
 
 Macros
 ~~~~~~
@@ -629,10 +632,17 @@ chains   shift clock          contents
 Path slots
 ----------
 
-``N_SLOTS`` is planned at 32 and may be set from 16 to 48 after the trial
+``N_SLOTS`` was planned at 32 and could be set from 16 to 48 after the trial
 synthesis, to the value whose placed cell count comes nearest 48,000.
 Throughput does not depend on it. It is set in the RTL and never overridden
 by the testbench.
+
+The trial synthesis gave 60,909 cells at 32 slots and 45,923 at 16, so one
+slot costs about 940 cells, and placement added about 10% to the count. At
+32 slots the placed count was 67,296. The smallest allowed value, 16, is
+therefore the nearest, and ``N_SLOTS`` is 16. Its placement gives 51,612
+cells, 7.5% over the plan. No allowed value reaches 48,000, and no function
+was cut to get nearer.
 
 The specification's locked planned size reads 96,000 cells, twice the 48,000
 that the requirements give. The design is sized to 48,000, and the locked
