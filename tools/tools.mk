@@ -91,3 +91,16 @@ endef
 define without_ports
 python3 -c 'import re, sys; text = open(sys.argv[1]).read(); head, body = text.split(";", 1); ports = sys.argv[3:]; head = re.sub(r"\s*,\s*(%s)\b" % "|".join(ports), "", head); body = re.sub(r"\boutput(\s*\[[^]]*\])?\s+(%s)\s*;" % "|".join(ports), r"wire\1 \2;", body); open(sys.argv[2], "w").write(head + ";" + body)' $(1) $(2) $(3)
 endef
+
+# GATE-LEVEL SIMULATION
+# Four states from X, with the kit's cell models and without their timing.
+# $(call gate_simulation,TOP,INCLUDE_DIR,FILES)
+define gate_simulation
+$(SIM) sim -nospecify --top $(1) -I $(2) $(3)
+endef
+
+# Netlist of a layout database or DEF, without the tap and fill cells.
+# $(call layout_file_netlist,LAYOUT,NETLIST)
+define layout_file_netlist
+LAYOUT=$(1) NETLIST=$(2) $(PNR) -exit scripts/layout_netlist.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
