@@ -134,8 +134,170 @@ ci:
 	$(MAKE) early
 	$(MAKE) floorplan-check
 
+# OWN CHECKS
+# What sign-off does not measure, on the final layout once it exists and on
+# the placed one before it. Every check leaves its log and exit code in
+# OWN_RESULTS, and the table is printed from them, so one failure does not
+# hide the others.
+OWN_DIR := build/own
+OWN_RESULTS := $(OWN_DIR)/results
+OWN_LAYOUT ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/2_place.def)
+OWN_SPEF ?= $(if $(filter $(FLOW_DIR)/final.def,$(OWN_LAYOUT)),$(wildcard $(FLOW_DIR)/6_final.spef))
+OWN_NETLIST := $(OWN_DIR)/netlist/$(TOP).v
+OWN_CHECKS := floorplan slvt clocks scan reset phy_slow phy_fast
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(foreach vt,R L SL,$(OWN_DIR)/cells/asap7_$(vt).v)
+GATE_FILES := $(CELL_MODELS) $(wildcard tb/macros/*.v)
+
+.PHONY: own-checks own-faults $(addprefix own-,$(OWN_CHECKS)) scan-faults reset-fault slvt-fault phy-margin-tight
+
+own-checks:
+	rm -rf $(OWN_RESULTS)
+	-$(MAKE) -k $(addprefix own-,$(OWN_CHECKS))
+	python3 scripts/own_summary.py $(OWN_RESULTS) $(OWN_CHECKS)
+
+own-faults: scan-faults reset-fault slvt-fault phy-margin-tight
+
+# $(call record_result,CHECK) right after the command that wrote the check's log
+record_result = status=$$?; echo $$status > $(OWN_RESULTS)/$(1).status; grep -v "^\[INFO\|^\[WARNING\|^Warning" $(OWN_RESULTS)/$(1).log | tail -80; exit $$status
+
+# The kit models RVT cells only. The LVT and SLVT cells behave alike, so
+# copies are made under their names.
+$(OWN_DIR)/cells/asap7_%.v:
+	@mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) > $@
+
+# Written under another name first, so that a make run beside this one
+# never reads half a netlist.
+$(OWN_NETLIST): FORCE
+	@mkdir -p $(dir $@)
+	$(call layout_file_netlist,$(OWN_LAYOUT),$@.new)
+	mv $@.new $@
+
+own-floorplan:
+	@mkdir -p $(OWN_RESULTS)
+	LAYOUT=$(OWN_LAYOUT) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(OWN_RESULTS)/floorplan.log 2>&1; $(call record_result,floorplan)
+
+own-slvt:
+	@mkdir -p $(OWN_RESULTS)
+	LAYOUT=$(OWN_LAYOUT) $(OPENROAD) -no_splash -exit scripts/slvt_share.tcl > $(OWN_RESULTS)/slvt.log 2>&1; $(call record_result,slvt)
+
+# The clock report is required once there is a routed layout.
+own-clocks:
+	@mkdir -p $(OWN_RESULTS)
+	if [ -f scripts/clock_report.tcl ]; then \
+	  LAYOUT=$(OWN_LAYOUT) $(OPENROAD) -no_splash -exit scripts/clock_report.tcl; \
+	elif [ -f $(FLOW_DIR)/final.def ]; then \
+	  echo "clock report: FAIL, scripts/clock_report.tcl is missing"; false; \
+	else \
+	  echo "clock report: not run, no script yet and no routed layout"; \
+	fi > $(OWN_RESULTS)/clocks.log 2>&1; $(call record_result,clocks)
+
+# Scan shift at 10 ns through every chain, with lengths traced in the netlist
+own-scan: $(OWN_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(OWN_DIR)/scan $(OWN_RESULTS)
+	{ python3 scripts/scan_chains.py $(OWN_NETLIST) $(OWN_DIR)/scan/chains.svh && \
+	  $(call gate_simulation,tb_scan_shift,$(OWN_DIR)/scan,$(GATE_FILES) $(OWN_NETLIST) tests/scan/tb_scan_shift.sv); \
+	} > $(OWN_RESULTS)/scan.log 2>&1; $(call record_result,scan)
+
+# Every register from X, resets released, the link enabled
+own-reset: $(OWN_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(OWN_RESULTS)
+	$(call gate_simulation,tb_reset_x,tests/reset_x,$(GATE_FILES) $(OWN_NETLIST) tests/reset_x/tb_reset_x.sv) \
+	  > $(OWN_RESULTS)/reset.log 2>&1; $(call record_result,reset)
+
+# One session for each corner, because a generated clock's latency mixes
+# corners within one session.
+own-phy_slow own-phy_fast: own-phy_%:
+	@mkdir -p $(OWN_RESULTS)
+	LAYOUT=$(OWN_LAYOUT) CORNER=$* SPEF=$(OWN_SPEF) WORK_DIR=$(OWN_DIR)/phy \
+	  $(OPENROAD) -no_splash -exit scripts/phy_margin.tcl > $(OWN_RESULTS)/phy_$*.log 2>&1; $(call record_result,phy_$*)
+
+# BAD INPUTS FOR THE OWN CHECKS
+# Each target passes only if the check fails on its broken input, and on the
+# part that was broken.
+scan-faults: $(OWN_NETLIST) $(CELL_MODELS)
+	for fault in cut edge; do \
+	  folder=$(OWN_DIR)/scan_$$fault; mkdir -p $$folder; \
+	  python3 tests/cases/scan_faults.py $$fault $(OWN_NETLIST) $$folder/netlist.v || exit 1; \
+	  python3 scripts/scan_chains.py $$folder/netlist.v $$folder/chains.svh > $$folder/simulation.log || exit 1; \
+	  if $(call gate_simulation,tb_scan_shift,$$folder,$(GATE_FILES) $$folder/netlist.v tests/scan/tb_scan_shift.sv) >> $$folder/simulation.log 2>&1; then \
+	    echo "the scan check passed a netlist with a $$fault fault"; exit 1; \
+	  fi; \
+	  grep -E "^chain +[46] .*FAIL" $$folder/simulation.log || exit 1; \
+	done
+
+reset-fault: $(OWN_NETLIST) $(CELL_MODELS)
+	mkdir -p $(OWN_DIR)/reset_fault
+	python3 tests/cases/reset_faults.py $(OWN_NETLIST) $(OWN_DIR)/reset_fault/netlist.v
+	if $(call gate_simulation,tb_reset_x,tests/reset_x,$(GATE_FILES) $(OWN_DIR)/reset_fault/netlist.v tests/reset_x/tb_reset_x.sv) \
+	    > $(OWN_DIR)/reset_fault/simulation.log 2>&1; then \
+	  echo "the reset check passed a netlist whose sb_tx register has no reset"; exit 1; \
+	fi
+	grep "^FAIL  sb_tx" $(OWN_DIR)/reset_fault/simulation.log
+
+slvt-fault:
+	mkdir -p $(OWN_DIR)/slvt_fault
+	python3 tests/cases/slvt_heavy.py $(OWN_LAYOUT) $(OWN_DIR)/slvt_fault/layout.def
+	if LAYOUT=$(OWN_DIR)/slvt_fault/layout.def $(OPENROAD) -no_splash -exit scripts/slvt_share.tcl > $(OWN_DIR)/slvt_fault/slvt.log 2>&1; then \
+	  echo "the SLVT check passed a layout of SLVT cells"; exit 1; \
+	fi
+	grep "^FAIL  SLVT share" $(OWN_DIR)/slvt_fault/slvt.log
+
+# A 60 ps RX window leaves 200 ps less margin on each side than 260 ps.
+phy-margin-tight:
+	mkdir -p $(OWN_DIR)/phy_tight
+	if LAYOUT=$(OWN_LAYOUT) CORNER=slow SPEF=$(OWN_SPEF) RX_WINDOW=60 WORK_DIR=$(OWN_DIR)/phy_tight \
+	    $(OPENROAD) -no_splash -exit scripts/phy_margin.tcl > $(OWN_DIR)/phy_tight/margin.log 2>&1; then \
+	  echo "the margin report passed a 60 ps RX window"; exit 1; \
+	fi
+	grep -E "^rx0_data\[0\] .*FAIL" $(OWN_DIR)/phy_tight/margin.log
+	grep "^PHY margin" $(OWN_DIR)/phy_tight/margin.log
+
+# LAYOUT FROM THE CLOCK TREE TO GDS
+# The stamps carry each stage on as above. The finish stage writes 6_final,
+# whose DEF and merged GDS are copied to the names that the sign-off
+# configuration reads.
+KLAYOUT ?= klayout
+
+.PHONY: flow-final
+flow-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/cts.sha256: FORCE $(FLOW_DIR)/2_place.def
+	$(call content_stamp,$@,$(FLOW_DIR)/2_place.def $(FLOW_SCRIPTS) $(CONSTRAINTS))
+
+$(FLOW_DIR)/3_cts.def: $(FLOW_DIR)/cts.sha256 $(FLOW_DIR)/2_place.def
+	$(call layout_stage,cts,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))
+
+$(FLOW_DIR)/route.sha256: FORCE $(FLOW_DIR)/3_cts.def
+	$(call content_stamp,$@,$(FLOW_DIR)/3_cts.def $(FLOW_SCRIPTS) $(CONSTRAINTS))
+
+$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/route.sha256 $(FLOW_DIR)/3_cts.def
+	$(call layout_stage,route,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))
+
+$(FLOW_DIR)/finish.sha256: FORCE $(FLOW_DIR)/5_route.def
+	$(call content_stamp,$@,$(FLOW_DIR)/5_route.def $(FLOW_SCRIPTS) $(CONSTRAINTS))
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/finish.sha256 $(FLOW_DIR)/5_route.def
+	$(call layout_stage,finish,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/6_final.def
+	cp $< $@
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
+	  > $(FLOW_DIR)/merge_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/merge_gds.log; exit 1; }
+
 # FULL SIGN-OFF
-signoff: flow-place
-	$(SIGNOFF) run signoff/$(TOP).toml
+# From a clean checkout this builds every stage to GDS first. The own checks
+# run even when sign-off fails, and either failure fails the target. The
+# recursive make stands on a line of its own, because make -n runs such a
+# line.
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	@mkdir -p build/signoff
+	rm -f build/signoff/full.failed
+	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/full || touch build/signoff/full.failed
+	$(MAKE) own-checks
+	test ! -f build/signoff/full.failed
 
 FORCE:
