@@ -299,12 +299,15 @@ is sent. A phase flop reset together with the divider pairs two halves into
 one word per ``tx_lclk`` cycle.
 
 In the output stage each pin has a ``clock_mux`` selected by ``tx_lclk``,
-which passes the rising-edge register while ``tx_lclk`` is high and the
-falling-edge register while it is low. The forwarded clock leaves through an
-identical ``clock_mux`` selected by ``tx_lclk_q`` with constant inputs. Each
-register is loaded on the edge that selects it, so a pin first shows the
-register's old value through the select arc and settles one clock-to-q
-later.
+which passes ``out_high`` while ``tx_lclk`` is high and ``out_low`` while it
+is low. The forwarded clock leaves through an identical ``clock_mux``
+selected by ``tx_lclk_q`` with constant inputs. Each output register is
+loaded on the edge that deselects it (``out_high`` on the falling edge,
+``out_low`` on the rising edge), so its value is settled before the mux
+turns to it and a pin changes only with the select. A first version loaded
+each register on the edge that selects it, which showed the old value
+through the select arc and cost one clock-to-q (about 60 ps) of the TX
+window.
 
 Memories
 --------
@@ -410,10 +413,10 @@ needs:
 * hold: 800 + Dd >= 400 + Dfc + 250 + 8, so Dd - Dfc >= -142 ps
 
 After about 20 ps of derate on each side, data must match the forwarded clock
-within -120 to +80 ps. Setup is set by the slower arc, through the output
-register's clock-to-q and the mux data input, and hold by the faster select
-arc, so the clock-to-q (about 60 ps) comes out of this range and both arcs
-are timed with no exception. Data and clock leave through identical muxes
+within -120 to +80 ps. Both arcs into each output mux are timed with no
+exception. The register arc is launched half a cycle before its mux input is
+selected, so the window is set by the select arc, and the data and forwarded
+clock muxes see the same select delays when the two trunks are matched. Data and clock leave through identical muxes
 placed as one group per lane on matched trunks.
 The two lanes sit side by side, which keeps lane-to-lane skew well under the
 specification's 200 ps.

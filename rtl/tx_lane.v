@@ -191,28 +191,34 @@ module tx_lane #(
     end
 
     // DDR OUTPUT REGISTERS
-    // The low half of the word goes straight to the rising-edge registers and
-    // the high half waits in word_high for the falling edge, so each tx_lclk
-    // cycle sends bits 15:0 and then 31:16 of one word.
+    // Each output register is loaded on the edge that deselects it at the
+    // output mux, so that the pin changes only when the mux select does and
+    // never shows an old value while a register settles. The word is taken
+    // from pair_word at the rising edge, its low half moves to out_high at
+    // the falling edge and its high half to out_low at the next rising edge,
+    // so each tx_lclk cycle sends bits 15:0 and then 31:16 of one word.
+    reg [15:0] word_low;
     reg [15:0] word_high;
-    reg [15:0] out_rise;
-    reg [15:0] out_fall;
+    reg [15:0] out_high;    // shown while tx_lclk is high
+    reg [15:0] out_low;     // shown while tx_lclk is low
 
     always @(posedge tx_lclk) begin
         if (tx_reset) begin
+            word_low  <= 16'd0;
             word_high <= 16'd0;
-            out_rise  <= 16'd0;
+            out_low   <= 16'd0;
         end else begin
+            word_low  <= pair_word[15:0];
             word_high <= pair_word[31:16];
-            out_rise  <= pair_word[15:0];
+            out_low   <= word_high;
         end
     end
 
     always @(negedge tx_lclk) begin
         if (tx_reset) begin
-            out_fall <= 16'd0;
+            out_high <= 16'd0;
         end else begin
-            out_fall <= word_high;
+            out_high <= word_low;
         end
     end
 
@@ -220,8 +226,8 @@ module tx_lane #(
     generate
         for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin : data_out
             clock_mux u_data_mux (
-                .clk_a   (out_fall[bit_index]),
-                .clk_b   (out_rise[bit_index]),
+                .clk_a   (out_low[bit_index]),
+                .clk_b   (out_high[bit_index]),
                 .select  (tx_lclk),
                 .clk_out (tx_data[bit_index])
             );
