@@ -45,14 +45,21 @@ and a period of one block keeps such a false lock stable.
 Training mirrors the states of the design. The partner sends TS1 until both
 lanes are locked and each has received two TS1 or TS2, and TS2 until it has
 received eight TS2 on each lane and sent eight. It then sends data blocks,
-ignores a late TS2 and returns to TS1 on a received TS1. We stop sending TS2
-after eight, not sixteen, so that none of ours reaches the design after it
-has entered ``ACTIVE``.
+ignores a late TS2 and returns to TS1 on a received TS1. We normally stop
+sending TS2 after eight, not sixteen, so that none of ours reaches the design
+after it has entered ``ACTIVE``. In the fast partner run the partner instead
+sends TS2 until the design's first data block arrives. Its late TS2 then reach
+the design in ``ACTIVE``, and its first data block carries a packet header in
+its first dword.
+
+The partner can also replace the sync header of one block in every N on a
+lane with ``4'b0000``, for a given number of blocks or without end.
 
 Lane skew is given in whole blocks (``+skew``, positive makes lane 1 late).
 The phase offset goes on the early lane, so the skew in time stays just
-under the number of blocks. The specification absorbs up to three blocks,
-and the runs use one and three.
+under the number of blocks. The specification absorbs up to three blocks.
+The runs use one and three with lane 1 late, and two with lane 0 late (the
+fast partner run, unless ``+skew`` is given).
 
 A retrain leaves the TX side of the design alone, so a TX packet cut by
 ordered sets continues in the first data blocks after them. The partner
@@ -69,7 +76,11 @@ Checks in every run
   its opcode and status. Every event record is two dwords.
 * ``m_axis_tkeep`` is ``4'hF`` with every beat.
 * While ``core_rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are
-  low from the third ``core_clk`` edge of the reset on.
+  low from the third ``core_clk`` edge of the reset on, and ``tx_lclk0`` and
+  ``tx_lclk1`` are low from the fourth, since both dividers are held at 0.
+  In a reset that follows running traffic the TX data pins are zero from the
+  fourth edge as well. At power-up they are not judged, because the output
+  registers need not have seen a lane clock edge.
 * At the end no command is left unanswered.
 
 Runs
@@ -100,14 +111,21 @@ Runs
        kept, traffic and exact counters after retraining
    * - ``test=lane_reset +lane=0``, ``+lane=1``
      - one slot and the partner stream, then the lane clock stopped, the
-       lane reset asserted and released on the first edge after restart
-     - link events ``ACTIVE`` to ``TS1`` to ``ACTIVE``, no header error and
-       no payload error across the cut, TX traffic resumes, exact counters
-       afterwards
+       lane reset asserted and released on the first edge after restart,
+       with one invalid sync header in every 12 blocks on that lane until
+       70,000 cycles after the reset. Later three invalid headers 20 blocks
+       apart, then eight in a row
+     - no lane lock in STATUS (read every 100 cycles) while the headers are
+       broken, ``TRAIN_RETRIES`` 1 and then 0 after the clearing read, link
+       events ``ACTIVE`` to ``TS1`` to ``ACTIVE``, no header error and no
+       payload error across the cut, TX traffic resumes, exact counters
+       afterwards, lock kept through the three invalid headers with no link
+       event, lost after the eight with a retrain
    * - ``test=back_to_back``
      - one HopID looped at 2 dwords (300 packets) then 65 dwords (40), then
        3,000 partner packets, half of them header-only, over ten HopIDs,
-       then one HopID at full rate at 2, 65 and mixed lengths
+       then one HopID at full rate at 2, 65 and mixed lengths. One HopID
+       has PRBS seed 5, so its start state is zero at sequence number 5
      - 11,440 bytes and no error on the looped HopID, exact counters on
        every HopID, ``RX_DWORDS`` delta equal to the dwords sent
    * - ``test=trace``
@@ -117,14 +135,17 @@ Runs
        order and with rising timestamps, grant flags, logged plus
        ``TRACE_OVERFLOW`` equal to the headers sent
    * - ``test=backpressure``
-     - ``m_axis_tready`` high 15% of cycles, 300 commands with known
-       answers and a looping descriptor chain with done events
-     - link events at start-up in order, every response value, descriptor
-       events in order, seen plus ``EVENT_OVERFLOW`` equal to the
-       descriptors done
+     - ``m_axis_tready`` high 15% of cycles, the PLL unlocked for 300 cycles
+       after ``link_enable``, 300 commands with known answers and a looping
+       descriptor chain with done events
+     - PHY enables ``2'b00`` in ``DISABLED`` and ``2'b11`` in ``WAIT_PHY``,
+       link state 1 in STATUS, link events at start-up in order, every
+       response value, descriptor events in order, seen plus
+       ``EVENT_OVERFLOW`` equal to the descriptors done
    * - ``test=fast_partner +ppm=300``
-     - the partner 300 ppm fast sending its own full-rate stream on eight
-       HopIDs for 100,000 cycles
+     - the partner 300 ppm fast with lane 0 two blocks late, sending TS2
+       until the design is active and then its own full-rate stream on eight
+       HopIDs from the first data dword, for 100,000 cycles
      - exact counters, no header error, ``RX_DWORDS`` delta, no retraining
    * - ``test=credit``
      - header-only packets with limit 8 and 300 grants of one credit,
@@ -133,17 +154,33 @@ Runs
      - exactly 308 packets, unbind and rebind ``REFUSED`` with credit out,
        ``OK`` once it is back, a rewrite refused only for a short, unbroken
        range of grant offsets, one sequence error for a host write during a
-       packet stream, no error for new seeds written during and after the
-       packet before, seven injected errors counted, a bad-HEC grant in
+       packet stream, a seed write swept from 30 cycles before to 29 after
+       the header of the packet before giving 0 or 64 errors over the two
+       packets (both seen), seven injected errors counted, a bad-HEC grant in
        ``HEADER_ERRORS``, an unmatched grant in ``GRANT_UNMATCHED`` and as
        event 5
    * - ``test=descriptors``
      - a three-descriptor chain, a gap of 300, a long descriptor stopped and
-       restarted
+       restarted. Then all 16 slots twice, with complementary HopIDs
+       (``{slot, ~slot}`` and ``{~slot, slot}``), each on a chain of one
+       packet, a descriptor of count 0 and eight packets with a gap of
+       60 + 40 x slot cycles, every slot unbound once its credit is back
+       while the higher slots still run. A descriptor of count 0 alone,
+       ``START_SLOT`` on slot 63, a bad ``tkeep`` on each beat of a
+       five-beat and a two-beat command, five and six data dwords, an
+       address walk over the four host memories (index ``8'h99`` and its
+       eight one-bit neighbours), ``READ_MEMORY`` of memory 5, every
+       register
      - seven chain packets and two done events in order, ``START_SLOT``
        refused unbound and running, packet spacing, nothing after
        ``STOP_SLOT``, memory read-back, ``BAD_COMMAND``, ``BAD_KEEP``,
-       ``REFUSED`` on read-only registers
+       ``REFUSED`` on read-only registers. In the slot sweep nine packets
+       per slot, spacing at least the gap, done events for the first and
+       last descriptor in order, exact counters, unbinding ``OK`` and
+       ``START_SLOT`` ``REFUSED`` after it, ``EVENT_OVERFLOW`` 0. Nothing
+       sent for count 0 and a second ``START_SLOT`` ``OK``, the descriptor
+       unchanged by refused writes, every walked entry read back, one
+       response for memory 5, every register value
    * - ``test=sideband``
      - bit time 16 cycles, requests from the partner and from the host
      - identification, link state, scratch write and read, a repeated
@@ -202,3 +239,32 @@ Limits
   the command, so its exact window is not checked.
 * The partner answers sideband requests one bit time after their stop bit.
   Other answer delays are not tried.
+* Lock loss is tried with eight invalid sync headers in a row, not with
+  exactly four, so where the 64-block window starts is not checked.
+* The interface gives no outcome for ``READ_MEMORY`` of memories 4 to 7 or
+  for ``WRITE_PATH`` to a slot at or above ``N_SLOTS``. Memory 5 is read for
+  a single response only, and such a ``WRITE_PATH`` is not tried.
+
+Surviving mutants
+-----------------
+
+The sign-off mutants that no run catches change nothing that the ports and
+the documents let us check:
+
+* The write enable of trace bank 1 held high. Reads then also write, but the
+  read-before-write macro still returns the stored entry, and an entry that
+  has been read is always rewritten before it is read again.
+* The write pointer of the lane 0 elastic buffer reset to 2. This delays
+  lane 0 by two words, which the deskew absorbs even with lane 0 three
+  blocks late. The two extra words at the start reach only an unlocked
+  block sync.
+* The return checker's context seed reloaded in every cycle. The seed is
+  read only with the sequence dword, which comes right after the header
+  load or after idle cycles that reload the same value.
+* The reset value of a framer queue entry's pattern mode. Every packet of
+  two or more dwords loads the mode from the pattern fetch before it can
+  leave, and shorter packets never use it.
+* One bit of the descriptor fetch arbiter's round-robin mask. It changes
+  only the order in which waiting fetches are served, which no port shows.
+* The slot range check of ``WRITE_PATH`` held true, which the interface
+  gives no outcome for (see Limits).
