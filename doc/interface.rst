@@ -322,8 +322,9 @@ link is ``ACTIVE`` again. The credit of a cut packet stays spent.
 
 Block lock. The receiver slips one bit at a time until it has seen 16
 consecutive valid sync headers that include at least one complete ordered
-set (right type and filler), and loses lock after 4 invalid headers within
-64 blocks. A run of data headers alone never locks, because the filler byte
+set (right type and filler), and loses lock at the fourth invalid header
+within one window of 64 blocks (windows follow each other from the moment of
+lock, and the count restarts with each). A run of data headers alone never locks, because the filler byte
 ``8'h4A`` holds both sync header patterns and a stream of ordered sets shows
 valid headers at many wrong offsets. A TS2 received in ``ACTIVE`` is
 ignored, since the far end can still be finishing its own TS2 phase.
@@ -493,7 +494,11 @@ is answered by exactly one response on ``m_axis``, in command order.
      - reads entry ``index`` of memory ``argument[2:0]`` (0 descriptors, 1 path configuration, 2 expected sequence, 3 payload patterns)
 
 A packet whose length differs from the table, or with an unknown opcode,
-does nothing and completes with status ``BAD_COMMAND``. While the core is in
+does nothing and completes with status ``BAD_COMMAND``. A command whose index or
+argument is out of range does nothing and completes with ``REFUSED``: a slot
+at or above ``N_SLOTS`` (in ``START_SLOT``, ``STOP_SLOT`` or the slot field
+of ``WRITE_PATH``), a register index above 12, a memory select above 3, or
+an ``SB_BIT_TIME`` below 16. While the core is in
 reset ``s_axis_tready`` is low. Commands are taken one at a time: the next
 header is accepted once the previous command has been carried out, its
 response queued included.

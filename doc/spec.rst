@@ -273,7 +273,8 @@ its buffer is being flushed, and every later RX unit clears on it.
 
 Block sync slips one bit at a time until 16 consecutive valid headers,
 with at least one complete ordered set among them, lock it, and loses lock
-after 4 invalid headers within 64 blocks. The ordered set is needed because
+at the fourth invalid header within one of the 64-block windows counted from
+lock. The ordered set is needed because
 the filler byte holds both sync header patterns, so a TS1 stream shows valid
 headers at about 28 wrong offsets. It passes blocks
 only while locked. The descrambler reloads its seed on every ordered set and
