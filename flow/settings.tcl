@@ -78,3 +78,66 @@ set setup_margin 20             ;# ps kept for clock skew and routed wires
 
 # DETAILED PLACEMENT
 set detail_padding_sites 0
+
+# TIMING CORNERS
+# Libraries of each corner by file. The SRAMs have a typical view only, which
+# serves both corners.
+proc corner_libraries {corner} {
+  set corner_code [dict get {slow SS fast FF} $corner]
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF_*_@_nldm_220122 SIMPLE_*_@_nldm_211120 AO_*_@_nldm_211120 OA_*_@_nldm_211120 SEQ_*_@_nldm_220123} {
+      set pattern asap7sc7p5t_[string map [list * $vt @ $corner_code] $group].lib*
+      lappend files {*}[glob $::liberty_dir/$pattern]
+    }
+  }
+  foreach macro $::sram_masters {
+    lappend files $::liberty_dir/$macro.lib
+  }
+  return $files
+}
+
+# platform.tcl has read the slow corner already. The fast libraries are
+# read after it and both corners are made scenes from their own files.
+proc define_flow_corners {} {
+  foreach file [corner_libraries fast] {
+    if {![string match *fakeram* $file]} {
+      read_liberty $file
+    }
+  }
+  foreach corner {slow fast} {
+    define_scene $corner -liberty [corner_libraries $corner]
+  }
+  set_flow_rc
+}
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set core_clock_skew 55          ;# ps, of the 80 ps limit, the rest left for routed wires
+set lane_clock_skew 50          ;# tx_lclk and tx_lclk_q trees at the TX groups
+set rx_clock_skew 15            ;# ps, over each lane's capture flops, against 30
+set clock_max_slew 50           ;# ps at the register pins, signoff allows 60 at typical
+set trunk_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}  ;# tx_lclk_q, whose four loads let the builder pick weak cells
+
+# POST-CTS REPAIR
+set hold_margin 15              ;# ps
+# The fakeram inputs need about 50 ps of hold at every corner, so their clock
+# pins carry that much hold uncertainty during repair.
+set sram_hold_uncertainty 50
+set slvt_share_limit 0.25
+
+proc set_sram_hold_uncertainty {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins "[$inst getName]/clk"
+    }
+  }
+  set_clock_uncertainty -hold $::sram_hold_uncertainty [get_pins $pins]
+}
+
+# GLOBAL AND DETAILED ROUTE
+set routing_layer_adjustment 0.25
+set route_setup_margin 10       ;# ps kept at global route for the detailed wires
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -1,0 +1,232 @@
+source flow/settings.tcl
+
+set flow_dir $::env(FLOW_DIR)
+file mkdir $flow_dir/reports
+read_db $flow_dir/2_place.odb
+source flow/platform.tcl
+define_flow_corners
+set_dont_use $dont_use_cells
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set root_net [[$block findBTerm core_clk] getNet]
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the registers. They are taken off and hung on the register
+# tree's leaves once it stands.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# TX DIVIDERS AT THE ROOT
+# tx_clock_gen stands beside the core_clk pin. Its divider flops and the
+# bypass inputs of its muxes are kept out of the core tree and joined to its
+# root afterwards, so that tx_lclk does not carry the core insertion.
+set root_pins {}
+foreach inst [$block getInsts] {
+  if {![string match {u_tx_clock_gen[./]*} [$inst getName]]} {
+    continue
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $root_net} {
+      lappend root_pins $iterm
+      $iterm disconnect
+    }
+  }
+  $inst setDoNotTouch 1
+}
+utl::info FLW 60 "[llength $root_pins] tx_clock_gen pins kept on the core_clk root net"
+
+# CORE TREE
+clock_tree_synthesis -clk_nets core_clk -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $core_clock_skew -max_slew $clock_max_slew
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin joins the core_clk leaf net whose driver is nearest.
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_core_clk [$inst getName]]} {
+    lappend leaf_drivers $inst
+  }
+}
+foreach iterm $sram_clock_pins {
+  lassign [pin_center $iterm] pin_x pin_y
+  set best_distance -1
+  foreach driver $leaf_drivers {
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set best_driver $driver
+    }
+  }
+  set leaf_net [[$best_driver findITerm Y] getNet]
+  $iterm connect $leaf_net
+  utl::info FLW 61 [format "%s/clk on %s, %.1f um from its driver" \
+    [[$iterm getInst] getName] [$leaf_net getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# The dividers take the root buffer's output, ahead of the rest of the tree.
+set root_buffer_net NULL
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+    set root_buffer_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$root_buffer_net == "NULL"} {
+  utl::error FLW 63 "no root buffer found on core_clk"
+}
+foreach iterm $root_pins {
+  set inst [$iterm getInst]
+  $inst setDoNotTouch 0
+  $iterm connect $root_buffer_net
+  $inst setDoNotTouch 1
+}
+
+# SCAN PATHS FROM THE DIVIDERS
+# A divider output is a clock net, which hold repair leaves alone. Its scan
+# loads get a buffer of their own, so that the chain into the core tree,
+# clocked about 200 ps later, can be padded.
+foreach name {u_tx_clock_gen.div_rise$_SDFF_PP0_ u_tx_clock_gen.div_fall$_SDFF_NP0_} {
+  set output_net [[[$block findInst $name] findITerm QN] getNet]
+  set scan_loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend scan_loads "[[$iterm getInst] getName]/SI"
+    }
+  }
+  if {$scan_loads ne {}} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $scan_loads -buffer_name divider_scan -net_name divider_scan
+  }
+}
+
+# TX LANE TREES
+set lane_clock_net [[[$block findInst u_tx_clock_gen.u_lclk_mux.u_mux] findITerm Y] getNet]
+set lane_clock_q_net [[[$block findInst u_tx_clock_gen.u_lclk_q_mux.u_mux] findITerm Y] getNet]
+clock_tree_synthesis -clk_nets [$lane_clock_net getName] \
+  -buf_list $clock_buffers -max_skew $lane_clock_skew -max_slew $clock_max_slew
+# tx_lclk_q crosses the die to four pins. With the default cells its trunk
+# came out of BUFx4 and 80 ps slower than that of tx_lclk at the slow corner.
+clock_tree_synthesis -clk_nets [$lane_clock_q_net getName] \
+  -buf_list $trunk_buffers -max_skew $lane_clock_skew -max_slew $clock_max_slew
+
+# RX LANE TREES
+clock_tree_synthesis -clk_nets {rx_lclk0 rx_lclk1} -buf_list $clock_buffers \
+  -max_skew $rx_clock_skew -max_slew $clock_max_slew
+
+# CONSTRAINTS AFTER THE TREE
+# Host and scan port delays move to the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TX TRUNK MATCHING
+# The forwarded clock (tx_lclk_q at u_clock_out) must reach the lane no
+# earlier than tx_lclk reaches the lane registers, at the slow corner, since
+# the data path adds the registers' clock-to-output. tx_lclk_q drives four
+# pins and gets a shallower tree, so delay buffers go ahead of each lane's
+# clock mux until it catches up.
+
+proc mean_arrival {pins edge_offset} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise] - $edge_offset}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+foreach lane {0 1} {
+  set data_pins [get_pins "u_tx${lane}_lane.out_high*/CLK u_tx${lane}_lane.out_low*/CLK"]
+  set clock_pin [get_pins u_tx${lane}_lane.u_clock_out.u_mux/B2]
+  for {set step 0} {$step < 6} {incr step} {
+    set data_arrival [mean_arrival $data_pins 0]
+    set clock_arrival [mean_arrival $clock_pin 400]
+    set lag [expr {$clock_arrival - $data_arrival}]
+    utl::info FLW 62 [format "tx lane %d: tx_lclk %.1f ps, tx_lclk_q %.1f ps at the clock mux" $lane $data_arrival $clock_arrival]
+    if {$lag >= 0} {
+      break
+    }
+    set clock_net [get_nets -of_objects $clock_pin]
+    set loads {}
+    foreach pin [get_pins -of_objects $clock_net] {
+      if {[get_property $pin direction] eq "input" && [string match "u_tx${lane}_lane.u_clock_out*" [get_full_name $pin]]} {
+        lappend loads [get_full_name $pin]
+      }
+    }
+    set cell [expr {$lag < -25 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set mux [$block findInst u_tx${lane}_lane.u_clock_out.u_mux]
+    set inverter [$block findInst u_tx${lane}_lane.u_clock_out.u_select_inv]
+    lassign [$mux getLocation] mux_x mux_y
+    $mux setDoNotTouch 0
+    $inverter setDoNotTouch 0
+    set delay [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name lane${lane}_clock_delay \
+      -net_name lane${lane}_clock_delay -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]]]
+    $mux setDoNotTouch 1
+    $inverter setDoNotTouch 1
+    set_dont_touch $delay
+    estimate_parasitics -placement
+  }
+}
+
+# SCAN ENABLE TREE
+repair_design
+
+# HOLD UNCERTAINTY AT THE SRAMS
+set_sram_hold_uncertainty
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# DETAILED PLACEMENT
+set_placement_padding -global -left $detail_padding_sites -right $detail_padding_sites
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $flow_dir/3_cts.odb
+write_def $flow_dir/3_cts.def
+
+# REPORTS
+estimate_parasitics -placement
+set summary_report $flow_dir/reports/cts_summary.rpt
+set timing_report $flow_dir/reports/cts_timing.rpt
+report_worst_slack -max -digits 1 > $summary_report
+report_worst_slack -min -digits 1 >> $summary_report
+report_tns -digits 1 >> $summary_report
+set summary [open $summary_report a]
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master_name]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master_name]} {
+    incr slvt
+  }
+}
+puts $summary [format "cells %d, SLVT %d (%.1f %%, limit %.0f %%)" \
+  $cells $slvt [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_share_limit}]]
+close $summary
+file delete $timing_report
+foreach scene {slow fast} {
+  report_checks -scenes $scene -path_delay max -group_path_count 1 -digits 1 >> $timing_report
+  report_checks -scenes $scene -path_delay min -group_path_count 1 -digits 1 >> $timing_report
+}
+report_clock_skew -digits 1 >> $timing_report

@@ -1,0 +1,177 @@
+source flow/settings.tcl
+
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "build/flow/3_cts.odb"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/flow.sdc"}]
+
+# LIMITS
+# In ps. A file named by CLOCK_LIMITS may set others.
+array set limit {
+  core_clk_skew       80
+  core_clk_insertion 350
+  tx_lclk_skew        80
+  tx_lclk_insertion  420
+  tx_lclk_q_offset    80
+  rx_lclk_skew        80
+  rx_lclk_insertion  350
+  rx_capture_skew     30
+  tx_lane_skew       200
+}
+if {[info exists ::env(CLOCK_LIMITS)]} {
+  source $::env(CLOCK_LIMITS)
+}
+
+# ONE SESSION PER CORNER
+# Libraries cannot be dropped from a session, so without CORNER the script
+# runs itself once for each corner and passes only if both pass.
+if {![info exists ::env(CORNER)]} {
+  set failed 0
+  foreach corner {slow fast} {
+    set ::env(CORNER) $corner
+    if {[catch {exec [info nameofexecutable] -exit [info script] 2>@1} output]} {
+      set failed 1
+    }
+    foreach line [split $output \n] {
+      if {[string match "clock *" $line] || [string match "*ERROR*" $line]} {
+        puts $line
+      }
+    }
+  }
+  unset ::env(CORNER)
+  if {$failed} {
+    puts "clock report: FAIL"
+    exit 1
+  }
+  puts "clock report: PASS"
+  exit 0
+}
+set corner $::env(CORNER)
+
+# DESIGN
+if {[string match *.odb $layout]} {
+  read_db $layout
+  source flow/platform.tcl
+} else {
+  source flow/platform.tcl
+  read_def $layout
+}
+if {$corner eq "fast"} {
+  foreach file [corner_libraries fast] {
+    if {![string match *fakeram* $file]} {
+      read_liberty $file
+    }
+  }
+}
+define_scene $corner -liberty [corner_libraries $corner]
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+# The tree is measured without the on-chip variation derates.
+unset_timing_derate
+set_flow_rc
+
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] != "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
+
+# FIGURES
+set failures 0
+proc figure {name value limit_name} {
+  set bound $::limit($limit_name)
+  set verdict [expr {$value <= $bound ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr ::failures
+  }
+  puts [format "clock %-4s %-34s %7.1f ps  limit %5.1f ps  %s" $::corner $name $value $bound $verdict]
+}
+
+# Rising arrival at each pin, less the clock edge time
+proc arrivals {pins edge} {
+  set values {}
+  foreach pin $pins {
+    lappend values [expr {[get_property $pin arrival_max_rise] - $edge}]
+  }
+  return $values
+}
+
+proc spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc latest {values} {
+  return [tcl::mathfunc::max {*}$values]
+}
+
+proc clock_pins {clock_name} {
+  return [all_registers -clock [get_clocks $clock_name] -clock_pins]
+}
+
+# CORE CLOCK
+# Registers of the generated and lane clocks are left out, and so are the
+# tx_clock_gen dividers, which are clocked from the root on purpose.
+set other_pins {}
+foreach clock_name {tx_lclk rx_lclk0 rx_lclk1} {
+  foreach pin [clock_pins $clock_name] {
+    dict set other_pins [get_full_name $pin] 1
+  }
+}
+set core_pins {}
+foreach pin [clock_pins core_clk] {
+  set name [get_full_name $pin]
+  if {![dict exists $other_pins $name] && ![string match {u_tx_clock_gen*} $name]} {
+    lappend core_pins $pin
+  }
+}
+set core_arrivals [arrivals $core_pins 0]
+figure "core_clk skew" [spread $core_arrivals] core_clk_skew
+figure "core_clk insertion" [latest $core_arrivals] core_clk_insertion
+
+# TX LANE CLOCKS
+set tx_arrivals [arrivals [clock_pins tx_lclk] 0]
+figure "tx_lclk skew" [spread $tx_arrivals] tx_lclk_skew
+figure "tx_lclk insertion" [latest $tx_arrivals] tx_lclk_insertion
+# tx_lclk_q is matched to tx_lclk: its arrival at each lane's clock mux
+# against the mean tx_lclk arrival at that lane's output registers.
+set worst_offset 0.0
+foreach lane {0 1} {
+  set lane_arrivals [arrivals [get_pins "u_tx${lane}_lane.out_high*/CLK u_tx${lane}_lane.out_low*/CLK"] 0]
+  set lane_mean [expr {[tcl::mathop::+ {*}$lane_arrivals] / [llength $lane_arrivals]}]
+  set forwarded [arrivals [get_pins u_tx${lane}_lane.u_clock_out.u_mux/B2] 400]
+  set worst_offset [expr {max($worst_offset, abs($forwarded - $lane_mean))}]
+}
+figure "tx_lclk_q offset from tx_lclk" $worst_offset tx_lclk_q_offset
+
+# RX LANE CLOCKS
+foreach lane {0 1} {
+  set rx_arrivals [arrivals [clock_pins rx_lclk$lane] 0]
+  figure "rx_lclk$lane skew" [spread $rx_arrivals] rx_lclk_skew
+  figure "rx_lclk$lane insertion" [latest $rx_arrivals] rx_lclk_insertion
+  set capture_pins [get_pins "u_rx${lane}_capture.capture_rise*/CLK u_rx${lane}_capture.capture_fall*/CLK"]
+  if {[llength $capture_pins] != 32} {
+    utl::error FLW 70 "[llength $capture_pins] capture flops found on rx lane $lane, not 32"
+  }
+  figure "rx_lclk$lane capture skew" [spread [arrivals $capture_pins 0]] rx_capture_skew
+}
+
+# TX LANE TO LANE AT THE PINS
+# Both lanes have the same edges at each pin, so the arrivals compare directly.
+set clock_ports [get_ports {tx_lclk0 tx_lclk1}]
+figure "tx forwarded clock lane to lane" [spread [arrivals $clock_ports 0]] tx_lane_skew
+set worst_bit 0.0
+for {set bit 0} {$bit < 16} {incr bit} {
+  set bit_skew [spread [arrivals [get_ports "tx0_data\[$bit\] tx1_data\[$bit\]"] 0]]
+  set worst_bit [expr {max($worst_bit, $bit_skew)}]
+}
+figure "tx data lane to lane, worst bit" $worst_bit tx_lane_skew
+
+exit [expr {$failures > 0}]
