@@ -54,3 +54,14 @@ cell area without taps, fill or decap.
      - not run
      - 7,996
      - :doc:`r03_placement`
+   * - r04
+     - 8819038 (RTL before the TX output change)
+     - routed, GDS merged; sign-off slack, electrical, placement, routing
+     - about 55,500 (utilization 54.8%)
+     - -11.8 output setup func SS (TX data); -44.1 scan_in[0] func SS; +466 register to register
+     - -337 output setup (32 TX ports)
+     - -7.5 shift FF (RX data inputs); +4.6 register to register func FF
+     - 0
+     - 0 router violations
+     - not recorded
+     - :doc:`r04_first_route`
