@@ -496,8 +496,9 @@ is answered by exactly one response on ``m_axis``, in command order.
 A packet whose length differs from the table, or with an unknown opcode,
 does nothing and completes with status ``BAD_COMMAND``. A command whose index or
 argument is out of range does nothing and completes with ``REFUSED``: a slot
-at or above ``N_SLOTS`` (in ``START_SLOT``, ``STOP_SLOT`` or the slot field
-of ``WRITE_PATH``), a register index above 12, a memory select above 3, or
+at or above ``N_SLOTS`` (in ``START_SLOT``, ``STOP_SLOT``, or the slot field
+of a ``WRITE_PATH`` with ``enable`` = 1; with ``enable`` = 0 the slot field
+is stored as written and binds nothing), a register index above 12, a memory select above 3, or
 an ``SB_BIT_TIME`` below 16. While the core is in
 reset ``s_axis_tready`` is low. Commands are taken one at a time: the next
 header is accepted once the previous command has been carried out, its
