@@ -65,3 +65,30 @@ cell area without taps, fill or decap.
      - 0 router violations
      - not recorded
      - :doc:`r04_first_route`
+   * - r05
+     - 2887ab7 plus layout-stage changes not yet committed (port buffers, scan_in[0] on the west edge, SRAMs on the M4 grid)
+     - routed, GDS merged; sign-off slack, electrical, clocks, placement, routing
+     - not recorded
+     - -1.6 func SS (scan_in[8]); -301 shift SS (core_rst_n to TX word registers)
+     - -30,920 shift SS
+     - not recorded
+     - 0
+     - 0 router violations
+     - not recorded
+     - below
+
+r05 is not reproducible from the committed files yet, because its layout
+changes were still being worked on. Sign-off on it:
+
+::
+
+    PASS  placement    4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        40 of 42 items passed
+          fail setup/func/SS: -0.001618 ns, scan_in[8] to u_tx1_lane.collected[23]/SI
+          fail setup/shift/SS: -0.30105 ns, core_rst_n to u_tx1_lane.word_low[13]/D; 319 of 22464 endpoints miss
+
+The shift-mode misses start at ``core_rst_n``, which ``test_mode`` passes
+around the reset synchronizers in shift, so the reset pin reaches the TX
+registers as a synchronous input there. That path has not been analysed yet.
