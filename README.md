@@ -11,8 +11,11 @@ west edge.
 ![Placed layout, run r03](doc/layout.png)
 
 The picture is the placed layout of run r03 (SRAMs in green, M9 supply
-straps in red). The design is **not signed off**: it has been placed, and
-the clock tree, routing and the full sign-off run have not been made yet.
+straps in red). The design is **not signed off**. It has been routed with
+no router violation (runs r04 and r05), and sign-off's placement, routing
+and electrical checks pass on r05, but its slack check still fails in two
+items, and the full sign-off run (DRC, LVS, power, IR, gate simulation,
+equivalence of the routed netlist) has not been made.
 
 ## Targets and results
 
@@ -27,10 +30,11 @@ the clock tree, routing and the full sign-off run have not been made yet.
 | utilization | 54% | 53.3% after placement (routed figure not yet made) | r03, ba17e23 |
 | outline | 1 : 1.4, short edges east and west | core 196.7 x 140.9 um | r03, ba17e23 |
 | SLVT share | at most 25% of cells | 5.1% | r03, ba17e23 |
-| skew, insertion, RX capture skew, TX lane-to-lane skew | 80 ps, 350/420 ps, 30 ps, 200 ps | not yet measured (no clock tree) | |
+| skew, insertion, RX capture skew, TX lane-to-lane skew | 80 ps, 350/420 ps, 30 ps, 200 ps | core_clk 34.5 ps / 243 ps, tx_lclk 7.7 ps / 325 ps, RX capture 5.1 ps, TX lanes 2.9 ps (slow corner, own extraction) | r04, 7f6e09e |
+| routed timing | SIGNOFF slack in both modes | register to register passes both modes at all corners; TX data -11.8 ps (r04); scan and shift-mode reset paths still fail (r05) | r04, r05 |
 | static IR drop | 3% per rail | not yet measured | |
 | PHY windows per bit | 260 ps RX, 250 ps TX, both corners | not yet measured | |
-| sign-off, both modes, both corners | SIGNOFF PASS | not yet run on a routed layout | |
+| sign-off, both modes, both corners | SIGNOFF PASS | slack, electrical, clocks, placement and routing run on r05; the rest not run | r05 |
 
 Placement figures rest on the SRAMs' typical-only timing views with a 10%
 derate, so they are estimates. Runs are recorded in `runs/`.
