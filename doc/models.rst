@@ -248,15 +248,15 @@ Forced by the counterexamples:
    * - rule for the specification
      - bench case
    * - After ``TIMEOUT`` the requester is out of step. Its next transaction first sends a read of ``8'h00`` with the unchanged sequence bit, takes any good response with that bit whatever its address, toggles the bit and then sends the request.
-     - The partner acts on a sideband write and drops both responses, then the host writes other data to the same address. The partner must see the read of ``8'h00`` and then the write, and the host must get ``OK`` with the new data.
+     - ``test=sideband``. The partner acts on a host write and loses the answer to it and to every resend, so the command ends in ``TIMEOUT``. The next write to that address, with other data, must be preceded by the read of ``8'h00`` with the unchanged bit, must complete ``OK``, and must leave the new data in the partner.
    * - In ``ACTIVE`` a received TS2 is ignored. Only a TS1, a lost block lock, a lane reset or ``link_enable`` = 0 leave ``ACTIVE``.
-     - The partner enters ``TS2`` several blocks after the exerciser. The link must stay ``ACTIVE`` with one link event and ``TRAIN_RETRIES`` at 0.
+     - ``test=sideband``. At the ``LANE_INIT`` retrain the partner enters ``TS2`` six block times late and sends 24 TS2. The link must stay ``ACTIVE`` with one link event into it and ``TRAIN_RETRIES`` at 0.
    * - A grant is in the pipeline for ``WRITE_PATH`` from cycle 1, when its HopID equals the slot's, through cycles 2 and 3.
-     - With the slot at its limit, an unowed grant to its HopID is sent at each offset from -8 to +8 cycles around an unbind. Each run must give either ``REFUSED`` or an unmatched grant, and never a grant event for the slot after the unbind's response.
+     - ``test=credit``. With the slot at its limit, an unowed grant to its HopID enters the checker at offsets from -8 to +8 cycles around an unbind. The unbind must be ``REFUSED``, or ``OK`` with the grant either unmatched or landed before it, and never followed by a grant event for the slot.
    * - ``WRITE_PATH`` with ``enable`` = 1 is refused when its HopID is bound to a slot other than the one named.
-     - HopID 5 is bound to slot 0, then written with slot 1. The write must be refused, and a grant to HopID 5 must still name slot 0.
+     - ``test=credit``. The interface moves the HopID instead, with both slots under the binding rule. HopID 5 is bound to slot 0 and written with slot 1, after which its grants must name slot 1 and slot 0 must refuse ``START_SLOT``. A move onto a slot bound to another HopID must be refused.
    * - ``WRITE_PATH`` is refused while the slot's registered eligibility is high, since a pick can still come in that cycle.
-     - ``STOP_SLOT`` is sent during traffic and followed at once by the unbind. Every pick before the unbind's response must be charged to the old HopID and returned by the partner, and the grant-event credit counts must reach the limit.
+     - ``test=credit``. ``STOP_SLOT`` is followed at once by the unbind, swept across the slot's gap, with the partner's grants held back from the stop. Every packet must carry the old HopID, and the unbind must be refused until the partner has returned every credit.
 
 Taken while writing the models:
 

@@ -50,7 +50,10 @@ sending TS2 after eight, not sixteen, so that none of ours reaches the design
 after it has entered ``ACTIVE``. In the fast partner run the partner instead
 sends TS2 until the design's first data block arrives. Its late TS2 then reach
 the design in ``ACTIVE``, and its first data block carries a packet header in
-its first dword.
+its first dword. At the sideband run's ``LANE_INIT`` retrain the partner
+enters ``TS2`` six block times after it could and sends 24 TS2, which is
+allowed because 16 is a minimum, so its last TS2 arrive well after the
+design has gone ``ACTIVE``.
 
 The partner can also replace the sync header of one block in every N on a
 lane with ``4'b0000``, for a given number of blocks or without end.
@@ -150,7 +153,9 @@ Runs
    * - ``test=credit``
      - header-only packets with limit 8 and 300 grants of one credit,
        rebinding, a grant sweep, host expected-entry writes, injected
-       errors
+       errors. Then the model cases below: a grant swept around an unbind,
+       a HopID moved to another slot, slot fields 16, 17 and 63 in
+       ``WRITE_PATH``, and ``STOP_SLOT`` followed by an unbind in 16 rounds
      - exactly 308 packets, unbind and rebind ``REFUSED`` with credit out,
        ``OK`` once it is back, a rewrite refused only for a short, unbroken
        range of grant offsets, one sequence error for a host write during a
@@ -158,7 +163,9 @@ Runs
        the header of the packet before giving 0 or 64 errors over the two
        packets (both seen), seven injected errors counted, a bad-HEC grant in
        ``HEADER_ERRORS``, an unmatched grant in ``GRANT_UNMATCHED`` and as
-       event 5
+       event 5. Out-of-range slot fields ``REFUSED`` with the path entry
+       unchanged, slot 0 still unbound and grants to the unbound HopID
+       unmatched
    * - ``test=descriptors``
      - a three-descriptor chain, a gap of 300, a long descriptor stopped and
        restarted. Then all 16 slots twice, with complementary HopIDs
@@ -187,8 +194,9 @@ Runs
        sequence bit answered with the previous response, a bad checksum
        dropped, unknown address and type, answers within 4 bit times, a
        retry after a dropped frame, a bad answer and a wrong sequence bit
-       dropped, ``TIMEOUT`` after four frames, requests from both ends at
-       once, ``LANE_INIT`` retraining
+       dropped, ``TIMEOUT`` after four frames, the read of ``8'h00`` before
+       the next request after each of two time-outs, requests from both ends
+       at once, ``LANE_INIT`` retraining with the partner late into ``TS2``
    * - ``test=workload +ppm=-300 +skew=3 +seed=2``
      - the workload with the partner 300 ppm slow and lane 1 three blocks
        late
@@ -227,6 +235,67 @@ Review findings and cases
    * - host seed write during a packet of that HopID
      - ``test=credit``
 
+Protocol model cases
+--------------------
+
+Each counterexample of the protocol models has a case at the ports. The
+checks follow the interface, which in one case differs from the rule the
+model suggested (a HopID written with another slot moves).
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - run
+     - check
+   * - stale response after a time-out, request acted on
+     - ``test=sideband``
+     - the partner writes scratch 5 and loses all four answers, so the host
+       gets ``TIMEOUT``. A write of other data to scratch 5 must reach the
+       line as a read of ``8'h00`` with the unchanged sequence bit, answered
+       with the stored response, and then the write with the bit toggled.
+       It completes ``OK`` and the partner holds the new data
+   * - stale response after a time-out, request never received
+     - ``test=sideband``
+     - after a ``TIMEOUT`` with all four frames dropped, the partner acts on
+       the read of ``8'h00`` as a plain read (answer ``8'h5C``), and the
+       host's read then completes ``OK``
+   * - TS2 tail in ``ACTIVE``
+     - ``test=sideband``
+     - the partner enters ``TS2`` six block times late and sends 24 TS2.
+       The link is ``ACTIVE`` 3,000 cycles later, with link events
+       ``TS1``, ``TS2``, ``ACTIVE`` only, ``TRAIN_RETRIES`` 0, and at least
+       one partner TS2 sent after the design's first data block
+   * - grant still in cycle 1 at an unbind
+     - ``test=credit``
+     - an unowed grant to HopID 38 (slot 7 at limit 8) enters the checker
+       at offsets from -8 to +8 cycles around the unbind's response.
+       ``REFUSED`` comes with one grant event. ``OK`` comes with either an
+       unmatched event and ``GRANT_UNMATCHED`` 1, or a grant event before
+       the response, and never with a grant event for slot 7 after it
+   * - one HopID on two slots
+     - ``test=credit``
+     - HopID 5 moved from slot 0 to slot 1 gives ``OK``, the new entry,
+       grant events naming slot 1 and ``START_SLOT`` 0 ``REFUSED``. A move
+       onto the slot of HopID 6 is ``REFUSED`` and changes neither
+   * - pick after ``STOP_SLOT``
+     - ``test=credit``
+     - slot 8 (HopID 39, limit 4, gap 120, header-only packets) gets
+       ``STOP_SLOT`` and the unbind back to back, at 16 points across the
+       gap, with grants held back from the stop. Every packet is on HopID
+       39, the unbind is ``REFUSED`` while credit is out (one credit short
+       when more is out), and ``OK`` once the partner has returned all of it
+
+In the sweep of a grant around an unbind, the offset is the grant's entry
+cycle, from its event timestamp, less the accept cycle of the ``WRITE_PATH``
+header plus the response delay of a rewrite with no grant near. A refusal
+answers a cycle or two later, so the response itself is not used. The write
+is timed from the cycle in which the partner put the grant's block on the
+later lane. The measured entry still moves by a cycle with the phase of the
+lanes and of the write, so a missed offset is tried again with the write
+moved by up to two cycles either way. Single offsets can stay out of reach,
+and the run asks for both ends of the range and no two missed in a row.
+
 Limits
 ------
 
@@ -241,9 +310,8 @@ Limits
   Other answer delays are not tried.
 * Lock loss is tried with eight invalid sync headers in a row, not with
   exactly four, so where the 64-block window starts is not checked.
-* The interface gives no outcome for ``READ_MEMORY`` of memories 4 to 7 or
-  for ``WRITE_PATH`` to a slot at or above ``N_SLOTS``. Memory 5 is read for
-  a single response only, and such a ``WRITE_PATH`` is not tried.
+* Memory 5 is read for a single response only, and its status is not
+  judged.
 
 Surviving mutants
 -----------------
@@ -266,5 +334,3 @@ the documents let us check:
   leave, and shorter packets never use it.
 * One bit of the descriptor fetch arbiter's round-robin mask. It changes
   only the order in which waiting fetches are served, which no port shows.
-* The slot range check of ``WRITE_PATH`` held true, which the interface
-  gives no outcome for (see Limits).
