@@ -44,20 +44,24 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # LAYOUT THROUGH GLOBAL PLACEMENT
 # Stages run from the project root as flow/STAGE.tcl. FLOW_DIR holds their
 # databases (1_floorplan, 2_place), NETLIST is the synthesized netlist and SDC
-# the flow constraints. The floorplan stage sources the power grid.
+# the flow constraints. The floorplan stage sources the power grid. Each
+# stage's stamp holds the scripts that it runs, so an edit restarts the flow
+# at the stage that changed.
 FLOW_DIR := build/flow
-FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+FLOW_COMMON := flow/settings.tcl flow/platform.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/io_registers.tcl flow/scan_stitch.tcl flow/place_reports.tcl
 
 flow-place: $(FLOW_DIR)/2_place.def
 
 $(FLOW_DIR)/floorplan.sha256: FORCE $(SYNTH_NETLIST)
-	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOW_SCRIPTS) $(CONSTRAINTS))
+	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS))
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sha256 $(SYNTH_NETLIST)
 	$(call layout_stage,floorplan,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))
 
 $(FLOW_DIR)/place.sha256: FORCE $(FLOW_DIR)/1_floorplan.odb
-	$(call content_stamp,$@,$(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS) $(CONSTRAINTS))
+	$(call content_stamp,$@,$(FLOW_DIR)/1_floorplan.odb $(PLACE_SCRIPTS) $(CONSTRAINTS))
 
 $(FLOW_DIR)/2_place.def: $(FLOW_DIR)/place.sha256 $(FLOW_DIR)/1_floorplan.odb
 	$(call layout_stage,place,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))
@@ -255,28 +259,37 @@ phy-margin-tight:
 	grep "^PHY margin" $(OWN_DIR)/phy_tight/margin.log
 
 # LAYOUT FROM THE CLOCK TREE TO GDS
-# The stamps carry each stage on as above. The finish stage writes 6_final,
-# whose DEF and merged GDS are copied to the names that the sign-off
-# configuration reads.
+# The stamps carry each stage on as above. The finish stage writes 6_final
+# from the ECO database when flow-eco has made one from this routing, else
+# from the routed one, and its DEF and merged GDS are copied to the names
+# that the sign-off configuration reads. A new routing removes an older ECO.
 KLAYOUT ?= klayout
 
-.PHONY: flow-final
+.PHONY: flow-final flow-eco
 flow-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+flow-eco: $(FLOW_DIR)/6_eco.def
 
 $(FLOW_DIR)/cts.sha256: FORCE $(FLOW_DIR)/2_place.def
-	$(call content_stamp,$@,$(FLOW_DIR)/2_place.def $(FLOW_SCRIPTS) $(CONSTRAINTS))
+	$(call content_stamp,$@,$(FLOW_DIR)/2_place.def $(FLOW_COMMON) flow/cts.tcl $(CONSTRAINTS))
 
 $(FLOW_DIR)/3_cts.def: $(FLOW_DIR)/cts.sha256 $(FLOW_DIR)/2_place.def
 	$(call layout_stage,cts,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))
 
 $(FLOW_DIR)/route.sha256: FORCE $(FLOW_DIR)/3_cts.def
-	$(call content_stamp,$@,$(FLOW_DIR)/3_cts.def $(FLOW_SCRIPTS) $(CONSTRAINTS))
+	$(call content_stamp,$@,$(FLOW_DIR)/3_cts.def $(FLOW_COMMON) flow/route.tcl $(CONSTRAINTS))
 
 $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/route.sha256 $(FLOW_DIR)/3_cts.def
+	rm -f $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.def $(FLOW_DIR)/eco.sha256
 	$(call layout_stage,route,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))
 
+$(FLOW_DIR)/eco.sha256: FORCE $(FLOW_DIR)/5_route.def
+	$(call content_stamp,$@,$(FLOW_DIR)/5_route.def $(FLOW_COMMON) flow/eco.tcl $(CONSTRAINTS))
+
+$(FLOW_DIR)/6_eco.def: $(FLOW_DIR)/eco.sha256 $(FLOW_DIR)/5_route.def
+	$(call layout_stage,eco,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))
+
 $(FLOW_DIR)/finish.sha256: FORCE $(FLOW_DIR)/5_route.def
-	$(call content_stamp,$@,$(FLOW_DIR)/5_route.def $(FLOW_SCRIPTS) $(CONSTRAINTS))
+	$(call content_stamp,$@,$(FLOW_DIR)/5_route.def $(wildcard $(FLOW_DIR)/6_eco.def) $(FLOW_COMMON) flow/finish.tcl $(CONSTRAINTS))
 
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/finish.sha256 $(FLOW_DIR)/5_route.def
 	$(call layout_stage,finish,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))

@@ -123,6 +123,51 @@ clock_tree_synthesis -clk_nets [$lane_clock_net getName] \
 clock_tree_synthesis -clk_nets [$lane_clock_q_net getName] \
   -buf_list $trunk_buffers -max_skew $lane_clock_skew -max_slew $clock_max_slew
 
+# TX SELECT DELAY
+# The data mux selects and their inverters leave the lane leaf nets through
+# a buffer chain of their own, one for each leaf net.
+foreach lane {0 1} {
+  set select_insts {}
+  set select_nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "u_tx${lane}_lane.data_out*.u_data_mux.u_mux" $name]} {
+      set iterm [$inst findITerm B2]
+    } elseif {[string match "u_tx${lane}_lane.data_out*.u_data_mux.u_select_inv" $name]} {
+      set iterm [$inst findITerm A]
+    } else {
+      continue
+    }
+    $inst setDoNotTouch 0
+    lappend select_insts $inst
+    set net_name [[$iterm getNet] getName]
+    if {$net_name ni $select_nets} {
+      lappend select_nets $net_name
+    }
+  }
+  set index 0
+  foreach net_name $select_nets {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+      set pin_name [get_full_name $pin]
+      if {[string match "u_tx${lane}_lane.data_out*.u_data_mux.u_mux/B2" $pin_name]
+          || [string match "u_tx${lane}_lane.data_out*.u_data_mux.u_select_inv/A" $pin_name]} {
+        lappend loads $pin
+      }
+    }
+    foreach cell $tx_select_delay_cells {
+      set delay [insert_buffer -buffer_cell $cell -load_pins $loads \
+        -buffer_name lane${lane}_select_delay_$index -net_name lane${lane}_select_delay_$index]
+      set_dont_touch $delay
+      incr index
+    }
+  }
+  foreach inst $select_insts {
+    $inst setDoNotTouch 1
+  }
+  utl::info FLW 65 "tx lane $lane: [llength $select_nets] select nets, [llength $select_insts] cells behind $index delay buffers"
+}
+
 # RX LANE TREES
 clock_tree_synthesis -clk_nets {rx_lclk0 rx_lclk1} -buf_list $clock_buffers \
   -max_skew $rx_clock_skew -max_slew $clock_max_slew
@@ -133,13 +178,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set_shift_input_hold
 
 # TX TRUNK MATCHING
-# The forwarded clock (tx_lclk_q at u_clock_out) must reach the lane no
-# earlier than tx_lclk reaches the lane registers, at the slow corner, since
-# the data path adds the registers' clock-to-output. tx_lclk_q drives four
-# pins and gets a shallower tree, so delay buffers go ahead of each lane's
-# clock mux until it catches up.
+# The forwarded clock (tx_lclk_q at u_clock_out) must reach each lane
+# tx_clock_lag behind tx_lclk at the lane registers, at the slow corner.
+# tx_lclk_q drives four pins and gets a shallower tree, so delay buffers go
+# ahead of each lane's clock mux until it has that lag.
 
 proc mean_arrival {pins edge_offset} {
   set sum 0.0
@@ -157,7 +202,7 @@ foreach lane {0 1} {
     set clock_arrival [mean_arrival $clock_pin 400]
     set lag [expr {$clock_arrival - $data_arrival}]
     utl::info FLW 62 [format "tx lane %d: tx_lclk %.1f ps, tx_lclk_q %.1f ps at the clock mux" $lane $data_arrival $clock_arrival]
-    if {$lag >= 0} {
+    if {$lag >= $tx_clock_lag} {
       break
     }
     set clock_net [get_nets -of_objects $clock_pin]
@@ -167,7 +212,7 @@ foreach lane {0 1} {
         lappend loads [get_full_name $pin]
       }
     }
-    set cell [expr {$lag < -25 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set cell $tx_lag_buffer
     set mux [$block findInst u_tx${lane}_lane.u_clock_out.u_mux]
     set inverter [$block findInst u_tx${lane}_lane.u_clock_out.u_select_inv]
     lassign [$mux getLocation] mux_x mux_y

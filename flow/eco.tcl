@@ -24,6 +24,7 @@ if {[info exists ::env(ECO_SPEF_DIR)]} {
   write_spef $flow_dir/eco_before.spef
   read_spef $flow_dir/eco_before.spef
 }
+set_shift_input_hold
 report_worst_slack -max -digits 1 > $flow_dir/reports/eco_summary.rpt
 report_worst_slack -min -digits 1 >> $flow_dir/reports/eco_summary.rpt
 report_tns -digits 1 >> $flow_dir/reports/eco_summary.rpt

@@ -46,8 +46,19 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
+# The core height is a whole number of steps common to a row pair and the
+# M4 pitch. Every SRAM then stands on the M4 tracks against either edge,
+# because its pins lie on that pitch from its own origin and the core edges
+# sit on the track grid.
+proc gcd {a b} {
+  return [expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}]
+}
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set row_pair [expr {2 * [$site getHeight]}]
+set height_step [microns [expr {$row_pair / [gcd $row_pair $m4_pitch] * $m4_pitch}]]
+
 set core_area [expr {($cell_area * $cell_growth + $sram_area) / $core_utilization}]
-set core_height [round_up [expr {sqrt($core_area / $core_aspect)}] [expr {2 * $row_height}]]
+set core_height [round_up [expr {sqrt($core_area / $core_aspect)}] $height_step]
 set core_width [round_up [expr {$core_area / $core_height}] [expr {2 * $site_width}]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -58,6 +69,8 @@ initialize_floorplan -site $site_name \
 source $platform_dir/openRoad/make_tracks.tcl
 
 set core_box [$block getCoreArea]
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_pitch
 set core_lx [microns [$core_box xMin]]
 set core_ly [microns [$core_box yMin]]
 set core_ux [microns [$core_box xMax]]
@@ -118,6 +131,11 @@ foreach band $macro_bands {
       $inst setOrient $orient
       $inst setLocation [to_dbu $x] [to_dbu $y]
       $inst setPlacementStatus FIRM
+      set clock_box [[$inst findITerm clk] getBBox]
+      set offset [expr {(([$clock_box yMin] + [$clock_box yMax]) / 2 - $track_origin) % $track_pitch}]
+      if {$offset != 0} {
+        utl::error FLW 4 "SRAM $role pins lie $offset database units off the M4 tracks"
+      }
 
       set keep_lx [expr {$x - ($pin_side eq "W" ? $pin_channel : $macro_halo)}]
       set keep_ux [expr {$x + $width + ($pin_side eq "E" ? $pin_channel : $macro_halo)}]

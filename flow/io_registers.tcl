@@ -1,11 +1,12 @@
-# The registers at the host and PHY pins are found from each pin through at
-# most three levels of logic, placed in a line from the core edge inward at
-# the pin's row, and fixed. Clock nets and nets with more than a few loads
-# (resets, m_axis_tready's load enable) end the search, so only a pin's own
-# cells move and tx_clock_gen stays beside core_clk.
-set io_search_depth 3
+# The registers at the host and PHY pins are found from each pin through its
+# port buffer and at most three levels of logic, placed in a line from the
+# core edge inward at the pin's row, and fixed. Clock nets and nets with more
+# than a few loads (resets, m_axis_tready's load enable) end the search, so
+# only a pin's own cells move and tx_clock_gen stays beside core_clk. A TX
+# data pin has seven: buffer, mux, three inverters and both registers.
+set io_search_depth 4
 set io_max_fanout 4
-set io_max_cells 6
+set io_max_cells 7
 
 set clock_nets {}
 foreach clock [all_clocks] {
@@ -178,15 +179,32 @@ proc place_inward {inst pin_y edge} {
   return 0
 }
 
+set io_cells {}
+
+# TX CLOCK GENERATOR
+# tx_clock_gen sits beside the core_clk pin, so that its dividers take the
+# clock from the root ahead of the tree and drive the lane clock trunks east.
+set clock_pin [$block findBTerm core_clk]
+set clock_box [$clock_pin getBBox]
+set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {[string match {u_tx_clock_gen[./]*} [$inst getName]] && ![$inst isFixed]} {
+    if {![place_inward $inst $clock_y west]} {
+      utl::warn FLW 22 "no room for [$inst getName] beside core_clk"
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend io_cells $inst
+  }
+}
+
 # HOST AND PHY PINS
 set io_ports {}
-foreach pattern {s_axis_* m_axis_* tx0_data* tx_lclk0 tx1_data* tx_lclk1 rx0_data* rx1_data*} {
+foreach pattern {s_axis_* m_axis_* tx0_data* tx_lclk0 tx1_data* tx_lclk1 rx0_data* rx1_data* phy_* sb_* *_rst_n} {
   foreach port [get_ports $pattern] {
     lappend io_ports [get_full_name $port]
   }
 }
-
-set io_cells {}
 
 # HANDSHAKE RESET
 # handshake_reset gates both s_axis_tready and m_axis_tvalid, whose pins
@@ -220,23 +238,6 @@ foreach port_name $io_ports {
   foreach inst [pin_cells $port_name] {
     if {![place_inward $inst $pin_y $edge]} {
       utl::warn FLW 20 "no room for [$inst getName] beside $port_name"
-      continue
-    }
-    $inst setDoNotTouch 1
-    lappend io_cells $inst
-  }
-}
-
-# TX CLOCK GENERATOR
-# tx_clock_gen sits beside the core_clk pin, so that its dividers take the
-# clock from the root ahead of the tree and drive the lane clock trunks east.
-set clock_pin [$block findBTerm core_clk]
-set clock_box [$clock_pin getBBox]
-set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
-foreach inst [$block getInsts] {
-  if {[string match {u_tx_clock_gen[./]*} [$inst getName]] && ![$inst isFixed]} {
-    if {![place_inward $inst $clock_y west]} {
-      utl::warn FLW 22 "no room for [$inst getName] beside core_clk"
       continue
     }
     $inst setDoNotTouch 1

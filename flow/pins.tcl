@@ -51,7 +51,10 @@ set die_middle [expr {$die_uy / 2.0}]
 
 # WEST EDGE
 # Clock and reset in the middle, host ingress above, host egress below.
-place_edge_column {core_clk core_rst_n} 0 $die_middle $host_pin_pitch $pin_layer_horizontal
+# scan_in[0] sits just above core_clk, because chain 0 starts at the
+# falling-edge divider of tx_clock_gen beside that pin, and its scan input
+# has only half a core cycle from the falling edge.
+place_edge_column {scan_in[0] core_clk core_rst_n} 0 $die_middle $host_pin_pitch $pin_layer_horizontal
 
 set ingress_pins [concat [port_bits s_axis_tdata*] [port_bits s_axis_tkeep*] \
   {s_axis_tvalid s_axis_tlast s_axis_tready}]
@@ -78,9 +81,6 @@ foreach group $east_pin_order {
 # The groups stand apart by a whole number of steps common to the rows and
 # the M4 tracks, so that both lanes of a kind sit alike against rows and
 # tracks, and their pin registers can take the same pattern.
-proc gcd {a b} {
-  return [expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}]
-}
 set row_step [$site getHeight]
 set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_horizontal]]
 set track_step [expr {[lindex [$track_grid getGridY] 1] - [lindex [$track_grid getGridY] 0]}]
@@ -98,7 +98,10 @@ foreach group $east_groups {
 # first gap east of the trace banks to the east end of the descriptor band.
 set test_pins [list test_mode scan_en]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  lappend test_pins scan_in\[$chain\] scan_out\[$chain\]
+  if {$chain > 0} {
+    lappend test_pins scan_in\[$chain\]
+  }
+  lappend test_pins scan_out\[$chain\]
 }
 
 set gap_lx [expr {$core_lx + [lindex $macro_bands 0 4] * $x_scale}]

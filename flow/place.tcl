@@ -16,6 +16,13 @@ proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own ahead of the pin
+# registers, which are placed with it. Clock and constant inputs are left
+# out, and so are the scan ports, which the chains only reach later.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_port_buffer
+
 # I/O REGISTERS
 source flow/io_registers.tcl
 

@@ -17,37 +17,13 @@ set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $rout
 set guide_file $flow_dir/route.guide
 
 if {!$detail_only} {
-  # SRAM PINS ON THE M4 TRACKS
-  # The floorplan leaves some SRAMs 12 nm off the M4 track grid, where the
-  # router finds no access to their pins (DRT-0073). Each is moved down onto
-  # the grid. Their M4 supply bars are 96 nm tall, so the grid's vias stay
-  # inside them.
-  set block [ord::get_db_block]
-  set m4_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
-  lassign [$m4_grid getGridPatternY 0] track_origin track_count track_pitch
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [[$inst findITerm clk] getBBox]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set offset [expr {($pin_y - $track_origin) % $track_pitch}]
-    if {$offset != 0} {
-      lassign [$inst getLocation] inst_x inst_y
-      set status [$inst getPlacementStatus]
-      $inst setPlacementStatus PLACED
-      $inst setLocation $inst_x [expr {$inst_y - $offset}]
-      $inst setPlacementStatus $status
-      utl::warn FLW 80 "[$inst getName] moved down by $offset database units onto the M4 tracks"
-    }
-  }
-
   # GLOBAL ROUTE
   # Without -allow_congestion the stage stops on any overflow left.
   global_route -guide_file $guide_file -congestion_report_file $flow_dir/reports/congestion.rpt
 
   # REPAIR ON GLOBAL ROUTES
   estimate_parasitics -global_routing
+  set_shift_input_hold
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin

@@ -143,6 +143,18 @@ proc remove_unloaded {net} {
   }
 }
 
+# Puts a scan port buffer at its pin, pulled into the core, for the
+# legalizer to settle.
+proc place_at_pin {inst bterm} {
+  set pin_box [$bterm getBBox]
+  set core [$::block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set scan_buffer_master [[ord::get_db] findMaster $scan_port_buffer]
 set stitched 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set falling {}
@@ -169,12 +181,18 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set order [concat [lreplace $order $index $index] [list $tail]]
   }
 
+  # Each scan port has a buffer of its own at the pin.
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous == "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net == "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $port_net
   }
+  set buffer [odb::dbInst_create $block $scan_buffer_master "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $previous
+  place_at_pin $buffer $scan_in
   foreach inst $order {
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
@@ -197,17 +215,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   if {$old_net != "NULL"} {
     remove_unloaded $old_net
   }
-  if {[llength [$previous getBTerms]] > 0} {
-    # The last QN already drives a port: keep a net of its own for scan_out.
-    set out_net [odb::dbNet_create $block "scan_out_$chain"]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
-    $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
-    $buffer setPlacementStatus PLACED
-    set previous $out_net
-  }
-  $scan_out connect $previous
+  set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  set buffer [odb::dbInst_create $block $scan_buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  $scan_out connect $out_net
+  place_at_pin $buffer $scan_out
 
   utl::info FLW 34 [format "scan chain %2d: %5d flops, %d falling" $chain [llength $order] [llength $falling]]
 }

@@ -69,6 +69,12 @@ set supply_pin_layer M9
 set scan_chain_count 12
 set scan_core_chains 9          ;# chains 0 to 8 on core_clk
 
+# PORT BUFFERS
+# The outputs take a strong buffer, the same after every TX data mux and
+# after the forwarded clock mux, so that data and clock keep one path shape.
+set output_port_buffer BUFx4_ASAP7_75t_L
+set scan_port_buffer BUFx2_ASAP7_75t_L
+
 # GLOBAL PLACEMENT
 set placement_density_margin 0.10
 set global_padding_sites 1
@@ -120,6 +126,21 @@ set rx_clock_skew 15            ;# ps, over each lane's capture flops, against 3
 set clock_max_slew 50           ;# ps at the register pins, signoff allows 60 at typical
 set trunk_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}  ;# tx_lclk_q, whose four loads let the builder pick weak cells
 
+# TX LANE WINDOW
+# Lag of tx_lclk_q at each lane's clock mux behind the mean tx_lclk arrival
+# at that lane's output registers, at the slow corner. The register path
+# (clock-to-output, inverter and mux data arc) bounds setup, and the select
+# path through the data mux bounds hold, so the lag puts the forwarded edge
+# between them.
+set tx_clock_lag 70             ;# ps, reached in delay buffer steps of about 19 ps
+set tx_lag_buffer BUFx2_ASAP7_75t_L
+# The data mux selects take two buffers more than the output registers,
+# about 43 ps at the slow corner, which widens the window by as much on the
+# hold side. That stays well under the registers' clock-to-output and
+# inverter (about 80 ps), so a mux still moves off each register before
+# that register changes.
+set tx_select_delay_cells {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
 # POST-CTS REPAIR
 set hold_margin 15              ;# ps
 # The fakeram inputs need about 50 ps of hold at every corner, so their clock
@@ -135,6 +156,22 @@ proc set_sram_hold_uncertainty {} {
     }
   }
   set_clock_uncertainty -hold $::sram_hold_uncertainty [get_pins $pins]
+}
+
+# Shift mode times the RX data pins with a minimum input delay of 0 at the
+# mean lane clock arrival, where the functional constraints allow 260 ps.
+# The flow repairs the functional mode only, so after the tree the minimum
+# delay of those pins is lowered to the fast corner's mean arrival, which
+# pads the capture flops for shift hold at every corner. The pins keep over
+# 200 ps of functional setup slack for it.
+proc set_shift_input_hold {} {
+  foreach lane {0 1} {
+    set arrival [mean_clock_arrival rx_lclk$lane fast]
+    set rx_data [get_ports rx${lane}_data*]
+    set_input_delay -clock rx_lclk$lane -min $arrival -add_delay $rx_data
+    set_input_delay -clock rx_lclk$lane -clock_fall -min $arrival -add_delay $rx_data
+    utl::info FLW 64 [format "rx lane %d data held from %.1f ps for shift hold" $lane $arrival]
+  }
 }
 
 # GLOBAL AND DETAILED ROUTE

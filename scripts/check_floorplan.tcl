@@ -227,6 +227,11 @@ dict for {name pin} $pins {
   lassign $pin edge x y
   set group [pin_group $name]
   set expected [dict get {tx1 east tx0 east status east rx0 east rx1 east host west test south other none} $group]
+  # Chain 0 starts at the falling-edge divider beside core_clk, and its
+  # half-cycle scan input path is too long from the south edge.
+  if {$name eq "scan_in\[0\]"} {
+    set expected west
+  }
   if {$edge ne $expected} {
     lappend problems "$name on the $edge edge"
   }
