@@ -25,14 +25,6 @@ foreach lane {0 1} {
     set_false_path -hold -from [get_clocks core_clk] -to [get_pins "$buffer.pointer_sync*.u_read_pointer_sync.stage1*/D $buffer.u_request_sync.stage1*/D"]
 }
 
-# RESET PINS
-# core_rst_n, rx0_rst_n and rx1_rst_n are asynchronous. They clear the four
-# reset_sync flop pairs at once and, in test mode, pass around them. Every
-# path from them is bounded to 800 ps from the pin.
-set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n rx0_rst_n rx1_rst_n}]
-# Removal and hold from the reset pins
-set_false_path -hold -from [get_ports {core_rst_n rx0_rst_n rx1_rst_n}]
-
 # PHY STATUS AND SIDEBAND
 # The status inputs and sb_rx go straight into the sync_cell first stages in
 # link_trainer, and the enables and sb_tx leave from registers. All of them

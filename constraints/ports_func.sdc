@@ -52,3 +52,13 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} clock {core_clk core_clk core_clk core
     set_output_delay {*}$chain_clock -max [expr {0.65 * $period}] [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
+
+# RESET PINS
+# core_rst_n, rx0_rst_n and rx1_rst_n are asynchronous. They clear the four
+# reset_sync flop pairs at once, which release them two edges later in their
+# own domains. Every path from them is bounded to 800 ps from the pin. Shift
+# mode, where test_mode passes them around the synchronizers, times them as
+# tester inputs instead.
+set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n rx0_rst_n rx1_rst_n}]
+# Removal and hold from the reset pins
+set_false_path -hold -from [get_ports {core_rst_n rx0_rst_n rx1_rst_n}]

@@ -33,3 +33,17 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} clock {core_clk core_clk core_clk core
     set_output_delay {*}$chain_clock -max 4000 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
+
+# RESET PINS
+# test_mode passes each reset pin around its synchronizer, so the pin reaches
+# the registers of its domain as a synchronous input, as any other tester
+# input does. tx_lclk is core_clk in this mode, so core_rst_n counts from
+# core_clk for both. The tester holds the pins high while it shifts.
+foreach pin {core_rst_n rx0_rst_n rx1_rst_n} clock {core_clk rx_lclk0 rx_lclk1} {
+    set reset_clock [at_mean_arrival $clock]
+    set_input_delay {*}$reset_clock -max 4000 [get_ports $pin]
+    set_input_delay {*}$reset_clock -min 0 [get_ports $pin]
+}
+# Hold and removal from the reset pins: they have no edge during shift, and
+# a reset applied between shifts is held for many scan clock cycles.
+set_false_path -hold -from [get_ports {core_rst_n rx0_rst_n rx1_rst_n}]
