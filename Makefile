@@ -259,10 +259,10 @@ phy-margin-tight:
 	grep "^PHY margin" $(OWN_DIR)/phy_tight/margin.log
 
 # LAYOUT FROM THE CLOCK TREE TO GDS
-# The stamps carry each stage on as above. The finish stage writes 6_final
-# from the ECO database when flow-eco has made one from this routing, else
-# from the routed one, and its DEF and merged GDS are copied to the names
-# that the sign-off configuration reads. A new routing removes an older ECO.
+# The stamps carry each stage on as above. The ECO stage always follows
+# routing (with nothing left to repair it only checks and rewrites the
+# database), the finish stage writes 6_final from it, and its DEF and merged
+# GDS are copied to the names that the sign-off configuration reads.
 KLAYOUT ?= klayout
 
 .PHONY: flow-final flow-eco
@@ -279,7 +279,6 @@ $(FLOW_DIR)/route.sha256: FORCE $(FLOW_DIR)/3_cts.def
 	$(call content_stamp,$@,$(FLOW_DIR)/3_cts.def $(FLOW_COMMON) flow/route.tcl $(CONSTRAINTS))
 
 $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/route.sha256 $(FLOW_DIR)/3_cts.def
-	rm -f $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.def $(FLOW_DIR)/eco.sha256
 	$(call layout_stage,route,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))
 
 $(FLOW_DIR)/eco.sha256: FORCE $(FLOW_DIR)/5_route.def
@@ -288,10 +287,10 @@ $(FLOW_DIR)/eco.sha256: FORCE $(FLOW_DIR)/5_route.def
 $(FLOW_DIR)/6_eco.def: $(FLOW_DIR)/eco.sha256 $(FLOW_DIR)/5_route.def
 	$(call layout_stage,eco,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))
 
-$(FLOW_DIR)/finish.sha256: FORCE $(FLOW_DIR)/5_route.def
-	$(call content_stamp,$@,$(FLOW_DIR)/5_route.def $(wildcard $(FLOW_DIR)/6_eco.def) $(FLOW_COMMON) flow/finish.tcl $(CONSTRAINTS))
+$(FLOW_DIR)/finish.sha256: FORCE $(FLOW_DIR)/6_eco.def
+	$(call content_stamp,$@,$(FLOW_DIR)/6_eco.def $(FLOW_COMMON) flow/finish.tcl $(CONSTRAINTS))
 
-$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/finish.sha256 $(FLOW_DIR)/5_route.def
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/finish.sha256 $(FLOW_DIR)/6_eco.def
 	$(call layout_stage,finish,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/6_final.def

@@ -2,8 +2,8 @@ source flow/settings.tcl
 
 set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
-# The ECO stage, when it has run, comes after routing.
-set source_stage [expr {[file exists $flow_dir/6_eco.odb] ? "6_eco" : "5_route"}]
+# The ECO stage always comes after routing.
+set source_stage 6_eco
 read_db $flow_dir/$source_stage.odb
 source flow/platform.tcl
 
