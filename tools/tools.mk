@@ -4,7 +4,7 @@ PNR   ?= laypnr
 SIM   ?= poppy
 EQUIV ?= eqcheck
 
-TOOL_THREADS := 4
+TOOL_THREADS := 8
 comma := ,
 empty :=
 space := $(empty) $(empty)
