@@ -253,7 +253,7 @@ Forced by the counterexamples:
      - ``test=sideband``. At the ``LANE_INIT`` retrain the partner enters ``TS2`` six block times late and sends 24 TS2. The link must stay ``ACTIVE`` with one link event into it and ``TRAIN_RETRIES`` at 0.
    * - A grant is in the pipeline for ``WRITE_PATH`` from cycle 1, when its HopID equals the slot's, through cycles 2 and 3.
      - ``test=credit``. With the slot at its limit, an unowed grant to its HopID enters the checker at offsets from -8 to +8 cycles around an unbind. The unbind must be ``REFUSED``, or ``OK`` with the grant either unmatched or landed before it, and never followed by a grant event for the slot.
-   * - ``WRITE_PATH`` with ``enable`` = 1 is refused when its HopID is bound to a slot other than the one named.
+   * - ``WRITE_PATH`` with ``enable`` = 1 that names a HopID bound to another slot moves it. The old slot is unbound and the new one bound, both under the binding rule, so a HopID is never bound to two slots.
      - ``test=credit``. The interface moves the HopID instead, with both slots under the binding rule. HopID 5 is bound to slot 0 and written with slot 1, after which its grants must name slot 1 and slot 0 must refuse ``START_SLOT``. A move onto a slot bound to another HopID must be refused.
    * - ``WRITE_PATH`` is refused while the slot's registered eligibility is high, since a pick can still come in that cycle.
      - ``test=credit``. ``STOP_SLOT`` is followed at once by the unbind, swept across the slot's gap, with the partner's grants held back from the stop. Every packet must carry the old HopID, and the unbind must be refused until the partner has returned every credit.

@@ -154,8 +154,9 @@ Runs
      - header-only packets with limit 8 and 300 grants of one credit,
        rebinding, a grant sweep, host expected-entry writes, injected
        errors. Then the model cases below: a grant swept around an unbind,
-       a HopID moved to another slot, slot fields 16, 17 and 63 in
-       ``WRITE_PATH``, and ``STOP_SLOT`` followed by an unbind in 16 rounds
+       a HopID moved to another slot, slot fields 16, 17, 18 and 63 in
+       ``WRITE_PATH`` with ``enable`` 1 and 0, and ``STOP_SLOT`` followed by
+       an unbind in 16 rounds
      - exactly 308 packets, unbind and rebind ``REFUSED`` with credit out,
        ``OK`` once it is back, a rewrite refused only for a short, unbroken
        range of grant offsets, one sequence error for a host write during a
@@ -165,7 +166,10 @@ Runs
        ``HEADER_ERRORS``, an unmatched grant in ``GRANT_UNMATCHED`` and as
        event 5. Out-of-range slot fields ``REFUSED`` with the path entry
        unchanged, slot 0 still unbound and grants to the unbound HopID
-       unmatched
+       unmatched. With ``enable`` 0 the fields 63, 16 and 18 complete
+       ``OK`` and read back as written. HopID 5 then leaves slot 1, which
+       refuses ``START_SLOT``, grants to both HopIDs are unmatched, and
+       HopID 6 keeps slot 2, which field 18 would alias
    * - ``test=descriptors``
      - a three-descriptor chain, a gap of 300, a long descriptor stopped and
        restarted. Then all 16 slots twice, with complementary HopIDs
