@@ -312,4 +312,42 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	$(MAKE) own-checks
 	test ! -f build/signoff/full.failed
 
+# HAND-OFF VIEWS
+# The views for chip integration, from the final database. Each corner's
+# SPEF and Liberty model are written in a session of their own, and the slow
+# session also writes the abstract and the netlists. The models are built
+# from a copy of the functional constraints without set_driving_cell, so
+# that no arc carries the input driver that the block assumes. The fast
+# session waits for the slow one, because both log to handoff.log in
+# FLOW_DIR.
+HANDOFF_DIR := build/handoff
+HANDOFF_SDC := $(notdir $(filter-out $(FLOW_SDC),$(CONSTRAINTS)))
+MODEL_SDC_DIR := $(HANDOFF_DIR)/model_sdc
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib \
+  $(addprefix $(HANDOFF_DIR)/sdc/,$(HANDOFF_SDC))
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF_DIR)/views.sha256: FORCE $(FLOW_DIR)/6_final.def
+	$(call content_stamp,$@,$(FLOW_DIR)/6_final.odb $(FLOW_COMMON) flow/handoff.tcl $(CONSTRAINTS))
+
+$(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib: $(HANDOFF_DIR)/$(TOP)_%.lib: \
+  $(HANDOFF_DIR)/views.sha256 $(FLOW_DIR)/6_final.def $(addprefix $(MODEL_SDC_DIR)/,$(HANDOFF_SDC))
+	HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$* $(call layout_stage,handoff,$(FLOW_DIR),$(SYNTH_NETLIST),$(MODEL_SDC_DIR)/func.sdc)
+	mv $(FLOW_DIR)/handoff.log $(HANDOFF_DIR)/handoff_$*.log
+
+$(HANDOFF_DIR)/$(TOP)_fast.lib: | $(HANDOFF_DIR)/$(TOP)_slow.lib
+
 FORCE:

@@ -124,16 +124,52 @@ view                 content
 ===================  =========================================================
 GDS                  the block merged with its standard cells and SRAMs
 LEF                  outline, pins, routing obstructions on M1 to M9
-Liberty              timing model at SS and FF, carrying the PHY-side windows
+Liberty              timing model at SS and FF, carrying the RX lane windows
 netlist              Verilog of the signed-off layout, with scan chains
 SPEF                 extracted parasitics at both corners
 SDC                  ``func`` and ``shift``, one file per mode
 ===================  =========================================================
 
 The Liberty model carries setup and hold of every ``rxN_data`` pin against
-both edges of its ``rx_lclkN``, the output windows of every ``txN_data`` pin
-against both edges of its ``tx_lclkN``, and the host port budgets against
-``core_clk``. The Makefile builds every view from the signed-off database.
+both edges of its ``rx_lclkN``, and the host port budgets against
+``core_clk``. The ``txN_data`` and ``tx_lclkN`` pins have no arcs in it.
+The model leaves out every pin that a clock reaches, which holds for the
+forwarded clocks and, through the select of each TX output mux, for the TX
+data too. Their window is checked at the block's pins by the block's own
+sign-off.
+
+``make handoff`` writes the views into ``build/handoff`` from the final
+database. Each corner's model and SPEF are written in a session of their
+own, because with both corners loaded the fast model takes some of its
+figures from the slow corner. The models are built from a copy of the
+functional constraints without ``set_driving_cell``, so that no arc carries
+the input driver that the block assumes in place of the chip's own. ASAP7
+has one set of extraction rules, so the two SPEF files hold the same
+parasitics.
+
+=========================  ===================================================
+file                       content
+=========================  ===================================================
+``buteo_tgx.gds``          layout merged with the cell and SRAM layouts
+``buteo_tgx.lef``          abstract, with the supply pins on the M9 straps and
+                           every layer in use obstructed over the outline
+``buteo_tgx.v``            netlist without tap, filler and decap cells
+``buteo_tgx_lvs.v``        netlist with every cell and the supply connections,
+                           for LVS
+``buteo_tgx_slow.lib``     timing model at SS, 0.63 V and 100 C
+``buteo_tgx_fast.lib``     timing model at FF, 0.77 V and 0 C
+``buteo_tgx_slow.spef``    parasitics for the slow corner
+``buteo_tgx_fast.spef``    parasitics for the fast corner
+``sdc/``                   ``func.sdc`` and ``shift.sdc`` with the files they
+                           source
+``model_sdc/``             the same constraints without ``set_driving_cell``,
+                           from which the models are built
+=========================  ===================================================
+
+The port constraints take each budget from the mean clock arrival at the
+registers through ``at_mean_arrival``, a procedure that the sign-off
+command installs (``/opt/signoff/sdc.tcl``). A chip-level tool that reads
+these files needs that procedure, or the delays written out as numbers.
 
 Scan
 ----
