@@ -177,4 +177,8 @@ proc set_shift_input_hold {} {
 # GLOBAL AND DETAILED ROUTE
 set routing_layer_adjustment 0.25
 set route_setup_margin 10       ;# ps kept at global route for the detailed wires
+# Sign-off's extraction read the worst routed path 5 ps later than the
+# router's own (run r06, scan_in[8] at +3.4 against -1.6 ps), so the ECO
+# repairs to a margin above that.
+set eco_setup_margin 8          ;# ps
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
