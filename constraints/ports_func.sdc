@@ -39,12 +39,12 @@ foreach lane {0 1} {
 
 # SCAN PORTS
 # Each chain is timed on its own clock: chains 0 to 8 on core_clk, 9 on
-# tx_lclk, 10 and 11 on the RX lane clocks. Chains 0, 9, 10 and 11 begin with
-# falling-edge flops (the core_clk divider copy, the TX falling-edge output
-# registers and the RX falling-edge capture registers), so their scan input
-# counts from the falling edge that captures it, at the same share of the
-# period as every other input.
-foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} clock {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk tx_lclk rx_lclk0 rx_lclk1} period {800 800 800 800 800 800 800 800 800 1600 1600 1600} edge {fall rise rise rise rise rise rise rise rise fall fall fall} {
+# tx_lclk, 10 and 11 on the RX lane clocks. Chains 9, 10 and 11 begin with
+# falling-edge flops (the TX falling-edge output registers and the RX
+# falling-edge capture registers), so their scan input counts from the
+# falling edge that captures it, at the same share of the period as every
+# other input.
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} clock {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk tx_lclk rx_lclk0 rx_lclk1} period {800 800 800 800 800 800 800 800 800 1600 1600 1600} edge {rise rise rise rise rise rise rise rise rise fall fall fall} {
     set chain_clock [at_mean_arrival $clock]
     set edge_option [expr {$edge eq "fall" ? "-clock_fall" : ""}]
     set_input_delay {*}$chain_clock {*}$edge_option -max [expr {0.65 * $period}] [get_ports "scan_in\[$chain\]"]

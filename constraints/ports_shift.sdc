@@ -36,14 +36,11 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} clock {core_clk core_clk core_clk core
 
 # RESET PINS
 # test_mode passes each reset pin around its synchronizer, so the pin reaches
-# the registers of its domain as a synchronous input, as any other tester
-# input does. tx_lclk is core_clk in this mode, so core_rst_n counts from
-# core_clk for both. The tester holds the pins high while it shifts.
-foreach pin {core_rst_n rx0_rst_n rx1_rst_n} clock {core_clk rx_lclk0 rx_lclk1} {
-    set reset_clock [at_mean_arrival $clock]
-    set_input_delay {*}$reset_clock -max 4000 [get_ports $pin]
-    set_input_delay {*}$reset_clock -min 0 [get_ports $pin]
-}
-# Hold and removal from the reset pins: they have no edge during shift, and
-# a reset applied between shifts is held for many scan clock cycles.
+# the registers of its domain straight from the tester, which holds it high
+# while it shifts and applies a reset between shifts for many cycles. Each
+# path from the pins is bounded to the 6 ns of a scan period that the tester
+# leaves after its own 40%, as for the asynchronous pins of the functional
+# mode.
+set_max_delay 6000 -ignore_clock_latency -from [get_ports {core_rst_n rx0_rst_n rx1_rst_n}]
+# Removal and hold from the reset pins
 set_false_path -hold -from [get_ports {core_rst_n rx0_rst_n rx1_rst_n}]

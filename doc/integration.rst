@@ -57,7 +57,11 @@ Power
 -----
 
 We assume that the chip feeds VDD and VSS from bumps 40 um apart on each
-rail, landed directly on the block's M9 straps. Since the drops of the chip
+rail, the VSS grid offset by 20 um in both directions from the VDD grid,
+each with a 16 um pad landed directly on the block's M9 straps of its net.
+The sign-off IR analysis feeds each rail at points 4 um apart along every
+strap under its pads (``scripts/power_sources.py`` writes them from the
+floorplan). Since the drops of the chip
 and block levels add, the block takes the whole 3% static drop budget of each
 rail (19 mV at 0.63 V, SS), which holds only if no chip grid lies between the
 bumps and these straps. If the chip needs a share of the 3%, the block must

@@ -615,13 +615,16 @@ Scan
 ----
 
 The design is full scan with synchronous resets. The eight reset synchronizer
-flops are the only non-scan registers, and ``test_mode`` lets the reset pins
-through them. Clock gates are transparent in ``test_mode``.
+flops and ``div_fall`` of ``tx_clock_gen`` are the only non-scan registers.
+``test_mode`` lets the reset pins through the synchronizers and bypasses both
+divider outputs. ``div_fall`` takes ``core_clk`` from the root, well ahead of
+the tree, so it is left out of the chains rather than made the port register
+of a scan input. Clock gates are transparent in ``test_mode``.
 
 =======  ===================  ===============================================
 chains   shift clock          contents
 =======  ===================  ===============================================
-0-8      ``core_clk``         every ``core_clk`` flop, ``div_fall`` included
+0-8      ``core_clk``         every ``core_clk`` flop but ``div_fall``
 9        ``core_clk`` by mux  ``tx_lclk`` flops of both lanes
 10       ``rx_lclk0``         lane 0 capture and write side
 11       ``rx_lclk1``         lane 1 capture and write side

@@ -47,10 +47,14 @@ utl::info FLW 60 "[llength $root_pins] tx_clock_gen pins kept on the core_clk ro
 
 # CORE TREE
 clock_tree_synthesis -clk_nets core_clk -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $core_clock_skew -max_slew $clock_max_slew
+  -max_skew $core_clock_skew -max_slew $clock_max_slew \
+  -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_span
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the core_clk leaf net whose driver is nearest.
+# Each SRAM clock pin gets a leaf buffer of its own, beside the nearest leaf
+# buffer and fed from the same net, so that it is clocked at the registers'
+# depth. Hung on a leaf net directly, the clock pins and their wires pushed
+# the leaf slew to 107 ps at the typical corner (run r08).
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -62,6 +66,7 @@ foreach inst [$block getInsts] {
     lappend leaf_drivers $inst
   }
 }
+set sram_leaf_buffers {}
 foreach iterm $sram_clock_pins {
   lassign [pin_center $iterm] pin_x pin_y
   set best_distance -1
@@ -73,11 +78,21 @@ foreach iterm $sram_clock_pins {
       set best_driver $driver
     }
   }
-  set leaf_net [[$best_driver findITerm Y] getNet]
-  $iterm connect $leaf_net
-  utl::info FLW 61 [format "%s/clk on %s, %.1f um from its driver" \
-    [[$iterm getInst] getName] [$leaf_net getName] [expr {double($best_distance) / $dbu}]]
+  set feed_net [[$best_driver findITerm A] getNet]
+  set sram_name [[$iterm getInst] getName]
+  set buffer [odb::dbInst_create $block [$best_driver getMaster] "clkbuf_sram_[llength $sram_leaf_buffers]"]
+  set clock_net [odb::dbNet_create $block "clknet_sram_[llength $sram_leaf_buffers]"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  lappend sram_leaf_buffers $buffer
+  utl::info FLW 61 [format "%s/clk on a buffer fed from %s, %.1f um from that leaf buffer" \
+    $sram_name [$feed_net getName] [expr {double($best_distance) / $dbu}]]
 }
+detailed_placement
 
 # The dividers take the root buffer's output, ahead of the rest of the tree.
 set root_buffer_net NULL

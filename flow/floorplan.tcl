@@ -60,6 +60,9 @@ set height_step [microns [expr {$row_pair / [gcd $row_pair $m4_pitch] * $m4_pitc
 set core_area [expr {($cell_area * $cell_growth + $sram_area) / $core_utilization}]
 set core_height [round_up [expr {sqrt($core_area / $core_aspect)}] $height_step]
 set core_width [round_up [expr {$core_area / $core_height}] [expr {2 * $site_width}]]
+if {[format "%.3f %.3f" $core_width $core_height] ne [format "%.3f %.3f" {*}$frozen_core]} {
+  utl::error FLW 5 [format "the netlist gives a core of %.3f x %.3f um, not the frozen %.3f x %.3f um" $core_width $core_height {*}$frozen_core]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

@@ -12,8 +12,11 @@ add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -pitch 20.0 -offset 5.0
+# M8 and M9 carry only power, so each net's straps are close to the 2 um
+# maximum width and cover 30% of the layer. Straps of 1.6 um every 20 um
+# dropped 7.1% on VDD from 40 um bumps (run r06).
+add_pdn_stripe -grid core_grid -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core_grid -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.0
 
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}

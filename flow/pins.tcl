@@ -51,9 +51,8 @@ set die_middle [expr {$die_uy / 2.0}]
 
 # WEST EDGE
 # Clock and reset in the middle, host ingress above, host egress below.
-# scan_in[0] sits just above core_clk, because chain 0 starts at the
-# falling-edge divider of tx_clock_gen beside that pin, and its scan input
-# has only half a core cycle from the falling edge.
+# scan_in[0] sits just above core_clk, beside the west column of flops
+# where chain 0 begins.
 place_edge_column {scan_in[0] core_clk core_rst_n} 0 $die_middle $host_pin_pitch $pin_layer_horizontal
 
 set ingress_pins [concat [port_bits s_axis_tdata*] [port_bits s_axis_tkeep*] \

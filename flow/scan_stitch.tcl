@@ -74,8 +74,8 @@ foreach inst [$block getInsts] {
 
 # CORE CHAINS
 # core_clk flops are cut into vertical stripes of equal count, one a chain,
-# west to east. Every falling-edge core_clk flop goes to chain 0, which the
-# constraints time from the falling edge at scan_in.
+# west to east. A falling-edge core_clk flop would go to the head of chain
+# 0. The only one, the divider copy in tx_clock_gen, is not a scan flop.
 set core_falling {}
 set core_rising {}
 foreach flop $core_flops {

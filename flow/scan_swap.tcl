@@ -14,6 +14,16 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> edge drive vt]} {
     continue
   }
+  set excluded 0
+  foreach pattern $scan_excluded {
+    if {[string match $pattern [$inst getName]]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    utl::info FLW 12 "[$inst getName] is left out of the scan chains"
+    continue
+  }
   set scan_master [$db findMaster SDF${edge}${drive}_ASAP7_75t_$vt]
   if {$scan_master == "NULL"} {
     utl::error FLW 10 "no scan flop for $master_name"

@@ -11,10 +11,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DL
 set site_name asap7sc7p5t
 set core_utilization 0.54
 set utilization_tolerance 0.05  ;# band held by the floorplan check
-# Cell area grew 1.16 times from the netlist to placement (scan flops and
-# repair). Another 4% is kept for the clock tree and the hold buffers.
-set cell_growth 1.20
+# Cell area grew 1.245 times from the netlist to the routed layout of run
+# r06 (scan flops, repair, clock tree, hold buffers and taps).
+set cell_growth 1.245
 set core_aspect 1.4             ;# width over height, long edges north and south
+# The outline was frozen with the RTL, at 54% utilization of the routed
+# layout. The floorplan stops if the netlist gives another core.
+set frozen_core {198.828 142.560}
 set core_margin 2.16
 set macro_halo 2.0
 set pin_channel 8.0
@@ -67,6 +70,11 @@ set supply_pin_layer M9
 
 # SCAN
 set scan_chain_count 12
+# The falling-edge divider copy takes core_clk from the root, about 180 ps
+# ahead of the tree. At the head of chain 0 it was the scan_in[0] port
+# register and broke the 40 ps port skew limit, and as in the rest of
+# tx_clock_gen, test_mode bypasses its output. It stays a plain flop.
+set scan_excluded {u_tx_clock_gen.div_fall*}
 set scan_core_chains 9          ;# chains 0 to 8 on core_clk
 
 # PORT BUFFERS
@@ -124,6 +132,11 @@ set core_clock_skew 55          ;# ps, of the 80 ps limit, the rest left for rou
 set lane_clock_skew 50          ;# tx_lclk and tx_lclk_q trees at the TX groups
 set rx_clock_skew 15            ;# ps, over each lane's capture flops, against 30
 set clock_max_slew 50           ;# ps at the register pins, signoff allows 60 at typical
+# The builder estimates its wires on M5, but leaf nets are routed on the
+# signal layers. In run r06 the widest leaves (up to 33 x 20 um and 49
+# sinks) reached 88 ps at the typical corner, so leaf clusters are bounded.
+set clock_leaf_sinks 32
+set clock_leaf_span 20          ;# um
 set trunk_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}  ;# tx_lclk_q, whose four loads let the builder pick weak cells
 
 # TX LANE WINDOW

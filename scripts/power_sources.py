@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Usage: power_sources.py LAYOUT.def [PITCH_UM]"""
+"""Usage: power_sources.py LAYOUT.def [BUMP_PITCH_UM [PAD_UM]]"""
 import re
 import sys
 
 LAYER = "M9"
+POINT_STEP = 4.0  # um between feed points along a strap under a pad
 
 
 def read_def(path):
@@ -41,42 +42,51 @@ def read_def(path):
                 y2 = y1 if match.group(5) == "*" else int(match.group(5))
                 if x1 != x2:
                     raise SystemExit(f"{path}: {LAYER} strap of {net} is not vertical")
-                straps.setdefault(net, []).append((x1, min(y1, y2), max(y1, y2)))
+                straps.setdefault(net, []).append((x1 / units, min(y1, y2) / units, max(y1, y2) / units))
     if units is None or die is None:
         raise SystemExit(f"{path}: no UNITS or DIEAREA")
-    return units, die, straps
+    return [value / units for value in die], straps
+
+
+def grid(low, high, pitch, offset):
+    # Bump centres a pitch apart, centred on the span and shifted by offset
+    middle = (low + high) / 2 + offset
+    first = middle - pitch * int((middle - low) / pitch)
+    centres = []
+    position = first
+    while position <= high:
+        centres.append(position)
+        position += pitch
+    return centres
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
+    if len(sys.argv) not in (2, 3, 4):
         raise SystemExit(__doc__)
-    units, die, straps = read_def(sys.argv[1])
-    pitch = float(sys.argv[2]) if len(sys.argv) == 3 else 40.0
+    die, straps = read_def(sys.argv[1])
+    pitch = float(sys.argv[2]) if len(sys.argv) > 2 else 40.0
+    pad = float(sys.argv[3]) if len(sys.argv) > 3 else 16.0
     for net in ("VDD", "VSS"):
         if not straps.get(net):
             raise SystemExit(f"{sys.argv[1]}: no {LAYER} straps on {net}")
-    # BUMP GRIDS
-    # Each rail has a square grid of bumps on its own straps. The VDD grid is
-    # centred on the die height, the VSS grid is half a pitch above it, and
-    # both start at the westmost strap of their net.
-    middle = (die[1] + die[3]) / 2 / units
+
+    # BUMPS
+    # Each rail has a square grid of bumps, the VSS grid shifted half a pitch
+    # in x and y from the VDD grid. A bump's pad joins every strap of its net
+    # that it covers, fed at points along the strap inside the pad.
     lines = []
-    for net, row_offset in (("VDD", 0.0), ("VSS", pitch / 2)):
-        columns = sorted(straps[net])
-        first = columns[0][0] / units
+    for net, offset in (("VDD", 0.0), ("VSS", pitch / 2)):
         points = []
-        for x, y_low, y_high in columns:
-            x_um = x / units
-            steps = (x_um - first) / pitch
-            if abs(steps - round(steps)) > 1e-6:
-                continue
-            low, high = y_low / units, y_high / units
-            row = middle + row_offset
-            while row - pitch >= low:
-                row -= pitch
-            while row <= high:
-                points.append(f'["{LAYER}", {x_um:.3f}, {row:.3f}]')
-                row += pitch
+        for bump_x in grid(die[0], die[2], pitch, offset):
+            for bump_y in grid(die[1], die[3], pitch, offset):
+                for x, y_low, y_high in sorted(straps[net]):
+                    if abs(x - bump_x) > pad / 2:
+                        continue
+                    y = bump_y - pad / 2 + POINT_STEP / 2
+                    while y < bump_y + pad / 2:
+                        if y_low <= y <= y_high:
+                            points.append(f'["{LAYER}", {x:.3f}, {y:.3f}]')
+                        y += POINT_STEP
         if not points:
             raise SystemExit(f"no feed point on {net}")
         lines.append(f"sources.{net} = [" + ", ".join(points) + "]")
