@@ -227,8 +227,7 @@ dict for {name pin} $pins {
   lassign $pin edge x y
   set group [pin_group $name]
   set expected [dict get {tx1 east tx0 east status east rx0 east rx1 east host west test south other none} $group]
-  # Chain 0 starts at the falling-edge divider beside core_clk, and its
-  # half-cycle scan input path is too long from the south edge.
+  # Chain 0 begins in the west column of flops.
   if {$name eq "scan_in\[0\]"} {
     set expected west
   }
@@ -300,24 +299,38 @@ dict for {name pin} $pins {
     lappend problems "pin $name on $layer"
   }
 }
+# Wired signal nets are read from the DEF's NETS section, since the
+# database offers no walk over a wire's shapes here.
 set wired 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+set counted {}
+set in_nets 0
+set net_name ""
+set channel [open $layout_file]
+while {[gets $channel line] >= 0} {
+  if {[string match "NETS *" $line]} {
+    set in_nets 1
     continue
   }
-  set wire [$net getWire]
-  if {$wire == "NULL"} {
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  if {!$in_nets} {
     continue
   }
-  incr wired
-  foreach shape [$wire getGeometry] {
-    set layer [$shape getTechLayer]
-    if {[$layer getRoutingLevel] > $limit} {
-      lappend problems "[$net getName] on [$layer getName]"
-      break
+  if {[regexp {^\s*- (\S+)} $line -> net_name]} {
+    continue
+  }
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (M[0-9]+)} $line] {
+    if {![dict exists $counted $net_name]} {
+      dict set counted $net_name 1
+      incr wired
+    }
+    if {[[$tech findLayer $layer] getRoutingLevel] > $limit && [llength $problems] < 6} {
+      lappend problems "$net_name on $layer"
     }
   }
 }
+close $channel
 verdict routing_layers [expr {$problems eq {}}] \
   "signals $signal_layer_bottom-$signal_layer_top, $wired nets wired [join [lrange $problems 0 5] {, }]"
 

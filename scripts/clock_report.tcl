@@ -79,7 +79,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
@@ -164,12 +164,21 @@ foreach lane {0 1} {
 }
 
 # TX LANE TO LANE AT THE PINS
-# Both lanes have the same edges at each pin, so the arrivals compare directly.
-set clock_ports [get_ports {tx_lclk0 tx_lclk1}]
-figure "tx forwarded clock lane to lane" [spread [arrivals $clock_ports 0]] tx_lane_skew
+# Both lanes have the same edges at each pin, so the arrivals compare
+# directly. Ports carry no arrival here, so each is read at the output of
+# the port buffer that drives it.
+proc port_drivers {ports} {
+  set drivers {}
+  foreach port $ports {
+    lappend drivers [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction==output"]
+  }
+  return $drivers
+}
+set clock_drivers [port_drivers [get_ports {tx_lclk0 tx_lclk1}]]
+figure "tx forwarded clock lane to lane" [spread [arrivals $clock_drivers 0]] tx_lane_skew
 set worst_bit 0.0
 for {set bit 0} {$bit < 16} {incr bit} {
-  set bit_skew [spread [arrivals [get_ports "tx0_data\[$bit\] tx1_data\[$bit\]"] 0]]
+  set bit_skew [spread [arrivals [port_drivers [get_ports "tx0_data\[$bit\] tx1_data\[$bit\]"]] 0]]
   set worst_bit [expr {max($worst_bit, $bit_skew)}]
 }
 figure "tx data lane to lane, worst bit" $worst_bit tx_lane_skew
