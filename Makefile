@@ -119,8 +119,9 @@ early: $(SYNTH_NETLIST)
 bench:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out build/bench
 
+# Coverage joined these checks at RTL freeze.
 bench-mutants:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/bench
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/bench
 
 # FLOORPLAN CHECK
 # The placed layout must pass, and the layout in tests/cases with swapped
@@ -301,14 +302,16 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	  > $(FLOW_DIR)/merge_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/merge_gds.log; exit 1; }
 
 # FULL SIGN-OFF
-# From a clean checkout this builds every stage to GDS first. The own checks
+# From a clean checkout this builds every stage to GDS first. A run whose
+# figures are to stand in runs/signoff.csv is made with
+# SIGNOFF_FLAGS=--record. The own checks
 # run even when sign-off fails, and either failure fails the target. The
 # recursive make stands on a line of its own, because make -n runs such a
 # line.
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	@mkdir -p build/signoff
 	rm -f build/signoff/full.failed
-	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/full || touch build/signoff/full.failed
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/full || touch build/signoff/full.failed
 	$(MAKE) own-checks
 	test ! -f build/signoff/full.failed
 

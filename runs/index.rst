@@ -76,9 +76,53 @@ cell area without taps, fill or decap.
      - 0 router violations
      - not recorded
      - below
+   * - r06
+     - 5f4c4f1
+     - GDS; full sign-off and own checks
+     - 47,932 synthesized; 61,579 placed with 4,148 taps
+     - -1.6 func SS (scan_in[8])
+     - -2.0 func SS
+     - +11.1 (FF)
+     - 0
+     - 0 (sign-off DRC and LVS pass)
+     - 8,504 (die 199.2 x 146.9 um)
+     - :doc:`r06_first_signoff`
+   * - r07
+     - d5f6625 without the grid and clock leaf changes (trial folder)
+     - GDS; sign-off slack, clocks, constrained, structure
+     - not recorded
+     - +18.0 (all 42 slack items pass)
+     - 0
+     - +16.7
+     - 0
+     - not run
+     - not recorded
+     - below
+   * - r08
+     - d5f6625 without the SRAM leaf buffers (trial folder)
+     - GDS; sign-off slack, clocks, constrained, power, IR, DRC, routing, grid
+     - not recorded
+     - +14.5
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - not recorded (die 203.1 x 146.9 um, utilization 54.0%)
+     - below
+   * - r09
+     - d5f6625 (trial folder)
+     - GDS; sign-off slack and clocks
+     - not recorded
+     - +12.6
+     - 0
+     - +17.2
+     - 0
+     - not run
+     - not recorded
+     - below
 
-r05 is not reproducible from the committed files yet, because its layout
-changes were still being worked on. Sign-off on it:
+r05 was made from layout changes that were committed later as 0e8a41c.
+Sign-off on it:
 
 ::
 
@@ -92,3 +136,13 @@ changes were still being worked on. Sign-off on it:
 The shift-mode misses start at ``core_rst_n``, which ``test_mode`` passes
 around the reset synchronizers in shift, so the reset pin reaches the TX
 registers as a synchronous input there. That path has not been analysed yet.
+
+r07 to r09 were trial layouts built into folders of their own from the
+files then in the work tree and judged with ``-D layout=FOLDER``. r07 took
+the shift reset bound, ``div_fall`` out of scan, the ECO margin and the
+frozen outline: every slack item passed, and only the clock slew at TT
+still failed (107 ps). r08 added the denser M8 and M9 straps: IR drop fell
+from 7.1% to 1.30% (8.2 mV on VDD) and DRC stayed clean, with the same slew
+miss. r09 added a leaf buffer for each SRAM clock pin, after which the
+clocks check passed all 28 items (core_clk skew 23.8 ps, insertion 157 ps
+at SS in the clock report).
