@@ -132,11 +132,13 @@ Runs
      - 11,440 bytes and no error on the looped HopID, exact counters on
        every HopID, ``RX_DWORDS`` delta equal to the dwords sent
    * - ``test=trace``
-     - 2-dword packets for about 3,000 cycles with ``trace_enable``
+     - 2-dword packets for about 3,000 cycles with ``trace_enable``, and
+       every bank read out with ``m_axis_tready`` high 40% of cycles
      - both banks closed after 1,400 cycles, 256 entries in each closed
        bank, every entry equal to a sent header and its first dword, in
-       order and with rising timestamps, grant flags, logged plus
-       ``TRACE_OVERFLOW`` equal to the headers sent
+       order and with rising timestamps, also where the read-out stalls,
+       grant flags, logged plus ``TRACE_OVERFLOW`` equal to the headers
+       sent
    * - ``test=backpressure``
      - ``m_axis_tready`` high 15% of cycles, the PLL unlocked for 300 cycles
        after ``link_enable``, 300 commands with known answers and a looping
@@ -320,21 +322,31 @@ Limits
 Surviving mutants
 -----------------
 
-The sign-off mutants that no run catches change nothing that the ports and
-the documents let us check:
+The sign-off mutants that no run catches change nothing that the interface
+lets us check:
 
-* The write enable of trace bank 1 held high. Reads then also write, but the
-  read-before-write macro still returns the stored entry, and an entry that
-  has been read is always rewritten before it is read again.
-* The write pointer of the lane 0 elastic buffer reset to 2. This delays
-  lane 0 by two words, which the deskew absorbs even with lane 0 three
-  blocks late. The two extra words at the start reach only an unlocked
-  block sync.
+* The write pointer of the lane 0 elastic buffer loaded with 2 on a flush.
+  Two stale words then go ahead of the lane's stream, and the read side
+  catches up within a few words, so lane 0 is not delayed and only the bit
+  offset at which block sync starts its search moves. Lock then comes at
+  another time (the core reset run ends 1,386 cycles later, the lane 0
+  reset run 1,592) with no loss and no change in order. The interface gives
+  no time for block lock, so no check can hold it.
 * The return checker's context seed reloaded in every cycle. The seed is
-  read only with the sequence dword, which comes right after the header
-  load or after idle cycles that reload the same value.
-* The reset value of a framer queue entry's pattern mode. Every packet of
-  two or more dwords loads the mode from the pattern fetch before it can
-  leave, and shorter packets never use it.
+  used only with the sequence dword, and the cycle before it holds the
+  header or an idle cycle in which the merge repeats the header. The
+  write-back buffer and the expected memory then hold the same seed for
+  that HopID, because a host write waits for the buffer or drops its
+  write-back. Back-to-back packets of one HopID (``test=back_to_back``) and
+  host seed writes swept around a packet (``test=credit``) show no change.
 * One bit of the descriptor fetch arbiter's round-robin mask. It changes
-  only the order in which waiting fetches are served, which no port shows.
+  the order in which waiting fetches are served, and so by a few cycles
+  when a slot gets its next descriptor. The interface gives a minimum gap
+  between a slot's packets but no fetch order or latency, so every order
+  this can cause is allowed. The descriptors run, with all 16 slots on
+  chains, shows no change.
+
+The reset value of a framer queue entry's pattern mode is proved equivalent
+by the mutant check. The mode steps the pattern only from payload dword 2
+on, and every packet that long loads it with its pattern before it can
+leave.
