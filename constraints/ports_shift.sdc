@@ -33,14 +33,3 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} clock {core_clk core_clk core_clk core
     set_output_delay {*}$chain_clock -max 4000 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
-
-# RESET PINS
-# test_mode passes each reset pin around its synchronizer, so the pin reaches
-# the registers of its domain straight from the tester, which holds it high
-# while it shifts and applies a reset between shifts for many cycles. Each
-# path from the pins is bounded to the 6 ns of a scan period that the tester
-# leaves after its own 40%, as for the asynchronous pins of the functional
-# mode.
-set_max_delay 6000 -ignore_clock_latency -from [get_ports {core_rst_n rx0_rst_n rx1_rst_n}]
-# Removal and hold from the reset pins
-set_false_path -hold -from [get_ports {core_rst_n rx0_rst_n rx1_rst_n}]
