@@ -58,25 +58,25 @@ yet.
      - high
      - A placement table with x ranges in which no two 84 um macros, and no 84 um macro and a macro on the opposite edge, share a range. 8 um pin channels, 2 um halos and named bands.
      - floorplan check in CI, layout picture
-     - floorplan check passes
+     - floorplan check passes on the routed layout (r11)
    * - R7
      - A ``tx_lclk`` divider 250 um from the ``core_clk`` pin gets about 300 ps of core tree before its own clock-to-q, mux and tree, 485 to 535 ps against 420 ps.
      - high
      - ``tx_clock_gen`` sits beside the pin with its dividers on the root, and two matched trunks run east (about 345 ps). Hold on ``core_clk`` to ``tx_lclk`` paths carries the offset.
      - clock tree skew script after every tree run
-     - not yet run
+     - met in r11: ``tx_lclk`` insertion 246.5 ps and skew 5.1 ps at SS, ``tx_lclk_q`` 78.8 ps behind it at the lane muxes
    * - R8
      - A hand-built ``core_clk`` trunk feeding about 70 clock gates leaves the gated branches unbalanced, above 80 ps of skew. An ICG whose test enable is held at 1 passes no edge in the timer, so gated registers go untimed in shift.
      - medium
      - The tree builder builds ``core_clk`` from the pin with M5 wire estimates and bounded skew. The flow's constraints leave ``scan_en`` and ``test_mode`` free, and the sign-off modes set them.
      - clock tree skew script after every tree run, shift-mode hold at sign-off
-     - not yet run
+     - met in r11: ``core_clk`` skew 23.8 ps, insertion 157.0 ps at SS, shift hold passes. The design has no clock gates, and the flow holds ``test_mode`` low, since a free ``test_mode`` gave ``tx_lclk_q`` a false early latency
    * - R9
      - Cell area grows 8 to 24% from the scan netlist to the routed layout on this kit, and the 678 SRAM inputs need about 3,400 hold buffers. A core sized from synthesis area lands at 56 to 60% after the outline is frozen.
      - medium
      - The core is sized from the trial synthesis area times a stated growth factor (1.15 first), corrected at the first routed run before the freeze.
      - utilization script at every routed run
-     - not yet run
+     - growth 1.245 measured at r06 (55.1% routed); outline frozen from it, 53.8% in r11
    * - R10
      - ``core_rst_n`` falls 300 ps before edge k. The registered ``s_axis_tready`` stays high through edge k, so the host counts a dword that the reset then drops. ``m_axis_tvalid`` offers a beat from a block in reset.
      - medium

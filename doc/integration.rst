@@ -66,8 +66,9 @@ and block levels add, the block takes the whole 3% static drop budget of each
 rail (19 mV at 0.63 V, SS), which holds only if no chip grid lies between the
 bumps and these straps. If the chip needs a share of the 3%, the block must
 be signed off again against the smaller figure. The SRAMs are counted at
-2.5 mW per 256 x 128, 1.5 mW per 256 x 64 and 1.0 mW for the 256 x 32. The
-block's total power from the workload activity is added here at freeze.
+2.5 mW per 256 x 128, 1.5 mW per 256 x 64 and 1.0 mW for the 256 x 32. With the
+workload run's activity the block takes 58.7 mW at SS (run r11), of which
+37.4 mW is the SRAMs, and the static drop is 1.30% on VDD and 1.06% on VSS.
 
 Clocks
 ------

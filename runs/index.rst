@@ -120,6 +120,28 @@ cell area without taps, fill or decap.
      - not run
      - not recorded
      - below
+   * - r10
+     - 2a04547 (clean clone)
+     - GDS; full sign-off and own checks
+     - 47,932 synthesized; 56,494 placed
+     - +12.6 func SS
+     - 0
+     - +17.2 (FF)
+     - 0
+     - 0
+     - 8,449 (die 203.1 x 146.9 um)
+     - :doc:`r11_signoff`
+   * - r11
+     - 3db4779
+     - GDS; full sign-off (SIGNOFF PASS) and own checks, recorded
+     - 47,932 synthesized; 56,494 placed
+     - +12.6 func SS
+     - 0
+     - +17.2 (FF)
+     - 0
+     - 0 (on 63 of 315 windows)
+     - 8,449 (die 203.1 x 146.9 um)
+     - :doc:`r11_signoff`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:
