@@ -191,5 +191,11 @@ chain      pins                shift clock         contents
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a
 clock domain. In test mode (``test_mode`` = 1) the TX dividers and the reset
 synchronizers are bypassed, so the tester controls the resets through the
-reset pins, and every clock gate is transparent. ``scan_en`` = 1 selects shift. The
-chain lengths are listed here at freeze.
+reset pins, and every clock gate is transparent. ``scan_en`` = 1 selects
+shift. The tester must hold ``core_rst_n``, ``rx0_rst_n`` and ``rx1_rst_n``
+high while it shifts, because test mode passes them straight to the
+registers; the shift-mode constraints set them constant. ``div_fall`` of
+``tx_clock_gen`` is not on any chain. The chain lengths at freeze (run r11)
+are 1,127 flops for chains 0 to 7, 1,121 for chain 8, 128 for chain 9 and
+340 for chains 10 and 11. Every scan flop has only an inverted output, so
+a chain of odd length returns the pattern inverted.
