@@ -10,6 +10,12 @@ empty :=
 space := $(empty) $(empty)
 TOOL_VERSIONS := $(SYNTH) --version; $(PNR) -version; $(EQUIV) --version
 
+.PHONY: tools-check
+tools-check:
+	@for command in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
+	done
+
 # LIBRARIES
 # Slow corner of every Vt that the layout may use, then the SRAM macros.
 # Synthesis reads its own list in synth.tcl.
