@@ -2,6 +2,7 @@ TOP := buteo_tgx
 SIGNOFF ?= signoff
 OPENROAD ?= openroad
 
+.DEFAULT_GOAL := all
 include tools/tools.mk
 -include model/model.mk
 
@@ -15,7 +16,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/flow.sdc
 
-.PHONY: all synth flow-place eqcheck early bench bench-mutants floorplan-check ci signoff FORCE
+.PHONY: all synth flow-place equivalence early bench bench-mutants floorplan-check ci ci-function ci-layout signoff FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -40,6 +41,11 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(FLOW_SDC),$(RTL_FILES))
+
+# Cells of the flat netlist by RTL unit, for the size figures in the README
+.PHONY: unit-counts
+unit-counts: $(SYNTH_NETLIST)
+	python3 scripts/cells_by_unit.py $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/cells_by_unit.txt
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 # Stages run from the project root as flow/STAGE.tcl. FLOW_DIR holds their
@@ -72,7 +78,7 @@ $(FLOW_DIR)/2_place.def: $(FLOW_DIR)/place.sha256 $(FLOW_DIR)/1_floorplan.odb
 EQ_DIR := build/eq
 EQ_IN := $(EQ_DIR)/in
 
-eqcheck: $(EQ_DIR)/synth.pass $(EQ_DIR)/place.pass
+equivalence: $(EQ_DIR)/synth.pass $(EQ_DIR)/place.pass
 
 $(EQ_DIR)/reference.sha256: FORCE
 	$(call content_stamp,$@,design.json $(RTL_FILES))
@@ -116,26 +122,47 @@ early: $(SYNTH_NETLIST)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $$layout --out build/early
 
 # BENCH
+# SIGNOFF_CORES bounds sign-off's simulations, which take every core
+# otherwise.
+SIGNOFF_CORES ?=
+SIGNOFF_JOBS := $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+
 bench:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out build/bench
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_JOBS) --only lock,design,bench --out build/bench
 
 # Coverage joined these checks at RTL freeze.
 bench-mutants:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/bench
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/bench
 
 # FLOORPLAN CHECK
-# The placed layout must pass, and the layout in tests/cases with swapped
-# lanes and a lifted SRAM must fail.
+# The placed layout must pass. The layout in tests/cases with swapped lanes
+# and a lifted SRAM must fail, and so must a copy of the placed layout with a
+# die 3% too wide.
 floorplan-check: $(FLOW_DIR)/2_place.def
 	LAYOUT=$(FLOW_DIR)/2_place.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 	if LAYOUT=tests/cases/floorplan_swapped_lanes.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl; then \
 	  echo "the floorplan check passed a layout with swapped lanes"; exit 1; fi
+	@mkdir -p build/floorplan_fault
+	python3 tests/cases/floorplan_faults.py outline $(FLOW_DIR)/2_place.def build/floorplan_fault/outline.def
+	if LAYOUT=build/floorplan_fault/outline.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	    > build/floorplan_fault/outline.log 2>&1; then \
+	  echo "the floorplan check passed a die 3% too wide"; exit 1; fi
+	grep "^FAIL  die_aspect" build/floorplan_fault/outline.log
 
 # CONTINUOUS INTEGRATION
+# The function checks and the layout checks share nothing, so they run side
+# by side: sign-off's simulations on 7 cores beside the layout tools' 8
+# threads, which fits 15 cores.
 ci:
-	$(MAKE) bench-mutants
+	$(MAKE) tools-check
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	$(MAKE) bench-mutants SIGNOFF_CORES=7
+
+ci-layout:
 	$(MAKE) flow-place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) floorplan-check
 
@@ -154,14 +181,14 @@ CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(foreach vt,R L SL,$(OWN_DIR)/cells/asap7_$(vt).v)
 GATE_FILES := $(CELL_MODELS) $(wildcard tb/macros/*.v)
 
-.PHONY: own-checks own-faults $(addprefix own-,$(OWN_CHECKS)) scan-faults reset-fault slvt-fault phy-margin-tight
+.PHONY: own-checks own-faults $(addprefix own-,$(OWN_CHECKS)) scan-faults reset-fault slvt-fault phy-margin-tight floorplan-fault
 
 own-checks:
 	rm -rf $(OWN_RESULTS)
 	-$(MAKE) -k $(addprefix own-,$(OWN_CHECKS))
 	python3 scripts/own_summary.py $(OWN_RESULTS) $(OWN_CHECKS)
 
-own-faults: scan-faults reset-fault slvt-fault phy-margin-tight
+own-faults: scan-faults reset-fault slvt-fault phy-margin-tight floorplan-fault
 
 # $(call record_result,CHECK) right after the command that wrote the check's log
 record_result = status=$$?; echo $$status > $(OWN_RESULTS)/$(1).status; grep -v "^\[INFO\|^\[WARNING\|^Warning" $(OWN_RESULTS)/$(1).log | tail -80; exit $$status
@@ -248,6 +275,16 @@ slvt-fault:
 	  echo "the SLVT check passed a layout of SLVT cells"; exit 1; \
 	fi
 	grep "^FAIL  SLVT share" $(OWN_DIR)/slvt_fault/slvt.log
+
+# One row more past the east edge of the finished layout's core takes its
+# utilization out of the band.
+floorplan-fault:
+	mkdir -p $(OWN_DIR)/floorplan_fault
+	python3 tests/cases/floorplan_faults.py sparse $(OWN_LAYOUT) $(OWN_DIR)/floorplan_fault/layout.def
+	if LAYOUT=$(OWN_DIR)/floorplan_fault/layout.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(OWN_DIR)/floorplan_fault/floorplan.log 2>&1; then \
+	  echo "the floorplan check passed a core 5% wider"; exit 1; \
+	fi
+	grep "^FAIL  utilization" $(OWN_DIR)/floorplan_fault/floorplan.log
 
 # A 60 ps RX window leaves 200 ps less margin on each side than 260 ps.
 phy-margin-tight:

@@ -85,7 +85,7 @@ Other targets:
   `build/handoff`.
 * `make model` runs the two protocol models (needs the Debian package rumur,
   which the target installs).
-* `make synth`, `make flow-place`, `make eqcheck`, `make early`,
+* `make synth`, `make flow-place`, `make equivalence`, `make early`,
   `make floorplan-check` run single steps.
 
 The project needs these tools on the machine:
