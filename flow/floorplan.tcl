@@ -57,18 +57,23 @@ set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 set row_pair [expr {2 * [$site getHeight]}]
 set height_step [microns [expr {$row_pair / [gcd $row_pair $m4_pitch] * $m4_pitch}]]
 
+# The core height is the step nearest to the one at which the die has the
+# planned aspect and the core the planned area.
 set core_area [expr {($cell_area * $cell_growth + $sram_area) / $core_utilization}]
-set core_height [round_up [expr {sqrt($core_area / $core_aspect)}] $height_step]
-set core_width [round_up [expr {$core_area / $core_height}] [expr {2 * $site_width}]]
+set width_offset [expr {2 * $die_aspect * $core_margin_y - 2 * $core_margin_x}]
+set exact_height [expr {(sqrt($width_offset ** 2 + 4 * $die_aspect * $core_area) - $width_offset) / (2 * $die_aspect)}]
+set core_height [expr {round($exact_height / $height_step) * $height_step}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set site_pair [expr {2 * $site_width}]
+set core_width [expr {round(($die_aspect * $die_height - 2 * $core_margin_x) / $site_pair) * $site_pair}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
 if {[format "%.3f %.3f" $core_width $core_height] ne [format "%.3f %.3f" {*}$frozen_core]} {
   utl::error FLW 5 [format "the netlist gives a core of %.3f x %.3f um, not the frozen %.3f x %.3f um" $core_width $core_height {*}$frozen_core]
 }
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 set core_box [$block getCoreArea]
@@ -250,6 +255,8 @@ puts $report [format "cell area from netlist   %10.1f um2" $cell_area]
 puts $report [format "SRAM area                %10.1f um2" $sram_area]
 puts $report [format "core                     %8.3f x %8.3f um" $core_width $core_height]
 puts $report [format "die                      %8.3f x %8.3f um" $die_width $die_height]
+puts $report [format "die aspect               %10.4f" [expr {$die_width / $die_height}]]
+puts $report [format "planned utilization at frozen core %6.3f" [expr {$core_area * $core_utilization / ($core_width * $core_height)}]]
 puts $report [format "planned utilization      %10.3f" $core_utilization]
 close $report
 

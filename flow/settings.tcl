@@ -10,15 +10,21 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DL
 # FLOORPLAN
 set site_name asap7sc7p5t
 set core_utilization 0.54
-set utilization_tolerance 0.05  ;# band held by the floorplan check
+set utilization_tolerance 0.01  ;# band held by the floorplan check on the routed layout
 # Cell area grew 1.245 times from the netlist to the routed layout of run
 # r06 (scan flops, repair, clock tree, hold buffers and taps).
 set cell_growth 1.245
-set core_aspect 1.4             ;# width over height, long edges north and south
+# The die, which is the outline the chip sees, is 1.4 times as wide as it
+# is tall, with the short edges east and west.
+set die_aspect 1.4
+set die_aspect_tolerance 0.005  ;# relative, held by the floorplan check
+# The margins keep the rows on the M2 and M4 track patterns, which repeat
+# every 2.16 um from the die origin in y, and the sites on the M1 tracks in x.
+set core_margin_x 1.08
+set core_margin_y 2.16
 # The outline was frozen with the RTL, at 54% utilization of the routed
 # layout. The floorplan stops if the netlist gives another core.
-set frozen_core {198.828 142.560}
-set core_margin 2.16
+set frozen_core {200.448 140.400}
 set macro_halo 2.0
 set pin_channel 8.0
 set min_row_width 5.0           ;# narrower row pieces between keep-outs are dropped

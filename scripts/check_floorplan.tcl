@@ -44,19 +44,37 @@ foreach inst [$block getInsts] {
   }
 }
 
+# OUTLINE
+# The die is 1.4 times as wide as it is tall, with the short edges east and
+# west.
+set die [$block getDieArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict die_aspect [expr {abs($aspect / $die_aspect - 1) <= $die_aspect_tolerance}] \
+  [format "%.3f x %.3f um, 1 : %.4f (1 : %.1f +- %.1f %%)" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
+    $aspect $die_aspect [expr {100 * $die_aspect_tolerance}]]
+
 # UTILIZATION
+# The band holds the finished layout, which has its filler cells. Before
+# routing the clock tree and hold buffers are still to come, so the figure
+# is printed and not judged.
 set area 0
+set fillers 0
 foreach inst [concat $macros $cells] {
   set name [[$inst getMaster] getName]
   if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    incr fillers
     continue
   }
   set box [$inst getBBox]
   set area [expr {$area + double([$box getDX]) * [$box getDY]}]
 }
 set utilization [expr {$area / (double($core_ux - $core_lx) * ($core_uy - $core_ly))}]
-verdict utilization [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}] \
-  [format "%.1f %% (%.1f %% +- %.1f)" [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}]]
+set detail [format "%.1f %% (%.1f %% +- %.1f)" [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}]]
+if {$fillers > 0} {
+  verdict utilization [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}] $detail
+} else {
+  puts [format "%-5s %-16s %s, not judged before the filler cells are placed" INFO utilization $detail]
+}
 
 # MACROS
 # Inside the core, on the manufacturing grid and the site columns, fixed, and
@@ -170,7 +188,6 @@ foreach inst $cells {
 verdict keepouts [expr {$intruders == 0}] "$intruders cells inside channels or halos $example"
 
 # PINS
-set die [$block getDieArea]
 set pins [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
