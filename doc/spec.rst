@@ -503,14 +503,32 @@ core at 1 : 1.4                          192 x 137 um
 =======================================  ======================================
 
 The macros are 16.72 x 84 um (``fakeram_256x128``), 16.72 x 42 um
-(``fakeram_256x64``) and 8.36 x 42 um (``fakeram7_256x32``). The short edges
-face east and west, and the die is about 196 x 141 um. The 678 SRAM inputs
-are expected to need about 3,400 hold buffers, most of the 15% growth. The
-cell area and growth factor are now the trial's. At 16 slots synthesis gives
-6,912 um2 of standard cells, and placement grew it 1.157 times. The flow
-sizes the core from the netlist area times 1.20 (the measured growth plus
-about 4% for the tree and hold buffers), which gives a 196.7 x 140.9 um core.
-The routed run corrects the factor again before the outline is frozen.
+(``fakeram_256x64``) and 8.36 x 42 um (``fakeram7_256x32``). The 678 SRAM
+inputs are expected to need about 3,400 hold buffers, most of the 15%
+growth. The cell area and growth factor are now the measured ones: the routed
+cell area of run r06 was 1.245 times the netlist's, and the floorplan sizes
+the core from the netlist area times that factor.
+
+The die is the outline that the chip sees, so the aspect applies to it: the
+die is 1.4 times as wide as it is tall, with the short edges east and west.
+The core sits 2.16 um inside the die on the north and south edges, which
+keeps the rows on the M2 and M4 track patterns (they repeat every 2.16 um in
+y), and 1.08 um inside on the east and west edges. The core height is the
+multiple of 2.16 um nearest to the one that gives both the planned aspect and
+the planned area, and the core width follows from the die.
+
+=======================================  ======================================
+item                                     figure
+=======================================  ======================================
+core                                     200.448 x 140.400 um
+die                                      202.608 x 144.720 um, 1 : 1.4000
+die area                                 29,321 um2
+utilization, routed                      54.1% (trial on the r11 netlist)
+=======================================  ======================================
+
+The outline was frozen with the RTL, and the floorplan stage stops if the
+netlist gives another core. The floorplan check holds the die aspect within
+0.5% and the routed utilization within one point of 54%.
 
 Macros
 ~~~~~~
