@@ -320,9 +320,10 @@ cut there and never resumed, because the far end's checker ends it at the
 cut. Packets that were picked but not yet started are sent whole once the
 link is ``ACTIVE`` again. The credit of a cut packet stays spent.
 
-Block lock. The receiver slips one bit at a time until it has seen 16
-consecutive valid sync headers that include at least one complete ordered
-set (right type and filler), and loses lock at the fourth invalid header
+Block lock. The search starts at bit 0 of the first word received after the
+lane's reset or its buffer's flush. The receiver slips one bit at a time
+until it has seen 16 consecutive valid sync headers that include at least
+one complete ordered set (right type and filler), and loses lock at the fourth invalid header
 within one window of 64 blocks (windows follow each other from the moment of
 lock, and the count restarts with each). A run of data headers alone never locks, because the filler byte
 ``8'h4A`` holds both sync header patterns and a stream of ordered sets shows
@@ -729,6 +730,12 @@ A packet count of 0 sends nothing. ``START_SLOT`` on an unbound or running
 slot completes with ``REFUSED``. ``STOP_SLOT`` stops the slot after the
 packet that is being picked.
 
+Slots that need their next descriptor are served in turn, in slot order from
+the slot after the last one served, and one fetch is made per cycle while the
+host leaves the descriptor memory alone. A slot therefore gets every
+descriptor, one of count 0 included, at most ``N_SLOTS`` - 1 cycles (15)
+later than it would with no other slot fetching.
+
 Scheduling. While the link is ``ACTIVE`` and ``tx_enable`` is 1, one packet
 can be picked per cycle from the eligible slots: running, with work, with
 its gap elapsed, and with credit above 0. The pick takes the highest
@@ -804,3 +811,8 @@ Resets
      - lane 0's capture, elastic buffer write side, and through the buffer's reset handshake its read side, block sync, descrambler and deskew FIFO are emptied. Lane 0 loses block lock, so an ``ACTIVE`` link goes to ``TS1`` and a link event is sent. A packet cut off in the checker is ended at the cut: its received dwords are checked and counted, and the rest of its payload is not counted as errors. No stale word from before the reset reaches the checker
    * - ``rx1_rst_n``
      - the same for lane 1
+   * - ``rx0_rst_n`` and ``rx1_rst_n`` together
+     - each lane as above. When both pins are released between the same two
+       clock edges, with both lane clocks in phase and the same stream on
+       both lanes (lane numbers aside), both lanes lock in the same cycle,
+       and ``STATUS`` bits 1 and 2 rise together

@@ -148,10 +148,15 @@ at the cut, sees a header as the first dword after retraining.
 The first access after release is a word at the lane 0 pins on the first
 ``rx_lclk0`` edge. Neither side of the buffer moves its pointer until both
 have seen the reset end, so early words are discarded and no word captured
-before the reset reaches the checker. Lane 0 locks again after 16 consecutive
-valid sync headers, and the link retrains through ``TS1`` and ``TS2``.
+before the reset reaches the checker. Both pointers restart at entry 0, so
+the first word that block sync receives is the first word written after the
+flush, and the search starts at its bit 0. Lane 0 locks again after 16
+consecutive valid sync headers, and the link retrains through ``TS1`` and
+``TS2``.
 
-``rx1_rst_n`` does the same for lane 1.
+``rx1_rst_n`` does the same for lane 1. The two lanes share no state, so
+when both pins are released between the same two edges of clocks in phase
+and both lanes receive the same stream, they lock in the same cycle.
 
 Units and data flow
 -------------------
@@ -220,8 +225,12 @@ Scheduler, engine and framer
   pulse stops the slot and clears its sequence number.
 * Slot commands are held until ``slot_command_done``. ``START_SLOT`` is
   refused on an unbound or running slot, and ``STOP_SLOT`` never is.
-* The engine makes one descriptor access a cycle, serves slots in turn, and
-  yields to the host.
+* The engine makes one descriptor access a cycle and yields to the host.
+  Fetches are granted round-robin in slot order, from the slot after the
+  last one served, with the pointer held as a thermometer mask like the
+  scheduler's. A slot that needs a descriptor therefore waits for at most
+  ``N_SLOTS`` - 1 fetches of other slots, one a cycle while the host is
+  idle.
 
 Eligibility of every slot is registered. Its next value is formed for both
 outcomes in parallel, as the matching work flag AND bound AND next credit

@@ -58,6 +58,12 @@ design has gone ``ACTIVE``.
 The partner can also replace the sync header of one block in every N on a
 lane with ``4'b0000``, for a given number of blocks or without end.
 
+When both lane clocks are stopped and restarted at one instant they run in
+phase. For the reset of both lanes the partner also drops the bits left over
+from its last block on each lane, so that both streams start on a block
+boundary with the first edge after the restart, and it sends them with no
+skew.
+
 Lane skew is given in whole blocks (``+skew``, positive makes lane 1 late).
 The phase offset goes on the early lane, so the skew in time stays just
 under the number of blocks. The specification absorbs up to three blocks.
@@ -117,13 +123,18 @@ Runs
        lane reset asserted and released on the first edge after restart,
        with one invalid sync header in every 12 blocks on that lane until
        70,000 cycles after the reset. Later three invalid headers 20 blocks
-       apart, then eight in a row
+       apart, then eight in a row. Last, both lane clocks stopped and
+       restarted together and both lane resets released between the same
+       two edges, with the partner's TS1 on both lanes from a block boundary
      - no lane lock in STATUS (read every 100 cycles) while the headers are
        broken, ``TRAIN_RETRIES`` 1 and then 0 after the clearing read, link
        events ``ACTIVE`` to ``TS1`` to ``ACTIVE``, no header error and no
        payload error across the cut, TX traffic resumes, exact counters
        afterwards, lock kept through the three invalid headers with no link
-       event, lost after the eight with a retrain
+       event, lost after the eight with a retrain. After the reset of both
+       lanes, ``STATUS`` read back to back first shows each lane's lock in
+       the same read, then the retrain with its link events and no header
+       error
    * - ``test=back_to_back``
      - one HopID looped at 2 dwords (300 packets) then 65 dwords (40), then
        3,000 partner packets, half of them header-only, over ten HopIDs,
@@ -183,7 +194,10 @@ Runs
        five-beat and a two-beat command, five and six data dwords, an
        address walk over the four host memories (index ``8'h99`` and its
        eight one-bit neighbours), ``READ_MEMORY`` of memory 5, every
-       register
+       register. Between the sweep and the walk, every slot runs one chain
+       (a header-only packet, eight descriptors of count 0, a header-only
+       packet) alone and then beside the 15 other slots, which loop on a
+       descriptor of count 0 that names itself
      - seven chain packets and two done events in order, ``START_SLOT``
        refused unbound and running, packet spacing, nothing after
        ``STOP_SLOT``, memory read-back, ``BAD_COMMAND``, ``BAD_KEEP``,
@@ -193,7 +207,9 @@ Runs
        ``START_SLOT`` ``REFUSED`` after it, ``EVENT_OVERFLOW`` 0. Nothing
        sent for count 0 and a second ``START_SLOT`` ``OK``, the descriptor
        unchanged by refused writes, every walked entry read back, one
-       response for memory 5, every register value
+       response for memory 5, every register value. For every slot the
+       chain's span between its two done events grows beside the looping
+       slots by at most 135 cycles (9 fetches x 15), and by more than 0
    * - ``test=sideband``
      - bit time 16 cycles, requests from the partner and from the host
      - identification, link state, scratch write and read, a repeated
@@ -302,6 +318,32 @@ lanes and of the write, so a missed offset is tried again with the write
 moved by up to two cycles either way. Single offsets can stay out of reach,
 and the run asks for both ends of the range and no two missed in a row.
 
+Fetch order and lane flush
+--------------------------
+
+Two rules of the interface are timing rules that a single run cannot pin
+down, so each is checked against a twin run.
+
+Descriptor fetch order. A slot gets every descriptor at most 15 cycles
+later than it would with no other slot fetching. The chain's span is taken
+between the timestamps of its two done events, so neither the command path
+nor the partner enters it, and no host command touches the descriptor
+memory during a span. The looping slots ask for a fetch again as soon as
+their last one lands, so the arbiter has a waiting slot in every cycle.
+Each of the chain's nine fetches may wait 15 cycles, 135 in all. We see 106
+for every slot. A slot that the arbiter passes over while others wait never
+finishes its chain beside the loop, and the run fails on that.
+
+Lanes reset together. The time from a lane reset to block lock depends on
+where the search starts in the partner's stream, and so on how many early
+words the buffer drops, which the interface leaves open. No bound on it
+would catch a buffer that starts a word early or late. With both lanes
+reset together on clocks in phase and the same stream, the interface asks
+for the same lock cycle on both, which needs no such figure. We see both
+locks in the same read, 1,368 cycles after the release. A word from before
+the flush ahead of one lane's stream moves that lane's search by at least
+32 bits, and its lock by tens of blocks.
+
 Limits
 ------
 
@@ -322,29 +364,38 @@ Limits
 Surviving mutants
 -----------------
 
-The sign-off mutants that no run catches change nothing that the interface
-lets us check:
+The one sign-off mutant that no run catches reloads the return checker's
+context seed in every cycle from the start seed, not only when a header is
+at stage 3. Its proof does not finish in the mutant check's time, so the
+argument that it is equivalent, with every output the same in every cycle,
+is given here.
 
-* The write pointer of the lane 0 elastic buffer loaded with 2 on a flush.
-  Two stale words then go ahead of the lane's stream, and the read side
-  catches up within a few words, so lane 0 is not delayed and only the bit
-  offset at which block sync starts its search moves. Lock then comes at
-  another time (the core reset run ends 1,386 cycles later, the lane 0
-  reset run 1,592) with no loss and no change in order. The interface gives
-  no time for block lock, so no check can hold it.
-* The return checker's context seed reloaded in every cycle. The seed is
-  used only with the sequence dword, and the cycle before it holds the
-  header or an idle cycle in which the merge repeats the header. The
-  write-back buffer and the expected memory then hold the same seed for
-  that HopID, because a host write waits for the buffer or drops its
-  write-back. Back-to-back packets of one HopID (``test=back_to_back``) and
-  host seed writes swept around a packet (``test=credit``) show no change.
-* One bit of the descriptor fetch arbiter's round-robin mask. It changes
-  the order in which waiting fetches are served, and so by a few cycles
-  when a slot gets its next descriptor. The interface gives a minimum gap
-  between a slot's packets but no fetch order or latency, so every order
-  this can cause is allowed. The descriptors run, with all 16 slots on
-  chains, shows no change.
+* The context seed reaches the outputs only through three registers: the
+  PRBS start state, the pattern start and the seed of the write-back
+  buffer. Each loads it only in a cycle with the sequence dword at stage 3,
+  so an output can change only if the context seed differs in such a cycle.
+* In that cycle the design holds the start seed taken with the packet's
+  header at stage 3, and the mutant holds the start seed of the cycle
+  before. Where the sequence dword follows its header directly, these are
+  the same cycle.
+* Otherwise the cycles in between carry no dword. The merge holds its
+  output register then, so stage 3 repeats the header's HopID. It loads
+  the register without delivering only in a lane flush, which in ``ACTIVE``
+  comes with a lane reset or an ordered set that cuts the packet, or with a
+  late TS2, which the far end sends only before its first data block. No
+  header is at stage 2 either, so the seed captured from the expected
+  memory does not change. The buffer's HopID and seed change only with a
+  sequence dword.
+* Only the buffer's pending flag can fall in between, when its write-back
+  is done, and then the start seed of a header with the buffer's HopID
+  moves from the buffer's seed to the captured one. These are equal. While
+  the buffer holds an entry, the host cannot write that HopID's entry (a
+  host write waits for the buffer, and one during the packet before cancels
+  the write-back), so the memory from which the header's seed was captured
+  holds the buffer's seed.
+
+Back-to-back packets of one HopID (``test=back_to_back``) and host seed
+writes swept around a packet (``test=credit``) agree with this.
 
 The reset value of a framer queue entry's pattern mode is proved equivalent
 by the mutant check. The mode steps the pattern only from payload dword 2
