@@ -294,6 +294,7 @@ module tx_framer #(
     reg  [31:0] tx_dword_q;
     reg         tx_data_q;
     reg  [31:0] sent_count;
+    reg         header_held;    // tx_dword_q holds a header the lane has not taken
     wire        head_ready;
     wire [31:0] head_header;
     wire [6:0]  head_length;
@@ -322,9 +323,14 @@ module tx_framer #(
             // set, not resumed, because the far end's checker ends it there.
             // The lane takes no data in ordered-set slots, so every data
             // block before the cut still carries the packet's own dwords.
-            phase      <= PHASE_HEADER;
-            tx_dword_q <= 32'd0;
-            tx_data_q  <= 1'b0;
+            // A packet whose header is still waiting in the output register
+            // has not started, so it is held and sent whole after the
+            // retrain.
+            if (~header_held) begin
+                phase      <= PHASE_HEADER;
+                tx_dword_q <= 32'd0;
+                tx_data_q  <= 1'b0;
+            end
         end else if (lane_ready) begin
             case (phase)
                 PHASE_SEQ: begin
@@ -362,6 +368,14 @@ module tx_framer #(
                     end
                 end
             endcase
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (core_reset) begin
+            header_held <= 1'b0;
+        end else if (lane_ready & ~ordered_set_slot) begin
+            header_held <= (phase == PHASE_HEADER) & head_ready;
         end
     end
 
