@@ -303,15 +303,16 @@ Lane initialization and link states
    * - ``TS2``
      - 3
      - TS2 on both lanes
-     - at least 16 TS2 sent and 8 TS2 received on each lane
+     - at least 16 TS2 sent and 8 TS2 received on each lane, or back to ``TS1`` when a deskew FIFO overflows
    * - ``ACTIVE``
      - 4
      - data blocks
-     - a lane loses block lock, receives an ordered set other than TS2, or is reset; or ``link_enable`` is cleared
+     - a lane loses block lock, receives an ordered set other than TS2, or is reset; a deskew FIFO overflows; or ``link_enable`` is cleared
 
 From ``TS1`` or ``TS2``, 65,536 cycles without progress return the trainer to
 ``TS1`` and increment ``TRAIN_RETRIES``. Leaving ``ACTIVE`` for any reason but
-``link_enable`` = 0 goes to ``TS1`` and emits a link event. Clearing
+``link_enable`` = 0 goes to ``TS1`` and emits a link event with the cause of
+the exit. Clearing
 ``link_enable`` goes to ``DISABLED`` from any state. ``phy_tx_enable`` and
 ``phy_rx_enable`` are both ``2'b11`` in every state but ``DISABLED``.
 
@@ -330,10 +331,34 @@ lock, and the count restarts with each). A run of data headers alone never locks
 valid headers at many wrong offsets. A TS2 received in ``ACTIVE`` is
 ignored, since the far end can still be finishing its own TS2 phase.
 
-Deskew. Each lane's received data blocks enter a deskew FIFO. The first data
-block after the last TS2 on each lane marks the alignment point, and the
-merge reads both FIFOs together from there on. In ``ACTIVE`` the merge
-delivers up to one dword per cycle and never back-pressures the lanes.
+Deskew. Each lane's received data blocks enter a deskew FIFO of five blocks.
+The first data block after the last TS2 on each lane marks the alignment
+point, and the merge reads both FIFOs together from there on. In ``ACTIVE``
+the merge delivers up to one dword per cycle and never back-pressures the
+lanes.
+
+Up to three blocks (about 20 ns) of lane-to-lane skew are absorbed at any
+phase of the lane clocks. Five blocks or more always overflow the FIFO of
+the early lane, and in between the phase decides. A lane that stops
+delivering blocks while the other one runs, for example because its clock
+has stopped, overflows the other lane's FIFO within about six blocks in the
+same way.
+
+An overflow drops the newest block of the early lane and sets the lane skew
+error (``STATUS`` bit 7). In ``TS2`` or ``ACTIVE`` it takes the trainer to
+``TS1`` within three cycles, with a link event of cause 4, so the link never
+enters ``ACTIVE`` while an overflow is known. The blocks ahead of the
+dropped one still pair correctly and take at least 32 cycles to leave, so no
+wrong dword is received. The overflow is cleared by the next ordered
+set on that lane, so while the skew persists the link keeps retraining and
+keeps the skew error set.
+
+An overflow is seen only when it happens. Near the deskew range it can come
+a few cycles after the link has entered ``ACTIVE`` (up to 14 cycles in the
+testbench). Dwords merged until then are correct and are
+received as usual, and a packet cut by the exit is ended at the cut as in
+any retrain. The host should therefore treat a link event of cause 4, or
+``STATUS`` bit 7, as a link that cannot carry data.
 
 Sideband
 --------
@@ -576,7 +601,7 @@ dropped and counted in ``EVENT_OVERFLOW``.
      - ``descriptor_events``
    * - 4
      - link
-     - new link state code, old code, 0
+     - new link state code, old code, cause
      - cycle of the change
      - ``link_events``
    * - 5
@@ -587,6 +612,28 @@ dropped and counted in ``EVENT_OVERFLOW``.
 
 The timestamp is a 32-bit count of ``core_clk`` cycles since the end of the
 last core reset (``TIMESTAMP`` register).
+
+A link event gives a cause for a change from ``ACTIVE`` to ``TS1``, and
+cause 4 for a change from ``TS2`` to ``TS1`` after a deskew overflow. Every
+other change carries 0, including a ``LANE_INIT`` or a time-out in ``TS2``.
+When several causes hold in one cycle, the lowest code is given, and in
+``TS2`` a ``LANE_INIT`` or time-out goes before the overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - the link returned to ``TS1`` because
+   * - 0
+     - it did not leave ``ACTIVE`` or ``TS2`` for a fault, or ``link_enable`` was cleared
+   * - 1
+     - a sideband ``LANE_INIT`` request arrived
+   * - 2
+     - a lane lost block lock or was reset
+   * - 3
+     - a lane received an ordered set other than TS2
+   * - 4
+     - a deskew FIFO overflowed (lane skew beyond the deskew range)
 
 Registers
 ---------
@@ -613,7 +660,7 @@ Registers
      - ``STATUS``
      - R
      -
-     - bit 0 sweep done, 1 lane 0 block lock, 2 lane 1 block lock, 3 link active, 4 deskew aligned, 5 trace bank 0 closed, 6 trace bank 1 closed, bits 10:8 link state code
+     - bit 0 sweep done, 1 lane 0 block lock, 2 lane 1 block lock, 3 link active, 4 deskew aligned, 5 trace bank 0 closed, 6 trace bank 1 closed, 7 lane skew error, bits 10:8 link state code
    * - 3
      - ``HEADER_ERRORS``
      - R, clear on read
@@ -668,6 +715,12 @@ Registers
 Counters saturate at ``32'hFFFF_FFFF`` except ``TIMESTAMP``, ``RX_DWORDS``
 and ``TX_DWORDS``, which wrap. A write to a read-only register completes with
 ``REFUSED``.
+
+``STATUS`` bit 7 (lane skew error) is set while ``link_enable`` is 1 and a
+deskew FIFO holds an overflow, which the next ordered set or reset of its
+lane clears. It rises within three cycles of the overflow. It is then held,
+also while the link retrains, until bit 4 (deskew aligned) is set or
+``link_enable`` is cleared. A core reset clears it.
 
 Memories
 --------
@@ -808,7 +861,7 @@ Resets
    * - ``core_rst_n``
      - every ``core_clk`` and ``tx_lclk`` register returns to its reset value: slots unbound and stopped, link ``DISABLED``, queues empty, both trace banks free, counters in registers zero, timestamp zero. ``s_axis_tready`` and ``m_axis_tvalid`` fall right after the second ``core_clk`` rising edge that follows the fall of ``core_rst_n``, one edge before the registers behind them take the reset, and no dword moves until the reset has ended. Both elastic buffers are emptied. The sweep then clears path configuration and counters. The first command after the reset ends is accepted as soon as ``s_axis_tready`` rises, and one that touches path configuration or counters completes after the sweep
    * - ``rx0_rst_n``
-     - lane 0's capture, elastic buffer write side, and through the buffer's reset handshake its read side, block sync, descrambler and deskew FIFO are emptied. Lane 0 loses block lock, so an ``ACTIVE`` link goes to ``TS1`` and a link event is sent. A packet cut off in the checker is ended at the cut: its received dwords are checked and counted, and the rest of its payload is not counted as errors. No stale word from before the reset reaches the checker
+     - lane 0's capture, elastic buffer write side, and through the buffer's reset handshake its read side, block sync, descrambler and deskew FIFO are emptied. Lane 0 loses block lock, so an ``ACTIVE`` link goes to ``TS1`` and a link event is sent. When ``rx_lclk0`` stops before the reset, lane 1's deskew FIFO overflows first and the link event gives cause 4 instead of 2. A packet cut off in the checker is ended at the cut: its received dwords are checked and counted, and the rest of its payload is not counted as errors. No stale word from before the reset reaches the checker
    * - ``rx1_rst_n``
      - the same for lane 1
    * - ``rx0_rst_n`` and ``rx1_rst_n`` together

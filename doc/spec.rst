@@ -137,7 +137,9 @@ the synchronizer holds them in reset for at least two edges after the clock
 restarts, whenever the pin is released. The write side's reset crosses to
 ``core_clk`` and raises ``lane_reset_core``, which empties the read side and
 clears lane 0's block sync, descrambler and deskew FIFO. Lane 0 loses block
-lock, so an ``ACTIVE`` link goes to ``TS1`` with a link event. A packet cut
+lock, so an ``ACTIVE`` link goes to ``TS1`` with a link event. When the clock
+stops first, lane 1's deskew FIFO overflows within about six blocks and the
+link has already left ``ACTIVE`` for lane skew. A packet cut
 off in the checker is ended at the cut, and its received dwords are checked,
 counted and written back as at a normal end. The missing payload is not
 counted as errors. Slots, credits, configuration, counters, trace and lane 1
@@ -292,7 +294,8 @@ five data blocks per lane (the head block keeps its entry while its eight
 dwords leave), flushed on that lane's ordered set or
 reset. It reads one block from each lane together and emits their eight
 dwords at up to one a cycle. ``aligned`` is high once both lanes have had data
-blocks since their last ordered set and neither FIFO has overflowed. Every
+blocks since their last ordered set and neither FIFO has overflowed, and
+``skew_error`` is high while either has. Both are registered. Every
 unit after the buffer is driven by the valid flag and can take a word every
 cycle.
 
@@ -367,10 +370,19 @@ and header-only packets can go every ready cycle, because the scheduler picks
 once a cycle and ``work_if_picked`` lets a slot with a gap of 0 or 1 go again
 at once. The RX path takes a dword every cycle, more than the 32.0096 per 33
 cycles of a far end 300 ppm fast. Five blocks of deskew FIFO absorb up to
-three blocks (about 20 ns) of lane-to-lane skew. Skew beyond that overflows
-the FIFO and drops ``aligned`` without delivering a wrong dword, but the
-link stays ``ACTIVE`` with no RX data, which only the host sees in
-``STATUS``.
+three blocks (about 20 ns) of lane-to-lane skew at any phase, and five
+blocks or more always overflow it. The head block keeps its entry while its
+eight dwords leave and a block arrives every 8.25 cycles, so the limit
+falls close to four blocks, where the phase of the lanes decides. An
+overflow drops the newest block of the early lane and raises the registered
+``skew_error``. The trainer takes it a cycle later and goes from ``TS2`` or
+``ACTIVE`` to ``TS1`` with a link event of cause 4, so it never enters
+``ACTIVE`` for a single cycle on a known overflow. ``STATUS`` bit 7 holds
+the error until the lanes align again or ``link_enable`` is cleared. The four blocks
+still queued ahead of the drop pair correctly, so ``link_active`` has fallen
+long before a wrong pair could reach the checker. While the skew persists
+the link keeps retraining, since the overflow returns after every ordered
+set.
 
 Timing budgets
 --------------

@@ -27,7 +27,10 @@ design. It contains four parts:
   payload patterns, the lane scrambler and ordered sets, a model of the
   return checker that predicts bytes and errors per HopID from what the
   partner sends, and a model of the slots that gives the next packet due
-  from each HopID's descriptors.
+  from each HopID's descriptors. It also gives the link event records with
+  their causes, whether a lane skew is absorbed, and the ``STATUS`` bits of
+  a settled link. While the skew is beyond the deskew range the checker
+  model takes no packet.
 
 Every run ends with ``BENCH PASS`` only when no check failed. A watchdog
 ends a run that hangs with ``BENCH FAIL``. Behavioural models of the three
@@ -66,9 +69,12 @@ skew.
 
 Lane skew is given in whole blocks (``+skew``, positive makes lane 1 late).
 The phase offset goes on the early lane, so the skew in time stays just
-under the number of blocks. The specification absorbs up to three blocks.
-The runs use one and three with lane 1 late, and two with lane 0 late (the
-fast partner run, unless ``+skew`` is given).
+under the number of blocks. The interface absorbs up to three blocks and
+overflows at five or more. The runs use one and three with lane 1 late, and
+two with lane 0 late (the fast partner run, unless ``+skew`` is given). The
+run at three blocks goes on to four, five and six. A new skew takes effect
+at the partner's next restart of training, which adds the late lane's
+ordered sets again.
 
 A retrain leaves the TX side of the design alone, so a TX packet cut by
 ordered sets continues in the first data blocks after them. The partner
@@ -90,6 +96,10 @@ Checks in every run
   In a reset that follows running traffic the TX data pins are zero from the
   fourth edge as well. At power-up they are not judged, because the output
   registers need not have seen a lane clock edge.
+* Wherever a run waits for an active link, ``STATUS`` must also show the
+  lanes aligned and no lane skew error.
+* Link events are compared whole, with their cause, through the reference
+  model.
 * At the end no command is left unanswered.
 
 Runs
@@ -127,14 +137,16 @@ Runs
        restarted together and both lane resets released between the same
        two edges, with the partner's TS1 on both lanes from a block boundary
      - no lane lock in STATUS (read every 100 cycles) while the headers are
-       broken, ``TRAIN_RETRIES`` 1 and then 0 after the clearing read, link
-       events ``ACTIVE`` to ``TS1`` to ``ACTIVE``, no header error and no
-       payload error across the cut, TX traffic resumes, exact counters
+       broken, and the lane skew error in every read, because the stopped
+       lane lets the other lane's deskew FIFO overflow before the reset
+       arrives. ``TRAIN_RETRIES`` 1 and then 0 after the clearing read,
+       link events ``ACTIVE`` to ``TS1`` (cause 4) to ``ACTIVE``, no header
+       error and no payload error across the cut, TX traffic resumes, exact counters
        afterwards, lock kept through the three invalid headers with no link
-       event, lost after the eight with a retrain. After the reset of both
-       lanes, ``STATUS`` read back to back first shows each lane's lock in
-       the same read, then the retrain with its link events and no header
-       error
+       event, lost after the eight with a retrain of cause 2. After the
+       reset of both lanes, ``STATUS`` read back to back first shows each
+       lane's lock in the same read, then the retrain with its link events
+       and no header error
    * - ``test=back_to_back``
      - one HopID looped at 2 dwords (300 packets) then 65 dwords (40), then
        3,000 partner packets, half of them header-only, over ten HopIDs,
@@ -221,8 +233,21 @@ Runs
        at once, ``LANE_INIT`` retraining with the partner late into ``TS2``
    * - ``test=workload +ppm=-300 +skew=3 +seed=2``
      - the workload with the partner 300 ppm slow and lane 1 three blocks
-       late
-     - as the workload
+       late. Then the partner's own stream on two HopIDs at 4, 5, 6 and 3
+       blocks, each taken up by clearing and setting ``link_enable``, except
+       that 3 after 6 is set while the link retrains with ``link_enable``
+       kept. Last, 6 blocks again through a retrain started by the partner,
+       then ``link_enable`` cleared and 3 blocks
+     - as the workload. At 4 blocks the outcome that ``STATUS`` shows,
+       checked as at 3 or at 6 blocks. At 6 blocks link events of cause 4
+       and none of cause 1 or 2, the skew error and no alignment in every
+       ``STATUS`` read (every 250 cycles), no change of ``RX_DWORDS``, no
+       header error and zero counters while the partner sends. At 5
+       blocks, with header-only packets, events of cause 4 and no header
+       error. At 3 blocks the link active and aligned with the skew error
+       cleared, both with ``link_enable`` kept and after it was cleared,
+       and exact counters and ``RX_DWORDS``. The partner's retrain gives
+       cause 3, and clearing ``link_enable`` clears the skew error
 
 Review findings and cases
 -------------------------
@@ -256,6 +281,8 @@ Review findings and cases
      - ``test=credit``
    * - host seed write during a packet of that HopID
      - ``test=credit``
+   * - lane skew beyond the deskew range
+     - ``test=workload +ppm=-300 +skew=3 +seed=2``
 
 Protocol model cases
 --------------------
@@ -360,6 +387,13 @@ Limits
   exactly four, so where the 64-block window starts is not checked.
 * Memory 5 is read for a single response only, and its status is not
   judged.
+* At 5 blocks of skew the link can be active for a few cycles at each
+  retrain, and some packets get through. Which ones is not predicted. The
+  partner then sends header-only packets, so a cut packet cannot show as a
+  header error, and a pair of blocks put out of step would show as one
+  unless both halves come from headers of the same HopID.
+* The skew between three and five blocks is tried at one phase only (4
+  blocks minus the phase offset), where the deskew absorbs it.
 
 Surviving mutants
 -----------------

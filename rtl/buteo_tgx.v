@@ -240,6 +240,7 @@ module buteo_tgx #(
     wire [31:0] rx_dword;
     wire        rx_dword_valid;
     wire        deskew_aligned;
+    wire        deskew_error;
 
     rx_deskew_merge u_rx_deskew_merge (
         .core_clk       (core_clk),
@@ -253,7 +254,8 @@ module buteo_tgx #(
         .block1_valid   (rx1_block_valid),
         .dword          (rx_dword),
         .dword_valid    (rx_dword_valid),
-        .aligned        (deskew_aligned)
+        .aligned        (deskew_aligned),
+        .skew_error     (deskew_error)
     );
 
     // RETURN CHECKER
@@ -564,6 +566,7 @@ module buteo_tgx #(
     wire        link_event_valid;
     wire [2:0]  link_event_new;
     wire [2:0]  link_event_old;
+    wire [2:0]  link_event_cause;
     wire [31:0] link_event_timestamp;
 
     link_trainer u_link_trainer (
@@ -589,6 +592,7 @@ module buteo_tgx #(
         .sb_response_data     (sb_response_data),
         .sb_response_timeout  (sb_response_timeout),
         .lane_lock            ({rx1_lock, rx0_lock}),
+        .deskew_error         (deskew_error),
         .rx_os_valid          ({rx1_block_valid & rx1_block_is_os, rx0_block_valid & rx0_block_is_os}),
         .rx_os_type0          (rx0_block[7:0]),
         .rx_os_type1          (rx1_block[7:0]),
@@ -601,6 +605,7 @@ module buteo_tgx #(
         .link_event_valid     (link_event_valid),
         .link_event_new       (link_event_new),
         .link_event_old       (link_event_old),
+        .link_event_cause     (link_event_cause),
         .link_event_timestamp (link_event_timestamp)
     );
 
@@ -637,6 +642,7 @@ module buteo_tgx #(
         .lane_lock                ({rx1_lock, rx0_lock}),
         .link_state               (link_state),
         .deskew_aligned           (deskew_aligned),
+        .deskew_error             (deskew_error),
         .trace_bank_closed        (trace_bank_closed),
         .header_errors            (header_errors),
         .header_errors_clear      (header_errors_clear),
@@ -757,6 +763,7 @@ module buteo_tgx #(
         .link_event_valid         (link_event_valid),
         .link_event_new           (link_event_new),
         .link_event_old           (link_event_old),
+        .link_event_cause         (link_event_cause),
         .link_event_timestamp     (link_event_timestamp),
         .event_overflow           (event_overflow),
         .event_overflow_clear     (event_overflow_clear)

@@ -44,6 +44,7 @@ module host_egress #(
     input  wire                         link_event_valid,
     input  wire [2:0]                   link_event_new,
     input  wire [2:0]                   link_event_old,
+    input  wire [2:0]                   link_event_cause,
     input  wire [31:0]                  link_event_timestamp,
     output reg  [31:0]                  event_overflow,
     input  wire                         event_overflow_clear
@@ -145,7 +146,7 @@ module host_egress #(
             end
             record_word[1] <= {3'd2, pick_slot_byte, pick_event_hop, 8'd0};
             record_word[2] <= {3'd3, desc_slot_byte, desc_event_descriptor, 8'd0};
-            record_word[3] <= {3'd4, 5'd0, link_event_new, 5'd0, link_event_old, 8'd0};
+            record_word[3] <= {3'd4, 5'd0, link_event_new, 5'd0, link_event_old, 5'd0, link_event_cause};
             record_time[0] <= grant_event_timestamp;
             record_time[1] <= pick_event_timestamp;
             record_time[2] <= desc_event_timestamp;

@@ -24,6 +24,7 @@ module host_ingress #(
     input  wire [1:0]                 lane_lock,
     input  wire [2:0]                 link_state,
     input  wire                       deskew_aligned,
+    input  wire                       deskew_error,
     input  wire [1:0]                 trace_bank_closed,
     input  wire [31:0]                header_errors,
     output wire                       header_errors_clear,
@@ -262,10 +263,23 @@ module host_ingress #(
     reg  [15:0] bit_time;
     reg  [15:0] timeout;
     reg  [31:0] register_value;
+    reg         lane_skew_error;
     wire [31:0] status_word;
 
-    assign status_word = {21'd0, link_state, 1'b0, trace_bank_closed, deskew_aligned,
+    assign status_word = {21'd0, link_state, lane_skew_error, trace_bank_closed, deskew_aligned,
                           (link_state == 3'd4), lane_lock, sweep_done};
+
+    // The skew error outlives the overflow, which the next ordered set
+    // clears, so the host can still read it while the link retrains.
+    always @(posedge core_clk) begin
+        if (core_reset | ~link_enable) begin
+            lane_skew_error <= 1'b0;
+        end else if (deskew_error) begin
+            lane_skew_error <= 1'b1;
+        end else if (deskew_aligned) begin
+            lane_skew_error <= 1'b0;
+        end
+    end
 
     always @(*) begin
         case (index[3:0])

@@ -22,6 +22,7 @@ module link_trainer (
     output reg  [7:0]  sb_response_data,
     output reg         sb_response_timeout,
     input  wire [1:0]  lane_lock,
+    input  wire        deskew_error,
     input  wire [1:0]  rx_os_valid,
     input  wire [7:0]  rx_os_type0,
     input  wire [7:0]  rx_os_type1,
@@ -34,6 +35,7 @@ module link_trainer (
     output reg         link_event_valid,
     output reg  [2:0]  link_event_new,
     output reg  [2:0]  link_event_old,
+    output reg  [2:0]  link_event_cause,
     output reg  [31:0] link_event_timestamp
 );
 
@@ -42,6 +44,12 @@ module link_trainer (
     localparam [2:0] LINK_TS1      = 3'd2;
     localparam [2:0] LINK_TS2      = 3'd3;
     localparam [2:0] LINK_ACTIVE   = 3'd4;
+
+    localparam [2:0] CAUSE_NONE        = 3'd0;
+    localparam [2:0] CAUSE_LANE_INIT   = 3'd1;
+    localparam [2:0] CAUSE_LOCK        = 3'd2;
+    localparam [2:0] CAUSE_ORDERED_SET = 3'd3;
+    localparam [2:0] CAUSE_SKEW        = 3'd4;
 
     localparam [7:0] TYPE_TS1 = 8'h1E;
     localparam [7:0] TYPE_TS2 = 8'h2D;
@@ -84,6 +92,7 @@ module link_trainer (
 
     // LINK STATE
     reg  [2:0]  state_next;
+    reg  [2:0]  cause;
     reg         restart;
     reg         retry;
     reg  [15:0] train_timer;
@@ -106,6 +115,7 @@ module link_trainer (
 
     always @(*) begin
         state_next = link_state;
+        cause      = CAUSE_NONE;
         restart    = 1'b0;
         retry      = 1'b0;
         if (~link_enable) begin
@@ -130,19 +140,34 @@ module link_trainer (
                         state_next = LINK_TS2;
                     end
                 end
+                // A deskew overflow found in TS2 restarts training rather
+                // than letting the link into ACTIVE for a single cycle.
                 LINK_TS2: begin
                     if (lane_init) begin
                         state_next = LINK_TS1;
                     end else if (train_timeout) begin
                         state_next = LINK_TS1;
                         retry      = 1'b1;
+                    end else if (deskew_error) begin
+                        state_next = LINK_TS1;
+                        cause      = CAUSE_SKEW;
                     end else if (ts2_done) begin
                         state_next = LINK_ACTIVE;
                     end
                 end
                 LINK_ACTIVE: begin
-                    if (lane_init | ~(&lane_lock) | os_fault) begin
+                    if (lane_init) begin
                         state_next = LINK_TS1;
+                        cause      = CAUSE_LANE_INIT;
+                    end else if (~(&lane_lock)) begin
+                        state_next = LINK_TS1;
+                        cause      = CAUSE_LOCK;
+                    end else if (os_fault) begin
+                        state_next = LINK_TS1;
+                        cause      = CAUSE_ORDERED_SET;
+                    end else if (deskew_error) begin
+                        state_next = LINK_TS1;
+                        cause      = CAUSE_SKEW;
                     end
                 end
                 default: begin
@@ -164,6 +189,7 @@ module link_trainer (
             link_event_valid     <= 1'b0;
             link_event_new       <= 3'd0;
             link_event_old       <= 3'd0;
+            link_event_cause     <= CAUSE_NONE;
             link_event_timestamp <= 32'd0;
         end else begin
             link_state       <= state_next;
@@ -175,6 +201,7 @@ module link_trainer (
             if (state_next != link_state) begin
                 link_event_new       <= state_next;
                 link_event_old       <= link_state;
+                link_event_cause     <= cause;
                 link_event_timestamp <= timestamp;
             end
         end

@@ -11,7 +11,8 @@ module rx_deskew_merge (
     input  wire         block1_valid,
     output reg  [31:0]  dword,
     output reg          dword_valid,
-    output reg          aligned
+    output reg          aligned,
+    output reg          skew_error
 );
 
     // LANE INPUTS
@@ -134,13 +135,17 @@ module rx_deskew_merge (
 
     // MERGE
     // One dword leaves in every cycle in which both heads are present, and the
-    // pair is popped with its eighth dword.
+    // pair is popped with its eighth dword. A FIFO that overflowed has dropped
+    // a block, and its pairs go wrong once the blocks ahead of the drop have
+    // left. skew_error holds until the lane's next ordered set, so the
+    // trainer leaves ACTIVE well before that.
     always @(posedge core_clk) begin
         if (core_reset) begin
             dword_select <= 8'b00000001;
             dword        <= 32'd0;
             dword_valid  <= 1'b0;
             aligned      <= 1'b0;
+            skew_error   <= 1'b0;
         end else begin
             if (|lane_flush) begin
                 dword_select <= 8'b00000001;
@@ -151,7 +156,8 @@ module rx_deskew_merge (
             if (both_present) begin
                 dword <= {lane_slice[1], lane_slice[0]};
             end
-            aligned <= &lane_data_seen & ~|lane_overflow;
+            aligned    <= &lane_data_seen & ~|lane_overflow;
+            skew_error <= |lane_overflow;
         end
     end
 
