@@ -195,6 +195,34 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_shift_input_hold
 
+# EGRESS CLOCK DELAY
+# m_axis_tready reaches the load enables of the egress output registers
+# within the cycle, and its input delay counts from the mean clock arrival.
+# Those registers take their clock a buffer later, on each leaf net apart.
+# Their outputs keep over 90 ps of setup slack at the pins, and hold repair
+# pads their inputs.
+set egress_nets {}
+set egress_insts {}
+foreach inst [$block getInsts] {
+  if {[string match {u_host_egress.m_axis_t*} [$inst getName]] && [$inst findITerm CLK] != "NULL"} {
+    lappend egress_insts $inst
+    $inst setDoNotTouch 0
+    set net_name [[[$inst findITerm CLK] getNet] getName]
+    dict lappend egress_nets $net_name [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+  }
+}
+set index 0
+dict for {net_name loads} $egress_nets {
+  set delay [insert_buffer -buffer_cell $egress_clock_delay_cell -load_pins $loads \
+    -buffer_name egress_clock_delay_$index -net_name egress_clock_delay_$index]
+  set_dont_touch $delay
+  incr index
+}
+foreach inst $egress_insts {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 66 "[llength $egress_insts] egress output registers behind $index clock delay buffers"
+
 # TX TRUNK MATCHING
 # The forwarded clock (tx_lclk_q at u_clock_out) must reach each lane
 # tx_clock_lag behind tx_lclk at the lane registers, at the slow corner.

@@ -160,6 +160,9 @@ set tx_lag_buffer BUFx2_ASAP7_75t_L
 # that register changes.
 set tx_select_delay_cells {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
+# EGRESS CLOCK DELAY
+set egress_clock_delay_cell BUFx2_ASAP7_75t_L  ;# about 19 ps at the slow corner
+
 # POST-CTS REPAIR
 set hold_margin 15              ;# ps
 # The fakeram inputs need about 50 ps of hold at every corner, so their clock
