@@ -125,3 +125,75 @@ yet.
      - A host write of the expected entry whose HopID matches the packet in progress or the write-back buffer cancels that write-back's sequence and seed part. The counters are still written, and the next header uses the host's entry.
      - ``test=credit``
      - bench passes
+
+Findings on the signed-off layout
+---------------------------------
+
+Reading the r11 hand-off as a chip integrator would gave findings C1 to C9.
+C6 came from the bench written for C5. Each was fixed at its cause, and no
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 16 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - The locked size limit of 96,000 cells read as a plan of twice the specification's 48,000, and stood as a pending row.
+     - low
+     - The locked limits now state that 96,000 is the size check's ceiling, set at twice the estimate. The pending row is gone, and the README and the specification give the size against the estimate with a count by unit.
+     - sign-off size check, run r13
+     - passes
+   * - C2
+     - The specification asks for an outline of 1 : 1.4 with the short edges east and west. The aspect was applied to the core, so the die, which is the outline the chip sees, came out at 1 : 1.383 (203.148 x 146.880 um).
+     - medium
+     - The aspect applies to the die. The core is 65 steps of 2.16 um tall (the M2 and M4 track patterns repeat at that step), its margins 2.16 um north and south and 1.08 um east and west: die 202.608 x 144.720 um (1 : 1.4000, 29,321 um2 against the 29,900 um2 goal). The floorplan check holds the die aspect within 0.5% and the routed utilization within one point of 54%.
+     - floorplan check (own check and CI), its outline and utilization faults, sign-off goal ``die_area_um2``, runs r12 and r13
+     - passes
+   * - C3
+     - Lane-to-lane skew beyond the deskew range overflowed the early lane's FIFO. The link stayed ``ACTIVE`` with no RX data, only ``STATUS`` showed it, and the merge went on delivering pairs out of step.
+     - high
+     - A deskew overflow in ``TS2`` or ``ACTIVE`` sends the trainer to ``TS1`` with a link event of cause 4, so training restarts while the skew persists. ``STATUS`` bit 7 (lane skew error) is held until the next alignment or until ``link_enable`` is cleared. Link events give their cause in byte c.
+     - ``test=workload +ppm=-300 +skew=3 +seed=2`` (4, 5 and 6 blocks, then 3 again), ``test=lane_reset``
+     - bench passes
+   * - C4
+     - The lane skew run checked only what the link did at 3 blocks. At 4 blocks the partner's skew is just under 4 blocks in time and the FIFO absorbs it at the bench's phases, so a 4-block case alone cannot show the overflow.
+     - low
+     - The interface states that 3 blocks are always absorbed, 5 or more always overflow, and at 4 the phase decides. The run reads the outcome at 4 blocks and checks it against the model, and checks the overflow at 5 and 6.
+     - ``test=workload +ppm=-300 +skew=3 +seed=2``
+     - bench passes
+   * - C5
+     - Mutants 12 (lane 0 elastic buffer write pointer loaded with 2 on a flush) and 29 (a bit of the descriptor fetch arbiter's round-robin mask) survived with reasons instead of tests.
+     - medium
+     - The specification and interface now state the fetch order (each waiting slot within ``N_SLOTS`` - 1 fetches of others) and that two lanes released together lock together. The descriptors and lane reset runs check both at the ports. Mutant 91 is argued equivalent in the testbench notes.
+     - sign-off mutant check, run r13
+     - passes (30 of 30, 19 of 20)
+   * - C6
+     - When the link left ``ACTIVE``, the TX framer could take a packet off its queue and load its header in the last data slot before the first ordered set, which then cleared the register. The packet was lost with no dword sent and its sequence number spent, against the rule that a picked packet that has not started is sent whole.
+     - high
+     - The framer marks a header that the lane has not taken yet. An ordered-set slot leaves such a packet in place, and it goes out whole after the retrain.
+     - ``test=lane_reset +lane=1`` (failed before the fix)
+     - bench passes
+   * - C7
+     - ``.ci/run`` and the Makefile named the synthesis, layout and equivalence tools outside ``tools/``.
+     - low
+     - The installed-tool check is ``make tools-check`` in ``tools/``, and the equivalence step is ``make equivalence``.
+     - CI
+     - passes
+   * - C8
+     - The sign-off records gave slack figures but no paths.
+     - low
+     - ``scripts/worst_paths.py`` lists the five worst setup paths of ``func`` at SS, the five worst hold paths at FF and the worst scheduler path from a sign-off run, and ``scripts/path_report.tcl`` reports one path from its database and parasitics.
+     - run r13 record
+     - recorded
+   * - C9
+     - CI took about 30 minutes against an aim of 20.
+     - low
+     - The function checks run on 7 cores beside synthesis, placement, equivalence and the floorplan check on 8 threads.
+     - clean-clone CI run, README
+     - see README

@@ -15,17 +15,17 @@ west, east and south edges, and the north edge has none.
 ===========================  ===================  ============================
 item                         planned              frozen
 ===========================  ===================  ============================
-core                         192 x 137 um         at RTL freeze
-die (block outline)          about 196 x 141 um   at RTL freeze
-west edge                    80 pins              host streams, core clock
-east edge                    79 pins              PHY lanes, status, sideband
-south edge                   26 pins              test
+core                         192 x 137 um         200.448 x 140.400 um
+die (block outline)          about 196 x 141 um   202.608 x 144.720 um
+die aspect                   1 : 1.4              1 : 1.4000
+west edge                    80 pins              80 pins, M4
+east edge                    79 pins              79 pins, M4
+south edge                   26 pins              26 pins, M5
 ===========================  ===================  ============================
 
-The frozen outline, the die size and the coordinates and layers of every pin
-are entered in this section at RTL freeze, taken from the LEF view of the
-signed-off layout. Until then the figures above are estimates from the
-specification's core size.
+The die is the outline, and its origin is the block's lower left corner.
+The coordinates and layers of every pin are those of the hand-off LEF
+(``make handoff``), which is written from the signed-off layout.
 
 Signals use M1 to M7, and M8 and M9 carry the block's power straps, so the
 chip has no routing tracks over the block.
