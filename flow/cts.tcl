@@ -240,12 +240,12 @@ proc mean_arrival {pins edge_offset} {
 foreach lane {0 1} {
   set data_pins [get_pins "u_tx${lane}_lane.out_high*/CLK u_tx${lane}_lane.out_low*/CLK"]
   set clock_pin [get_pins u_tx${lane}_lane.u_clock_out.u_mux/B2]
-  for {set step 0} {$step < 6} {incr step} {
+  for {set step 0} {$step < 8} {incr step} {
     set data_arrival [mean_arrival $data_pins 0]
     set clock_arrival [mean_arrival $clock_pin 400]
     set lag [expr {$clock_arrival - $data_arrival}]
     utl::info FLW 62 [format "tx lane %d: tx_lclk %.1f ps, tx_lclk_q %.1f ps at the clock mux" $lane $data_arrival $clock_arrival]
-    if {$lag >= $tx_clock_lag} {
+    if {$lag >= $tx_clock_lag - $tx_lag_tolerance} {
       break
     }
     set clock_net [get_nets -of_objects $clock_pin]
@@ -255,7 +255,7 @@ foreach lane {0 1} {
         lappend loads [get_full_name $pin]
       }
     }
-    set cell $tx_lag_buffer
+    set cell [expr {$tx_clock_lag - $lag < $tx_lag_trim_below ? $tx_lag_trim_buffer : $tx_lag_buffer}]
     set mux [$block findInst u_tx${lane}_lane.u_clock_out.u_mux]
     set inverter [$block findInst u_tx${lane}_lane.u_clock_out.u_select_inv]
     lassign [$mux getLocation] mux_x mux_y

@@ -153,6 +153,13 @@ set trunk_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}  ;# tx_lclk_q, whose 
 # between them.
 set tx_clock_lag 70             ;# ps, reached in delay buffer steps of about 19 ps
 set tx_lag_buffer BUFx2_ASAP7_75t_L
+# Routed, the lag came out 3.4 ps above the placement estimate, and the
+# clock report allows 80 ps. A last gap under 15 ps takes a faster SLVT
+# buffer, and the steps end within 5 ps of the lag (run r15 reached 80.1 ps
+# after six whole steps).
+set tx_lag_trim_buffer BUFx2_ASAP7_75t_SL
+set tx_lag_trim_below 15        ;# ps
+set tx_lag_tolerance 5          ;# ps
 # The data mux selects take two buffers more than the output registers,
 # about 43 ps at the slow corner, which widens the window by as much on the
 # hold side. That stays well under the registers' clock-to-output and
