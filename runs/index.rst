@@ -142,6 +142,61 @@ cell area without taps, fill or decap.
      - 0 (on 63 of 315 windows)
      - 8,449 (die 203.1 x 146.9 um)
      - :doc:`r11_signoff`
+   * - r12
+     - 87939df (trial, r11 netlist on the new die)
+     - GDS; sign-off slack and electrical
+     - not recorded
+     - +15.2 func SS
+     - 0
+     - +16.1 (FF)
+     - 0
+     - 0 router violations
+     - not recorded (die 202.6 x 144.7 um, utilization 54.1%)
+     - :doc:`r12_closure`
+   * - r13
+     - a33d439 without the egress clock delay (trial)
+     - GDS; sign-off slack and electrical
+     - 47,354 synthesized
+     - -1.1 func SS (``m_axis_tready`` to ``m_axis_tdata[0]``)
+     - -4.7
+     - +17.0 (FF)
+     - 0
+     - 0 router violations
+     - not recorded
+     - :doc:`r12_closure`
+   * - r14
+     - ab00762 (trial)
+     - GDS; sign-off slack, electrical and clocks
+     - 47,354 synthesized
+     - +4.6 func SS
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0 router violations
+     - not recorded
+     - :doc:`r12_closure`
+   * - r15
+     - 52169b1 (clean clone)
+     - GDS; full sign-off (SIGNOFF PASS), release run passed; own clock report failed (forwarded clock lag 80.1 ps)
+     - 47,347 synthesized; 56,248 placed
+     - +4.6 func SS
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0 (on 63 of 315 windows)
+     - 8,452 (die 202.6 x 144.7 um)
+     - :doc:`r12_closure`
+   * - r16
+     - cada82c (clean clone)
+     - GDS; full sign-off (SIGNOFF PASS) and all own checks, recorded
+     - 47,347 synthesized; 56,450 placed
+     - +13.4 func SS
+     - 0
+     - +16.5 (FF)
+     - 0
+     - 0 (on 63 of 315 windows)
+     - 8,466 (die 202.6 x 144.7 um)
+     - :doc:`r12_closure`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

@@ -8,43 +8,45 @@ flat in ASAP7 at a 1.25 GHz core clock with seven single-port SRAMs, with
 source-synchronous DDR lanes on the east edge and the host streams on the
 west edge.
 
-![Routed layout, run r11](doc/layout.png)
+![Routed layout, run r16](doc/layout.png)
 
-The picture is the routed layout of run r11 (SRAMs in green, M7 straps in
-red). **Run r11 is signed off**: `make signoff` on commit 3db4779 rebuilt
-every stage from the committed files and ended in `SIGNOFF PASS`, with 28
-checks passed in both modes (`func`, `shift`) at the SS, TT and FF corners,
-and all seven of the project's own checks passed. What sign-off states it
-did not judge is listed under the table.
+The picture is the routed layout of run r16 (SRAMs in green, M7 straps in
+red). **Run r16 is signed off**: `make signoff SIGNOFF_FLAGS=--record` on
+commit cada82c in a clean clone rebuilt every stage from the committed files
+and ended in `SIGNOFF PASS`, with 28 checks passed in both modes (`func`,
+`shift`) at the SS, TT and FF corners and nothing pending, and all seven of
+the project's own checks passed. What sign-off states it did not judge is
+listed under the table.
 
 ## Targets and results
 
-All figures are from run r11, commit 3db4779, unless a row says otherwise.
-Slack is at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics,
-5% OCV and the specification's uncertainty.
+Every row is from run r16, commit cada82c, unless it says otherwise. Slack is
+at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics, 5% OCV and
+the specification's uncertainty.
 
-| target | specification | measured |
+| target | specification | measured (run, commit) |
 |---|---|---|
-| core clock | 800 ps at SS in both modes | worst setup +12.6 ps, worst hold +17.2 ps; all 39 slack items pass |
-| scheduler pick and credit update | one cycle | met within the core clock above |
-| TX throughput | at least 96.9% | 96.970% (bench `test=workload`) |
-| RX throughput | at least 96.9% | 96.961%, 96.931% with the partner 300 ppm slow and 3 blocks of lane skew |
-| grant to eligibility | at most 6 cycles | 3 cycles |
-| placed cells | about 48,000 | 47,932 synthesized, 56,494 placed by sign-off's count (clock tree, repair, hold and port buffers added), at 16 slots, the smallest allowed |
-| utilization | 54% of the core, routed | 53.8% (cells with taps, and SRAMs, over the core) |
-| outline | 1 : 1.4, short edges east and west | die 203.148 x 146.880 um (0.02984 mm2), core 198.828 x 142.560 um, frozen |
-| SLVT share | at most 25% of cells | 6.6% |
-| clock skew and insertion, SS | 80 ps; 350 ps, 420 ps for `tx_lclk` | `core_clk` 23.8 / 157.0 ps, `tx_lclk` 5.1 / 246.5 ps, `rx_lclk0` 6.1 / 64.1 ps, `rx_lclk1` 5.0 / 67.6 ps |
-| RX capture skew | 30 ps | 6.1 ps (lane 0), 5.0 ps (lane 1) |
-| TX lane-to-lane skew at the pins | 200 ps | 4.4 ps (worst data bit), forwarded clocks equal |
-| PHY windows per bit | 260 ps RX, 250 ps TX, both corners | every bit passes; least margin at SS: RX setup 76.3 ps, TX setup 26.2 ps, TX hold 22.7 ps |
-| static IR drop at SS | 3% per rail | VDD 1.30% (8.2 mV), VSS 1.06% (6.7 mV) at 58.7 mW, bumps 40 um apart |
-| coverage | 90% of lines and branches | 98.4% lines, 97.6% branches |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS |
+| core clock | 800 ps at SS in both modes | worst setup +13.4 ps, worst hold +16.5 ps; all 39 slack items pass (r16, cada82c) |
+| scheduler pick and credit update | one cycle | worst scheduler register path +51.5 ps at SS (r16, cada82c) |
+| TX throughput | at least 96.9% | 96.970% (bench `test=workload`, r16, cada82c) |
+| RX throughput | at least 96.9% | 96.961%, 96.931% with the partner 300 ppm slow and 3 blocks of lane skew (r16, cada82c) |
+| grant to eligibility | at most 6 cycles | 3 cycles (r16, cada82c) |
+| lane skew beyond the deskew range | the host is told | link retrains with link events of cause 4 and `STATUS` bit 7 (bench, r16, cada82c) |
+| placed cells | about 48,000 | 47,347 synthesized and 56,450 placed by sign-off's count, at 16 slots, the smallest allowed; see below (r16, cada82c) |
+| utilization | 54% of the core, routed | 54.2% (cells with taps, and SRAMs, over the core; r16, cada82c) |
+| outline | 1 : 1.4, short edges east and west | die 202.608 x 144.720 um, 1 : 1.4000, 29,321 um2 (goal at most 29,900); core 200.448 x 140.400 um, frozen (r16, cada82c) |
+| SLVT share | at most 25% of cells | 5.7% (r16, cada82c) |
+| clock skew and insertion, SS | 80 ps; 350 ps, 420 ps for `tx_lclk` | `core_clk` 34.0 / 164.2 ps, `tx_lclk` 4.5 / 244.5 ps, `rx_lclk0` 3.7 / 63.5 ps, `rx_lclk1` 5.0 / 67.6 ps; forwarded clock 77.2 ps behind `tx_lclk` (at most 80) (clock report, r16, cada82c) |
+| RX capture skew | 30 ps | 3.0 ps (lane 0), 5.0 ps (lane 1) (r16, cada82c) |
+| TX lane-to-lane skew at the pins | 200 ps | 7.0 ps (worst data bit), forwarded clocks equal (r16, cada82c) |
+| PHY windows per bit | 260 ps RX, 250 ps TX, both corners | every bit passes; least margin at SS: RX setup 79.1 ps, TX setup 18.1 ps, TX hold 29.9 ps (r16, cada82c) |
+| static IR drop at SS | 3% per rail | 1.40% (8.8 mV, worst rail) at 58.7 mW, bumps 40 um apart (r16, cada82c) |
+| coverage | 90% of lines and branches | 98.4% lines, 97.6% branches (r16, cada82c) |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 (100%), 19 of 20 (95%) (r16, cada82c) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (r16, cada82c); release run passed on r15's layout (52169b1), which differs from r16 only in the forwarded clock's delay buffers |
 
-Sign-off's own notes on r11 say what it did not judge: the DRC deck ran on
-63 of the die's 315 windows, and 37,741 markers in 15 rules that stock
+Sign-off's own notes on r16 say what it did not judge: the DRC deck ran on
+63 of the die's 315 windows, and 38,317 markers in 15 rules that stock
 blocks also break were not judged. ASAP7 has no LVS deck, so LVS traced the
 GDS's metal and vias to the cell pins without device extraction. The fakeram
 macros have no layout in the kit and are black boxes taken as their LEF
@@ -52,27 +54,60 @@ pins, their timing views are typical only (estimates, derated by 10%), and
 their power is what Liberty and the locked macro figures state. Activity for
 power comes from a run without cell delays, so glitch power is left out.
 
-The locked limits plan 96,000 cells, twice the 48,000 of the requirements;
-the design is sized to the requirements, and the row stands in
-`signoff/pending`.
+### Size against the estimate
+
+The specification estimates about 48,000 placed cells. At `N_SLOTS` 16,
+the smallest value it allows, synthesis gives 47,347 cells and the routed
+layout 56,450 by sign-off's count, about 18% over the estimate (r11
+gave 47,932 and 56,494). No logic was added or cut to move the count. The
+locked limits take 96,000 as the size check's ceiling, twice the estimate.
+`make unit-counts` gives the cells of the synthesized netlist by unit:
+registers and macros by their names, and every unnamed gate for the unit of
+the nearest named cell that it feeds (r16 netlist).
+
+| unit | cells | share | registers |
+|---|---|---|---|
+| `descriptor_engine` | 7,675 | 16.2% | 1,914 |
+| `credit_scheduler` | 7,120 | 15.0% | 1,180 |
+| `rx_deskew_merge` | 4,932 | 10.4% | 1,355 |
+| `return_checker` | 4,847 | 10.2% | 1,101 |
+| `host_egress` | 4,153 | 8.8% | 1,030 |
+| `tx_framer` | 3,103 | 6.6% | 696 |
+| `tx0_lane` | 2,215 | 4.7% | 541 |
+| `tx1_lane` | 2,188 | 4.6% | 538 |
+| `host_ingress` | 1,814 | 3.8% | 500 |
+| `link_trainer` | 1,759 | 3.7% | 411 |
+| `rx0_block_sync` | 1,592 | 3.4% | 292 |
+| `rx1_block_sync` | 1,579 | 3.3% | 292 |
+| `rx0_elastic_buffer` | 1,178 | 2.5% | 333 |
+| `rx0_descrambler` | 1,016 | 2.1% | 153 |
+| `rx1_descrambler` | 1,004 | 2.1% | 153 |
+| `rx1_elastic_buffer` | 895 | 1.9% | 333 |
+| `rx1_capture` | 132 | 0.3% | 64 |
+| `rx0_capture` | 130 | 0.3% | 64 |
+| clock generator and reset synchronizers | 22 | 0.0% | 10 |
+| total | 47,354 | 100% | 10,960 |
 
 ## RTL freeze
 
-The RTL was frozen with the r11 sign-off. Its last change is commit 8d53bcb;
-freeze was declared at commit 3db4779, and from then on an RTL change needs a
-reason from a report, a review or a failing test. The outline was frozen
-with it at 54% utilization of the routed layout, from the growth of the
-routed cell area over the netlist's (1.245, run r06): die 203.148 x 146.880
-um, 0.02984 mm2. The floorplan stage stops if the netlist gives another
-core.
+The RTL was frozen with the r11 sign-off at commit 3db4779 (last RTL change
+8d53bcb). It changed twice after freeze, each for a finding on the r11
+hand-off recorded in `runs/`: lane skew beyond the deskew range now retrains
+the link and sets a status bit (a33d439), and the TX framer keeps a packet
+whose header the lane has not taken when the link retrains (0f13d86). The
+outline was frozen with the RTL at 54% utilization of the routed layout and
+resized once, to put the die at 1 : 1.4 (87939df). The floorplan stage stops
+if the netlist gives another core.
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, synthesis and the
-layout through placement, the equivalence proofs of the synthesized and
-placed netlists, early sign-off on the placed layout, and the floorplan
-check.
+The test command is `make ci`, which `.ci/run` calls. It checks that the
+tools are installed, then runs two branches side by side: the sign-off
+command's lock, design, bench, coverage and mutant checks on 7 cores, and
+synthesis, the layout through placement, the equivalence proofs of the
+synthesized and placed netlists, early sign-off on the placed layout and the
+floorplan check (with its outline fault) on 8 threads. A clean clone took
+16 minutes 30 seconds (commit f07a94e, with other runs sharing the machine).
 
 Other targets:
 
@@ -86,12 +121,16 @@ Other targets:
 * `make model` runs the two protocol models (needs the Debian package rumur,
   which the target installs).
 * `make synth`, `make flow-place`, `make equivalence`, `make early`,
-  `make floorplan-check` run single steps.
+  `make floorplan-check` run single steps, and `make unit-counts` counts the
+  synthesized cells by unit.
+* `make own-faults` shows each own check failing on its bad input (after
+  `make flow-final`).
 
 The project needs these tools on the machine:
 
 * `signoff`, the project's sign-off command. Only its SIGNOFF PASS counts as
-  signed off. Open items stand in `signoff/pending`.
+  signed off. Nothing is pending; an open item would stand in
+  `signoff/pending`.
 * the synthesis, layout, simulation and equivalence tools, with their versions
   and the step each runs, in `tools/README.rst`.
 * OpenROAD (pictures, the floorplan check), KLayout (GDS merge), Verilator,
