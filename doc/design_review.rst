@@ -130,7 +130,8 @@ Findings on the signed-off layout
 ---------------------------------
 
 Reading the r11 hand-off as a chip integrator would gave findings C1 to C9.
-C6 came from the bench written for C5. Each was fixed at its cause, and no
+C6 came from the bench written for C3, and C10 from the first clean-clone
+sign-off after the fixes (r15). Each was fixed at its cause, and no
 requirement was eased.
 
 .. list-table::
@@ -147,13 +148,13 @@ requirement was eased.
      - The locked size limit of 96,000 cells read as a plan of twice the specification's 48,000, and stood as a pending row.
      - low
      - The locked limits now state that 96,000 is the size check's ceiling, set at twice the estimate. The pending row is gone, and the README and the specification give the size against the estimate with a count by unit.
-     - sign-off size check, run r13
+     - sign-off size check, run r16
      - passes
    * - C2
      - The specification asks for an outline of 1 : 1.4 with the short edges east and west. The aspect was applied to the core, so the die, which is the outline the chip sees, came out at 1 : 1.383 (203.148 x 146.880 um).
      - medium
      - The aspect applies to the die. The core is 65 steps of 2.16 um tall (the M2 and M4 track patterns repeat at that step), its margins 2.16 um north and south and 1.08 um east and west: die 202.608 x 144.720 um (1 : 1.4000, 29,321 um2 against the 29,900 um2 goal). The floorplan check holds the die aspect within 0.5% and the routed utilization within one point of 54%.
-     - floorplan check (own check and CI), its outline and utilization faults, sign-off goal ``die_area_um2``, runs r12 and r13
+     - floorplan check (own check and CI), its outline and utilization faults, sign-off goal ``die_area_um2``, runs r12 and r16
      - passes
    * - C3
      - Lane-to-lane skew beyond the deskew range overflowed the early lane's FIFO. The link stayed ``ACTIVE`` with no RX data, only ``STATUS`` showed it, and the merge went on delivering pairs out of step.
@@ -171,7 +172,7 @@ requirement was eased.
      - Mutants 12 (lane 0 elastic buffer write pointer loaded with 2 on a flush) and 29 (a bit of the descriptor fetch arbiter's round-robin mask) survived with reasons instead of tests.
      - medium
      - The specification and interface now state the fetch order (each waiting slot within ``N_SLOTS`` - 1 fetches of others) and that two lanes released together lock together. The descriptors and lane reset runs check both at the ports. Mutant 91 is argued equivalent in the testbench notes.
-     - sign-off mutant check, run r13
+     - sign-off mutant check, run r16
      - passes (30 of 30, 19 of 20)
    * - C6
      - When the link left ``ACTIVE``, the TX framer could take a packet off its queue and load its header in the last data slot before the first ordered set, which then cleared the register. The packet was lost with no dword sent and its sequence number spent, against the rule that a picked packet that has not started is sent whole.
@@ -189,7 +190,7 @@ requirement was eased.
      - The sign-off records gave slack figures but no paths.
      - low
      - ``scripts/worst_paths.py`` lists the five worst setup paths of ``func`` at SS, the five worst hold paths at FF and the worst scheduler path from a sign-off run, and ``scripts/path_report.tcl`` reports one path from its database and parasitics.
-     - run r13 record
+     - run r16 record
      - recorded
    * - C9
      - CI took about 30 minutes against an aim of 20.
@@ -197,3 +198,9 @@ requirement was eased.
      - The function checks run on 7 cores beside synthesis, placement, equivalence and the floorplan check on 8 threads.
      - clean-clone CI run, README
      - see README
+   * - C10
+     - In r15 the own clock report read the forwarded clock 80.1 ps behind ``tx_lclk`` at SS, against 80 ps. The trunk matching inserted six whole delay steps of about 19 ps without measuring the last, and routing added 3.4 ps.
+     - medium
+     - The matching measures after every step, stops within 5 ps of the 70 ps lag and takes an SLVT buffer for a last gap under 15 ps (77.2 ps in r16).
+     - clock report (own check), PHY margin report, run r16
+     - passes
