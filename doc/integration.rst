@@ -18,9 +18,9 @@ item                         planned              frozen
 core                         192 x 137 um         200.448 x 140.400 um
 die (block outline)          about 196 x 141 um   202.608 x 144.720 um
 die aspect                   1 : 1.4              1 : 1.4000
-west edge                    80 pins              80 pins, M4
+west edge                    80 pins              81 pins, M4 (``scan_in[0]`` too)
 east edge                    79 pins              79 pins, M4
-south edge                   26 pins              26 pins, M5
+south edge                   26 pins              25 pins, M5
 ===========================  ===================  ============================
 
 The die is the outline, and its origin is the block's lower left corner.
