@@ -260,4 +260,4 @@ here:
 CI
 --
 
-A clean clone of commit f07a94e ran ``.ci/run`` in 16 minutes 30 seconds, with other runs sharing the machine: the function checks (bench 425 s, coverage, mutants 987 s on 7 cores) set the time, and the layout branch finished well before them.
+A clean clone of commit f07a94e ran ``.ci/run`` in 16 minutes 30 seconds, with other runs sharing the machine: the function checks (bench 425 s, coverage, mutants 987 s on 7 cores) set the time, and the layout branch finished well before them. A clean clone of cada82c passed in 23 minutes 32 seconds while the release run on r16 shared the machine.

@@ -106,8 +106,10 @@ tools are installed, then runs two branches side by side: the sign-off
 command's lock, design, bench, coverage and mutant checks on 7 cores, and
 synthesis, the layout through placement, the equivalence proofs of the
 synthesized and placed netlists, early sign-off on the placed layout and the
-floorplan check (with its outline fault) on 8 threads. A clean clone took
-16 minutes 30 seconds (commit f07a94e, with other runs sharing the machine).
+floorplan check (with its outline fault) on 8 threads. A clean clone of commit
+cada82c passed in 23 minutes 32 seconds while a sign-off release run shared
+the machine, and one of f07a94e in 16 minutes 30 seconds beside lighter runs.
+Neither time was taken on an idle machine, and the function branch set both.
 
 Other targets:
 
