@@ -44,7 +44,27 @@ foreach net [$block getNets] {
   }
 }
 
+# PARASITICS
+# ASAP7 has one set of extraction rules, so the slow and fast corners share
+# the extracted RC and differ by their libraries alone.
+if {$spef_file ne ""} {
+  read_spef $spef_file
+  set parasitics "read from $spef_file"
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $work_dir/$corner.spef
+  read_spef $work_dir/$corner.spef
+  set parasitics "extracted from the routed layout with the platform's one rule set"
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, the layout is not routed"
+}
+
 # CONSTRAINTS
+# Read after the parasitics, so that the host port delays count from the
+# register that sign-off takes.
 read_sdc constraints/func.sdc
 
 # The PHY port delays are set again from the windows, so that a narrower
@@ -63,23 +83,6 @@ foreach lane {0 1} {
   set_output_delay -clock tx_lclk$lane -clock_fall -min -$tx_window -add_delay $tx_data
 }
 
-# PARASITICS
-# ASAP7 has one set of extraction rules, so the slow and fast corners share
-# the extracted RC and differ by their libraries alone.
-if {$spef_file ne ""} {
-  read_spef $spef_file
-  set parasitics "read from $spef_file"
-} elseif {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $work_dir/$corner.spef
-  read_spef $work_dir/$corner.spef
-  set parasitics "extracted from the routed layout with the platform's one rule set"
-} else {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement, the layout is not routed"
-}
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
   set clocks propagated
@@ -106,6 +109,9 @@ proc worst_path {args} {
   return [lindex $paths 0]
 }
 
+# The margins also go to a figures file, against which the hand-off model is
+# checked.
+set figures [open $work_dir/margins_$corner.txt w]
 set failures 0
 set worst [dict create rx_setup 1e9 rx_hold 1e9 tx_setup 1e9 tx_hold 1e9]
 
@@ -115,12 +121,15 @@ proc record {kind margin} {
   }
 }
 
-proc margin_text {path kind} {
+proc margin_text {path kind {label ""}} {
   if {$path eq {}} {
     incr ::failures
     return "  none"
   }
   set margin [ps [$path slack]]
+  if {$label ne ""} {
+    puts $::figures [format "%s %.2f" $label $margin]
+  }
   record $kind $margin
   if {$margin < 0} {
     incr ::failures
@@ -140,8 +149,8 @@ foreach lane {0 1} {
     set line [format "%-14s" "rx${lane}_data\[$bit\]"]
     set bad_before $failures
     foreach edge {rise fall} {
-      set setup [margin_text [worst_path -from $port -${edge}_to $clock -path_delay max] rx_setup]
-      set hold [margin_text [worst_path -from $port -${edge}_to $clock -path_delay min] rx_hold]
+      set setup [margin_text [worst_path -from $port -${edge}_to $clock -path_delay max] rx_setup "bit [get_full_name $port] $edge setup"]
+      set hold [margin_text [worst_path -from $port -${edge}_to $clock -path_delay min] rx_hold "bit [get_full_name $port] $edge hold"]
       append line [format " %-4s %s %s" $edge $setup $hold]
     }
     puts "$line  [expr {$failures == $bad_before ? "PASS" : "FAIL"}]"
@@ -166,8 +175,8 @@ foreach lane {0 1} {
         dict lappend data_arrival $edge,$lane [ps [$setup_path data_arrival_time]]
         dict lappend clock_arrival $edge,$lane [ps [$setup_path target_clk_delay]]
       }
-      set setup [margin_text $setup_path tx_setup]
-      set hold [margin_text [worst_path -through $port -${edge}_to $clock -path_delay min] tx_hold]
+      set setup [margin_text $setup_path tx_setup "bit [get_full_name $port] $edge setup"]
+      set hold [margin_text [worst_path -through $port -${edge}_to $clock -path_delay min] tx_hold "bit [get_full_name $port] $edge hold"]
       append line [format " %-4s %s %s" $edge $setup $hold]
     }
     puts "$line  [expr {$failures == $bad_before ? "PASS" : "FAIL"}]"
@@ -195,6 +204,100 @@ foreach edge {rise fall} {
 if {$lane_skew > $lane_skew_limit} {
   incr failures
 }
+
+# HOST PORTS
+# Worst slack of every host port, for the model check only
+foreach port [get_ports {s_axis_* m_axis_*}] {
+  set through [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  foreach check {max min} name {setup hold} {
+    set path [worst_path $through $port -path_delay $check]
+    if {$path ne {}} {
+      puts $figures [format "port %s %s %.2f" [get_full_name $port] $name [ps [$path slack]]]
+    }
+  }
+}
+
+# The core_clk register that the host port delays count from
+set host_clock [at_mean_arrival core_clk]
+if {[llength $host_clock] == 4} {
+  set reference [lindex $host_clock end]
+  puts $figures [format "reference core_clk %s late %.2f early %.2f" [get_full_name $reference] \
+    [get_property $reference arrival_max_rise] [get_property $reference arrival_min_rise]]
+}
+close $figures
+
+# TX LANE FIGURES
+# The model writer leaves out every pin that a clock reaches, which holds for
+# the forwarded clocks and, through the select of each output mux, for the TX
+# data. Their arrivals are measured here at three loads, and
+# scripts/model_tx_arcs.py adds them to the hand-off model. A data bit is launched by
+# the tx_lclk edge that switches its output mux, and the figures of each edge
+# are kept apart, because a rising select and a falling one take different
+# paths through the mux.
+proc tx_picoseconds {seconds} {
+  return [format %.2f [expr {$seconds * 1e12}]]
+}
+
+set tx_ports [get_ports {tx0_data* tx1_data* tx_lclk0 tx_lclk1}]
+set divider_pin [get_pins u_tx_clock_gen.u_lclk_mux.u_mux/Y]
+set figures [open $work_dir/tx_figures_$corner.txt w]
+set divider_figures {}
+foreach {transition edge_time} {rise 0 fall 800} {
+  foreach side {max min} early_late {late early} {
+    set delay [tx_picoseconds [expr {([get_property $divider_pin arrival_${side}_$transition] - $edge_time) * 1e-12}]]
+    set slew [format %.2f [get_property $divider_pin slew_${side}_$transition]]
+    dict set divider_figures $transition,$early_late [list $delay $slew]
+    puts $figures "divider $transition $early_late $delay $slew"
+  }
+}
+
+# Setup against a forwarded clock edge pairs it with the data launched 400 ps
+# before it, and hold with the data launched 400 ps after it. The setup paths
+# give the late figures and the hold paths the early ones. Each figure counts
+# from the divider output at that launch, whether the path starts at the mux
+# select or at a data register, so that the model gives every check its flat
+# slack. A launch is the last core_clk rising edge before the arrival, and
+# its tx_lclk edge must be the one that the check pairs.
+foreach load {2 10 40} {
+  set_load $load $tx_ports
+  foreach lane {0 1} {
+    set forwarded [get_clocks tx_lclk$lane]
+    for {set bit 0} {$bit < 16} {incr bit} {
+      set port [get_ports "tx${lane}_data\[$bit\]"]
+      foreach check {max min} {
+        foreach capture {rise fall} {
+          if {$check eq "max"} {
+            set launch [expr {$capture eq "rise" ? "rise" : "fall"}]
+            set early_late late
+          } else {
+            set launch [expr {$capture eq "rise" ? "fall" : "rise"}]
+            set early_late early
+          }
+          set divider_delay [lindex [dict get $divider_figures $launch,$early_late] 0]
+          foreach transition {rise fall} {
+            set path_end [lindex [find_timing_paths -${transition}_through $port -${capture}_to $forwarded -path_delay $check] 0]
+            if {$path_end eq ""} {
+              error "no $check path from [get_full_name $port] $transition to tx_lclk$lane $capture"
+            }
+            set arrival [expr {[$path_end data_arrival_time] * 1e12}]
+            set launch_time [expr {800 * int(floor($arrival / 800))}]
+            if {($launch_time % 1600 == 0) != ($launch eq "rise")} {
+              error "[get_full_name $port] $transition arrives at $arrival ps, not within 800 ps of a tx_lclk $launch edge"
+            }
+            set delay [expr {($arrival - $launch_time - $divider_delay) * 1e-12}]
+            puts $figures "data [get_full_name $port] $launch $transition $early_late $load [tx_picoseconds $delay] [format %.2f [get_property [sta::get_port_pin_error port $port] slew_${check}_$transition]]"
+            if {$bit == 0 && $transition eq "rise"} {
+              set clock_side [expr {$check eq "max" ? "min" : "max"}]
+              puts $figures "clock tx_lclk$lane $capture [expr {$check eq "max" ? "early" : "late"}] $load [tx_picoseconds [$path_end target_clk_delay]] [format %.2f [get_property [sta::get_port_pin_error port [get_ports tx_lclk$lane]] slew_${clock_side}_$capture]]"
+            }
+          }
+        }
+      }
+    }
+  }
+}
+close $figures
+set_load 10 $tx_ports
 
 # SUMMARY
 puts ""
