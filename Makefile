@@ -54,6 +54,8 @@ unit-counts: $(SYNTH_NETLIST)
 # stage's stamp holds the scripts that it runs, so an edit restarts the flow
 # at the stage that changed.
 FLOW_DIR := build/flow
+HANDOFF_DIR := build/handoff
+VIEWS_DIR := $(HANDOFF_DIR)/views
 FLOW_COMMON := flow/settings.tcl flow/platform.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/io_registers.tcl flow/scan_stitch.tcl flow/place_reports.tcl
@@ -176,19 +178,21 @@ OWN_RESULTS := $(OWN_DIR)/results
 OWN_LAYOUT ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/2_place.def)
 OWN_SPEF ?= $(if $(filter $(FLOW_DIR)/final.def,$(OWN_LAYOUT)),$(wildcard $(FLOW_DIR)/6_final.spef))
 OWN_NETLIST := $(OWN_DIR)/netlist/$(TOP).v
-OWN_CHECKS := floorplan slvt clocks scan reset phy_slow phy_fast
+OWN_CHECKS := floorplan slvt clocks scan reset phy_slow phy_fast pins model_slow model_fast \
+  sdc_func_slow sdc_func_fast sdc_shift_slow sdc_shift_fast
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(foreach vt,R L SL,$(OWN_DIR)/cells/asap7_$(vt).v)
 GATE_FILES := $(CELL_MODELS) $(wildcard tb/macros/*.v)
 
-.PHONY: own-checks own-faults $(addprefix own-,$(OWN_CHECKS)) scan-faults reset-fault slvt-fault phy-margin-tight floorplan-fault
+.PHONY: own-checks own-faults $(addprefix own-,$(OWN_CHECKS)) scan-faults reset-fault slvt-fault phy-margin-tight floorplan-fault \
+  pin-order-fault model-fault sdc-fault
 
 own-checks:
 	rm -rf $(OWN_RESULTS)
 	-$(MAKE) -k $(addprefix own-,$(OWN_CHECKS))
 	python3 scripts/own_summary.py $(OWN_RESULTS) $(OWN_CHECKS)
 
-own-faults: scan-faults reset-fault slvt-fault phy-margin-tight floorplan-fault
+own-faults: scan-faults reset-fault slvt-fault phy-margin-tight floorplan-fault pin-order-fault model-fault sdc-fault
 
 # $(call record_result,CHECK) right after the command that wrote the check's log
 record_result = status=$$?; echo $$status > $(OWN_RESULTS)/$(1).status; grep -v "^\[INFO\|^\[WARNING\|^Warning" $(OWN_RESULTS)/$(1).log | tail -80; exit $$status
@@ -245,6 +249,32 @@ own-phy_slow own-phy_fast: own-phy_%:
 	LAYOUT=$(OWN_LAYOUT) CORNER=$* SPEF=$(OWN_SPEF) WORK_DIR=$(OWN_DIR)/phy \
 	  $(OPENROAD) -no_splash -exit scripts/phy_margin.tcl > $(OWN_RESULTS)/phy_$*.log 2>&1; $(call record_result,phy_$*)
 
+# SerDes pin order of the layout against the order that the integration
+# notes give
+own-pins:
+	@mkdir -p $(OWN_RESULTS)
+	python3 scripts/pin_order.py $(OWN_LAYOUT) --check > $(OWN_RESULTS)/pins.log 2>&1; $(call record_result,pins)
+
+# The hand-off model in a chip-level run against the flat per-bit report and
+# host port slacks of the same corner
+STA ?= sta
+own-model_slow own-model_fast: own-model_%: own-phy_% $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP).lef
+	@mkdir -p $(OWN_RESULTS)
+	CORNER=$* MODEL=$(VIEWS_DIR)/$(TOP)_$*.lib LEF=$(VIEWS_DIR)/$(TOP).lef FLAT=$(OWN_DIR)/phy/margins_$*.txt \
+	  WORK_DIR=$(OWN_DIR)/model $(STA) -no_splash -exit scripts/model_check.tcl > $(OWN_RESULTS)/model_$*.log 2>&1; \
+	  $(call record_result,model_$*)
+
+# The hand-off constraints of each mode, read without sign-off's SDC
+# procedures, against the project's constraints read with them, one corner a
+# session
+SDC_CHECKS := sdc_func_slow sdc_func_fast sdc_shift_slow sdc_shift_fast
+$(addprefix own-,$(SDC_CHECKS)): own-sdc_%: $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+	@mkdir -p $(OWN_RESULTS) $(OWN_DIR)/sdc
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(HANDOFF_SDC_LAYOUT) \
+	  SDC=$(VIEWS_DIR)/$(word 1,$(subst _, ,$*)).sdc WORK_DIR=$(OWN_DIR)/sdc \
+	  $(OPENROAD) -threads 4 -no_splash -exit scripts/handoff_sdc_check.tcl > $(OWN_RESULTS)/sdc_$*.log 2>&1; \
+	  $(call record_result,sdc_$*)
+
 # BAD INPUTS FOR THE OWN CHECKS
 # Each target passes only if the check fails on its broken input, and on the
 # part that was broken.
@@ -285,6 +315,51 @@ floorplan-fault:
 	  echo "the floorplan check passed a core 5% wider"; exit 1; \
 	fi
 	grep "^FAIL  utilization" $(OWN_DIR)/floorplan_fault/floorplan.log
+
+# Two east pins swapped must fail the order check, and a pin off the edge
+# must stop the pin tables.
+pin-order-fault:
+	mkdir -p $(OWN_DIR)/pin_fault
+	python3 tests/cases/pin_order_faults.py swap $(OWN_LAYOUT) $(OWN_DIR)/pin_fault/swap.def
+	if python3 scripts/pin_order.py $(OWN_DIR)/pin_fault/swap.def --check > $(OWN_DIR)/pin_fault/swap.log 2>&1; then \
+	  echo "the pin order check passed a layout with two east pins swapped"; exit 1; fi
+	grep "^FAIL  RX lane 0" $(OWN_DIR)/pin_fault/swap.log
+	python3 tests/cases/pin_order_faults.py off_edge $(OWN_LAYOUT) $(OWN_DIR)/pin_fault/off_edge.def
+	if python3 scripts/pin_order.py $(OWN_DIR)/pin_fault/off_edge.def --csv $(OWN_DIR)/pin_fault/pins.csv \
+	    > $(OWN_DIR)/pin_fault/off_edge.log 2>&1; then \
+	  echo "the pin tables were written for a layout with a pin off the edge"; exit 1; fi
+	grep "rx0_rst_n .* on no edge" $(OWN_DIR)/pin_fault/off_edge.log
+
+# A model with one TX arc removed, and one with an RX arc 5 ps late, must
+# each fail the model check on that bit.
+model-fault: own-phy_slow $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef
+	mkdir -p $(OWN_DIR)/model_fault
+	for fault in drop shift; do \
+	  python3 tests/cases/model_faults.py $$fault $(VIEWS_DIR)/$(TOP)_slow.lib $(OWN_DIR)/model_fault/$$fault.lib || exit 1; \
+	  if CORNER=slow MODEL=$(OWN_DIR)/model_fault/$$fault.lib LEF=$(VIEWS_DIR)/$(TOP).lef FLAT=$(OWN_DIR)/phy/margins_slow.txt \
+	      WORK_DIR=$(OWN_DIR)/model_fault/$$fault $(STA) -no_splash -exit scripts/model_check.tcl \
+	      > $(OWN_DIR)/model_fault/$$fault.log 2>&1; then \
+	    echo "the model check passed a model with a $$fault fault"; exit 1; \
+	  fi; \
+	done
+	grep -E "^tx1_data\[7\] fall setup .*FAIL" $(OWN_DIR)/model_fault/drop.log
+	grep -E "^rx0_data\[3\] rise setup .*FAIL" $(OWN_DIR)/model_fault/shift.log
+
+# The constraints check must fail on a core_clk reference register about
+# 180 ps ahead of the mean, on a missing set_output_delay and on a call to
+# at_mean_arrival, each on the item that was broken.
+sdc-fault: $(VIEWS_DIR)/func.sdc
+	mkdir -p $(OWN_DIR)/sdc_fault
+	for fault in pin output call; do \
+	  python3 tests/cases/handoff_sdc_faults.py $$fault $(VIEWS_DIR)/func.sdc $(OWN_DIR)/sdc_fault/$$fault.sdc || exit 1; \
+	  if MODE=func CORNER=slow $(HANDOFF_SDC_LAYOUT) SDC=$(OWN_DIR)/sdc_fault/$$fault.sdc WORK_DIR=$(OWN_DIR)/sdc_fault \
+	      $(OPENROAD) -threads 4 -no_splash -exit scripts/handoff_sdc_check.tcl > $(OWN_DIR)/sdc_fault/$$fault.log 2>&1; then \
+	    echo "the constraints check passed the $$fault fault"; exit 1; \
+	  fi; \
+	done
+	grep "^FAIL  setup group core_clk" $(OWN_DIR)/sdc_fault/pin.log
+	grep "^FAIL  setup port m_axis_tdata\[0\]" $(OWN_DIR)/sdc_fault/output.log
+	grep "^FAIL .*invalid command name \"at_mean_arrival\"" $(OWN_DIR)/sdc_fault/call.log
 
 # A 60 ps RX window leaves 200 ps less margin on each side than 260 ps.
 phy-margin-tight:
@@ -345,7 +420,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 # run even when sign-off fails, and either failure fails the target. The
 # recursive make stands on a line of its own, because make -n runs such a
 # line.
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds handoff-views
 	@mkdir -p build/signoff
 	rm -f build/signoff/full.failed
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/full || touch build/signoff/full.failed
@@ -360,13 +435,25 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 # that no arc carries the input driver that the block assumes. The fast
 # session waits for the slow one, because both log to handoff.log in
 # FLOW_DIR.
-HANDOFF_DIR := build/handoff
+#
+# The text views in VIEWS_DIR are the ones committed under handoff/ (and the
+# pin table under doc/), which sign-off compares with these on every run. The
+# model gets its TX arcs from the per-bit report of its corner, and the
+# constraints have the reference registers of the layout written in.
 HANDOFF_SDC := $(notdir $(filter-out $(FLOW_SDC),$(CONSTRAINTS)))
 MODEL_SDC_DIR := $(HANDOFF_DIR)/model_sdc
+VIEWS := $(addprefix $(VIEWS_DIR)/,$(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib func.sdc shift.sdc $(TOP)_pins.csv pin_order.rst)
 
-.PHONY: handoff
+.PHONY: handoff handoff-views handoff-update
 handoff: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib \
-  $(addprefix $(HANDOFF_DIR)/sdc/,$(HANDOFF_SDC))
+  $(addprefix $(HANDOFF_DIR)/sdc/,$(HANDOFF_SDC)) $(VIEWS)
+
+handoff-views: $(VIEWS)
+
+# Copies the views over the committed ones, after a change to the layout
+handoff-update: $(VIEWS)
+	cp $(filter-out %/pin_order.rst,$(VIEWS)) handoff/
+	cp $(VIEWS_DIR)/pin_order.rst doc/pin_order.rst
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(dir $@)
@@ -389,5 +476,44 @@ $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib: $(HANDOFF_DIR)/$(
 	mv $(FLOW_DIR)/handoff.log $(HANDOFF_DIR)/handoff_$*.log
 
 $(HANDOFF_DIR)/$(TOP)_fast.lib: | $(HANDOFF_DIR)/$(TOP)_slow.lib
+
+# The abstract comes from the slow session. Its first line names the writer,
+# and is replaced by the project's own.
+$(VIEWS_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_slow.lib
+	@mkdir -p $(dir $@)
+	head -1 $(HANDOFF_DIR)/$(TOP).lef | grep -q "^# generated-by:"
+	{ echo "# Generated by flow/handoff.tcl from the signed-off layout. Do not edit."; \
+	  tail -n +2 $(HANDOFF_DIR)/$(TOP).lef; } > $@
+
+# Per-bit report of the final layout, for the TX figures of the models
+$(HANDOFF_DIR)/phy/tx_figures_slow.txt $(HANDOFF_DIR)/phy/tx_figures_fast.txt: $(HANDOFF_DIR)/phy/tx_figures_%.txt: \
+  $(HANDOFF_DIR)/views.sha256 $(FLOW_DIR)/final.def scripts/phy_margin.tcl
+	@mkdir -p $(dir $@)
+	LAYOUT=$(FLOW_DIR)/final.def CORNER=$* SPEF=$(FLOW_DIR)/6_final.spef WORK_DIR=$(HANDOFF_DIR)/phy \
+	  $(OPENROAD) -threads 4 -no_splash -exit scripts/phy_margin.tcl > $(HANDOFF_DIR)/phy/phy_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/phy/phy_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_%.lib: \
+  $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/phy/tx_figures_%.txt scripts/model_tx_arcs.py
+	@mkdir -p $(dir $@)
+	python3 scripts/model_tx_arcs.py $(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/phy/tx_figures_$*.txt $@
+
+# One SDC a mode that reads without sign-off's SDC procedures, with the
+# reference registers that at_mean_arrival chose over both corners written
+# in. OpenROAD cannot read the final database, whose schema is newer, so the
+# DEF that the finish stage writes beside it is read instead.
+HANDOFF_SDC_LAYOUT := LAYOUT=$(FLOW_DIR)/6_final.def SPEF=$(FLOW_DIR)/6_final.spef
+
+$(VIEWS_DIR)/sdc.sha256: FORCE $(FLOW_DIR)/6_final.def
+	$(call content_stamp,$@,$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef $(FLOW_COMMON) scripts/handoff_sdc.tcl $(CONSTRAINTS))
+
+$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc: $(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/sdc.sha256 $(FLOW_DIR)/6_final.def
+	MODE=$* $(HANDOFF_SDC_LAYOUT) OUT=$@.new $(OPENROAD) -threads 4 -no_splash -exit scripts/handoff_sdc.tcl \
+	  > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+	mv $@.new $@
+
+$(VIEWS_DIR)/$(TOP)_pins.csv $(VIEWS_DIR)/pin_order.rst &: $(FLOW_DIR)/final.def scripts/pin_order.py
+	@mkdir -p $(dir $@)
+	python3 scripts/pin_order.py $(FLOW_DIR)/final.def --csv $(VIEWS_DIR)/$(TOP)_pins.csv --rst $(VIEWS_DIR)/pin_order.rst --check
 
 FORCE:

@@ -10,48 +10,58 @@ Outline and pins
 ----------------
 
 The block is a rectangle with its short edges east and west. Pins sit on the
-west, east and south edges, and the north edge has none.
+west, east and south edges, and the north edge has none. The figures below
+are those of the final layout (run r16).
 
-===========================  ===================  ============================
-item                         planned              frozen
-===========================  ===================  ============================
-core                         192 x 137 um         200.448 x 140.400 um
-die (block outline)          about 196 x 141 um   202.608 x 144.720 um
-die aspect                   1 : 1.4              1 : 1.4000
-west edge                    80 pins              81 pins, M4 (``scan_in[0]`` too)
-east edge                    79 pins              79 pins, M4
-south edge                   26 pins              25 pins, M5
-===========================  ===================  ============================
+=====================  ======================================================
+item                   final layout
+=====================  ======================================================
+die (block outline)    202.608 x 144.720 um, 1 : 1.4000
+core                   200.448 x 140.400 um
+west edge              81 pins on M4
+east edge              79 pins on M4
+south edge             25 pins on M5
+north edge             none
+supplies               ``VDD`` and ``VSS`` on the M9 straps
+=====================  ======================================================
 
 The die is the outline, and its origin is the block's lower left corner.
-The coordinates and layers of every pin are those of the hand-off LEF
-(``make handoff``), which is written from the signed-off layout.
+``scan_in[0]`` is placed on the west edge beside ``core_clk``, next to the
+flops where chain 0 begins, so the west edge holds one pin more and the
+south edge one pin fewer than the specification plans. The hand-off LEF
+(``make handoff``) is written from the same database and gives the same
+pins with their shapes.
 
-Signals use M1 to M7, and M8 and M9 carry the block's power straps, so the
-chip has no routing tracks over the block.
+Signals are routed on M1 to M7. M8 and M9 carry only the block's power
+straps, so the chip has no routing tracks over the block.
+
+On the west edge, host ingress takes the north half, ``scan_in[0]``,
+``core_clk`` and ``core_rst_n`` the middle, and host egress the south half.
+The host pins are about 1.73 um apart. The host DMA is expected across the
+die, and the block leaves it 520 ps of each 800 ps cycle on every host port.
+The test pins are 1.008 um apart on the south edge, from x = 130.5 to
+154.7 um.
 
 SerDes pin order
 ~~~~~~~~~~~~~~~~
 
-The east edge holds five groups, from north to south:
+The east edge holds five groups, from north to south: TX lane 1, TX lane 0,
+PHY status and sideband, RX lane 0 and RX lane 1. Within a group the pins
+are 1.296 um apart, and the groups are 6.0 to 12.5 um apart. Every lane runs
+from bit 15 in the north to bit 0 in the south, with its lane clock
+(``tx_lclkN`` or ``rx_lclkN``) between bits 8 and 7. Each RX lane reset
+(``rxN_rst_n``) is the northmost pin of its group. The SerDes neighbour must
+present its pins in the same order.
 
-#. TX lane 1: ``tx1_data[15:0]`` with ``tx_lclk1`` in the middle
-#. TX lane 0: ``tx0_data[15:0]`` with ``tx_lclk0`` in the middle
-#. PHY status and sideband: ``phy_pll_locked``, ``phy_rx_detect[1:0]``,
-   ``phy_tx_enable[1:0]``, ``phy_rx_enable[1:0]``, ``sb_rx``, ``sb_tx``
-#. RX lane 0: ``rx0_data[15:0]`` with ``rx_lclk0`` in the middle, and
-   ``rx0_rst_n`` at the end of the group
-#. RX lane 1: ``rx1_data[15:0]`` with ``rx_lclk1`` in the middle, and
-   ``rx1_rst_n`` at the end of the group
+The tables below are written from the signed-off layout by
+``scripts/pin_order.py``, which also writes them as CSV with the hand-off
+views (``build/handoff/views/buteo_tgx_pins.csv``). Its order check fails
+when the east groups leave the order above, when a lane's bits leave index
+order, or when a lane clock or reset leaves its place. The hand-off is
+complete only when the tables match the signed-off layout and the check
+passes.
 
-The SerDes neighbour must present its pins in the same order. The per-pin
-order and pitch are listed here at freeze with the outline, and the hand-off
-is complete only when they match the signed-off layout.
-
-On the west edge, host ingress takes the north half, ``core_clk`` and
-``core_rst_n`` the middle, and host egress the south half. The host DMA is
-expected across the die, and the block leaves it 520 ps of each 800 ps cycle
-on every host port.
+.. include:: pin_order.rst
 
 Power
 -----
@@ -61,14 +71,25 @@ rail, the VSS grid offset by 20 um in both directions from the VDD grid,
 each with a 16 um pad landed directly on the block's M9 straps of its net.
 The sign-off IR analysis feeds each rail at points 4 um apart along every
 strap under its pads (``scripts/power_sources.py`` writes them from the
-floorplan). Since the drops of the chip
-and block levels add, the block takes the whole 3% static drop budget of each
-rail (19 mV at 0.63 V, SS), which holds only if no chip grid lies between the
-bumps and these straps. If the chip needs a share of the 3%, the block must
-be signed off again against the smaller figure. The SRAMs are counted at
-2.5 mW per 256 x 128, 1.5 mW per 256 x 64 and 1.0 mW for the 256 x 32. With the
-workload run's activity the block takes 58.7 mW at SS (run r11), of which
-37.4 mW is the SRAMs, and the static drop is 1.30% on VDD and 1.06% on VSS.
+floorplan).
+
+The SRAMs are counted at 2.5 mW per 256 x 128, 1.5 mW per 256 x 64 and
+1.0 mW for the 256 x 32. With the workload run's activity the block takes
+58.7 mW at SS in the final run (r16), of which 37.4 mW is the SRAMs.
+
+The static drop limit is 3% of each rail (18.9 mV at 0.63 V, SS). The drops
+of the chip grid and of the block add, so the limit is shared between them:
+
+=================================  =====  =========  ===========================
+share of each rail                 limit  at 0.63 V  final run (r16)
+=================================  =====  =========  ===========================
+block, from its M9 straps          1.5%   9.45 mV    1.40% (8.8 mV), worst rail
+chip grid, from the bumps to them  1.5%   9.45 mV
+=================================  =====  =========  ===========================
+
+The chip's grid above the block must keep its own drop within its 1.5%.
+The block's sign-off holds its drop to 1.5% by a goal on the reported drop,
+on top of the 3% limit of the specification.
 
 Clocks
 ------
@@ -124,78 +145,175 @@ Resets
 Hand-off views
 --------------
 
-===================  =========================================================
-view                 content
-===================  =========================================================
-GDS                  the block merged with its standard cells and SRAMs
-LEF                  outline, pins, routing obstructions on M1 to M9
-Liberty              timing model at SS and FF, carrying the RX lane windows
-netlist              Verilog of the signed-off layout, with scan chains
-SPEF                 extracted parasitics at both corners
-SDC                  ``func`` and ``shift``, one file per mode
-===================  =========================================================
+The text views are committed under ``handoff/`` (the pin tables also as
+``doc/pin_order.rst``) and are rebuilt from the signed-off layout by
+``make handoff-views``. Every sign-off run proves the committed files equal
+to the rebuilt ones, with Liberty figures allowed to differ by 1% or 0.5 ps.
+GDS, netlists and SPEF are not committed and are written by ``make handoff``
+into ``build/handoff``.
 
-The Liberty model carries setup and hold of every ``rxN_data`` pin against
-both edges of its ``rx_lclkN``, and the host port budgets against
-``core_clk``. The ``txN_data`` and ``tx_lclkN`` pins have no arcs in it.
-The model leaves out every pin that a clock reaches, which holds for the
-forwarded clocks and, through the select of each TX output mux, for the TX
-data too. Their window is checked at the block's pins by the block's own
-sign-off.
+===========================  ================================================
+file                         content
+===========================  ================================================
+``buteo_tgx.lef``            abstract: outline, pins, supply pins on the M9
+                             straps, every layer in use obstructed
+``buteo_tgx_slow.lib``       timing model at SS, 0.63 V and 100 C
+``buteo_tgx_fast.lib``       timing model at FF, 0.77 V and 0 C
+``func.sdc``, ``shift.sdc``  constraints of each mode as signed off, in one
+                             file each
+``buteo_tgx_pins.csv``       every pin with layer, centre and pitch, by edge
+``buteo_tgx.gds``            layout merged with the cell layouts (SRAM
+                             cells empty, see below)
+``buteo_tgx.v``              netlist without tap, filler and decap cells
+``buteo_tgx_lvs.v``          netlist with every cell and the supplies
+``buteo_tgx_slow.spef``      parasitics of the slow corner
+``buteo_tgx_fast.spef``      parasitics of the fast corner
+===========================  ================================================
 
-``make handoff`` writes the views into ``build/handoff`` from the final
-database. Each corner's model and SPEF are written in a session of their
-own, because with both corners loaded the fast model takes some of its
-figures from the slow corner. The models are built from a copy of the
-functional constraints without ``set_driving_cell``, so that no arc carries
-the input driver that the block assumes in place of the chip's own. ASAP7
-has one set of extraction rules, so the two SPEF files hold the same
-parasitics.
+Timing model
+~~~~~~~~~~~~
 
-=========================  ===================================================
-file                       content
-=========================  ===================================================
-``buteo_tgx.gds``          layout merged with the cell and SRAM layouts
-``buteo_tgx.lef``          abstract, with the supply pins on the M9 straps and
-                           every layer in use obstructed over the outline
-``buteo_tgx.v``            netlist without tap, filler and decap cells
-``buteo_tgx_lvs.v``        netlist with every cell and the supply connections,
-                           for LVS
-``buteo_tgx_slow.lib``     timing model at SS, 0.63 V and 100 C
-``buteo_tgx_fast.lib``     timing model at FF, 0.77 V and 0 C
-``buteo_tgx_slow.spef``    parasitics for the slow corner
-``buteo_tgx_fast.spef``    parasitics for the fast corner
-``sdc/``                   ``func.sdc`` and ``shift.sdc`` with the files they
-                           source
-``model_sdc/``             the same constraints without ``set_driving_cell``,
-                           from which the models are built
-=========================  ===================================================
+Each corner's model is written in a session of its own from constraints
+without ``set_driving_cell``, so that no arc carries the block's assumed
+input driver. The writer leaves out every pin that a clock reaches, which
+holds for the forwarded clocks and, through the select of each TX output
+mux, for the TX data. Those arcs are added from the per-bit report of the
+same corner (``scripts/model_tx_arcs.py``):
 
-The port constraints take each budget from the mean clock arrival at the
-registers through ``at_mean_arrival``, a procedure that the sign-off
-command installs (``/opt/signoff/sdc.tcl``). A chip-level tool that reads
-these files needs that procedure, or the delays written out as numbers.
+* An internal clock pin ``tx_lclk`` stands for the on-block divider, with a
+  rising-edge arc from ``core_clk``.
+* Every ``txN_data`` bit has a rising-edge arc from ``tx_lclk`` for the data
+  launched when the divider rises and a falling-edge arc for the data
+  launched when it falls. The two take different paths through the output
+  mux, so they are kept apart.
+* Each forwarded clock ``tx_lclkN`` has a falling-edge arc from
+  ``core_clk``.
+* Each arc has an early and a late timing group (the early one carries an
+  ``sdf_cond``), with tables over the output load at 2, 10 and 40 fF.
+
+A chip-level run derives the TX window at the SerDes pins from the model by
+declaring the divider and the forwarded clocks as generated clocks of
+``core_clk`` and the output delays of the window against them:
+
+.. code-block:: tcl
+
+   create_generated_clock -name tx_lclk -source [get_ports core_clk] \
+     -edges {1 3 5} [get_pins u_block/tx_lclk]
+   create_generated_clock -name tx_lclk0 -source [get_ports core_clk] \
+     -edges {2 4 6} [get_pins u_block/tx_lclk0]
+   set_output_delay -clock tx_lclk0 -max 250 [get_pins u_block/tx0_data*]
+   set_output_delay -clock tx_lclk0 -min -250 [get_pins u_block/tx0_data*]
+   # and the same with -clock_fall -add_delay, and for lane 1
+
+The RX windows are setup and hold arcs of every ``rxN_data`` pin against
+both edges of its ``rx_lclkN``, and the host ports have clock-to-output and
+setup and hold arcs against ``core_clk``. Every arc includes the clock tree
+of the block from its pin. The host budgets of the block count from the
+clock arrival at a reference register (see the constraints below), so a
+chip-level run that times the host ports against the model must add that
+arrival to the 520 ps.
+
+The model is checked by ``scripts/model_check.tcl`` at each corner. It
+builds a chip top with one instance of the block, times it through the
+model with the hand-off constraints at the block's pins (the host port
+delays counted from the reference register's arrival in the per-bit
+report), and compares the
+setup and hold slack of every RX and TX bit on both clock edges, and of
+every host port, with the per-bit report and the flat timing of the layout
+at the same corner. A difference of more than 2 ps fails. On the r16 layout
+404 items were compared at each corner, with a largest difference of
+1.10 ps at SS and 0.77 ps at FF. A model with one TX arc removed, or with an
+RX setup arc 5 ps late, fails the check on that bit (``make model-fault``).
+
+Constraints
+~~~~~~~~~~~
+
+``func.sdc`` and ``shift.sdc`` are the constraints of the two modes as
+signed off, each in one file that reads in a timing tool without the
+sign-off command's SDC procedures. ``scripts/handoff_sdc.tcl`` writes them
+from the project's constraints and the signed-off layout. The files that
+the constraints source are written in place, and every comment stays, so
+each exception keeps its written reason. The port budgets of the project's
+constraints count from the register whose clock arrival is nearest the mean
+of its clock, chosen on the layout by a procedure of the sign-off command.
+The hand-off files hold the registers chosen with both corners loaded, as
+reference pins:
+
+=============  ==========================================================
+clock          reference register (clock pin) in ``func``
+=============  ==========================================================
+``core_clk``   ``u_host_egress.event_word[3][3]$_SDFFE_PP0P_/CLK``
+``tx_lclk``    ``u_tx0_lane.out_low[3]$_SDFF_PP0_/CLK``
+``rx_lclk0``   ``u_rx0_elastic_buffer.entries[0][24]$_SDFFE_PP0P_/CLK``
+``rx_lclk1``   ``u_rx1_capture.word[24]$_SDFF_PP0_/CLK``
+=============  ==========================================================
+
+``scripts/handoff_sdc_check.tcl`` reads each file on the signed-off layout
+with none of those procedures loaded, and compares its timing with that of
+the project's constraints read with them, one mode and corner a session: the
+worst setup and hold slack of every path group, clock and port, the
+unconstrained endpoints and every clock's waveform. Slacks must agree within
+0.1 ps, and within 1 ps on paths that start or end at a port, because at one
+corner the sign-off procedure takes the register nearest that corner's mean
+instead. The largest difference on the r16 layout was 0.94 ps, on host port
+paths at SS. A copy with the ``core_clk`` reference moved to a register
+180 ps early, one without a ``set_output_delay``, and one that still calls
+the procedure each fail the check (``make sdc-fault``).
 
 Scan
 ----
 
-=========  ==================  ==================  ===================
-chain      pins                shift clock         contents
-=========  ==================  ==================  ===================
-0 to 8     ``scan_in[8:0]``    ``core_clk``        core registers
-9          ``scan_in[9]``      ``core_clk``        TX lane registers
-10         ``scan_in[10]``     ``rx_lclk0``        RX lane 0 registers
-11         ``scan_in[11]``     ``rx_lclk1``        RX lane 1 registers
-=========  ==================  ==================  ===================
-
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a
-clock domain. In test mode (``test_mode`` = 1) the TX dividers and the reset
-synchronizers are bypassed, so the tester controls the resets through the
-reset pins, and every clock gate is transparent. ``scan_en`` = 1 selects
-shift. The tester must hold ``core_rst_n``, ``rx0_rst_n`` and ``rx1_rst_n``
-high while it shifts, because test mode passes them straight to the
-registers; the shift-mode constraints set them constant. ``div_fall`` of
-``tx_clock_gen`` is not on any chain. The chain lengths at freeze (run r11)
-are 1,127 flops for chains 0 to 7, 1,121 for chain 8, 128 for chain 9 and
-340 for chains 10 and 11. Every scan flop has only an inverted output, so
-a chain of odd length returns the pattern inverted.
+clock domain. The lengths were traced with ``scripts/scan_chains.py`` in the
+netlist of the r16 layout.
+
+=====  ================  =====  ====================  ========
+chain  shift clock       flops  contents              output
+=====  ================  =====  ====================  ========
+0      ``core_clk``      1,127  core registers        inverted
+1      ``core_clk``      1,127  core registers        inverted
+2      ``core_clk``      1,127  core registers        inverted
+3      ``core_clk``      1,127  core registers        inverted
+4      ``core_clk``      1,127  core registers        inverted
+5      ``core_clk``      1,127  core registers        inverted
+6      ``core_clk``      1,127  core registers        inverted
+7      ``core_clk``      1,127  core registers        inverted
+8      ``core_clk``      1,127  core registers        inverted
+9      ``core_clk``      128    TX lane registers     true
+10     ``rx_lclk0``      340    RX lane 0 registers   true
+11     ``rx_lclk1``      340    RX lane 1 registers   true
+=====  ================  =====  ====================  ========
+
+The chains hold all 10,951 scan flops of the netlist. Every scan flop has
+only an inverted output, and the inverters that repair adds on the chains
+come in pairs, so a chain of odd length returns the pattern inverted.
+``div_fall`` of ``tx_clock_gen`` and the two stages of each of the four
+reset synchronizers are not on any chain.
+
+In test mode (``test_mode`` = 1) the TX dividers and the reset synchronizers
+are bypassed, so the tester controls the resets through the reset pins, and
+every clock gate is transparent. ``scan_en`` = 1 selects shift. The tester
+must hold ``core_rst_n``, ``rx0_rst_n`` and ``rx1_rst_n`` high while it
+shifts, because test mode passes them straight to the registers. The
+shift-mode constraints set them constant.
+
+Known limitations
+-----------------
+
+* Host access to the checker memories (expected sequence and seed, error
+  and byte counters) shares their single port with the return checker.
+  Under full-rate traffic of two-dword packets the host gets one cycle in 33,
+  so its reads and writes there complete slowly while the link is loaded.
+* The SRAMs are the kit's fakeram macros, timed as black boxes with a
+  typical view only. Their timing carries twice the standard cells' derate
+  (0.90 and 1.10) at both corners, and the kit has no layout for them, so
+  their cells are empty in the merged GDS.
+* Sign-off checks DRC on 63 of 315 windows of the layout, and lists the
+  markers of the kit's stock rules that it does not judge (38,317 in run
+  r16). LVS compares connectivity without device extraction, which the kit
+  does not support.
+* The TX arcs of the model were measured at the slew that the block's
+  constraints give ``core_clk`` (a ``BUFx4`` driver) and do not vary with
+  it. A chip clock with a much slower edge at the block's pin moves the TX
+  arrivals by a few picoseconds that the model does not show.
+* Sign-off power does not count glitches.
