@@ -601,13 +601,16 @@ Pins
 =======  ================================================================  ===
 edge     pins, in order                                                    n
 =======  ================================================================  ===
-west     host ingress (north), ``core_clk``, ``core_rst_n``, host egress   80
+west     host ingress (north), ``scan_in[0]``, ``core_clk``,                81
+         ``core_rst_n``, host egress
 east     tx1, tx0, PHY status and sideband, rx0, rx1 (north to south)      79
-south    ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``             26
+south    ``test_mode``, ``scan_en``, ``scan_in[11:1]``, ``scan_out``       25
 =======  ================================================================  ===
 
-Each lane clock pin sits in the middle of its 16 data pins, and each RX reset
-pin at the end of its lane group. The east order is the pin order handed to
+Each lane clock pin sits in the middle of its 16 data pins, between bits 8
+and 7, and each RX reset pin at the north end of its lane group.
+``scan_in[0]`` moved to the west edge during closure, beside the flops
+where chain 0 begins. The east order is the pin order handed to
 the SerDes neighbour, and a project script holds the layout to it. The test
 pins go in the gaps between the south macros (x 61 to 69 and 123 to 160).
 Each RX lane's capture registers and each TX lane's output registers are
