@@ -197,6 +197,17 @@ cell area without taps, fill or decap.
      - 0 (on 63 of 315 windows)
      - 8,466 (die 202.6 x 144.7 um)
      - :doc:`r12_closure`
+   * - r17
+     - 65e15f2 (clean clone, release 1.0, tag v1.0)
+     - GDS and hand-off views; full sign-off and release run (SIGNOFF PASS), all 14 own checks, recorded
+     - 47,347 synthesized; 56,450 placed
+     - +13.4 func SS
+     - 0
+     - +16.5 (FF)
+     - 0
+     - 0 (on 63 of 315 windows)
+     - 8,466 (die 202.6 x 144.7 um)
+     - :doc:`r17_release`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

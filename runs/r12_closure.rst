@@ -146,7 +146,8 @@ The own checks in the same run:
 ::
 
     the release run on r16's layout had not finished when this record was written;
-    r15's release run passed (29 checks).
+    r15's release run passed (29 checks). The release run on the same layout
+    passed in r17 (see r17: hand-off views and release 1.0).
 
 .. list-table::
    :header-rows: 1

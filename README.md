@@ -11,41 +11,55 @@ west edge.
 ![Routed layout, run r16](doc/layout.png)
 
 The picture is the routed layout of run r16 (SRAMs in green, M7 straps in
-red). **Run r16 is signed off**: `make signoff SIGNOFF_FLAGS=--record` on
-commit cada82c in a clean clone rebuilt every stage from the committed files
-and ended in `SIGNOFF PASS`, with 28 checks passed in both modes (`func`,
-`shift`) at the SS, TT and FF corners and nothing pending, and all seven of
-the project's own checks passed. What sign-off states it did not judge is
-listed under the table.
+red), which run r17 rebuilt unchanged. **Release 1.0 is commit 65e15f2,
+tagged `v1.0`.** In a clean clone of it, `make signoff
+SIGNOFF_FLAGS=--record` (run r17) rebuilt every stage and the hand-off views
+from the committed files and ended in `SIGNOFF PASS`, with 29 checks passed
+in both modes (`func`, `shift`) at the SS, TT and FF corners, nothing
+pending, the committed hand-off views proved equal to the rebuilt ones, and
+all fourteen of the project's own checks passed, among them the model check
+at both corners and the pin order check. `signoff run
+signoff/buteo_tgx.toml --release` then passed on the same build. What
+sign-off states it did not judge is listed under the table.
+
+The block is handed to chip integration as the views in `handoff/` (LEF,
+Liberty at SS and FF with the PHY windows, one SDC a mode, the pin table),
+with GDS, netlists and SPEF written by `make handoff`. How each is built and
+checked, and what integration must know, is in the integration notes
+(`doc/integration.rst`).
 
 ## Targets and results
 
-Every row is from run r16, commit cada82c, unless it says otherwise. Slack is
+Every row is from run r17 (commit 65e15f2, release 1.0), which rebuilt the layout of run r16 (commit cada82c) byte for byte. Slack is
 at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics, 5% OCV and
 the specification's uncertainty.
 
 | target | specification | measured (run, commit) |
 |---|---|---|
-| core clock | 800 ps at SS in both modes | worst setup +13.4 ps, worst hold +16.5 ps; all 39 slack items pass (r16, cada82c) |
-| scheduler pick and credit update | one cycle | worst scheduler register path +51.5 ps at SS (r16, cada82c) |
-| TX throughput | at least 96.9% | 96.970% (bench `test=workload`, r16, cada82c) |
-| RX throughput | at least 96.9% | 96.961%, 96.931% with the partner 300 ppm slow and 3 blocks of lane skew (r16, cada82c) |
-| grant to eligibility | at most 6 cycles | 3 cycles (r16, cada82c) |
-| lane skew beyond the deskew range | the host is told | link retrains with link events of cause 4 and `STATUS` bit 7 (bench, r16, cada82c) |
-| placed cells | about 48,000 | 47,347 synthesized and 56,450 placed by sign-off's count, at 16 slots, the smallest allowed; see below (r16, cada82c) |
-| utilization | 54% of the core, routed | 54.2% (cells with taps, and SRAMs, over the core; r16, cada82c) |
-| outline | 1 : 1.4, short edges east and west | die 202.608 x 144.720 um, 1 : 1.4000, 29,321 um2 (goal at most 29,900); core 200.448 x 140.400 um, frozen (r16, cada82c) |
-| SLVT share | at most 25% of cells | 5.7% (r16, cada82c) |
-| clock skew and insertion, SS | 80 ps; 350 ps, 420 ps for `tx_lclk` | `core_clk` 34.0 / 164.2 ps, `tx_lclk` 4.5 / 244.5 ps, `rx_lclk0` 3.7 / 63.5 ps, `rx_lclk1` 5.0 / 67.6 ps; forwarded clock 77.2 ps behind `tx_lclk` (at most 80) (clock report, r16, cada82c) |
-| RX capture skew | 30 ps | 3.0 ps (lane 0), 5.0 ps (lane 1) (r16, cada82c) |
-| TX lane-to-lane skew at the pins | 200 ps | 7.0 ps (worst data bit), forwarded clocks equal (r16, cada82c) |
-| PHY windows per bit | 260 ps RX, 250 ps TX, both corners | every bit passes; least margin at SS: RX setup 79.1 ps, TX setup 18.1 ps, TX hold 29.9 ps (r16, cada82c) |
-| static IR drop at SS | 3% per rail | 1.40% (8.8 mV, worst rail) at 58.7 mW, bumps 40 um apart (r16, cada82c) |
-| coverage | 90% of lines and branches | 98.4% lines, 97.6% branches (r16, cada82c) |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 (100%), 19 of 20 (95%) (r16, cada82c) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (r16, cada82c); release run passed on r15's layout (52169b1), which differs from r16 only in the forwarded clock's delay buffers |
+| core clock | 800 ps at SS in both modes | worst setup +13.4 ps, worst hold +16.5 ps; all 39 slack items pass (r17, 65e15f2) |
+| scheduler pick and credit update | one cycle | worst scheduler register path +51.5 ps at SS (r17, 65e15f2) |
+| TX throughput | at least 96.9% | 96.970% (bench `test=workload`, r17, 65e15f2) |
+| RX throughput | at least 96.9% | 96.961%, 96.931% with the partner 300 ppm slow and 3 blocks of lane skew (r17, 65e15f2) |
+| grant to eligibility | at most 6 cycles | 3 cycles (r17, 65e15f2) |
+| lane skew beyond the deskew range | the host is told | link retrains with link events of cause 4 and `STATUS` bit 7 (bench, r17, 65e15f2) |
+| placed cells | about 48,000 | 47,347 synthesized and 56,450 placed by sign-off's count, at 16 slots, the smallest allowed; see below (r17, 65e15f2) |
+| utilization | 54% of the core, routed | 54.2% (cells with taps, and SRAMs, over the core; r17, 65e15f2) |
+| outline | 1 : 1.4, short edges east and west | die 202.608 x 144.720 um, 1 : 1.4000, 29,321 um2 (goal at most 29,900); core 200.448 x 140.400 um, frozen (r17, 65e15f2) |
+| SLVT share | at most 25% of cells | 5.7% (r17, 65e15f2) |
+| clock skew and insertion, SS | 80 ps; 350 ps, 420 ps for `tx_lclk` | `core_clk` 34.0 / 164.2 ps, `tx_lclk` 4.5 / 244.5 ps, `rx_lclk0` 3.7 / 63.5 ps, `rx_lclk1` 5.0 / 67.6 ps; forwarded clock 77.2 ps behind `tx_lclk` (at most 80) (clock report, r17, 65e15f2) |
+| RX capture skew | 30 ps | 3.0 ps (lane 0), 5.0 ps (lane 1) (r17, 65e15f2) |
+| TX lane-to-lane skew at the pins | 200 ps | 7.0 ps (worst data bit), forwarded clocks equal (r17, 65e15f2) |
+| PHY windows per bit | 260 ps RX, 250 ps TX, both corners | every bit passes; least margin at SS: RX setup 79.1 ps, TX setup 18.1 ps, TX hold 29.9 ps (r17, 65e15f2) |
+| static IR drop at SS | 3% per rail, of which the block takes 1.5% | 1.40% (8.8 mV, worst rail) at 58.7 mW, bumps 40 um apart (r17, 65e15f2) |
+| coverage | 90% of lines and branches | 98.4% lines, 97.6% branches (r17, 65e15f2) |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 (100%), 19 of 20 (95%) (r17, 65e15f2) |
+| hand-off model against the layout | every RX and TX bit on both clock edges and every host port within 2 ps of the flat timing, at SS and FF | 404 items at each corner; largest difference 1.10 ps at SS and 0.77 ps at FF (r17, 65e15f2) |
+| hand-off constraints | read without the sign-off procedures and time as signed off | `func` and `shift` pass at SS and FF; largest difference 0.94 ps, on host port paths (r17, 65e15f2) |
+| SerDes pin order | the order of the integration notes, taken from the layout | order check passes; 79 east pins 1.296 um apart within a group (r17, 65e15f2) |
+| hand-off views | equal to the views rebuilt from the signed-off layout | 7 of 7 equal (sign-off's `rebuilt`, r17, 65e15f2) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r17, 65e15f2); release run SIGNOFF PASS on the same build (r17, 65e15f2) |
 
-Sign-off's own notes on r16 say what it did not judge: the DRC deck ran on
+Sign-off's own notes on r17 say what it did not judge: the DRC deck ran on
 63 of the die's 315 windows, and 38,317 markers in 15 rules that stock
 blocks also break were not judged. ASAP7 has no LVS deck, so LVS traced the
 GDS's metal and vias to the cell pins without device extraction. The fakeram
@@ -53,6 +67,26 @@ macros have no layout in the kit and are black boxes taken as their LEF
 pins, their timing views are typical only (estimates, derated by 10%), and
 their power is what Liberty and the locked macro figures state. Activity for
 power comes from a run without cell delays, so glitch power is left out.
+
+### Closed and open
+
+Closed with release 1.0: function and throughput, timing in both modes at
+every corner, the PHY windows of every bit at both corners, the clock
+targets, the static drop within the block's share, the outline and
+utilization, and the hand-off views, which sign-off proves equal to the
+layout and the model and pin order checks hold to it.
+
+Open, or not judged:
+
+* the items above that sign-off does not judge (DRC outside its windows and
+  the stock-rule markers, LVS without device extraction, the SRAMs' typical
+  views, glitch power);
+* the size is about 18% over the estimate of 48,000 cells (below);
+* the model's TX arcs were measured at the slew that the constraints give
+  ``core_clk`` and do not vary with it;
+* host access to the checker memories gets one cycle in 33 under full-rate
+  traffic of two-dword packets (integration notes, Known limitations);
+* CI's 20-minute aim is not shown on an idle machine (below).
 
 ### Size against the estimate
 
@@ -117,9 +151,14 @@ Other targets:
   the full sign-off and the project's own checks; `SIGNOFF_FLAGS=--record`
   writes the run's figures to `runs/signoff.csv`.
 * `make flow-final` builds the layout to GDS (clock tree, routing, ECO and
-  finish stages after placement), and `make handoff` writes the hand-off
-  views (GDS, LEF, netlists, SPEF and Liberty at both corners, SDC) into
-  `build/handoff`.
+  finish stages after placement). `make handoff-views` rebuilds the text
+  views of `handoff/` into `build/handoff/views`, and `make handoff` adds
+  GDS, netlists and SPEF in `build/handoff`. After a change to the layout,
+  `make handoff-update` copies the rebuilt views over the committed ones.
+* `make own-checks` runs the project's own checks on the final layout:
+  floorplan, SLVT share, clock report, scan shift, four-state reset, PHY
+  margins at both corners, pin order, model check at both corners, and the
+  constraints check for both modes at both corners.
 * `make model` runs the two protocol models (needs the Debian package rumur,
   which the target installs).
 * `make synth`, `make flow-place`, `make equivalence`, `make early`,
@@ -147,7 +186,8 @@ The project needs these tools on the machine:
 | `tb/`, `model/` | the top-level testbench, the link partner model, the reference model and the protocol models |
 | `constraints/` | constraints by mode (`func.sdc`, `shift.sdc`) and the flow copy |
 | `flow/` | the layout stages: floorplan, power grid, placement, scan, clock tree, routing, ECO, finish and hand-off views |
-| `scripts/` | the project's own checks and the layout picture |
+| `scripts/` | the project's own checks, the hand-off view writers and the layout picture |
+| `handoff/` | the committed hand-off views: LEF, Liberty at SS and FF, SDC for each mode, pin table (generated, see the integration notes) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, testbench and model notes |
 | `runs/` | the run table and a record of each run that decided something |
