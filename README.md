@@ -86,7 +86,8 @@ Open, or not judged:
   ``core_clk`` and do not vary with it;
 * host access to the checker memories gets one cycle in 33 under full-rate
   traffic of two-dword packets (integration notes, Known limitations);
-* CI's 20-minute aim is not shown on an idle machine (below).
+* CI took 20 minutes 6 seconds on an idle machine, just over its 20-minute
+  aim (below).
 
 ### Size against the estimate
 
@@ -140,10 +141,11 @@ tools are installed, then runs two branches side by side: the sign-off
 command's lock, design, bench, coverage and mutant checks on 7 cores, and
 synthesis, the layout through placement, the equivalence proofs of the
 synthesized and placed netlists, early sign-off on the placed layout and the
-floorplan check (with its outline fault) on 8 threads. A clean clone of commit
-cada82c passed in 23 minutes 32 seconds while a sign-off release run shared
-the machine, and one of f07a94e in 16 minutes 30 seconds beside lighter runs.
-Neither time was taken on an idle machine, and the function branch set both.
+floorplan check (with its outline fault) on 8 threads. A clean clone of
+commit 0145323 passed `.ci/run` in 20 minutes 6 seconds on an otherwise idle
+machine, just over the 20-minute aim. The layout branch ended after about
+15 minutes, and the function branch (bench, coverage and mutants) set the
+time.
 
 Other targets:
 
