@@ -622,8 +622,9 @@ Clock trees
 * ``core_clk`` is built by the tree builder from the west pin, with clock
   wires estimated on M5 and bounded skew, so that gated branches are
   balanced with the rest. Clock gates cover register groups that are idle
-  most cycles, never the slot registers. SRAM clock pins hang on the register
-  tree.
+  most cycles, never the slot registers (Power plan). The tree is built
+  through the gates, and each gate is placed with its group. SRAM clock
+  pins hang on the register tree.
 * ``tx_clock_gen`` sits at the west middle beside the ``core_clk`` pin, and
   its dividers are clocked from the root ahead of the tree. ``tx_lclk`` and
   ``tx_lclk_q`` run east on two matched buffered trunks and end in a small
@@ -652,6 +653,139 @@ between, so we take the whole 3% at this block level, 19 mV per rail at
 0.63 V and SS. The SRAMs are taken at 2.5 mW per 256 x 128, 1.5 mW per
 256 x 64 and 1.0 mW for the 256 x 32, 13 mW in all. The standard cell power
 comes from the workload run's activity.
+
+Power plan
+----------
+
+Release 1.0 (run r17) drew 58.72 mW at SS on the workload, as sign-off
+reports it:
+
+======================================  =======
+group (sign-off figure)                 mW
+======================================  =======
+SRAMs (``macro_power_mw``)              37.45
+registers (``sequential_power_mw``)     13.33
+clock network (``clock_power_mw``)      5.08
+logic (``combinational_power_mw``)      2.87
+standard cells (total less SRAMs)       21.27
+======================================  =======
+
+The SRAM figure is the fixed 13.0 mW of the Power grid section plus the
+kit's SRAM models, whose clock pin costs 1.345 pJ on every edge. The
+standard cells are the target of release 1.1: at most 17.0 mW on the same
+workload (``cell_power_mw``, 20% under 1.0), with the function, outline,
+pins and every 1.0 target kept.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Of the 10,960 registers, 10,526 are ``SDFHx1`` (RVT), and in r17 each drew
+1.18 uW of internal power on average, almost all of it from the clock pin:
+a register whose data never changes draws the same. The clock network added
+about 0.45 uW per register. Release 1.0 had no clock gate, so every register
+was clocked in every cycle, though many are written far less often. A
+register behind a gate whose enable is high a fraction *d* of the cycles
+saves about (1 - *d*) x 1.18 uW, and part of the 0.45 uW of the leaf clock
+nets behind the gate. An ``ICGx1`` costs about as much as one register
+clocked every cycle (its latch and its output load).
+
+Gating rules
+~~~~~~~~~~~~
+
+* Each gate is an instance of ``clock_gate`` (the kit's ``ICGx1``) with
+  ``test_enable`` tied to ``test_mode``, so every gate passes the clock in
+  both test modes, and the registers behind it shift and capture as in 1.0.
+* A gate's enable is its group's write condition OR ``core_reset``, taken
+  from registers or through a short path (a compare on a pointer, an AND
+  with a registered valid). No enable comes from the scheduler's pick.
+* The registers keep their names and their own load condition: the gate
+  only stops the clock in cycles in which the group would keep its value.
+  The function therefore does not rest on the enable being exact, only on
+  it being high whenever the group is written. The load mux stays, which
+  keeps the cell area and the utilization of 1.0.
+* A group gets a gate only if it has at least 16 registers with one write
+  condition.
+* Gates sit in the unit that owns the group, one per group, named
+  ``u_clock_gate`` inside the group's generate block or ``u_clock_gate_NAME``.
+
+Gated groups
+~~~~~~~~~~~~
+
+The expected duty is the share of workload cycles in which the enable is
+high, from the data rates of the workload. The measured duty is taken from
+the workload's run of the RTL by ``scripts/gate_duty.py``. The saving is
+counted at 1.18 uW per register per idle cycle, less one register's worth
+for each gate, with no credit for the leaf clock nets.
+
+================  ==============================================  =====  ========  ========
+unit              group, enable                                   gates  regs      expected
+                                                                         per gate  duty
+================  ==============================================  =====  ========  ========
+rx_deskew_merge   FIFO entry of each lane, written at the write     10     128       0.05
+                  pointer
+descriptor_       per-slot descriptor fields (``descriptor``,       16     63        0.01
+engine            ``next_descriptor``, ``length``, ``pattern``,
+                  ``gap_less_one``, ``seq_number``): fetch issue,
+                  landing, start, rebind, or the slot in the pick
+                  register
+descriptor_       ``read_data_q``: a memory read returning          1      128       0.1
+engine
+credit_scheduler  per-slot configuration (``slot_hop``,             16     27        0.00
+                  ``slot_priority``, ``slot_weight``,
+                  ``slot_limit``): a bind to the slot
+host_egress       event queue entry (``event_word``,                8      59        0.05
+                  ``event_time``): the entry loaded
+host_egress       trace entry ``entry_data``: an entry captured     1      128       0.05
+tx_framer         queue entry header fields (``entry_header``,      4      63        0.1
+                  ``entry_length``, ``entry_pattern``,
+                  ``entry_seq``): enqueue at the entry
+tx_framer         queue entry first dword (``entry_first``,         4      34        0.1
+                  ``entry_mode``): pattern prepared for the entry
+tx_lane           block register and scrambler (``block_data``,     2      156       0.12
+                  ``block_is_os``, ``scrambler_state``):
+                  ``block_done``
+rx_block_sync     ``block_data``: a block extracted or a slip       2      132       0.25
+rx_descrambler    ``block_out``, ``block_is_os_out``,               2      152       0.25
+                  ``scrambler_state``: a block valid or a lane
+                  reset
+return_checker    host read registers of the expected and count     2      64        0.01
+                  memories: the host read
+host_ingress      command data words: each word collected           4      32        0.02
+================  ==============================================  =====  ========  ========
+
+That is 72 gates over 4,972 registers, 45% of them. At the expected duties
+the registers save about 5.5 mW and the gates cost about 0.1 mW, so the
+standard cells are expected near 15.9 mW, 1.1 mW inside the goal before any
+credit for the leaf clock nets. The measured duties and the saving derived
+from them are in the table of measured duties below, which
+``scripts/gate_duty.py`` writes from the workload run of the RTL.
+
+Left ungated
+~~~~~~~~~~~~
+
+* The scheduler loop: ``slot_headroom``, ``slot_run``, ``eligible_level``,
+  ``bound``, ``report`` and ``pointer_mask`` in ``credit_scheduler``, and
+  ``running``, ``loaded``, ``use_next``, ``remaining`` and ``wait_count``
+  in ``descriptor_engine``. Their write condition is the pick, the end of
+  the one-cycle loop, and an enable taken from it would have to settle
+  before the gate's earlier clock edge, 40 to 120 ps that the loop does not
+  have (Scheduler loop).
+* The RX capture registers and the TX output registers, whose clock paths
+  are part of the PHY windows and are matched by placement, and the TX lane
+  clock trees, which are matched trunks.
+* The RX elastic buffers' entries on ``rx_lclk0`` and ``rx_lclk1`` (512
+  registers, about 0.6 uW each at the lane clock's rate, 0.3 mW in all).
+  The lane clock trees are one or two levels with a skew bound built for
+  the capture registers; a gate level would change them for little.
+* Registers written in most cycles: the block sync ``history``, the TX
+  gearbox, the checker and merge pipelines, the host port registers and the
+  timestamp counters.
+* Groups under 16 registers, and the link trainer, whose registers are
+  small groups with separate write conditions.
+
+SRAM clocks are not gated in 1.1. The goal counts standard cells only, and
+an SRAM's clock pin sits on the register tree with its hold repair, which a
+gate would move.
 
 Scan
 ----
