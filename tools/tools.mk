@@ -105,6 +105,13 @@ define gate_simulation
 $(SIM) sim -nospecify --top $(1) -I $(2) $(3)
 endef
 
+# RTL SIMULATION
+# Four states, with the kit's models for the cells that the RTL instantiates.
+# $(call rtl_simulation,TOP,INCLUDE_DIRS,FILES_AND_PLUSARGS)
+define rtl_simulation
+$(SIM) sim -nospecify --timescale 1ns/1ps --top $(1) $(foreach dir,$(2),-I $(dir)) $(3)
+endef
+
 # Netlist of a layout database or DEF, without the tap and fill cells.
 # $(call layout_file_netlist,LAYOUT,NETLIST)
 define layout_file_netlist
