@@ -275,6 +275,27 @@ $(addprefix own-,$(SDC_CHECKS)): own-sdc_%: $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/s
 	  $(OPENROAD) -threads 4 -no_splash -exit scripts/handoff_sdc_check.tcl > $(OWN_RESULTS)/sdc_$*.log 2>&1; \
 	  $(call record_result,sdc_$*)
 
+# CLOCK GATE DUTY
+# A probe bound to every clock gate counts its enable over the workload run
+# of the RTL, and the registers behind each gate are counted in the
+# synthesized netlist. The table is committed as doc/gate_duty.rst, which
+# sign-off compares with this one.
+POWER_DIR := build/power
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: gate-duty
+gate-duty: $(POWER_DIR)/gate_duty.rst
+
+$(POWER_DIR)/duty.sha256: FORCE $(SYNTH_NETLIST)
+	$(call content_stamp,$@,$(SYNTH_NETLIST) $(RTL_FILES) $(BENCH_FILES) tests/power/gate_duty_probe.sv scripts/gate_duty.py)
+
+$(POWER_DIR)/gate_duty.rst: $(POWER_DIR)/duty.sha256 $(SYNTH_NETLIST) $(OWN_DIR)/cells/asap7_R.v
+	$(call rtl_simulation,tb_$(TOP),tb model rtl,$(OWN_DIR)/cells/asap7_R.v $(RTL_FILES) $(BENCH_FILES) \
+	  tests/power/gate_duty_probe.sv +test=workload +period_ns=0.8) > $(POWER_DIR)/workload.log 2>&1 \
+	  || { tail -20 $(POWER_DIR)/workload.log; exit 1; }
+	grep -q "^BENCH PASS" $(POWER_DIR)/workload.log
+	python3 scripts/gate_duty.py $(POWER_DIR)/workload.log $(SYNTH_NETLIST) --rst $@
+
 # BAD INPUTS FOR THE OWN CHECKS
 # Each target passes only if the check fails on its broken input, and on the
 # part that was broken.
@@ -420,7 +441,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 # run even when sign-off fails, and either failure fails the target. The
 # recursive make stands on a line of its own, because make -n runs such a
 # line.
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds handoff-views
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds handoff-views gate-duty
 	@mkdir -p build/signoff
 	rm -f build/signoff/full.failed
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/full || touch build/signoff/full.failed

@@ -6,9 +6,10 @@ source [file join [file dirname [info script]] clocks_func.sdc]
 
 # test_mode is held low here as in the functional mode. Left free, the
 # bypass arc of u_lclk_q_mux gave tx_lclk_q an early latency about 200 ps
-# short, and repair chased TX output misses that do not exist. The design
-# has no clock gates for a free test_mode to open, and each scan chain
-# stays in one clock domain, so no shift path needs the bypass to be timed.
+# short, and repair chased TX output misses that do not exist. The clock
+# gates take their test enable from scan_en, which stays free, and each scan
+# chain stays in one clock domain, so no shift path needs the bypass to be
+# timed.
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] environment.sdc]

@@ -6,7 +6,9 @@ and were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show with a failing case.
 Findings R1 to R13 come from the review of the plan. S1 to S4 come from the
 review of the changes that those fixes made to the architecture. Every fix is
-now part of the specification.
+now part of the specification. G1 to G5 come from the review of the clock
+gating plan of release 1.1 (specification, Power plan), made by one reviewer
+with no part in it before the gates were written into the RTL.
 
 Each row names the testbench run (``test=NAME``) or the later run that
 covers it. The status says whether that run has been made and passed; the
@@ -204,3 +206,33 @@ requirement was eased.
      - The matching measures after every step, stops within 5 ps of the 70 ps lag and takes an SLVT buffer for a last gap under 15 ps (77.2 ps in r16).
      - clock report (own check), PHY margin report, run r16
      - passes
+   * - G1
+     - The core tree was built with ``-clk_nets core_clk``, and the tree builder leaves nets behind gates as they are unless they are named. Each ``ICGx1`` would drive its whole group, 128 clock pins or 57 fF against its 46 fF limit, with about 1.1 ns of slew at the registers.
+     - high
+     - The tree stage names the output net of every gate. Named in the same call as ``core_clk``, the gated trees came out unbalanced (236 ps of skew at SS at the tree stage), so they are built first and the core tree then balances each gate by the latency behind it.
+     - clock report (own check) with the sinks behind every gate, sign-off ``clocks`` and ``electrical``
+     - see the release 1.1 run record
+   * - G2
+     - With the test enable tied to ``test_mode``, every gate passes every capture edge, so no scan pattern can see a gate enable stuck at 0, which stops its group in the field.
+     - medium
+     - Every gate takes ``scan_en`` as its test enable. It passes the clock in shift, and in capture the registers load on the functional enable.
+     - scan shift simulation through every chain (own check). The design has no ATPG run, so the testability of the enables is not measured.
+     - see the release 1.1 run record
+   * - G3
+     - Nothing checked that an enable covers every write of its group. A too-narrow enable is seen only if the testbench reads the lost value, and a too-wide one has no functional effect.
+     - medium
+     - An assertion beside each gate checks that the group's load condition, with its resets, implies the enable. A too-wide enable still shows only in the duty table and the power. The proposed equivalence run of the gated RTL against the 1.0 RTL, and a duty check against the registers' change rate, were not made.
+     - the 12 testbench runs, with the assertions
+     - bench passes
+   * - G4
+     - The plan gated the block sync ``block_data`` on a block being cut, but the RTL loads it on every word, so the gate would have dropped three loads in four and the lane reset.
+     - low
+     - The group stays ungated, since its duty on its own load condition is about 0.5 and the saving would be small. It is listed with the ungated registers.
+     - specification, Power plan
+     - plan changed
+   * - G5
+     - The Clocks section said that the layout flow leaves ``test_mode`` free so that clock gates pass the clock, while the flow constraints hold it low since R8.
+     - low
+     - The flow holds ``test_mode`` low, and ``scan_en``, the gates' test enable, stays free. The Clocks section and the comment in the flow constraints say so.
+     - sign-off ``shift`` mode at both corners
+     - see the release 1.1 run record

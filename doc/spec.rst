@@ -62,9 +62,11 @@ mode       clocks                         case analysis
 The modes are ``constraints/func.sdc`` and ``constraints/shift.sdc``. In shift
 ``tx_lclk`` and ``tx_lclk_q`` are ``core_clk`` through the bypass muxes, each
 still created under its own name. The constraints used inside the layout flow
-leave ``test_mode`` and ``scan_en`` free, so that clock gates pass the clock
-in the timer, gated registers are timed and shift paths get hold repair. Only
-the sign-off modes hold the two pins by case analysis.
+leave ``scan_en`` free, so that the clock gates, whose test enable it is,
+pass the clock in the timer, gated registers are timed and shift paths get
+hold repair. They hold ``test_mode`` low as in ``func``, since a free
+``test_mode`` gives ``tx_lclk_q`` a false early latency through the bypass
+mux. Only the sign-off modes hold ``scan_en`` by case analysis.
 
 Resets
 ------
@@ -693,72 +695,87 @@ Gating rules
 ~~~~~~~~~~~~
 
 * Each gate is an instance of ``clock_gate`` (the kit's ``ICGx1``) with
-  ``test_enable`` tied to ``test_mode``, so every gate passes the clock in
-  both test modes, and the registers behind it shift and capture as in 1.0.
-* A gate's enable is its group's write condition OR ``core_reset``, taken
-  from registers or through a short path (a compare on a pointer, an AND
-  with a registered valid). No enable comes from the scheduler's pick.
-* The registers keep their names and their own load condition: the gate
-  only stops the clock in cycles in which the group would keep its value.
-  The function therefore does not rest on the enable being exact, only on
-  it being high whenever the group is written. The load mux stays, which
-  keeps the cell area and the utilization of 1.0.
+  ``test_enable`` tied to ``scan_en``. Every gate passes the clock in
+  shift, and in capture the registers behind it load on the functional
+  enable, which scan patterns can then test.
+* A gate's enable is its group's write condition OR ``core_reset`` (and OR
+  the lane reset or slot rebind where that also writes the group), taken
+  from registers or through a short path. Where the exact write condition
+  has a long path, the enable is a registered superset of it. No enable
+  comes from the scheduler's pick or from a port.
+* The registers keep their names and their own load condition, so the gate
+  only stops the clock in cycles in which the group keeps its value. The
+  load mux stays, which keeps the cell area and the utilization of 1.0.
+  An assertion beside each gate (``*gate_covers_load``) checks in every
+  testbench run that the enable is high whenever the group loads. An
+  enable that is wider than needed changes no function and shows only in
+  the duty below and in the power.
 * A group gets a gate only if it has at least 16 registers with one write
-  condition.
-* Gates sit in the unit that owns the group, one per group, named
-  ``u_clock_gate`` inside the group's generate block or ``u_clock_gate_NAME``.
+  condition. The gate sits in the unit that owns the group and is named
+  ``u_clock_gate`` in the group's generate block, or ``u_clock_gate_NAME``.
+* The tree builder builds a tree behind every gate, and balances the gated
+  branches against the rest of ``core_clk``. The gate itself is placed by
+  the placer, which pulls it to its registers.
 
 Gated groups
 ~~~~~~~~~~~~
 
-The expected duty is the share of workload cycles in which the enable is
-high, from the data rates of the workload. The measured duty is taken from
-the workload's run of the RTL by ``scripts/gate_duty.py``. The saving is
-counted at 1.18 uW per register per idle cycle, less one register's worth
-for each gate, with no credit for the leaf clock nets.
-
-================  ==============================================  =====  ========  ========
-unit              group, enable                                   gates  regs      expected
-                                                                         per gate  duty
-================  ==============================================  =====  ========  ========
-rx_deskew_merge   FIFO entry of each lane, written at the write     10     128       0.05
+================  =================================================  =====  =========
+unit              group and enable                                   gates  registers
+                                                                            per gate
+================  =================================================  =====  =========
+rx_deskew_merge   FIFO entry of each lane, written at the write       10     128
                   pointer
-descriptor_       per-slot descriptor fields (``descriptor``,       16     63        0.01
+descriptor_       per-slot descriptor fields (``descriptor``,         16     63
 engine            ``next_descriptor``, ``length``, ``pattern``,
                   ``gap_less_one``, ``seq_number``): fetch issue,
-                  landing, start, rebind, or the slot in the pick
-                  register
-descriptor_       ``read_data_q``: a memory read returning          1      128       0.1
+                  landing, start, rebind, or the slot in ``pick_q``
+descriptor_       ``read_data_q``: a memory read returning            1      128
 engine
-credit_scheduler  per-slot configuration (``slot_hop``,             16     27        0.00
+credit_scheduler  per-slot configuration (``slot_hop``,               16     27
                   ``slot_priority``, ``slot_weight``,
-                  ``slot_limit``): a bind to the slot
-host_egress       event queue entry (``event_word``,                8      59        0.05
+                  ``slot_limit``): the slot selected in the apply
+                  state, whether or not the bind is refused
+host_egress       event queue entry (``event_word``,                  8      59
                   ``event_time``): the entry loaded
-host_egress       trace entry ``entry_data``: an entry captured     1      128       0.05
-tx_framer         queue entry header fields (``entry_header``,      4      63        0.1
+host_egress       trace entry ``entry_data``: a trace read arriving   1      128
+tx_framer         queue entry header fields (``entry_header``,        4      63
                   ``entry_length``, ``entry_pattern``,
                   ``entry_seq``): enqueue at the entry
-tx_framer         queue entry first dword (``entry_first``,         4      34        0.1
+tx_framer         queue entry first dword (``entry_first``,           4      34
                   ``entry_mode``): pattern prepared for the entry
-tx_lane           block register and scrambler (``block_data``,     2      156       0.12
+tx_lane           block register and scrambler (``block_data``,       2      156
                   ``block_is_os``, ``scrambler_state``):
                   ``block_done``
-rx_block_sync     ``block_data``: a block extracted or a slip       2      132       0.25
-rx_descrambler    ``block_out``, ``block_is_os_out``,               2      152       0.25
+rx_descrambler    ``block_out``, ``block_is_os_out``,                 2      152
                   ``scrambler_state``: a block valid or a lane
                   reset
-return_checker    host read registers of the expected and count     2      64        0.01
+return_checker    host read registers of the expected and count       2      64
                   memories: the host read
-host_ingress      command data words: each word collected           4      32        0.02
-================  ==============================================  =====  ========  ========
+host_ingress      command data words: each word collected             4      32
+================  =================================================  =====  =========
 
-That is 72 gates over 4,972 registers, 45% of them. At the expected duties
-the registers save about 5.5 mW and the gates cost about 0.1 mW, so the
-standard cells are expected near 15.9 mW, 1.1 mW inside the goal before any
-credit for the leaf clock nets. The measured duties and the saving derived
-from them are in the table of measured duties below, which
-``scripts/gate_duty.py`` writes from the workload run of the RTL.
+Synthesis merges the ``block_is_os`` registers of the two TX lanes, so the
+lane 1 gate drives 155 registers. That makes 70 gates over 4,707 registers,
+43% of the 10,960.
+
+Before the RTL was written we expected duties of 0.01 to 0.25 from the data
+rates of the workload. The duties measured on the workload run of the RTL,
+and the saving derived from them, are given below. The saving counts
+1.18 uW per register for each cycle in which its gate is closed, less
+1.18 uW for each gate, and gives no credit for the leaf clock nets behind
+the gates. The table is written by ``scripts/gate_duty.py`` (``make
+gate-duty``) from the duty probe of every gate in ``test=workload`` and the
+register count behind each gate in the synthesized netlist.
+
+.. include:: gate_duty.rst
+
+The registers behind the gates are therefore expected to save 5.35 mW, and
+the standard cells to come to about 15.9 mW on the workload (21.27 mW less
+5.35 mW), 1.1 mW inside the goal before the layout is built. The leaf clock
+nets behind the gates should save more, since the clock network drew about
+0.45 uW per register in 1.0, and the hold buffers and clock buffers that
+the gates add will cost some of it back.
 
 Left ungated
 ~~~~~~~~~~~~
@@ -777,9 +794,12 @@ Left ungated
   registers, about 0.6 uW each at the lane clock's rate, 0.3 mW in all).
   The lane clock trees are one or two levels with a skew bound built for
   the capture registers; a gate level would change them for little.
-* Registers written in most cycles: the block sync ``history``, the TX
-  gearbox, the checker and merge pipelines, the host port registers and the
-  timestamp counters.
+* Registers written in most cycles: the block sync ``history`` and
+  ``block_data`` (loaded on every word, though only read after a block is
+  cut), the TX gearbox, the checker and merge pipelines, the host port
+  registers and the timestamp counters.
+* The host response words in ``host_ingress``, which four states of the
+  command sequencer write (128 registers, about 0.15 mW).
 * Groups under 16 registers, and the link trainer, whose registers are
   small groups with separate write conditions.
 
@@ -795,7 +815,9 @@ flops and ``div_fall`` of ``tx_clock_gen`` are the only non-scan registers.
 ``test_mode`` lets the reset pins through the synchronizers and bypasses both
 divider outputs. ``div_fall`` takes ``core_clk`` from the root, well ahead of
 the tree, so it is left out of the chains rather than made the port register
-of a scan input. Clock gates are transparent in ``test_mode``.
+of a scan input. Every clock gate takes ``scan_en`` as its test enable, so
+it passes the clock in shift, and in capture its registers load on their
+functional enable.
 
 =======  ===================  ===============================================
 chains   shift clock          contents

@@ -45,6 +45,22 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 60 "[llength $root_pins] tx_clock_gen pins kept on the core_clk root net"
 
+# GATED TREES
+# The nets behind the clock gates get trees only if they are named. They are
+# built first, so that the core tree below balances each gate by the latency
+# behind it. Built in one call with core_clk, they came out unbalanced,
+# 236 ps of skew at SS.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+utl::info FLW 67 "trees behind [llength $gated_nets] clock gates"
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers \
+  -max_skew $core_clock_skew -max_slew $clock_max_slew \
+  -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_span
+
 # CORE TREE
 clock_tree_synthesis -clk_nets core_clk -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $core_clock_skew -max_slew $clock_max_slew \

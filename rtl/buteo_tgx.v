@@ -170,6 +170,7 @@ module buteo_tgx #(
     ) u_rx0_descrambler (
         .core_clk        (core_clk),
         .core_reset      (core_reset),
+        .scan_en         (scan_en),
         .lane_reset      (rx0_lane_reset),
         .block_in        (rx0_sync_block),
         .block_is_os_in  (rx0_sync_is_os),
@@ -227,6 +228,7 @@ module buteo_tgx #(
     ) u_rx1_descrambler (
         .core_clk        (core_clk),
         .core_reset      (core_reset),
+        .scan_en         (scan_en),
         .lane_reset      (rx1_lane_reset),
         .block_in        (rx1_sync_block),
         .block_is_os_in  (rx1_sync_is_os),
@@ -245,6 +247,7 @@ module buteo_tgx #(
     rx_deskew_merge u_rx_deskew_merge (
         .core_clk       (core_clk),
         .core_reset     (core_reset),
+        .scan_en        (scan_en),
         .lane_reset     ({rx1_lane_reset, rx0_lane_reset}),
         .block0         (rx0_block),
         .block0_is_os   (rx0_block_is_os),
@@ -297,6 +300,7 @@ module buteo_tgx #(
     return_checker u_return_checker (
         .core_clk             (core_clk),
         .core_reset           (core_reset),
+        .scan_en              (scan_en),
         .link_active          (link_active),
         .rx_dword             (rx_dword),
         .rx_dword_valid       (rx_dword_valid),
@@ -372,6 +376,7 @@ module buteo_tgx #(
     ) u_credit_scheduler (
         .core_clk              (core_clk),
         .core_reset            (core_reset),
+        .scan_en               (scan_en),
         .tx_enable             (tx_enable & link_active),
         .timestamp             (timestamp),
         .work_if_picked        (work_if_picked),
@@ -439,6 +444,7 @@ module buteo_tgx #(
     ) u_descriptor_engine (
         .core_clk                (core_clk),
         .core_reset              (core_reset),
+        .scan_en                 (scan_en),
         .timestamp               (timestamp),
         .slot_bound              (slot_bound),
         .slot_rebind             (slot_rebind),
@@ -490,6 +496,7 @@ module buteo_tgx #(
     ) u_tx_framer (
         .core_clk           (core_clk),
         .core_reset         (core_reset),
+        .scan_en            (scan_en),
         .packet_valid       (packet_valid),
         .packet_slot        (packet_slot),
         .packet_hop         (pick_hop_q),
@@ -518,6 +525,7 @@ module buteo_tgx #(
     ) u_tx0_lane (
         .core_clk    (core_clk),
         .core_reset  (core_reset),
+        .scan_en     (scan_en),
         .half_dword  (tx_dword[15:0]),
         .ready       (lane_ready),
         .os_request  (tx_os_request),
@@ -537,6 +545,7 @@ module buteo_tgx #(
     ) u_tx1_lane (
         .core_clk    (core_clk),
         .core_reset  (core_reset),
+        .scan_en     (scan_en),
         .half_dword  (tx_dword[31:16]),
         .ready       (),
         .os_request  (tx_os_request),
@@ -625,6 +634,7 @@ module buteo_tgx #(
     ) u_host_ingress (
         .core_clk                 (core_clk),
         .core_reset               (core_reset),
+        .scan_en                  (scan_en),
         .s_axis_tdata             (s_axis_tdata),
         .s_axis_tkeep             (s_axis_tkeep),
         .s_axis_tvalid            (s_axis_tvalid),
@@ -723,6 +733,7 @@ module buteo_tgx #(
     ) u_host_egress (
         .core_clk                 (core_clk),
         .core_reset               (core_reset),
+        .scan_en                  (scan_en),
         .m_axis_tdata             (m_axis_tdata),
         .m_axis_tkeep             (m_axis_tkeep),
         .m_axis_tvalid            (m_axis_tvalid_raw),

@@ -4,6 +4,7 @@ module credit_scheduler #(
 ) (
     input  wire                       core_clk,
     input  wire                       core_reset,
+    input  wire                       scan_en,
     input  wire                       tx_enable,
     input  wire [31:0]                timestamp,
 
@@ -501,19 +502,11 @@ module credit_scheduler #(
             always @(posedge core_clk) begin
                 if (core_reset) begin
                     bound[slot]          <= 1'b0;
-                    slot_hop[slot]       <= 8'd0;
-                    slot_priority[slot]  <= 3'd0;
-                    slot_weight[slot]    <= 8'd0;
-                    slot_limit[slot]     <= 8'd0;
                     slot_headroom[slot]  <= 8'd0;
                     slot_run[slot]       <= 8'd0;
                     report[slot]         <= 1'b0;
                 end else if (bind_new[slot]) begin
                     bound[slot]          <= 1'b1;
-                    slot_hop[slot]       <= config_index_q;
-                    slot_priority[slot]  <= new_priority;
-                    slot_weight[slot]    <= new_weight_less_one;
-                    slot_limit[slot]     <= new_limit;
                     slot_headroom[slot]  <= 8'd0;
                     slot_run[slot]       <= new_weight_less_one;
                     report[slot]         <= 1'b0;
@@ -527,6 +520,36 @@ module credit_scheduler #(
                     if (pick_valid) begin
                         slot_run[slot] <= (pick_vector[slot] & ~last_at_pointer[slot]) ? slot_run[slot] - 8'd1 : slot_weight[slot];
                     end
+                end
+            end
+
+            // SLOT CONFIGURATION
+            // The gate opens for the slot's own apply cycle, whether or not
+            // the change is refused, which keeps the refusal logic out of
+            // the enable.
+            wire config_clk;
+
+            clock_gate u_clock_gate (
+                .clk         (core_clk),
+                .enable      (core_reset | (new_select_q[slot] & (config_state == STATE_APPLY))),
+                .test_enable (scan_en),
+                .gated_clk   (config_clk)
+            );
+
+            gate_covers_load: assert property (@(posedge core_clk)
+                (core_reset | bind_new[slot]) |-> (core_reset | (new_select_q[slot] & (config_state == STATE_APPLY))));
+
+            always @(posedge config_clk) begin
+                if (core_reset) begin
+                    slot_hop[slot]      <= 8'd0;
+                    slot_priority[slot] <= 3'd0;
+                    slot_weight[slot]   <= 8'd0;
+                    slot_limit[slot]    <= 8'd0;
+                end else if (bind_new[slot]) begin
+                    slot_hop[slot]      <= config_index_q;
+                    slot_priority[slot] <= new_priority;
+                    slot_weight[slot]   <= new_weight_less_one;
+                    slot_limit[slot]    <= new_limit;
                 end
             end
 

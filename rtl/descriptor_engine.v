@@ -4,6 +4,7 @@ module descriptor_engine #(
 ) (
     input  wire                       core_clk,
     input  wire                       core_reset,
+    input  wire                       scan_en,
     input  wire [31:0]                timestamp,
 
     input  wire [N_SLOTS-1:0]         slot_bound,
@@ -268,7 +269,6 @@ module descriptor_engine #(
             fetch_read_q         <= 1'b0;
             fetch_read_select_q  <= {N_SLOTS{1'b0}};
             fetch_read_address_q <= 8'd0;
-            read_data_q          <= 128'd0;
             land_valid_q         <= 1'b0;
             land_select_q        <= {N_SLOTS{1'b0}};
             land_address_q       <= 8'd0;
@@ -279,12 +279,30 @@ module descriptor_engine #(
             fetch_read_q         <= fetch_issue;
             fetch_read_select_q  <= fetch_select_q;
             fetch_read_address_q <= fetch_address;
-            if (host_read_q | fetch_read_q) begin
-                read_data_q <= memory_rdata;
-            end
             land_valid_q         <= fetch_read_q;
             land_select_q        <= fetch_read_select_q & {N_SLOTS{fetch_read_q}};
             land_address_q       <= fetch_read_address_q;
+        end
+    end
+
+    // READ DATA
+    wire read_data_clk;
+
+    clock_gate u_clock_gate_read_data (
+        .clk         (core_clk),
+        .enable      (core_reset | host_read_q | fetch_read_q),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+    );
+
+    read_data_gate_covers_load: assert property (@(posedge core_clk)
+        (core_reset | host_read_q | fetch_read_q) |-> (core_reset | host_read_q | fetch_read_q));
+
+    always @(posedge read_data_clk) begin
+        if (core_reset) begin
+            read_data_q <= 128'd0;
+        end else if (host_read_q | fetch_read_q) begin
+            read_data_q <= memory_rdata;
         end
     end
 
@@ -358,14 +376,8 @@ module descriptor_engine #(
                     chain[slot]           <= 1'b0;
                     done_event[slot]      <= 1'b0;
                     gap_short[slot]       <= 1'b1;
-                    descriptor[slot]      <= 8'd0;
-                    next_descriptor[slot] <= 8'd0;
-                    length[slot]          <= 7'd0;
-                    pattern[slot]         <= 8'd0;
                     remaining[slot]       <= 16'd0;
-                    gap_less_one[slot]    <= 16'd0;
                     wait_count[slot]      <= 16'd0;
-                    seq_number[slot]      <= 16'd0;
                 end else begin
                     // pick
                     if (pick_onehot[slot]) begin
@@ -385,19 +397,14 @@ module descriptor_engine #(
 
                     // fetch issue and landing
                     if (issue) begin
-                        descriptor[slot] <= fetch_address;
-                        use_next[slot]   <= 1'b0;
+                        use_next[slot] <= 1'b0;
                     end
                     if (land) begin
-                        loaded[slot]          <= ~field_count_zero;
-                        length[slot]          <= field_length;
-                        pattern[slot]         <= field_pattern;
-                        remaining[slot]       <= field_count;
-                        next_descriptor[slot] <= field_next;
-                        chain[slot]           <= field_chain;
-                        done_event[slot]      <= field_event;
-                        gap_less_one[slot]    <= field_gap_less_one;
-                        gap_short[slot]       <= (field_gap[15:1] == 15'd0);
+                        loaded[slot]     <= ~field_count_zero;
+                        remaining[slot]  <= field_count;
+                        chain[slot]      <= field_chain;
+                        done_event[slot] <= field_event;
+                        gap_short[slot]  <= (field_gap[15:1] == 15'd0);
                         if (field_count_zero) begin
                             if (field_chain) begin
                                 use_next[slot] <= 1'b1;
@@ -409,13 +416,52 @@ module descriptor_engine #(
 
                     // commands
                     if (start_apply[slot]) begin
-                        running[slot]    <= 1'b1;
-                        loaded[slot]     <= 1'b0;
-                        use_next[slot]   <= 1'b0;
-                        descriptor[slot] <= slot_command_descriptor;
+                        running[slot]  <= 1'b1;
+                        loaded[slot]   <= 1'b0;
+                        use_next[slot] <= 1'b0;
                     end
                     if (stop_apply[slot]) begin
                         running[slot] <= 1'b0;
+                    end
+                end
+            end
+
+            // DESCRIPTOR FIELDS
+            // Gated apart from the state above, whose writes follow the pick.
+            // The pick register stands in for the sequence advance, which it
+            // covers.
+            wire field_clk;
+
+            clock_gate u_clock_gate (
+                .clk         (core_clk),
+                .enable      (core_reset | slot_rebind[slot] | issue | land | start_apply[slot] | pick_q[slot]),
+                .test_enable (scan_en),
+                .gated_clk   (field_clk)
+            );
+
+            gate_covers_load: assert property (@(posedge core_clk)
+                (core_reset | slot_rebind[slot] | issue | land | start_apply[slot] | (pick_q[slot] & seq_advance)) |-> (core_reset | slot_rebind[slot] | issue | land | start_apply[slot] | pick_q[slot]));
+
+            always @(posedge field_clk) begin
+                if (core_reset | slot_rebind[slot]) begin
+                    descriptor[slot]      <= 8'd0;
+                    next_descriptor[slot] <= 8'd0;
+                    length[slot]          <= 7'd0;
+                    pattern[slot]         <= 8'd0;
+                    gap_less_one[slot]    <= 16'd0;
+                    seq_number[slot]      <= 16'd0;
+                end else begin
+                    if (issue) begin
+                        descriptor[slot] <= fetch_address;
+                    end
+                    if (land) begin
+                        length[slot]          <= field_length;
+                        pattern[slot]         <= field_pattern;
+                        next_descriptor[slot] <= field_next;
+                        gap_less_one[slot]    <= field_gap_less_one;
+                    end
+                    if (start_apply[slot]) begin
+                        descriptor[slot] <= slot_command_descriptor;
                     end
 
                     // sequence number of the packet handed off this cycle

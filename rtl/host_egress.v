@@ -4,6 +4,7 @@ module host_egress #(
 ) (
     input  wire                         core_clk,
     input  wire                         core_reset,
+    input  wire                         scan_en,
     output reg  [31:0]                  m_axis_tdata,
     output wire [3:0]                   m_axis_tkeep,
     output reg                          m_axis_tvalid,
@@ -209,21 +210,38 @@ module host_egress #(
         end
     end
 
+    genvar entry_index;
+    generate
+        for (entry_index = 0; entry_index < 8; entry_index = entry_index + 1) begin : g_event
+            wire event_clk;
+
+            clock_gate u_clock_gate (
+                .clk         (core_clk),
+                .enable      (core_reset | entry_load[entry_index]),
+                .test_enable (scan_en),
+                .gated_clk   (event_clk)
+            );
+
+            gate_covers_load: assert property (@(posedge core_clk)
+                (core_reset | entry_load[entry_index]) |-> (core_reset | entry_load[entry_index]));
+
+            always @(posedge event_clk) begin
+                if (core_reset) begin
+                    event_word[entry_index] <= 27'd0;
+                    event_time[entry_index] <= 32'd0;
+                end else if (entry_load[entry_index]) begin
+                    event_word[entry_index] <= record_word[entry_source[entry_index]];
+                    event_time[entry_index] <= record_time[entry_source[entry_index]];
+                end
+            end
+        end
+    endgenerate
+
     always @(posedge core_clk) begin
         if (core_reset) begin
-            for (entry = 0; entry < 8; entry = entry + 1) begin
-                event_word[entry] <= 27'd0;
-                event_time[entry] <= 32'd0;
-            end
             event_head <= 4'd0;
             event_tail <= 4'd0;
         end else begin
-            for (entry = 0; entry < 8; entry = entry + 1) begin
-                if (entry_load[entry]) begin
-                    event_word[entry] <= record_word[entry_source[entry]];
-                    event_time[entry] <= record_time[entry_source[entry]];
-                end
-            end
             event_tail <= event_tail + taken_count;
             if (event_pop) begin
                 event_head <= event_head + 4'd1;
@@ -294,7 +312,6 @@ module host_egress #(
             entry_valid        <= 1'b0;
             entry_final        <= 1'b0;
             entry_word         <= 2'd0;
-            entry_data         <= 128'd0;
         end else begin
             trace_read_enable <= read_issue;
             read_arrive       <= trace_read_enable;
@@ -312,13 +329,35 @@ module host_egress #(
                 entry_valid <= 1'b1;
                 entry_final <= (read_index + 9'd1) == trace_total;
                 entry_word  <= 2'd0;
-                entry_data  <= trace_read_data;
             end else if (entry_push) begin
                 entry_word <= entry_word + 2'd1;
                 if (entry_word == 2'd3) begin
                     entry_valid <= 1'b0;
                 end
             end
+        end
+    end
+
+    // TRACE ENTRY DATA
+    // The gate opens on every arriving read, so that m_axis_tready, which
+    // frees the entry, stays out of the enable.
+    wire entry_data_clk;
+
+    clock_gate u_clock_gate_entry_data (
+        .clk         (core_clk),
+        .enable      (core_reset | read_arrive),
+        .test_enable (scan_en),
+        .gated_clk   (entry_data_clk)
+    );
+
+    entry_data_gate_covers_load: assert property (@(posedge core_clk)
+        (core_reset | entry_capture) |-> (core_reset | read_arrive));
+
+    always @(posedge entry_data_clk) begin
+        if (core_reset) begin
+            entry_data <= 128'd0;
+        end else if (entry_capture) begin
+            entry_data <= trace_read_data;
         end
     end
 

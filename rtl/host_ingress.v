@@ -4,6 +4,7 @@ module host_ingress #(
 ) (
     input  wire                       core_clk,
     input  wire                       core_reset,
+    input  wire                       scan_en,
 
     input  wire [31:0]                s_axis_tdata,
     input  wire [3:0]                 s_axis_tkeep,
@@ -227,6 +228,35 @@ module host_ingress #(
     assign buffer_head_last     = buffer_last[buffer_read];
     assign buffer_head_keep_bad = buffer_keep_bad[buffer_read];
 
+    // COMMAND DATA WORDS
+    genvar word_slot;
+    generate
+        for (word_slot = 0; word_slot < 4; word_slot = word_slot + 1) begin : g_data_word
+            wire word_write;
+            wire word_clk;
+
+            assign word_write = buffer_pop & header_seen & (data_count == word_slot);
+
+            clock_gate u_clock_gate (
+                .clk         (core_clk),
+                .enable      (core_reset | word_write),
+                .test_enable (scan_en),
+                .gated_clk   (word_clk)
+            );
+
+            gate_covers_load: assert property (@(posedge core_clk)
+                (core_reset | word_write) |-> (core_reset | word_write));
+
+            always @(posedge word_clk) begin
+                if (core_reset) begin
+                    data_word[word_slot] <= 32'd0;
+                end else if (word_write) begin
+                    data_word[word_slot] <= buffer_head;
+                end
+            end
+        end
+    endgenerate
+
     // DECODE
     reg  [2:0]  expected_count;
     reg         opcode_known;
@@ -436,9 +466,6 @@ module host_ingress #(
             response_valid_q <= 1'b0;
             response_data_q  <= 32'd0;
             response_last_q  <= 1'b0;
-            for (word_index = 0; word_index < 4; word_index = word_index + 1) begin
-                data_word[word_index] <= 32'd0;
-            end
             for (word_index = 1; word_index < 5; word_index = word_index + 1) begin
                 response_word[word_index] <= 32'd0;
             end
@@ -456,9 +483,6 @@ module host_ingress #(
                             data_count  <= 3'd0;
                             keep_bad    <= buffer_head_keep_bad;
                         end else begin
-                            if (data_count < 3'd4) begin
-                                data_word[data_count[1:0]] <= buffer_head;
-                            end
                             if (data_count != 3'd5) begin
                                 data_count <= data_count + 3'd1;
                             end

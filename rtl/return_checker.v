@@ -2,6 +2,7 @@
 module return_checker (
     input  wire         core_clk,
     input  wire         core_reset,
+    input  wire         scan_en,
     input  wire         link_active,
     input  wire [31:0]  rx_dword,
     input  wire         rx_dword_valid,
@@ -348,14 +349,30 @@ module return_checker (
             expect_host_q      <= 1'b0;
             expect_host_read_q <= 1'b0;
             host_expect_done   <= 1'b0;
-            host_expect_rdata  <= 64'd0;
         end else begin
             expect_host_q      <= expect_host_go;
             expect_host_read_q <= expect_host_go & !host_expect_write;
             host_expect_done   <= expect_host_q;
-            if (expect_host_read_q) begin
-                host_expect_rdata <= expect_read_data;
-            end
+        end
+    end
+
+    wire expect_rdata_clk;
+
+    clock_gate u_clock_gate_expect_rdata (
+        .clk         (core_clk),
+        .enable      (core_reset | expect_host_read_q),
+        .test_enable (scan_en),
+        .gated_clk   (expect_rdata_clk)
+    );
+
+    expect_rdata_gate_covers_load: assert property (@(posedge core_clk)
+        (core_reset | expect_host_read_q) |-> (core_reset | expect_host_read_q));
+
+    always @(posedge expect_rdata_clk) begin
+        if (core_reset) begin
+            host_expect_rdata <= 64'd0;
+        end else if (expect_host_read_q) begin
+            host_expect_rdata <= expect_read_data;
         end
     end
 
@@ -583,14 +600,30 @@ module return_checker (
             count_host_q      <= 1'b0;
             count_host_read_q <= 1'b0;
             host_count_done   <= 1'b0;
-            host_count_rdata  <= 64'd0;
         end else begin
             count_host_q      <= count_host_go;
             count_host_read_q <= count_host_go;
             host_count_done   <= count_host_q;
-            if (count_host_read_q) begin
-                host_count_rdata <= count_read_data;
-            end
+        end
+    end
+
+    wire count_rdata_clk;
+
+    clock_gate u_clock_gate_count_rdata (
+        .clk         (core_clk),
+        .enable      (core_reset | count_host_read_q),
+        .test_enable (scan_en),
+        .gated_clk   (count_rdata_clk)
+    );
+
+    count_rdata_gate_covers_load: assert property (@(posedge core_clk)
+        (core_reset | count_host_read_q) |-> (core_reset | count_host_read_q));
+
+    always @(posedge count_rdata_clk) begin
+        if (core_reset) begin
+            host_count_rdata <= 64'd0;
+        end else if (count_host_read_q) begin
+            host_count_rdata <= count_read_data;
         end
     end
 

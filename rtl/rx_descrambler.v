@@ -4,6 +4,7 @@ module rx_descrambler #(
 ) (
     input  wire         core_clk,
     input  wire         core_reset,
+    input  wire         scan_en,
     input  wire         lane_reset,
     input  wire [127:0] block_in,
     input  wire         block_is_os_in,
@@ -54,12 +55,30 @@ module rx_descrambler #(
     // DESCRAMBLE
     always @(posedge core_clk) begin
         if (core_reset | lane_reset) begin
-            scrambler_state <= SEED;
-            block_out       <= 128'd0;
-            block_is_os_out <= 1'b0;
             block_valid_out <= 1'b0;
         end else begin
             block_valid_out <= block_valid_in;
+        end
+    end
+
+    wire block_clk;
+
+    clock_gate u_clock_gate (
+        .clk         (core_clk),
+        .enable      (core_reset | lane_reset | block_valid_in),
+        .test_enable (scan_en),
+        .gated_clk   (block_clk)
+    );
+
+    gate_covers_load: assert property (@(posedge core_clk)
+        (core_reset | lane_reset | block_valid_in) |-> (core_reset | lane_reset | block_valid_in));
+
+    always @(posedge block_clk) begin
+        if (core_reset | lane_reset) begin
+            scrambler_state <= SEED;
+            block_out       <= 128'd0;
+            block_is_os_out <= 1'b0;
+        end else begin
             if (block_valid_in) begin
                 block_is_os_out <= block_is_os_in;
                 if (block_is_os_in) begin

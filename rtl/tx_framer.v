@@ -4,6 +4,7 @@ module tx_framer #(
 ) (
     input  wire                       core_clk,
     input  wire                       core_reset,
+    input  wire                       scan_en,
 
     input  wire                       packet_valid,
     input  wire [$clog2(N_SLOTS)-1:0] packet_slot,
@@ -251,12 +252,6 @@ module tx_framer #(
                     entry_used[entry]      <= 1'b0;
                     entry_ready[entry]     <= 1'b0;
                     entry_requested[entry] <= 1'b0;
-                    entry_header[entry]    <= 32'd0;
-                    entry_length[entry]    <= 7'd0;
-                    entry_pattern[entry]   <= 8'd0;
-                    entry_seq[entry]       <= 16'd0;
-                    entry_first[entry]     <= 32'd0;
-                    entry_mode[entry]      <= 2'd0;
                 end else begin
                     if (leave_here) begin
                         entry_used[entry]      <= 1'b0;
@@ -267,19 +262,61 @@ module tx_framer #(
                         entry_used[entry]      <= 1'b1;
                         entry_ready[entry]     <= (in_length_q[6:1] == 6'd0);
                         entry_requested[entry] <= 1'b0;
-                        entry_header[entry]    <= in_header;
-                        entry_length[entry]    <= in_length_q;
-                        entry_pattern[entry]   <= in_pattern_q;
-                        entry_seq[entry]       <= in_seq_q;
                     end
                     if (prep_issue & (prep_pointer == entry)) begin
                         entry_requested[entry] <= 1'b1;
                     end
                     if (prepare_here) begin
                         entry_ready[entry] <= 1'b1;
-                        entry_first[entry] <= first_dword;
-                        entry_mode[entry]  <= pattern_mode;
                     end
+                end
+            end
+
+            // ENTRY FIELDS
+            wire header_clk;
+            wire first_clk;
+
+            clock_gate u_clock_gate_header (
+                .clk         (core_clk),
+                .enable      (core_reset | write_here),
+                .test_enable (scan_en),
+                .gated_clk   (header_clk)
+            );
+
+            header_gate_covers_load: assert property (@(posedge core_clk)
+                (core_reset | write_here) |-> (core_reset | write_here));
+
+            clock_gate u_clock_gate_first (
+                .clk         (core_clk),
+                .enable      (core_reset | prepare_here),
+                .test_enable (scan_en),
+                .gated_clk   (first_clk)
+            );
+
+            first_gate_covers_load: assert property (@(posedge core_clk)
+                (core_reset | prepare_here) |-> (core_reset | prepare_here));
+
+            always @(posedge header_clk) begin
+                if (core_reset) begin
+                    entry_header[entry]  <= 32'd0;
+                    entry_length[entry]  <= 7'd0;
+                    entry_pattern[entry] <= 8'd0;
+                    entry_seq[entry]     <= 16'd0;
+                end else if (write_here) begin
+                    entry_header[entry]  <= in_header;
+                    entry_length[entry]  <= in_length_q;
+                    entry_pattern[entry] <= in_pattern_q;
+                    entry_seq[entry]     <= in_seq_q;
+                end
+            end
+
+            always @(posedge first_clk) begin
+                if (core_reset) begin
+                    entry_first[entry] <= 32'd0;
+                    entry_mode[entry]  <= 2'd0;
+                end else if (prepare_here) begin
+                    entry_first[entry] <= first_dword;
+                    entry_mode[entry]  <= pattern_mode;
                 end
             end
         end

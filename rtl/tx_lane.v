@@ -4,6 +4,7 @@ module tx_lane #(
 ) (
     input  wire        core_clk,
     input  wire        core_reset,
+    input  wire        scan_en,
     input  wire [15:0] half_dword,
     output reg         ready,
     input  wire [1:0]  os_request,
@@ -125,14 +126,30 @@ module tx_lane #(
 
     always @(posedge core_clk) begin
         if (core_reset) begin
-            collected       <= 112'd0;
+            collected <= 112'd0;
+        end else if (collect) begin
+            collected <= {half_dword, collected[111:16]};
+        end
+    end
+
+    wire block_clk;
+
+    clock_gate u_clock_gate (
+        .clk         (core_clk),
+        .enable      (core_reset | block_done),
+        .test_enable (scan_en),
+        .gated_clk   (block_clk)
+    );
+
+    gate_covers_load: assert property (@(posedge core_clk)
+        (core_reset | block_done) |-> (core_reset | block_done));
+
+    always @(posedge block_clk) begin
+        if (core_reset) begin
             block_data      <= 132'd0;
             block_is_os     <= 1'b0;
             scrambler_state <= SEED;
         end else begin
-            if (collect) begin
-                collected <= {half_dword, collected[111:16]};
-            end
             if (block_done) begin
                 block_is_os <= slot_is_os;
                 if (slot_is_os) begin

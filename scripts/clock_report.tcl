@@ -65,6 +65,9 @@ define_scene $corner -liberty [corner_libraries $corner]
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
+if {[info exists ::env(EXTRA_SDC)]} {
+  read_sdc $::env(EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 # The tree is measured without the on-chip variation derates.
 unset_timing_derate
@@ -135,6 +138,76 @@ foreach pin [clock_pins core_clk] {
 set core_arrivals [arrivals $core_pins 0]
 figure "core_clk skew" [spread $core_arrivals] core_clk_skew
 figure "core_clk insertion" [latest $core_arrivals] core_clk_insertion
+
+# CLOCK GATES
+# The sinks behind each gate are traced through the tree's buffers and
+# inverters in the database, and each must be a timed core_clk register
+# above. A gate that the timer does not pass would otherwise just drop its
+# registers from the skew and insertion figures.
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+set timed_pins [dict create]
+foreach pin $core_pins arrival $core_arrivals {
+  dict set timed_pins [plain_name [get_full_name $pin]] $arrival
+}
+
+proc gate_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+set gate_count 0
+set gated_sinks 0
+set gated_arrivals {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gate_count
+  set sinks [gate_sinks [[$inst findITerm GCLK] getNet]]
+  set timed 0
+  foreach sink $sinks {
+    set name [plain_name $sink]
+    if {[dict exists $timed_pins $name]} {
+      incr timed
+      lappend gated_arrivals [dict get $timed_pins $name]
+    }
+  }
+  incr gated_sinks [llength $sinks]
+  set verdict [expr {[llength $sinks] > 0 && $timed == [llength $sinks] ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  puts [format "clock %-4s gate %-58s %4d sinks %4d timed  %s" $corner [plain_name [$inst getName]] \
+    [llength $sinks] $timed $verdict]
+}
+puts [format "clock %-4s core_clk %d registers, %d of them behind %d gates" $corner [llength $core_pins] $gated_sinks $gate_count]
+if {[llength $gated_arrivals] > 0} {
+  puts [format "clock %-4s core_clk gated registers from %.1f to %.1f ps" $corner \
+    [tcl::mathfunc::min {*}$gated_arrivals] [tcl::mathfunc::max {*}$gated_arrivals]]
+}
 
 # TX LANE CLOCKS
 set tx_arrivals [arrivals [clock_pins tx_lclk] 0]
