@@ -209,7 +209,7 @@ requirement was eased.
    * - G1
      - The core tree was built with ``-clk_nets core_clk``, and the tree builder leaves nets behind gates as they are unless they are named. Each ``ICGx1`` would drive its whole group, 128 clock pins or 57 fF against its 46 fF limit, with about 1.1 ns of slew at the registers.
      - high
-     - The tree stage names the output net of every gate. Named in the same call as ``core_clk``, the gated trees came out unbalanced (236 ps of skew at SS at the tree stage), so they are built first and the core tree then balances each gate by the latency behind it.
+     - The tree stage names the output net of every gate. Named in the same call as ``core_clk``, the gated trees came out unbalanced (236 ps of skew at SS at the tree stage, with 70 gates), so they are built first and the core tree then balances each gate by the latency behind it (55 ps).
      - clock report (own check) with the sinks behind every gate, sign-off ``clocks`` and ``electrical``
      - see the release 1.1 run record
    * - G2
@@ -221,7 +221,7 @@ requirement was eased.
    * - G3
      - Nothing checked that an enable covers every write of its group. A too-narrow enable is seen only if the testbench reads the lost value, and a too-wide one has no functional effect.
      - medium
-     - An assertion beside each gate checks that the group's load condition, with its resets, implies the enable. A too-wide enable still shows only in the duty table and the power. The proposed equivalence run of the gated RTL against the 1.0 RTL, and a duty check against the registers' change rate, were not made.
+     - Where a gate's enable is not the group's load condition itself, an assertion checks that the load condition, with its resets, implies the enable. A too-wide enable still shows only in the duty table and the power. The proposed equivalence run of the gated RTL against the 1.0 RTL, and a duty check against the registers' change rate, were not made.
      - the 12 testbench runs, with the assertions
      - bench passes
    * - G4

@@ -706,13 +706,18 @@ Gating rules
 * The registers keep their names and their own load condition, so the gate
   only stops the clock in cycles in which the group keeps its value. The
   load mux stays, which keeps the cell area and the utilization of 1.0.
-  An assertion beside each gate (``*gate_covers_load``) checks in every
-  testbench run that the enable is high whenever the group loads. An
-  enable that is wider than needed changes no function and shows only in
-  the duty below and in the power.
-* A group gets a gate only if it has at least 16 registers with one write
-  condition. The gate sits in the unit that owns the group and is named
-  ``u_clock_gate`` in the group's generate block, or ``u_clock_gate_NAME``.
+  Where the enable is not the load condition itself, an assertion beside
+  the registers (``*_covers_load``) checks in every testbench run that the
+  enable is high whenever the group loads. An enable that is wider than
+  needed changes no function and shows only in the duty below and in the
+  power.
+* A group gets a gate only if it has at least 16 registers. The entries of
+  one register array share one gate, open whenever any entry loads, since
+  an array written on several clocks cannot be mapped by the sign-off
+  mutant check's prover. At the duties below, a gate for each entry would
+  save about 0.1 mW more.
+* The gate sits in the unit that owns the group and is named
+  ``u_clock_gate`` or ``u_clock_gate_NAME``.
 * The tree builder builds a tree behind every gate, and balances the gated
   branches against the rest of ``core_clk``. The gate itself is placed by
   the placer, which pulls it to its registers.
@@ -722,28 +727,28 @@ Gated groups
 
 ================  =================================================  =====  =========
 unit              group and enable                                   gates  registers
-                                                                            per gate
 ================  =================================================  =====  =========
-rx_deskew_merge   FIFO entry of each lane, written at the write       10     128
-                  pointer
-descriptor_       per-slot descriptor fields (``descriptor``,         16     63
+rx_deskew_merge   FIFO entries of each lane: a block written          2      640
+descriptor_       descriptor fields of all slots (``descriptor``,     1      1008
 engine            ``next_descriptor``, ``length``, ``pattern``,
-                  ``gap_less_one``, ``seq_number``): fetch issue,
-                  landing, start, rebind, or the slot in ``pick_q``
+                  ``gap_less_one``, ``seq_number``): a slot rebind,
+                  start, fetch issue or landing, or a slot in
+                  ``pick_q``
 descriptor_       ``read_data_q``: a memory read returning            1      128
 engine
-credit_scheduler  per-slot configuration (``slot_hop``,               16     27
+credit_scheduler  configuration of all slots (``slot_hop``,           1      432
                   ``slot_priority``, ``slot_weight``,
-                  ``slot_limit``): the slot selected in the apply
-                  state, whether or not the bind is refused
-host_egress       event queue entry (``event_word``,                  8      59
-                  ``event_time``): the entry loaded
+                  ``slot_limit``): the apply state, whether or not
+                  the bind is refused
+host_egress       event queue entries (``event_word``,                1      472
+                  ``event_time``): a valid record
 host_egress       trace entry ``entry_data``: a trace read arriving   1      128
-tx_framer         queue entry header fields (``entry_header``,        4      63
-                  ``entry_length``, ``entry_pattern``,
-                  ``entry_seq``): enqueue at the entry
-tx_framer         queue entry first dword (``entry_first``,           4      34
-                  ``entry_mode``): pattern prepared for the entry
+tx_framer         header fields of the queue entries                  1      252
+                  (``entry_header``, ``entry_length``,
+                  ``entry_pattern``, ``entry_seq``): an enqueue
+tx_framer         first dword and mode of the queue entries           1      136
+                  (``entry_first``, ``entry_mode``): a pattern
+                  read returning
 tx_lane           block register and scrambler (``block_data``,       2      156
                   ``block_is_os``, ``scrambler_state``):
                   ``block_done``
@@ -752,12 +757,13 @@ rx_descrambler    ``block_out``, ``block_is_os_out``,                 2      152
                   reset
 return_checker    host read registers of the expected and count       2      64
                   memories: the host read
-host_ingress      command data words: each word collected             4      32
+host_ingress      command data words: a data dword taken from the     1      128
+                  skid buffer
 ================  =================================================  =====  =========
 
-Synthesis merges the ``block_is_os`` registers of the two TX lanes, so the
-lane 1 gate drives 155 registers. That makes 70 gates over 4,707 registers,
-43% of the 10,960.
+Every enable also holds ``core_reset``. Synthesis merges the
+``block_is_os`` registers of the two TX lanes, so the lane 1 gate drives
+155 registers. That makes 16 gates over 4,707 registers, 43% of the 10,960.
 
 Before the RTL was written we expected duties of 0.01 to 0.25 from the data
 rates of the workload. The duties measured on the workload run of the RTL,
@@ -770,9 +776,9 @@ register count behind each gate in the synthesized netlist.
 
 .. include:: gate_duty.rst
 
-The registers behind the gates are therefore expected to save 5.35 mW, and
-the standard cells to come to about 15.9 mW on the workload (21.27 mW less
-5.35 mW), 1.1 mW inside the goal before the layout is built. The leaf clock
+The registers behind the gates are therefore expected to save 5.25 mW, and
+the standard cells to come to about 16.0 mW on the workload (21.27 mW less
+5.25 mW), 1.0 mW inside the goal before the layout is built. The leaf clock
 nets behind the gates should save more, since the clock network drew about
 0.45 uW per register in 1.0, and the hold buffers and clock buffers that
 the gates add will cost some of it back.

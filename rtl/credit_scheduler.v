@@ -341,6 +341,22 @@ module credit_scheduler #(
     assign bind_new      = new_select_q & {N_SLOTS{config_apply & new_enable_q & new_in_range_q}};
     assign unbind_old    = old_select_q & ~bind_new & {N_SLOTS{config_apply & old_enable_q & old_owned_q}};
 
+    // SLOT CONFIGURATION
+    // One gate serves the configuration of every slot. It opens in each
+    // apply cycle, whether or not the change is refused, which keeps the
+    // refusal logic out of the enable.
+    wire config_enable;
+    wire config_clk;
+
+    assign config_enable = core_reset | (config_state == STATE_APPLY);
+
+    clock_gate u_clock_gate_config (
+        .clk         (core_clk),
+        .enable      (config_enable),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
+
     always @(posedge core_clk) begin
         if (core_reset) begin
             config_state     <= STATE_SWEEP;
@@ -523,21 +539,8 @@ module credit_scheduler #(
                 end
             end
 
-            // SLOT CONFIGURATION
-            // The gate opens for the slot's own apply cycle, whether or not
-            // the change is refused, which keeps the refusal logic out of
-            // the enable.
-            wire config_clk;
-
-            clock_gate u_clock_gate (
-                .clk         (core_clk),
-                .enable      (core_reset | (new_select_q[slot] & (config_state == STATE_APPLY))),
-                .test_enable (scan_en),
-                .gated_clk   (config_clk)
-            );
-
-            gate_covers_load: assert property (@(posedge core_clk)
-                (core_reset | bind_new[slot]) |-> (core_reset | (new_select_q[slot] & (config_state == STATE_APPLY))));
+            config_covers_load: assert property (@(posedge core_clk)
+                (core_reset | bind_new[slot]) |-> config_enable);
 
             always @(posedge config_clk) begin
                 if (core_reset) begin

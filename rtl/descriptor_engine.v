@@ -295,9 +295,6 @@ module descriptor_engine #(
         .gated_clk   (read_data_clk)
     );
 
-    read_data_gate_covers_load: assert property (@(posedge core_clk)
-        (core_reset | host_read_q | fetch_read_q) |-> (core_reset | host_read_q | fetch_read_q));
-
     always @(posedge read_data_clk) begin
         if (core_reset) begin
             read_data_q <= 128'd0;
@@ -330,6 +327,23 @@ module descriptor_engine #(
     assign field_gap          = read_data_q[63:48];
     assign field_gap_less_one = (field_gap == 16'd0) ? 16'd0 : field_gap - 16'd1;
     assign field_count_zero   = (field_count == 16'd0);
+
+    // DESCRIPTOR FIELDS
+    // One gate serves the fields of every slot, which are gated apart from
+    // the slot state whose writes follow the pick. The fetch, landing and
+    // pick registers stand in for the per-slot write conditions, which
+    // they cover.
+    wire field_enable;
+    wire field_clk;
+
+    assign field_enable = core_reset | (|slot_rebind) | fetch_issue | land_valid_q | (|start_apply) | (|pick_q);
+
+    clock_gate u_clock_gate_fields (
+        .clk         (core_clk),
+        .enable      (field_enable),
+        .test_enable (scan_en),
+        .gated_clk   (field_clk)
+    );
 
     // SLOT UPDATE
     // A pick is served even when a stop arrived in the cycle before, since
@@ -426,21 +440,9 @@ module descriptor_engine #(
                 end
             end
 
-            // DESCRIPTOR FIELDS
-            // Gated apart from the state above, whose writes follow the pick.
-            // The pick register stands in for the sequence advance, which it
-            // covers.
-            wire field_clk;
-
-            clock_gate u_clock_gate (
-                .clk         (core_clk),
-                .enable      (core_reset | slot_rebind[slot] | issue | land | start_apply[slot] | pick_q[slot]),
-                .test_enable (scan_en),
-                .gated_clk   (field_clk)
-            );
-
-            gate_covers_load: assert property (@(posedge core_clk)
-                (core_reset | slot_rebind[slot] | issue | land | start_apply[slot] | (pick_q[slot] & seq_advance)) |-> (core_reset | slot_rebind[slot] | issue | land | start_apply[slot] | pick_q[slot]));
+            fields_cover_load: assert property (@(posedge core_clk)
+                (core_reset | slot_rebind[slot] | issue | land | start_apply[slot] | (pick_q[slot] & seq_advance))
+                |-> field_enable);
 
             always @(posedge field_clk) begin
                 if (core_reset | slot_rebind[slot]) begin

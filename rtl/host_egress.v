@@ -210,32 +210,39 @@ module host_egress #(
         end
     end
 
-    genvar entry_index;
-    generate
-        for (entry_index = 0; entry_index < 8; entry_index = entry_index + 1) begin : g_event
-            wire event_clk;
+    // QUEUE ENTRIES
+    // The gate opens whenever a record is valid, which covers every entry
+    // that a record loads.
+    wire event_enable;
+    wire event_clk;
 
-            clock_gate u_clock_gate (
-                .clk         (core_clk),
-                .enable      (core_reset | entry_load[entry_index]),
-                .test_enable (scan_en),
-                .gated_clk   (event_clk)
-            );
+    assign event_enable = core_reset | (|record_valid);
 
-            gate_covers_load: assert property (@(posedge core_clk)
-                (core_reset | entry_load[entry_index]) |-> (core_reset | entry_load[entry_index]));
+    clock_gate u_clock_gate_events (
+        .clk         (core_clk),
+        .enable      (event_enable),
+        .test_enable (scan_en),
+        .gated_clk   (event_clk)
+    );
 
-            always @(posedge event_clk) begin
-                if (core_reset) begin
-                    event_word[entry_index] <= 27'd0;
-                    event_time[entry_index] <= 32'd0;
-                end else if (entry_load[entry_index]) begin
-                    event_word[entry_index] <= record_word[entry_source[entry_index]];
-                    event_time[entry_index] <= record_time[entry_source[entry_index]];
+    events_cover_load: assert property (@(posedge core_clk)
+        (core_reset | (|entry_load)) |-> event_enable);
+
+    always @(posedge event_clk) begin
+        if (core_reset) begin
+            for (entry = 0; entry < 8; entry = entry + 1) begin
+                event_word[entry] <= 27'd0;
+                event_time[entry] <= 32'd0;
+            end
+        end else begin
+            for (entry = 0; entry < 8; entry = entry + 1) begin
+                if (entry_load[entry]) begin
+                    event_word[entry] <= record_word[entry_source[entry]];
+                    event_time[entry] <= record_time[entry_source[entry]];
                 end
             end
         end
-    endgenerate
+    end
 
     always @(posedge core_clk) begin
         if (core_reset) begin

@@ -229,33 +229,28 @@ module host_ingress #(
     assign buffer_head_keep_bad = buffer_keep_bad[buffer_read];
 
     // COMMAND DATA WORDS
-    genvar word_slot;
-    generate
-        for (word_slot = 0; word_slot < 4; word_slot = word_slot + 1) begin : g_data_word
-            wire word_write;
-            wire word_clk;
+    wire    data_enable;
+    wire    data_clk;
+    integer data_index;
 
-            assign word_write = buffer_pop & header_seen & (data_count == word_slot);
+    assign data_enable = core_reset | (buffer_pop & header_seen);
 
-            clock_gate u_clock_gate (
-                .clk         (core_clk),
-                .enable      (core_reset | word_write),
-                .test_enable (scan_en),
-                .gated_clk   (word_clk)
-            );
+    clock_gate u_clock_gate_data (
+        .clk         (core_clk),
+        .enable      (data_enable),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
 
-            gate_covers_load: assert property (@(posedge core_clk)
-                (core_reset | word_write) |-> (core_reset | word_write));
-
-            always @(posedge word_clk) begin
-                if (core_reset) begin
-                    data_word[word_slot] <= 32'd0;
-                end else if (word_write) begin
-                    data_word[word_slot] <= buffer_head;
-                end
+    always @(posedge data_clk) begin
+        if (core_reset) begin
+            for (data_index = 0; data_index < 4; data_index = data_index + 1) begin
+                data_word[data_index] <= 32'd0;
             end
+        end else if (buffer_pop & header_seen & (data_count < 3'd4)) begin
+            data_word[data_count[1:0]] <= buffer_head;
         end
-    endgenerate
+    end
 
     // DECODE
     reg  [2:0]  expected_count;

@@ -365,9 +365,6 @@ module return_checker (
         .gated_clk   (expect_rdata_clk)
     );
 
-    expect_rdata_gate_covers_load: assert property (@(posedge core_clk)
-        (core_reset | expect_host_read_q) |-> (core_reset | expect_host_read_q));
-
     always @(posedge expect_rdata_clk) begin
         if (core_reset) begin
             host_expect_rdata <= 64'd0;
@@ -615,9 +612,6 @@ module return_checker (
         .test_enable (scan_en),
         .gated_clk   (count_rdata_clk)
     );
-
-    count_rdata_gate_covers_load: assert property (@(posedge core_clk)
-        (core_reset | count_host_read_q) |-> (core_reset | count_host_read_q));
 
     always @(posedge count_rdata_clk) begin
         if (core_reset) begin

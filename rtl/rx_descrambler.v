@@ -70,9 +70,6 @@ module rx_descrambler #(
         .gated_clk   (block_clk)
     );
 
-    gate_covers_load: assert property (@(posedge core_clk)
-        (core_reset | lane_reset | block_valid_in) |-> (core_reset | lane_reset | block_valid_in));
-
     always @(posedge block_clk) begin
         if (core_reset | lane_reset) begin
             scrambler_state <= SEED;

@@ -86,30 +86,23 @@ module rx_deskew_merge (
                 end
             end
 
-            // Each entry has its own gate, open in the cycle it is written.
-            genvar entry_index;
-            for (entry_index = 0; entry_index < 5; entry_index = entry_index + 1) begin : g_entry
-                wire entry_write;
-                wire entry_clk;
+            // FIFO ENTRIES
+            wire entries_clk;
 
-                assign entry_write = write & (write_pointer == entry_index);
+            clock_gate u_clock_gate (
+                .clk         (core_clk),
+                .enable      (core_reset | write),
+                .test_enable (scan_en),
+                .gated_clk   (entries_clk)
+            );
 
-                clock_gate u_clock_gate (
-                    .clk         (core_clk),
-                    .enable      (core_reset | entry_write),
-                    .test_enable (scan_en),
-                    .gated_clk   (entry_clk)
-                );
-
-                gate_covers_load: assert property (@(posedge core_clk)
-                    (core_reset | entry_write) |-> (core_reset | entry_write));
-
-                always @(posedge entry_clk) begin
-                    if (core_reset) begin
-                        entries[entry_index] <= 128'd0;
-                    end else if (entry_write) begin
-                        entries[entry_index] <= lane_block[lane];
+            always @(posedge entries_clk) begin
+                if (core_reset) begin
+                    for (entry = 0; entry < 5; entry = entry + 1) begin
+                        entries[entry] <= 128'd0;
                     end
+                end else if (write) begin
+                    entries[write_pointer] <= lane_block[lane];
                 end
             end
 

@@ -235,6 +235,31 @@ module tx_framer #(
                         : (pattern_mode == 2'd2) ? pattern_seed
                         : pattern_seed + 32'd1;
 
+    // ENTRY FIELDS
+    // One gate serves the header fields of every entry and one the first
+    // dword and mode, each open in the cycles in which some entry loads.
+    wire header_enable;
+    wire first_enable;
+    wire header_clk;
+    wire first_clk;
+
+    assign header_enable = core_reset | enqueue;
+    assign first_enable  = core_reset | prep_data_q;
+
+    clock_gate u_clock_gate_header (
+        .clk         (core_clk),
+        .enable      (header_enable),
+        .test_enable (scan_en),
+        .gated_clk   (header_clk)
+    );
+
+    clock_gate u_clock_gate_first (
+        .clk         (core_clk),
+        .enable      (first_enable),
+        .test_enable (scan_en),
+        .gated_clk   (first_clk)
+    );
+
     // QUEUE ENTRIES
     genvar entry;
     generate
@@ -272,29 +297,11 @@ module tx_framer #(
                 end
             end
 
-            // ENTRY FIELDS
-            wire header_clk;
-            wire first_clk;
+            header_covers_load: assert property (@(posedge core_clk)
+                (core_reset | write_here) |-> header_enable);
 
-            clock_gate u_clock_gate_header (
-                .clk         (core_clk),
-                .enable      (core_reset | write_here),
-                .test_enable (scan_en),
-                .gated_clk   (header_clk)
-            );
-
-            header_gate_covers_load: assert property (@(posedge core_clk)
-                (core_reset | write_here) |-> (core_reset | write_here));
-
-            clock_gate u_clock_gate_first (
-                .clk         (core_clk),
-                .enable      (core_reset | prepare_here),
-                .test_enable (scan_en),
-                .gated_clk   (first_clk)
-            );
-
-            first_gate_covers_load: assert property (@(posedge core_clk)
-                (core_reset | prepare_here) |-> (core_reset | prepare_here));
+            first_covers_load: assert property (@(posedge core_clk)
+                (core_reset | prepare_here) |-> first_enable);
 
             always @(posedge header_clk) begin
                 if (core_reset) begin

@@ -141,9 +141,6 @@ module tx_lane #(
         .gated_clk   (block_clk)
     );
 
-    gate_covers_load: assert property (@(posedge core_clk)
-        (core_reset | block_done) |-> (core_reset | block_done));
-
     always @(posedge block_clk) begin
         if (core_reset) begin
             block_data      <= 132'd0;
