@@ -76,9 +76,21 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A leaf buffer that drives clock gates sits earlier in the tree by the
+# latency behind the gates, so only leaves of registers are taken. With the
+# gates' leaves allowed, an SRAM was clocked 28 ps ahead of every register.
 set leaf_drivers {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_*_core_clk [$inst getName]]} {
+  if {![string match clkbuf_leaf_*_core_clk [$inst getName]]} {
+    continue
+  }
+  set drives_gate 0
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[string match ICG* [[[$load getInst] getMaster] getName]]} {
+      set drives_gate 1
+    }
+  }
+  if {!$drives_gate} {
     lappend leaf_drivers $inst
   }
 }
