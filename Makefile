@@ -185,14 +185,15 @@ CELL_MODELS := $(foreach vt,R L SL,$(OWN_DIR)/cells/asap7_$(vt).v)
 GATE_FILES := $(CELL_MODELS) $(wildcard tb/macros/*.v)
 
 .PHONY: own-checks own-faults $(addprefix own-,$(OWN_CHECKS)) scan-faults reset-fault slvt-fault phy-margin-tight floorplan-fault \
-  pin-order-fault model-fault sdc-fault
+  pin-order-fault model-fault sdc-fault clock-gate-fault
 
 own-checks:
 	rm -rf $(OWN_RESULTS)
 	-$(MAKE) -k $(addprefix own-,$(OWN_CHECKS))
 	python3 scripts/own_summary.py $(OWN_RESULTS) $(OWN_CHECKS)
 
-own-faults: scan-faults reset-fault slvt-fault phy-margin-tight floorplan-fault pin-order-fault model-fault sdc-fault
+own-faults: scan-faults reset-fault slvt-fault phy-margin-tight floorplan-fault pin-order-fault model-fault sdc-fault \
+  clock-gate-fault
 
 # $(call record_result,CHECK) right after the command that wrote the check's log
 record_result = status=$$?; echo $$status > $(OWN_RESULTS)/$(1).status; grep -v "^\[INFO\|^\[WARNING\|^Warning" $(OWN_RESULTS)/$(1).log | tail -80; exit $$status
@@ -381,6 +382,17 @@ sdc-fault: $(VIEWS_DIR)/func.sdc
 	grep "^FAIL  setup group core_clk" $(OWN_DIR)/sdc_fault/pin.log
 	grep "^FAIL  setup port m_axis_tdata\[0\]" $(OWN_DIR)/sdc_fault/output.log
 	grep "^FAIL .*invalid command name \"at_mean_arrival\"" $(OWN_DIR)/sdc_fault/call.log
+
+# A clock gate held closed drops its registers from the timer's core_clk
+# registers, and the clock report must fail on that gate rather than measure
+# skew without them.
+clock-gate-fault:
+	mkdir -p $(OWN_DIR)/clock_gate_fault
+	if CORNER=slow EXTRA_SDC=tests/cases/clock_gate_stopped.sdc LAYOUT=$(OWN_LAYOUT) \
+	    $(OPENROAD) -no_splash -exit scripts/clock_report.tcl > $(OWN_DIR)/clock_gate_fault/clocks.log 2>&1; then \
+	  echo "the clock report passed a layout with a clock gate held closed"; exit 1; \
+	fi
+	grep -E "^clock slow gate .* 0 timed +FAIL" $(OWN_DIR)/clock_gate_fault/clocks.log
 
 # A 60 ps RX window leaves 200 ps less margin on each side than 260 ps.
 phy-margin-tight:
