@@ -431,7 +431,23 @@ is given here.
 Back-to-back packets of one HopID (``test=back_to_back``) and host seed
 writes swept around a packet (``test=credit``) agree with this.
 
-The reset value of a framer queue entry's pattern mode is proved equivalent
-by the mutant check. The mode steps the pattern only from payload dword 2
-on, and every packet that long loads it with its pattern before it can
-leave.
+The mutant that changes the reset value of a framer queue entry's pattern
+mode (``entry_mode`` in ``tx_framer``) is also equivalent, since that value
+can reach no output.
+
+* The mode is copied into the send register with the entry's header and
+  steps the pattern only in the pattern phase, which a packet enters from
+  payload dword 2 on.
+* A packet of two or more dwords makes its entry ready only when its
+  pattern is prepared, and the preparation writes the mode in that same
+  cycle. The enqueue clears the ready flag of such a packet, so the mode it
+  leaves with is always one that a preparation wrote after the last reset.
+* A packet of one dword or none is ready at once and may copy a mode left
+  from reset or from an earlier packet, but it has no pattern phase, and
+  the next header replaces the send mode before any pattern dword is sent.
+
+The mutant check proves this within its time in some runs and not in
+others, so the mutant is replaced by another draw in one run and counted
+as a survivor in the next. Run r17 caught 19 of its 20 control mutants, and
+a later clean-clone run of the same commit 18, with this mutant surviving
+beside the context seed mutant above.

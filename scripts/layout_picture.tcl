@@ -28,7 +28,11 @@ foreach layer {M1 M2 M3 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
 lappend options -display_option {"Nets/Signal" false} -display_option {"Misc/Instances/names" false}
 
 set raw_file [file join [file dirname $def_file] layout_raw.ppm]
-save_image -resolution $resolution {*}$options $raw_file
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set die_um [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+save_image -area $die_um -resolution $resolution {*}$options $raw_file
 
 # SHRINK
 # Each output pixel is the mean of four samples spread over its block,
@@ -43,7 +47,7 @@ set height [expr {$raw_height / $oversampling}]
 set row_bytes [expr {3 * $raw_width}]
 set offsets [list 1 [expr {$oversampling - 2}]]
 
-set image_data ""
+set pixels {}
 for {set y 0} {$y < $height} {incr y} {
   set rows {}
   for {set sub 0} {$sub < $oversampling} {incr sub} {
@@ -53,9 +57,8 @@ for {set y 0} {$y < $height} {incr y} {
       lappend rows $values
     }
   }
-  set line [binary format c 0]
+  set line {}
   for {set x 0} {$x < $width} {incr x} {
-    set pixel {}
     for {set channel 0} {$channel < 3} {incr channel} {
       set sum 0
       foreach values $rows {
@@ -63,14 +66,95 @@ for {set y 0} {$y < $height} {incr y} {
           incr sum [lindex $values [expr {3 * ($x * $oversampling + $dx) + $channel}]]
         }
       }
-      lappend pixel [expr {$sum / 64 * 16}]
+      lappend line [expr {$sum / 64 * 16}]
     }
-    append line [binary format c3 $pixel]
   }
-  append image_data $line
+  lappend pixels $line
 }
 close $input
 file delete $raw_file
+
+# PINS
+# Pins are far below a pixel, so each is drawn as a bar in a margin around
+# the die, in the colour of its group.
+set margin 12
+set bar_length 9
+set pin_colors {
+  {s_axis_*}                     {64 208 255}
+  {m_axis_*}                     {64 255 160}
+  {core_clk core_rst_n}          {255 64 64}
+  {tx0_* tx1_* tx_lclk*}         {255 160 32}
+  {rx0_* rx1_* rx_lclk*}         {255 80 255}
+  {phy_* sb_*}                   {255 255 255}
+  {test_mode scan_*}             {255 240 64}
+}
+set canvas_width [expr {$width + 2 * $margin}]
+set canvas_height [expr {$height + 2 * $margin}]
+set background [lrepeat [expr {3 * $canvas_width}] 32]
+set canvas {}
+for {set y 0} {$y < $margin} {incr y} {
+  lappend canvas $background
+}
+foreach line $pixels {
+  lappend canvas [concat [lrepeat [expr {3 * $margin}] 32] $line [lrepeat [expr {3 * $margin}] 32]]
+}
+for {set y 0} {$y < $margin} {incr y} {
+  lappend canvas $background
+}
+
+proc paint {x y color} {
+  upvar canvas canvas
+  set line [lindex $canvas $y]
+  set line [lreplace $line [expr {3 * $x}] [expr {3 * $x + 2}] {*}$color]
+  lset canvas $y $line
+}
+
+set pixel_um [expr {$die_width / $width}]
+set drawn 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set color {}
+  foreach {patterns group_color} $pin_colors {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set color $group_color
+      }
+    }
+  }
+  if {$color eq {}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x_um [expr {double(([$box xMin] + [$box xMax]) / 2 - [$die xMin]) / $dbu}]
+  set y_um [expr {double(([$box yMin] + [$box yMax]) / 2 - [$die yMin]) / $dbu}]
+  set column [expr {$margin + int($x_um / $pixel_um)}]
+  set row [expr {$margin + $height - 1 - int($y_um / $pixel_um)}]
+  set west [expr {$x_um < 1.0}]
+  set east [expr {$x_um > $die_width - 1.0}]
+  set south [expr {$y_um < 1.0}]
+  for {set step 0} {$step < $bar_length} {incr step} {
+    for {set side -1} {$side <= 0} {incr side} {
+      if {$west} {
+        paint [expr {$margin - 1 - $step}] [expr {$row + $side}] $color
+      } elseif {$east} {
+        paint [expr {$margin + $width + $step}] [expr {$row + $side}] $color
+      } elseif {$south} {
+        paint [expr {$column + $side}] [expr {$margin + $height + $step}] $color
+      } else {
+        paint [expr {$column + $side}] [expr {$margin - 1 - $step}] $color
+      }
+    }
+  }
+  incr drawn
+}
+puts "layout picture: $drawn pins drawn"
+
+set image_data ""
+foreach line $canvas {
+  append image_data [binary format c 0] [binary format c* $line]
+}
+set width $canvas_width
+set height $canvas_height
 
 # PNG
 proc png_chunk {type data} {
