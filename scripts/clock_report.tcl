@@ -148,9 +148,13 @@ proc plain_name {name} {
   return [string map {\\ {}} $name]
 }
 
+# A register behind a gate that the timer holds closed keeps its clock but
+# gets no arrival, so only finite arrivals count as timed.
 set timed_pins [dict create]
 foreach pin $core_pins arrival $core_arrivals {
-  dict set timed_pins [plain_name [get_full_name $pin]] $arrival
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+    dict set timed_pins [plain_name [get_full_name $pin]] $arrival
+  }
 }
 
 proc gate_sinks {net} {
