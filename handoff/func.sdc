@@ -7,10 +7,10 @@
 # corners of the signed-off layout. The port delays count from it.
 proc at_reference_pin {clock} {
     set pins {
-        core_clk  {u_host_egress.event_word[3][3]$_SDFFE_PP0P_/CLK}
-        rx_lclk0  {u_rx0_elastic_buffer.entries[0][24]$_SDFFE_PP0P_/CLK}
-        rx_lclk1  {u_rx1_capture.word[24]$_SDFF_PP0_/CLK}
-        tx_lclk   {u_tx0_lane.out_low[3]$_SDFF_PP0_/CLK}
+        core_clk  {u_tx1_lane.scrambler_state[12]$_SDFFE_PP0P_/CLK}
+        rx_lclk0  {u_rx0_elastic_buffer.entries[6][27]$_SDFFE_PP0P_/CLK}
+        rx_lclk1  {u_rx1_capture.word[16]$_SDFF_PP0_/CLK}
+        tx_lclk   {u_tx0_lane.word_high[11]$_SDFF_PP0_/CLK}
     }
     return [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]
 }
