@@ -82,28 +82,28 @@ def main():
     print("\n".join(lines))
     print()
 
-    widths = (22, 9, 9, 9, 9, 9, 9)
-    lines = [rule(widths),
-             row(("unit", "regs", "regs", "gates", "clock", "logic", "logic"), widths),
-             row(("", "before", "after", "after", "tree", "before", "after"), widths),
-             rule(widths)]
+    # Registers are named by unit. The synthesized logic and the tree's
+    # cells carry no unit name, so they are given as totals.
+    widths = (30, 8, 8, 8)
+    lines = [rule(widths), row(("registers of unit, mW", "before", "after", "change"), widths), rule(widths)]
     sums = collections.Counter()
-    for unit in sorted(set(before_units) | set(after_units), key=lambda name: -sum(before_units[name].values())):
-        old, new = before_units[unit], after_units[unit]
-        tree = f"{old['clock tree']:.2f} / {new['clock tree']:.2f}" if unit == "(clock tree)" else ""
-        cells = (unit, f"{old['registers']:.3f}", f"{new['registers']:.3f}", f"{new['clock gates']:.3f}", tree,
-                 f"{old['logic']:.3f}", f"{new['logic']:.3f}")
-        lines.append(row(cells, widths))
-        for name in CLASSES:
-            sums["before " + name] += old[name]
-            sums["after " + name] += new[name]
+    units = [name for name in set(before_units) | set(after_units) if name != "(clock tree)"]
+    for unit in sorted(units, key=lambda name: -before_units[name]["registers"]):
+        old, new = before_units[unit]["registers"], after_units[unit]["registers"]
+        if old == 0 and new == 0:
+            continue
+        lines.append(row((unit, f"{old:.3f}", f"{new:.3f}", f"{new - old:+.3f}"), widths))
+    for name in CLASSES:
+        sums["before " + name] = sum(unit[name] for unit in before_units.values())
+        sums["after " + name] = sum(unit[name] for unit in after_units.values())
     lines.append(rule(widths))
-    lines.append(row(("total", f"{sums['before registers']:.3f}", f"{sums['after registers']:.3f}",
-                      f"{sums['after clock gates']:.3f}",
-                      f"{sums['before clock tree']:.2f} / {sums['after clock tree']:.2f}",
-                      f"{sums['before logic']:.3f}", f"{sums['after logic']:.3f}"), widths))
+    for name in CLASSES:
+        old, new = sums["before " + name], sums["after " + name]
+        lines.append(row((f"all {name}", f"{old:.3f}", f"{new:.3f}", f"{new - old:+.3f}"), widths))
     lines.append(rule(widths))
     print("\n".join(lines))
+    print()
+    print("clock tree: the tree builder's cells (named clk*); logic: every other standard cell")
 
 
 if __name__ == "__main__":
