@@ -38,6 +38,64 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   dict set reference_pins $clock $pin
 }
 
+# CORE CLOCK REFERENCE
+# Sign-off times each corner alone, and there at_mean_arrival takes the
+# register whose arrival, midway between early and late, is nearest that
+# corner's mean. One file for both corners must name one pin, and the port
+# checks read its late arrival for one side and its early one for the other.
+# Behind a clock gate the spread between the two is wider, and the register
+# nearest the mean at both corners at once came out 1.24 ps off each
+# corner's own register on both sides. The register whose early and late
+# arrivals are nearest those of each corner's own register is used instead.
+proc corner_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+      lassign $key clock corner edge
+      if {$clock eq "core_clk" && $edge eq "rise"} {
+        dict set found $corner $side $time
+      }
+    }
+  }
+  return $found
+}
+
+lassign [::clock_arrival::measure core_clk] clock_name register_latencies corner_means
+set register_arrivals [dict create]
+dict for {pin corners} $register_latencies {
+  set arrivals [corner_arrivals $pin]
+  if {[dict size $arrivals] == [dict size $corner_means]} {
+    dict set register_arrivals $pin $arrivals
+  }
+}
+set corner_targets [dict create]
+dict for {corner mean} $corner_means {
+  set best {}
+  dict for {pin arrivals} $register_arrivals {
+    set middle [expr {([dict get $arrivals $corner min] + [dict get $arrivals $corner max]) / 2}]
+    if {$best eq {} || abs($middle - $mean) < [lindex $best 0]} {
+      set best [list [expr {abs($middle - $mean)}] [dict get $arrivals $corner]]
+    }
+  }
+  dict set corner_targets $corner [lindex $best 1]
+}
+set best {}
+dict for {pin arrivals} $register_arrivals {
+  set off 0.0
+  dict for {corner target} $corner_targets {
+    foreach side {min max} {
+      set off [expr {max($off, abs([dict get $arrivals $corner $side] - [dict get $target $side]))}]
+    }
+  }
+  if {$best eq {} || $off < [lindex $best 0]} {
+    set best [list $off [get_full_name $pin]]
+  }
+}
+dict set reference_pins core_clk [lindex $best 1]
+puts [format "core_clk reference %s, early and late within %.2f ps of each corner's own register" \
+  [lindex $best 1] [expr {[lindex $best 0] * 1e12}]]
+
 # The names are written as they are, brackets included, so each must find
 # its own pin again.
 dict for {clock pin} $reference_pins {
@@ -97,8 +155,9 @@ puts $channel "# signed-off layout ([file tail $layout_file], [file tail $spef_f
 puts $channel "# Changes go into the constraints, and the file is generated again."
 puts $channel ""
 puts $channel "# PORT CLOCK REFERENCES"
-puts $channel "# Register clock pin nearest the mean clock arrival at the slow and fast"
-puts $channel "# corners of the signed-off layout. The port delays count from it."
+puts $channel "# Register clock pin whose early and late arrivals at the slow and fast"
+puts $channel "# corners of the signed-off layout are nearest those of the register that"
+puts $channel "# sign-off takes at each corner. The port delays count from it."
 puts $channel "proc at_reference_pin {clock} {"
 puts $channel "    set pins {"
 puts -nonewline $channel $reference_table

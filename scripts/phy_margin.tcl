@@ -83,6 +83,13 @@ foreach lane {0 1} {
   set_output_delay -clock tx_lclk$lane -clock_fall -min -$tx_window -add_delay $tx_data
 }
 
+# The margins are taken without the credit for the clock path that launch
+# and capture share inside the block (CRPR). The hand-off model cannot carry
+# that credit, and the model check compares it with these figures. On the
+# register-launched TX bits and the host ports the credit is up to 8 ps, so
+# the margins here are that much below sign-off's.
+set sta_crpr_enabled 0
+
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
   set clocks propagated
@@ -93,7 +100,7 @@ if {$clock_tree_built} {
 puts "layout      $layout_file"
 puts "corner      $corner"
 puts "parasitics  $parasitics"
-puts "clocks      $clocks"
+puts "clocks      $clocks, no CRPR credit"
 puts "windows     RX +-$rx_window ps, TX +-$tx_window ps, lane skew $lane_skew_limit ps"
 
 proc ps {seconds} {
