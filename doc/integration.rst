@@ -11,7 +11,7 @@ Outline and pins
 
 The block is a rectangle with its short edges east and west. Pins sit on the
 west, east and south edges, and the north edge has none. The figures below
-are those of the final layout (run r16).
+are those of the final layout (run r19).
 
 =====================  ======================================================
 item                   final layout
@@ -74,16 +74,31 @@ strap under its pads (``scripts/power_sources.py`` writes them from the
 floorplan).
 
 The SRAMs are counted at 2.5 mW per 256 x 128, 1.5 mW per 256 x 64 and
-1.0 mW for the 256 x 32. With the workload run's activity the block takes
-58.7 mW at SS in the final run (r16), of which 37.4 mW is the SRAMs.
+1.0 mW for the 256 x 32, on top of what the kit's SRAM models give. With
+the workload run's activity at SS the block takes:
+
+====================================  =======  =======
+group, mW                             1.0      1.1
+====================================  =======  =======
+SRAMs                                 37.45    37.44
+registers                             13.33    8.18
+clock network                         5.08     3.61
+logic                                 2.87     2.87
+total                                 58.72    52.11
+standard cells (total less SRAMs)     21.27    14.66
+====================================  =======  =======
+
+Release 1.1 takes 6.6 mW off the standard cells with 16 clock gates over
+4,707 registers (specification, Power plan). The figures are those of the
+signed-off layouts, runs r17 and r19. Glitch power is not counted.
 
 The static drop limit is 3% of each rail (18.9 mV at 0.63 V, SS). The drops
 of the chip grid and of the block add, so the limit is shared between them:
 
 =================================  =====  =========  ===========================
-share of each rail                 limit  at 0.63 V  final run (r16)
+share of each rail                 limit  at 0.63 V  final run (r19)
 =================================  =====  =========  ===========================
-block, from its M9 straps          1.5%   9.45 mV    1.40% (8.8 mV), worst rail
+block, from its M9 straps          1.5%   9.45 mV    1.37% (8.6 mV), worst rail
 chip grid, from the bumps to them  1.5%   9.45 mV
 =================================  =====  =========  ===========================
 
@@ -118,6 +133,12 @@ clock             direction    supplied by and relation
 * In scan shift the chip drives ``core_clk``, ``rx_lclk0`` and ``rx_lclk1`` at
   100 MHz. The TX lane registers then shift on ``core_clk`` through the
   bypass muxes.
+* Inside the block, ``core_clk`` reaches 4,707 of its 10,151 registers
+  through 16 clock gates (``ICGx1``), each with ``scan_en`` as its test
+  enable. The gated registers are clocked within the ``core_clk`` tree's
+  skew, so the gates are not seen at the pins. The hand-off model carries
+  their paths inside its arcs, and the gates' enable checks are the
+  block's own.
 * ``phy_pll_locked``, ``phy_rx_detect`` and ``sb_rx`` are synchronized inside
   the block and may change at any time. ``phy_tx_enable``, ``phy_rx_enable``
   and ``sb_tx`` are register outputs on ``core_clk``.
@@ -220,9 +241,10 @@ delays counted from the reference register's arrival in the per-bit
 report), and compares the
 setup and hold slack of every RX and TX bit on both clock edges, and of
 every host port, with the per-bit report and the flat timing of the layout
-at the same corner. A difference of more than 2 ps fails. On the r16 layout
-404 items were compared at each corner, with a largest difference of
-1.10 ps at SS and 0.77 ps at FF. A model with one TX arc removed, or with an
+at the same corner. Both sides take no credit for the clock path that
+launch and capture share inside the block (CRPR), which the model cannot
+carry. A difference of more than 2 ps fails. On the r19 layout 404 items
+were compared at each corner, and three failed (Known limitations). A model with one TX arc removed, or with an
 RX setup arc 5 ps late, fails the check on that bit (``make model-fault``).
 
 Constraints
@@ -235,17 +257,19 @@ from the project's constraints and the signed-off layout. The files that
 the constraints source are written in place, and every comment stays, so
 each exception keeps its written reason. The port budgets of the project's
 constraints count from the register whose clock arrival is nearest the mean
-of its clock, chosen on the layout by a procedure of the sign-off command.
-The hand-off files hold the registers chosen with both corners loaded, as
-reference pins:
+of its clock, chosen on the layout by a procedure of the sign-off command
+at each corner. The hand-off files hold one register a clock for both
+corners: for ``core_clk`` the register whose early and late arrivals are
+nearest those of each corner's own choice, and for the lane clocks the
+procedure's choice with both corners loaded:
 
 =============  ==========================================================
 clock          reference register (clock pin) in ``func``
 =============  ==========================================================
-``core_clk``   ``u_host_egress.event_word[3][3]$_SDFFE_PP0P_/CLK``
-``tx_lclk``    ``u_tx0_lane.out_low[3]$_SDFF_PP0_/CLK``
-``rx_lclk0``   ``u_rx0_elastic_buffer.entries[0][24]$_SDFFE_PP0P_/CLK``
-``rx_lclk1``   ``u_rx1_capture.word[24]$_SDFF_PP0_/CLK``
+``core_clk``   ``u_credit_scheduler.slot_limit[3][6]$_SDFFE_PP0P_/CLK``
+``tx_lclk``    ``u_tx0_lane.word_high[11]$_SDFF_PP0_/CLK``
+``rx_lclk0``   ``u_rx0_elastic_buffer.entries[6][27]$_SDFFE_PP0P_/CLK``
+``rx_lclk1``   ``u_rx1_capture.word[16]$_SDFF_PP0_/CLK``
 =============  ==========================================================
 
 ``scripts/handoff_sdc_check.tcl`` reads each file on the signed-off layout
@@ -255,8 +279,9 @@ worst setup and hold slack of every path group, clock and port, the
 unconstrained endpoints and every clock's waveform. Slacks must agree within
 0.1 ps, and within 1 ps on paths that start or end at a port, because at one
 corner the sign-off procedure takes the register nearest that corner's mean
-instead. The largest difference on the r16 layout was 0.94 ps, on host port
-paths at SS. A copy with the ``core_clk`` reference moved to a register
+instead. On the gated tree the register nearest the mean at both corners
+at once was 1.24 ps off on host port paths at SS, because a register behind
+a clock gate has a wider spread between its early and late arrivals. A copy with the ``core_clk`` reference moved to a register
 180 ps early, one without a ``set_output_delay``, and one that still calls
 the procedure each fail the check (``make sdc-fault``).
 
@@ -265,7 +290,7 @@ Scan
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a
 clock domain. The lengths were traced with ``scripts/scan_chains.py`` in the
-netlist of the r16 layout.
+netlist of the r19 layout.
 
 =====  ================  =====  ====================  ========
 chain  shift clock       flops  contents              output
@@ -291,8 +316,10 @@ come in pairs, so a chain of odd length returns the pattern inverted.
 reset synchronizers are not on any chain.
 
 In test mode (``test_mode`` = 1) the TX dividers and the reset synchronizers
-are bypassed, so the tester controls the resets through the reset pins, and
-every clock gate is transparent. ``scan_en`` = 1 selects shift. The tester
+are bypassed, so the tester controls the resets through the reset pins.
+``scan_en`` = 1 selects shift and opens every clock gate. In capture
+(``scan_en`` = 0) the gated registers load only when their functional
+enables are high. The tester
 must hold ``core_rst_n``, ``rx0_rst_n`` and ``rx1_rst_n`` high while it
 shifts, because test mode passes them straight to the registers. The
 shift-mode constraints set them constant.
@@ -309,9 +336,25 @@ Known limitations
   (0.90 and 1.10) at both corners, and the kit has no layout for them, so
   their cells are empty in the merged GDS.
 * Sign-off checks DRC on 63 of 315 windows of the layout, and lists the
-  markers of the kit's stock rules that it does not judge (38,317 in run
-  r16). LVS compares connectivity without device extraction, which the kit
-  does not support.
+  markers of the kit's stock rules that it does not judge. LVS compares
+  connectivity without device extraction, which the kit does not support.
+* In ``shift``, ``scan_en`` holds the test enable of every clock gate at 1,
+  and OpenSTA then passes no clock edge through an ``ICGx1``. A chip-level
+  run in OpenSTA with ``shift.sdc`` leaves the 4,707 gated registers
+  untimed (4,905 unconstrained endpoints in the constraints check, with the
+  project's constraints and the hand-off file alike). Sign-off times them
+  in shift, and its shift-mode slack passes.
+* The model check fails on three host port items, all on the
+  ``m_axis_tready`` input and the egress output registers, whose clocks come
+  a delay buffer later than the rest: the model's hold arc of
+  ``m_axis_tready`` is 8.1 ps more pessimistic than the flat timing at SS
+  and 3.2 ps at FF, and the clock-to-output of ``m_axis_tdata[23]`` 2.0 ps
+  more optimistic at SS, against 2 ps allowed. The layout tool that writes
+  the model and the timing tool of the flat figures disagree there: for
+  the ``m_axis_tready`` hold the first ends its worst path at
+  ``m_axis_tdata[7]`` and the second at ``m_axis_tdata[17]``, with about
+  20 ps between their delays from the pin. The cause was not found, and
+  the items stand in the pending list.
 * The TX arcs of the model were measured at the slew that the block's
   constraints give ``core_clk`` (a ``BUFx4`` driver) and do not vary with
   it. A chip clock with a much slower edge at the block's pin moves the TX

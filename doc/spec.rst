@@ -546,7 +546,7 @@ item                                     figure
 core                                     200.448 x 140.400 um
 die                                      202.608 x 144.720 um, 1 : 1.4000
 die area                                 29,321 um2
-utilization, routed                      54.2% (run r16)
+utilization, routed                      54.2% (run r16), 54.9% with the clock gates (run r19)
 =======================================  ======================================
 
 The outline was frozen with the RTL, and the floorplan stage stops if the

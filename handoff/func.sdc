@@ -3,11 +3,12 @@
 # Changes go into the constraints, and the file is generated again.
 
 # PORT CLOCK REFERENCES
-# Register clock pin nearest the mean clock arrival at the slow and fast
-# corners of the signed-off layout. The port delays count from it.
+# Register clock pin whose early and late arrivals at the slow and fast
+# corners of the signed-off layout are nearest those of the register that
+# sign-off takes at each corner. The port delays count from it.
 proc at_reference_pin {clock} {
     set pins {
-        core_clk  {u_tx1_lane.scrambler_state[12]$_SDFFE_PP0P_/CLK}
+        core_clk  {u_credit_scheduler.slot_limit[3][6]$_SDFFE_PP0P_/CLK}
         rx_lclk0  {u_rx0_elastic_buffer.entries[6][27]$_SDFFE_PP0P_/CLK}
         rx_lclk1  {u_rx1_capture.word[16]$_SDFF_PP0_/CLK}
         tx_lclk   {u_tx0_lane.word_high[11]$_SDFF_PP0_/CLK}
