@@ -211,13 +211,13 @@ requirement was eased.
      - high
      - The tree stage names the output net of every gate. Named in the same call as ``core_clk``, the gated trees came out unbalanced (236 ps of skew at SS at the tree stage, with 70 gates), so they are built first and the core tree then balances each gate by the latency behind it (55 ps).
      - clock report (own check) with the sinks behind every gate, sign-off ``clocks`` and ``electrical``
-     - see the release 1.1 run record
+     - passes in r19: 16 gates, every sink timed, ``core_clk`` skew 46.2 ps
    * - G2
      - With the test enable tied to ``test_mode``, every gate passes every capture edge, so no scan pattern can see a gate enable stuck at 0, which stops its group in the field.
      - medium
      - Every gate takes ``scan_en`` as its test enable. It passes the clock in shift, and in capture the registers load on the functional enable.
      - scan shift simulation through every chain (own check). The design has no ATPG run, so the testability of the enables is not measured.
-     - see the release 1.1 run record
+     - scan shift passes in r19
    * - G3
      - Nothing checked that an enable covers every write of its group. A too-narrow enable is seen only if the testbench reads the lost value, and a too-wide one has no functional effect.
      - medium
@@ -235,4 +235,4 @@ requirement was eased.
      - low
      - The flow holds ``test_mode`` low, and ``scan_en``, the gates' test enable, stays free. The Clocks section and the comment in the flow constraints say so.
      - sign-off ``shift`` mode at both corners
-     - see the release 1.1 run record
+     - passes in r19

@@ -198,7 +198,7 @@ cell area without taps, fill or decap.
      - 8,466 (die 202.6 x 144.7 um)
      - :doc:`r12_closure`
    * - r17
-     - 65e15f2 (clean clone, release 1.0, tag v1.0)
+     - 65e15f2 (clean clone, release 1.0)
      - GDS and hand-off views; full sign-off and release run (SIGNOFF PASS), all 14 own checks, recorded
      - 47,347 synthesized; 56,450 placed
      - +13.4 func SS
@@ -208,6 +208,28 @@ cell area without taps, fill or decap.
      - 0 (on 63 of 315 windows)
      - 8,466 (die 202.6 x 144.7 um)
      - :doc:`r17_release`
+   * - r18
+     - e36befc (clock gates, trial folder)
+     - GDS; sign-off slack, clocks, electrical, power, IR (partial run); clock report
+     - 47,499 synthesized
+     - +1.0 func SS
+     - 0
+     - +17.1 (FF)
+     - 0
+     - not run
+     - not recorded
+     - :doc:`r18_clock_gating`
+   * - r19
+     - 1b1f72d (clean clone, release 1.1)
+     - GDS and hand-off views; full sign-off and release run, own checks, recorded
+     - 47,492 synthesized; 58,380 placed
+     - +1.0 func SS
+     - 0
+     - +17.1 (FF)
+     - 0
+     - 0 (on 63 of 315 windows)
+     - 8,673 (die 202.6 x 144.7 um)
+     - :doc:`r19_release`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

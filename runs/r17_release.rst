@@ -129,7 +129,7 @@ minutes:
 
     SIGNOFF PASS buteo_tgx: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Commit 65e15f2 is tagged ``v1.0``.
+Commit 65e15f2 is release 1.0. The repository keeps no release tags; the README lists each release with its commit.
 
 Not checked
 -----------

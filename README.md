@@ -8,19 +8,27 @@ flat in ASAP7 at a 1.25 GHz core clock with seven single-port SRAMs, with
 source-synchronous DDR lanes on the east edge and the host streams on the
 west edge.
 
-![Routed layout, run r16](doc/layout.png)
+![Routed layout, run r19](doc/layout.png)
 
-The picture is the routed layout of run r16 (SRAMs in green, M7 straps in
-red), which run r17 rebuilt unchanged. **Release 1.0 is commit 65e15f2,
-tagged `v1.0`.** In a clean clone of it, `make signoff
-SIGNOFF_FLAGS=--record` (run r17) rebuilt every stage and the hand-off views
-from the committed files and ended in `SIGNOFF PASS`, with 29 checks passed
-in both modes (`func`, `shift`) at the SS, TT and FF corners, nothing
-pending, the committed hand-off views proved equal to the rebuilt ones, and
-all fourteen of the project's own checks passed, among them the model check
-at both corners and the pin order check. `signoff run
-signoff/buteo_tgx.toml --release` then passed on the same build. What
-sign-off states it did not judge is listed under the table.
+The picture is the routed layout of release 1.1 (run r19): SRAMs in green,
+M7 straps in red, and every pin as a bar outside the die edge, coloured by
+group (host ingress blue, host egress green, `core_clk` and `core_rst_n`
+red, TX lanes orange, PHY status and sideband white, RX lanes magenta, test
+pins yellow).
+
+**Release 1.1 is commit 1b1f72d.** It adds 16 clock gates over 4,707
+registers to release 1.0 and takes the standard cells from 21.27 mW to
+14.66 mW on the workload, with the function, outline and pins of 1.0. In a
+clean clone of it, `make signoff SIGNOFF_FLAGS=--record` (run r19) rebuilt
+every stage and the hand-off views from the committed files and ended in
+`SIGNOFF PASS`, with every check passed in both modes at the SS, TT and FF
+corners and the committed views proved equal to the rebuilt ones. Twelve of
+the project's fourteen own checks passed. The model check failed on three
+host port items at the `m_axis_tready` input and the egress registers (by
+at most 8.1 ps against 2 ps allowed), which stand in `signoff/pending`.
+`signoff run signoff/buteo_tgx.toml --release` was then run on the same
+build; its verdict is in the sign-off row below.
+What sign-off states it did not judge is listed under the table.
 
 The block is handed to chip integration as the views in `handoff/` (LEF,
 Liberty at SS and FF with the PHY windows, one SDC a mode, the pin table),
@@ -28,100 +36,141 @@ with GDS, netlists and SPEF written by `make handoff`. How each is built and
 checked, and what integration must know, is in the integration notes
 (`doc/integration.rst`).
 
+## Releases
+
+| release | commit | date | what changed | signed off by |
+|---|---|---|---|---|
+| 1.0 | 65e15f2 | 2026-12-23 | first release: function, timing, PHY windows, hand-off views | run r17 |
+| 1.1 | 1b1f72d | 2026-12-23 | 16 clock gates over 4,707 registers; standard cells 21.27 to 14.66 mW; gated clock trees; views rebuilt, LEF and pins unchanged | run r19 |
+
+The repository holds no release tags. Release 1.0 is rebuilt from its
+commit in a clean clone: `git clone` this repository, `git checkout
+65e15f2`, and `make signoff` (run r17 took 64 minutes with `-j2`). The
+layout, netlists and views of each release are rebuilt byte for byte from
+its commit at the layout tool's fixed thread count.
+
 ## Targets and results
 
-Every row is from run r17 (commit 65e15f2, release 1.0), which rebuilt the layout of run r16 (commit cada82c) byte for byte. Slack is
-at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics, 5% OCV and
-the specification's uncertainty.
+Every row is from run r19 (commit 1b1f72d, release 1.1), which
+rebuilt the layout of run r18 byte for byte, and gives release 1.0's figure
+(run r17, commit 65e15f2) beside it where it changed. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with extracted parasitics, 5% OCV and the
+specification's uncertainty.
 
-| target | specification | measured (run, commit) |
-|---|---|---|
-| core clock | 800 ps at SS in both modes | worst setup +13.4 ps, worst hold +16.5 ps; all 39 slack items pass (r17, 65e15f2) |
-| scheduler pick and credit update | one cycle | worst scheduler register path +51.5 ps at SS (r17, 65e15f2) |
-| TX throughput | at least 96.9% | 96.970% (bench `test=workload`, r17, 65e15f2) |
-| RX throughput | at least 96.9% | 96.961%, 96.931% with the partner 300 ppm slow and 3 blocks of lane skew (r17, 65e15f2) |
-| grant to eligibility | at most 6 cycles | 3 cycles (r17, 65e15f2) |
-| lane skew beyond the deskew range | the host is told | link retrains with link events of cause 4 and `STATUS` bit 7 (bench, r17, 65e15f2) |
-| placed cells | about 48,000 | 47,347 synthesized and 56,450 placed by sign-off's count, at 16 slots, the smallest allowed; see below (r17, 65e15f2) |
-| utilization | 54% of the core, routed | 54.2% (cells with taps, and SRAMs, over the core; r17, 65e15f2) |
-| outline | 1 : 1.4, short edges east and west | die 202.608 x 144.720 um, 1 : 1.4000, 29,321 um2 (goal at most 29,900); core 200.448 x 140.400 um, frozen (r17, 65e15f2) |
-| SLVT share | at most 25% of cells | 5.7% (r17, 65e15f2) |
-| clock skew and insertion, SS | 80 ps; 350 ps, 420 ps for `tx_lclk` | `core_clk` 34.0 / 164.2 ps, `tx_lclk` 4.5 / 244.5 ps, `rx_lclk0` 3.7 / 63.5 ps, `rx_lclk1` 5.0 / 67.6 ps; forwarded clock 77.2 ps behind `tx_lclk` (at most 80) (clock report, r17, 65e15f2) |
-| RX capture skew | 30 ps | 3.0 ps (lane 0), 5.0 ps (lane 1) (r17, 65e15f2) |
-| TX lane-to-lane skew at the pins | 200 ps | 7.0 ps (worst data bit), forwarded clocks equal (r17, 65e15f2) |
-| PHY windows per bit | 260 ps RX, 250 ps TX, both corners | every bit passes; least margin at SS: RX setup 79.1 ps, TX setup 18.1 ps, TX hold 29.9 ps (r17, 65e15f2) |
-| static IR drop at SS | 3% per rail, of which the block takes 1.5% | 1.40% (8.8 mV, worst rail) at 58.7 mW, bumps 40 um apart (r17, 65e15f2) |
-| coverage | 90% of lines and branches | 98.4% lines, 97.6% branches (r17, 65e15f2) |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 (100%), 19 of 20 (95%) (r17, 65e15f2) |
-| hand-off model against the layout | every RX and TX bit on both clock edges and every host port within 2 ps of the flat timing, at SS and FF | 404 items at each corner; largest difference 1.10 ps at SS and 0.77 ps at FF (r17, 65e15f2) |
-| hand-off constraints | read without the sign-off procedures and time as signed off | `func` and `shift` pass at SS and FF; largest difference 0.94 ps, on host port paths (r17, 65e15f2) |
-| SerDes pin order | the order of the integration notes, taken from the layout | order check passes; 79 east pins 1.296 um apart within a group (r17, 65e15f2) |
-| hand-off views | equal to the views rebuilt from the signed-off layout | 7 of 7 equal (sign-off's `rebuilt`, r17, 65e15f2) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r17, 65e15f2); release run SIGNOFF PASS on the same build (r17, 65e15f2) |
+| target | specification | 1.1 measured (run, commit) | 1.0 (r17) |
+|---|---|---|---|
+| standard-cell power on the workload, SS | at most 17.0 mW (1.1 goal `cell_power_mw`) | 14.66 mW (r19, 1b1f72d) | 21.27 mW |
+| total power on the workload, SS | recorded (`power_mw`) | 52.11 mW, of which 37.44 mW SRAMs (r19, 1b1f72d) | 58.72 mW |
+| registers, clock network, logic | by sign-off group | 8.18, 3.61, 2.87 mW (r19, 1b1f72d) | 13.33, 5.08, 2.87 mW |
+| core clock | 800 ps at SS in both modes | worst setup +1.0 ps (`scan_in[6]` in `func`), worst hold +17.1 ps (FF); all 39 slack items pass (r19, 1b1f72d) | +13.4, +16.5 ps |
+| clock gate enables | timed at both corners | in sign-off's slack items, every one passes (r19, 1b1f72d) | no gates |
+| TX throughput | at least 96.9% | 96.970% (bench `test=workload`, r19, 1b1f72d) | same |
+| RX throughput | at least 96.9% | 96.961%, 96.931% with the partner 300 ppm slow and 3 blocks of lane skew (r19, 1b1f72d) | same |
+| grant to eligibility | at most 6 cycles | 3 cycles (r19, 1b1f72d) | same |
+| lane skew beyond the deskew range | the host is told | link retrains with link events of cause 4 and `STATUS` bit 7 (bench, r19, 1b1f72d) | same |
+| placed cells | about 48,000 | 47,492 synthesized and 58,380 placed by sign-off's count, at 16 slots, the smallest allowed; see below (r19, 1b1f72d) | 47,347 and 56,450 |
+| utilization | 54% of the core, routed, within one point | 54.9% (cells with taps, and SRAMs, over the core; r19, 1b1f72d) | 54.2% |
+| outline and pins | 1 : 1.4, short edges east and west; pins of 1.0 | die 202.608 x 144.720 um, 1 : 1.4000, 29,321 um2; core 200.448 x 140.400 um; LEF and every pin row of the pin table equal to 1.0's (r19, 1b1f72d) | same |
+| SLVT share | at most 25% of cells | 5.7% (r19, 1b1f72d) | 5.7% |
+| clock skew and insertion, SS | 80 ps; 350 ps, 420 ps for `tx_lclk` | `core_clk` 46.2 / 194.5 ps with 4,707 registers behind 16 gates at 157.6 to 182.2 ps, `tx_lclk` 3.1 / 246.2 ps, `rx_lclk0` 4.0 / 63.7 ps, `rx_lclk1` 3.0 / 63.3 ps; forwarded clock 77.2 ps behind `tx_lclk` (at most 80) (clock report, r19, 1b1f72d) | `core_clk` 34.0 / 164.2 ps |
+| RX capture skew | 30 ps | 2.0 ps (lane 0), 3.0 ps (lane 1) (r19, 1b1f72d) | 3.0, 5.0 ps |
+| TX lane-to-lane skew at the pins | 200 ps | 6.1 ps (worst data bit), forwarded clocks equal (clock report, r19, 1b1f72d) | 7.0 ps |
+| PHY windows per bit | 260 ps RX, 250 ps TX, both corners | every bit passes; least margin at SS without CRPR credit: RX setup 78.9 ps, TX setup 7.1 ps, TX hold 38.3 ps (r19, 1b1f72d) | 79.1, 18.1, 29.9 ps |
+| static IR drop at SS | 3% per rail, of which the block takes 1.5% | 1.37% (8.6 mV, worst rail) at 52.1 mW, bumps 40 um apart (r19, 1b1f72d) | 1.40% |
+| coverage | 90% of lines and branches | 98.5% lines, 97.0% branches (r19, 1b1f72d) | 98.4%, 97.6% |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 (100%), 19 of 20 (95%) (r19, 1b1f72d) | same |
+| hand-off model against the layout | every RX and TX bit on both clock edges and every host port within 2 ps of the flat timing, at SS and FF | 404 items at each corner; 401 pass at SS and 403 at FF; the `m_axis_tready` hold arc is 8.1 ps (SS) and 3.2 ps (FF) more pessimistic than the flat timing, `m_axis_tdata[23]` 2.03 ps optimistic at SS; pending (r19, 1b1f72d) | 404 of 404 |
+| hand-off constraints | read without the sign-off procedures and time as signed off | `func` and `shift` pass at SS and FF (r19, 1b1f72d) | pass |
+| SerDes pin order | the order of the integration notes, taken from the layout | order check passes (r19, 1b1f72d) | pass |
+| hand-off views | equal to the views rebuilt from the signed-off layout | 8 of 8 equal, the duty table included (sign-off's `rebuilt`, r19, 1b1f72d) | 7 of 7 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r19, 1b1f72d); release run RELEASE_VERDICT on the same build (r19, 1b1f72d) | SIGNOFF PASS |
 
-Sign-off's own notes on r17 say what it did not judge: the DRC deck ran on
-63 of the die's 315 windows, and 38,317 markers in 15 rules that stock
-blocks also break were not judged. ASAP7 has no LVS deck, so LVS traced the
-GDS's metal and vias to the cell pins without device extraction. The fakeram
+Sign-off's own notes on r19 say what it did not judge: the DRC deck ran on
+63 of the die's 315 windows, and the markers of the rules that stock blocks
+also break were not judged. ASAP7 has no LVS deck, so LVS traced the GDS's
+metal and vias to the cell pins without device extraction. The fakeram
 macros have no layout in the kit and are black boxes taken as their LEF
 pins, their timing views are typical only (estimates, derated by 10%), and
 their power is what Liberty and the locked macro figures state. Activity for
 power comes from a run without cell delays, so glitch power is left out.
 
+The mutant check proves some survivors equivalent within a time limit. A
+proof that is not decided in time leaves its mutant counted as a survivor,
+so the same commit can give one mutant more in one run than in another
+(the framer's pattern-mode mutant, argued in the testbench notes, is such a
+case).
+
 ### Closed and open
 
-Closed with release 1.0: function and throughput, timing in both modes at
-every corner, the PHY windows of every bit at both corners, the clock
-targets, the static drop within the block's share, the outline and
-utilization, and the hand-off views, which sign-off proves equal to the
-layout and the model and pin order checks hold to it.
+Closed with release 1.1: the standard-cell power goal, and every target of
+release 1.0 with it: function and throughput on the 1.0 testbench and
+reference model, now locked, timing in both modes at every corner with the
+clock gate enables, the PHY windows of every bit at both corners, the clock
+targets with gated and ungated branches, the static drop within the block's
+share, the outline, pins and utilization, and the hand-off views, which
+sign-off proves equal to the layout.
 
 Open, or not judged:
 
+* the model check's three host port items at the `m_axis_tready` input and
+  the egress registers (`signoff/pending`, integration notes, Known
+  limitations);
+* the worst setup path in `func`, from `scan_in[6]` to the first flop of
+  chain 6, keeps 1.0 ps at SS after the hold padding that shift needs
+  (r18 record);
+* in `shift`, OpenSTA passes no clock through a gate whose test enable is
+  held at 1, so a chip-level run with `shift.sdc` there leaves the gated
+  registers untimed; sign-off times them;
+* a clock gate enable that is wider than needed changes no function and is
+  seen only in the duty table and the power; no ATPG run measures the
+  testability of the enables;
 * the items above that sign-off does not judge (DRC outside its windows and
   the stock-rule markers, LVS without device extraction, the SRAMs' typical
   views, glitch power);
-* the size is about 18% over the estimate of 48,000 cells (below);
+* the size is about 22% over the estimate of 48,000 cells (below);
 * the model's TX arcs were measured at the slew that the constraints give
   ``core_clk`` and do not vary with it;
 * host access to the checker memories gets one cycle in 33 under full-rate
   traffic of two-dword packets (integration notes, Known limitations);
-* CI took 20 minutes 6 seconds on an idle machine, just over its 20-minute
-  aim (below).
+* CI took 20 minutes 6 seconds on an idle machine for release 1.0, just over
+  its 20-minute aim (below).
 
 ### Size against the estimate
 
 The specification estimates about 48,000 placed cells. At `N_SLOTS` 16,
-the smallest value it allows, synthesis gives 47,347 cells and the routed
-layout 56,450 by sign-off's count, about 18% over the estimate (r11
-gave 47,932 and 56,494). No logic was added or cut to move the count. The
-locked limits take 96,000 as the size check's ceiling, twice the estimate.
-`make unit-counts` gives the cells of the synthesized netlist by unit:
-registers and macros by their names, and every unnamed gate for the unit of
-the nearest named cell that it feeds (r16 netlist).
+the smallest value it allows, synthesis gives 47,492 cells and the routed
+layout 58,380 by sign-off's count, about 22% over the estimate (release
+1.0: 47,347 and 56,450). The unit table below counts 47,499, because it
+counts the synthesized netlist's cells itself.
+No logic was added or cut to move the count. The clock gates added 16 cells
+and moved the enable logic of the gated groups. The locked limits take
+96,000 as the size check's ceiling, twice the estimate. `make unit-counts`
+gives the cells of the synthesized netlist by unit: registers and macros by
+their names, and every unnamed gate for the unit of the nearest named cell
+that it feeds (release 1.1 netlist).
 
 | unit | cells | share | registers |
 |---|---|---|---|
-| `descriptor_engine` | 7,675 | 16.2% | 1,914 |
-| `credit_scheduler` | 7,120 | 15.0% | 1,180 |
-| `rx_deskew_merge` | 4,932 | 10.4% | 1,355 |
-| `return_checker` | 4,847 | 10.2% | 1,101 |
-| `host_egress` | 4,153 | 8.8% | 1,030 |
-| `tx_framer` | 3,103 | 6.6% | 696 |
-| `tx0_lane` | 2,215 | 4.7% | 541 |
-| `tx1_lane` | 2,188 | 4.6% | 538 |
-| `host_ingress` | 1,814 | 3.8% | 500 |
-| `link_trainer` | 1,759 | 3.7% | 411 |
-| `rx0_block_sync` | 1,592 | 3.4% | 292 |
-| `rx1_block_sync` | 1,579 | 3.3% | 292 |
-| `rx0_elastic_buffer` | 1,178 | 2.5% | 333 |
-| `rx0_descrambler` | 1,016 | 2.1% | 153 |
-| `rx1_descrambler` | 1,004 | 2.1% | 153 |
-| `rx1_elastic_buffer` | 895 | 1.9% | 333 |
-| `rx1_capture` | 132 | 0.3% | 64 |
-| `rx0_capture` | 130 | 0.3% | 64 |
+| `descriptor_engine` | 7,822 | 16.5% | 1,914 |
+| `credit_scheduler` | 7,160 | 15.1% | 1,180 |
+| `rx_deskew_merge` | 5,011 | 10.5% | 1,355 |
+| `return_checker` | 4,846 | 10.2% | 1,101 |
+| `host_egress` | 4,356 | 9.2% | 1,030 |
+| `tx_framer` | 3,127 | 6.6% | 696 |
+| `tx1_lane` | 2,197 | 4.6% | 538 |
+| `tx0_lane` | 2,191 | 4.6% | 541 |
+| `link_trainer` | 1,803 | 3.8% | 411 |
+| `host_ingress` | 1,698 | 3.6% | 500 |
+| `rx1_block_sync` | 1,585 | 3.3% | 292 |
+| `rx0_block_sync` | 1,581 | 3.3% | 292 |
+| `rx0_descrambler` | 1,031 | 2.2% | 153 |
+| `rx1_descrambler` | 1,022 | 2.2% | 153 |
+| `rx0_elastic_buffer` | 894 | 1.9% | 333 |
+| `rx1_elastic_buffer` | 890 | 1.9% | 333 |
+| `rx0_capture` | 132 | 0.3% | 64 |
+| `rx1_capture` | 131 | 0.3% | 64 |
 | clock generator and reset synchronizers | 22 | 0.0% | 10 |
-| total | 47,354 | 100% | 10,960 |
+| total | 47,499 | 100% | 10,960 |
 
 ## RTL freeze
 
@@ -133,6 +182,12 @@ whose header the lane has not taken when the link retrains (0f13d86). The
 outline was frozen with the RTL at 54% utilization of the routed layout and
 resized once, to put the die at 1 : 1.4 (87939df). The floorplan stage stops
 if the netlist gives another core.
+
+Release 1.1 changed the RTL once more after freeze, for the power finding
+recorded in `runs/r18_clock_gating.rst`: the clock gates of the specification's
+Power plan (e99b90e, f97a924), after the plan review whose findings G1 to
+G5 stand in the design review. The testbench and the reference model are
+locked as they stood in 1.0 and judge the function of 1.1 unchanged.
 
 ## Using the repository
 
@@ -167,13 +222,17 @@ Other targets:
   `make floorplan-check` run single steps, and `make unit-counts` counts the
   synthesized cells by unit.
 * `make own-faults` shows each own check failing on its bad input (after
-  `make flow-final`).
+  `make flow-final`), among them a clock gate held closed for the clock
+  report (`make clock-gate-fault`).
+* `make gate-duty` measures the enable duty of every clock gate on the
+  workload run of the RTL and writes the table that the specification
+  includes (`doc/gate_duty.rst`, compared by sign-off).
 
 The project needs these tools on the machine:
 
 * `signoff`, the project's sign-off command. Only its SIGNOFF PASS counts as
-  signed off. Nothing is pending; an open item would stand in
-  `signoff/pending`.
+  signed off. `signoff/pending` lists the open items: the three model check
+  items, which are the project's own.
 * the synthesis, layout, simulation and equivalence tools, with their versions
   and the step each runs, in `tools/README.rst`.
 * OpenROAD (pictures, the floorplan check), KLayout (GDS merge), Verilator,
