@@ -77,8 +77,12 @@ failed on its bad input:
 Release run
 -----------
 
-``signoff run signoff/buteo_tgx.toml --release`` was started on the same
-build after the make run. Its verdict is given in the README.
+``signoff run signoff/buteo_tgx.toml --release`` on the same build took 26
+minutes:
+
+::
+
+    SIGNOFF PASS buteo_tgx: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Not checked
 -----------

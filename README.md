@@ -26,8 +26,8 @@ corners and the committed views proved equal to the rebuilt ones. Twelve of
 the project's fourteen own checks passed. The model check failed on three
 host port items at the `m_axis_tready` input and the egress registers (by
 at most 8.1 ps against 2 ps allowed), which stand in `signoff/pending`.
-`signoff run signoff/buteo_tgx.toml --release` was then run on the same
-build; its verdict is in the sign-off row below.
+`signoff run signoff/buteo_tgx.toml --release` then passed on the same
+build (SIGNOFF PASS, 30 checks).
 What sign-off states it did not judge is listed under the table.
 
 The block is handed to chip integration as the views in `handoff/` (LEF,
@@ -83,7 +83,7 @@ specification's uncertainty.
 | hand-off constraints | read without the sign-off procedures and time as signed off | `func` and `shift` pass at SS and FF (r19, 1b1f72d) | pass |
 | SerDes pin order | the order of the integration notes, taken from the layout | order check passes (r19, 1b1f72d) | pass |
 | hand-off views | equal to the views rebuilt from the signed-off layout | 8 of 8 equal, the duty table included (sign-off's `rebuilt`, r19, 1b1f72d) | 7 of 7 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r19, 1b1f72d); release run RELEASE_VERDICT on the same build (r19, 1b1f72d) | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r19, 1b1f72d); release run SIGNOFF PASS, 30 checks, on the same build (r19, 1b1f72d) | SIGNOFF PASS |
 
 Sign-off's own notes on r19 say what it did not judge: the DRC deck ran on
 63 of the die's 315 windows, and the markers of the rules that stock blocks
