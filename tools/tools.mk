@@ -44,6 +44,13 @@ define layout_stage
 FLOW_DIR=$(2) NETLIST=$(3) SDC=$(4) $(PNR) -threads $(TOOL_THREADS) -exit flow/$(1).tcl > $(2)/$(1).log 2>&1 || { tail -20 $(2)/$(1).log; exit 1; }
 endef
 
+# A timing script of the project's in the layout tool, on four threads, from
+# the project root, with its settings in the environment.
+# $(call layout_timing,SCRIPT,LOG)
+define layout_timing
+$(PNR) -threads 4 -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
 # Netlist of a stage database, without the tap and fill cells.
 # $(call layout_netlist,DATABASE,NETLIST)
 define layout_netlist
