@@ -352,11 +352,12 @@ pin-order-fault:
 	  echo "the pin tables were written for a layout with a pin off the edge"; exit 1; fi
 	grep "rx0_rst_n .* on no edge" $(OWN_DIR)/pin_fault/off_edge.log
 
-# A model with one TX arc removed, and one with an RX arc 5 ps late, must
-# each fail the model check on that bit.
+# A model with one TX arc removed, one with an RX arc 5 ps late and one with
+# the m_axis_tready hold arc 5 ps larger must each fail the model check on
+# that item.
 model-fault: own-phy_slow $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef
 	mkdir -p $(OWN_DIR)/model_fault
-	for fault in drop shift; do \
+	for fault in drop shift host; do \
 	  python3 tests/cases/model_faults.py $$fault $(VIEWS_DIR)/$(TOP)_slow.lib $(OWN_DIR)/model_fault/$$fault.lib || exit 1; \
 	  if CORNER=slow MODEL=$(OWN_DIR)/model_fault/$$fault.lib LEF=$(VIEWS_DIR)/$(TOP).lef FLAT=$(OWN_DIR)/phy/margins_slow.txt \
 	      WORK_DIR=$(OWN_DIR)/model_fault/$$fault $(STA) -no_splash -exit scripts/model_check.tcl \
@@ -366,6 +367,32 @@ model-fault: own-phy_slow $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef
 	done
 	grep -E "^tx1_data\[7\] fall setup .*FAIL" $(OWN_DIR)/model_fault/drop.log
 	grep -E "^rx0_data\[3\] rise setup .*FAIL" $(OWN_DIR)/model_fault/shift.log
+	grep -E "^m_axis_tready hold .*FAIL" $(OWN_DIR)/model_fault/host.log
+
+# The hand-off model's host items, arc by arc, in the layout tool that writes
+# the model and in the timing tool of the flat figures, at both corners, on
+# the same layout, parasitics and constraints: the worst m_axis_tready hold
+# path and the paths to the two registers where the tools ended it on the
+# 1.1 layout, with the delay calculation of every cell arc, and the model's
+# clock-to-output arcs against the flat arrivals (runs/r20_model.rst).
+MODEL_DIAGNOSIS_DIR := $(OWN_DIR)/model_diagnosis
+MODEL_DIAGNOSIS_ENDPOINTS := u_host_egress.m_axis_tdata[7]$$_SDFFE_PP0P_/D u_host_egress.m_axis_tdata[17]$$_SDFFE_PP0P_/D
+.PHONY: model-diagnosis
+model-diagnosis: $(FLOW_DIR)/final.def $(addprefix $(MODEL_SDC_DIR)/,$(HANDOFF_SDC)) \
+  $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+	mkdir -p $(MODEL_DIAGNOSIS_DIR)
+	for corner in slow fast; do \
+	  export LAYOUT=$(FLOW_DIR)/final.def SPEF=$(FLOW_DIR)/6_final.spef SDC=$(MODEL_SDC_DIR)/func.sdc CORNER=$$corner \
+	    ENDPOINTS='$(MODEL_DIAGNOSIS_ENDPOINTS)'; \
+	  WORK_DIR=$(MODEL_DIAGNOSIS_DIR)/layout_$$corner $(call layout_timing,scripts/model_diagnosis.tcl,$(MODEL_DIAGNOSIS_DIR)/layout_$$corner.log); \
+	  WORK_DIR=$(MODEL_DIAGNOSIS_DIR)/timing_$$corner $(OPENROAD) -threads 4 -no_splash -exit scripts/model_diagnosis.tcl \
+	    > $(MODEL_DIAGNOSIS_DIR)/timing_$$corner.log 2>&1 || { tail -20 $(MODEL_DIAGNOSIS_DIR)/timing_$$corner.log; exit 1; }; \
+	  grep -q "model diagnosis $$corner: done" $(MODEL_DIAGNOSIS_DIR)/layout_$$corner.log || exit 1; \
+	  grep -q "model diagnosis $$corner: done" $(MODEL_DIAGNOSIS_DIR)/timing_$$corner.log || exit 1; \
+	  python3 scripts/model_output_arcs.py $(HANDOFF_DIR)/$(TOP)_$$corner.lib $(MODEL_DIAGNOSIS_DIR)/layout_$$corner.log 10 \
+	    > $(MODEL_DIAGNOSIS_DIR)/output_arcs_$$corner.txt || exit 1; \
+	  tail -2 $(MODEL_DIAGNOSIS_DIR)/output_arcs_$$corner.txt; \
+	done
 
 # The constraints check must fail on a core_clk reference register about
 # 180 ps ahead of the mean, on a missing set_output_delay and on a call to
@@ -501,7 +528,7 @@ $(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
 	sed '/^set_driving_cell/d' $< > $@
 
 $(HANDOFF_DIR)/views.sha256: FORCE $(FLOW_DIR)/6_final.def
-	$(call content_stamp,$@,$(FLOW_DIR)/6_final.odb $(FLOW_COMMON) flow/handoff.tcl $(CONSTRAINTS))
+	$(call content_stamp,$@,$(FLOW_DIR)/6_final.odb $(FLOW_COMMON) flow/handoff.tcl tools/model_writer.tcl $(CONSTRAINTS))
 
 $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib: $(HANDOFF_DIR)/$(TOP)_%.lib: \
   $(HANDOFF_DIR)/views.sha256 $(FLOW_DIR)/6_final.def $(addprefix $(MODEL_SDC_DIR)/,$(HANDOFF_SDC))
@@ -527,9 +554,10 @@ $(HANDOFF_DIR)/phy/tx_figures_slow.txt $(HANDOFF_DIR)/phy/tx_figures_fast.txt: $
 	  || { tail -20 $(HANDOFF_DIR)/phy/phy_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_%.lib: \
-  $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/phy/tx_figures_%.txt scripts/model_tx_arcs.py
+  $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/phy/tx_figures_%.txt scripts/model_tx_arcs.py constraints/environment.sdc
 	@mkdir -p $(dir $@)
-	python3 scripts/model_tx_arcs.py $(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/phy/tx_figures_$*.txt $@
+	python3 scripts/model_tx_arcs.py $(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/phy/tx_figures_$*.txt \
+	  constraints/environment.sdc $@
 
 # One SDC a mode that reads without sign-off's SDC procedures, with the
 # reference registers that at_mean_arrival chose over both corners written

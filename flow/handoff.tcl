@@ -38,6 +38,9 @@ write_spef $handoff_dir/${design_top}_$corner.spef
 read_spef $handoff_dir/${design_top}_$corner.spef
 
 # TIMING MODEL
+# Delay calculation as the sign-off timing tool does it. The layout tool's own
+# settings for that stand in tools/.
+source tools/model_writer.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set model_file $handoff_dir/${design_top}_$corner.lib

@@ -6,6 +6,7 @@ set corner [setting CORNER slow]
 set model_file [setting MODEL build/handoff/views/buteo_tgx_$corner.lib]
 set lef_file [setting LEF build/handoff/views/buteo_tgx.lef]
 set flat_file [setting FLAT build/own/phy/margins_$corner.txt]
+set derate_file [setting DERATES constraints/environment.sdc]
 set work_dir [setting WORK_DIR build/own/model]
 set tolerance 2.0
 set rx_window 260
@@ -87,8 +88,7 @@ if {[llength $reference] != 3} {
 lassign $reference reference_pin reference_late reference_early
 
 # CHIP CONSTRAINTS
-# The hand-off constraints at the block's pins. The model's arcs carry the
-# block's derates, so the chip sets none.
+# The hand-off constraints at the block's pins.
 create_clock -name core_clk -period 800 [get_ports core_clk]
 set_clock_uncertainty -setup 24 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -103,6 +103,33 @@ set_propagated_clock [all_clocks]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+
+# The model's delay arcs are nominal: the writer takes the block's cell and
+# wire derates out of each clock-to-output arc, as model_tx_arcs.py does for
+# the TX arcs, and leaves them in the setup and hold arcs. The chip applies
+# the block's on-chip-variation derates to its cells, the model among them,
+# as the flat timing does. They are read from the block's constraints: every
+# set_timing_derate line there that names no objects, and nothing else.
+set derates 0
+set channel [open $derate_file]
+foreach line [split [read $channel] "\n"] {
+  if {![string match set_timing_derate* $line]} {
+    continue
+  }
+  if {![regexp {^set_timing_derate -(early|late) ([0-9.]+) -(cell_delay|net_delay)(\s+\[.*)?$} $line -> side factor kind objects]} {
+    error "unreadable derate in $derate_file: $line"
+  }
+  if {$objects ne ""} {
+    continue
+  }
+  set_timing_derate -$side $factor -$kind
+  puts "derate      -$side $factor -$kind"
+  incr derates
+}
+close $channel
+if {$derates != 4} {
+  error "$derate_file gives $derates of the 4 global derates (early and late, cells and wires)"
+}
 
 foreach lane {0 1} {
   set rx_data [get_ports rx${lane}_data*]
@@ -119,17 +146,16 @@ foreach lane {0 1} {
 }
 
 # The host budgets count from the clock arrival at the reference register,
-# which the flat figures give at this corner. In the flat timing an input
-# arrives after the reference register's late arrival for setup and its early
-# one for hold, while an output is required after the midpoint of the two,
-# since the clock path that it shares with its launch register is credited.
+# which the flat figures give at this corner. The flat timing takes the
+# reference register's late arrival for setup and its early one for hold, at
+# inputs and outputs alike, and no credit for a clock path that the reference
+# register shares with the launch or capture register.
 set host_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tvalid s_axis_tlast m_axis_tready}]
 set host_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tvalid m_axis_tlast}]
-set reference_midpoint [expr {($reference_late + $reference_early) / 2}]
 set_input_delay -clock core_clk -max [expr {520 + $reference_late}] $host_inputs
 set_input_delay -clock core_clk -min $reference_early $host_inputs
-set_output_delay -clock core_clk -max [expr {520 - $reference_midpoint}] $host_outputs
-set_output_delay -clock core_clk -min [expr {-$reference_midpoint}] $host_outputs
+set_output_delay -clock core_clk -max [expr {520 - $reference_late}] $host_outputs
+set_output_delay -clock core_clk -min [expr {-$reference_early}] $host_outputs
 
 puts "model       $model_file"
 puts "flat        $flat_file"

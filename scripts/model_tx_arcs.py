@@ -1,10 +1,16 @@
 #!/usr/bin/env python3
 """Add the TX lane arcs to a timing model of the block.
 
-usage: model_tx_arcs.py MODEL FIGURES OUTPUT
+usage: model_tx_arcs.py MODEL FIGURES DERATES OUTPUT
 
 MODEL is the model as the writer left it, FIGURES the TX figures that
-flow/handoff.tcl measured on the same layout at the same corner.
+scripts/phy_margin.tcl measured on the same layout at the same corner, and
+DERATES the block's constraints that set its on-chip-variation derates.
+
+The writer's delay arcs are nominal: a chip run applies the block's derates
+to them. The TX figures are measured with the derates, so each is divided by
+the derate of its side (early or late) before it goes into the model, and
+the chip's derate gives the measured figure back.
 """
 
 import re
@@ -38,6 +44,34 @@ def read_figures(path):
     return divider, clocks, data
 
 
+def read_derates(path):
+    """The global early and late derates, the same on cells and wires."""
+    found = {}
+    with open(path) as sdc:
+        for line in sdc:
+            if not line.startswith("set_timing_derate"):
+                continue
+            match = re.fullmatch(r"set_timing_derate -(early|late) ([0-9.]+) -(cell_delay|net_delay)(\s+\[.*)?",
+                                 line.strip())
+            if not match:
+                sys.exit(f"model_tx_arcs: unreadable derate in {path}: {line.rstrip()}")
+            side, factor, kind, objects = match.groups()
+            if objects:
+                continue
+            found[(side, kind)] = float(factor)
+    derates = {}
+    for side in ("early", "late"):
+        factors = {found.get((side, kind)) for kind in ("cell_delay", "net_delay")}
+        if None in factors or len(factors) != 1:
+            sys.exit(f"model_tx_arcs: {path} must give one {side} derate for cells and wires alike")
+        derates[side] = factors.pop()
+    return derates
+
+
+def nominal(delay, side, derates):
+    return f"{float(delay) / derates[side]:.2f}"
+
+
 def table(name, values):
     return (f"        {name}(tx_load) {{\n"
             f"          values(\"{','.join(values)}\");\n"
@@ -59,24 +93,25 @@ def timing_group(related, timing_type, side, body):
             f"      }}\n")
 
 
-def load_body(figures, key):
+def load_body(figures, key, side, derates):
     body = ""
     for transition in ("rise", "fall"):
         try:
             points = [figures[key(transition, load)] for load in LOADS]
         except KeyError as missing:
             sys.exit(f"model_tx_arcs: no figure for {missing}")
-        body += table(f"cell_{transition}", [delay for delay, _ in points])
+        body += table(f"cell_{transition}", [nominal(delay, side, derates) for delay, _ in points])
         body += table(f"{transition}_transition", [slew for _, slew in points])
     return body
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) != 5:
         sys.exit(__doc__)
-    model_path, figures_path, output_path = sys.argv[1:]
+    model_path, figures_path, derates_path, output_path = sys.argv[1:]
     model = open(model_path).read()
     divider, clocks, data = read_figures(figures_path)
+    derates = read_derates(derates_path)
 
     # Header
     first, rest = model.split("\n", 1)
@@ -104,7 +139,7 @@ def main():
             if (transition, side) not in divider:
                 sys.exit(f"model_tx_arcs: no divider figure for {transition} {side}")
             delay, slew = divider[(transition, side)]
-            body += scalar(f"cell_{transition}", delay) + scalar(f"{transition}_transition", slew)
+            body += scalar(f"cell_{transition}", nominal(delay, side, derates)) + scalar(f"{transition}_transition", slew)
         divider_pin += timing_group("core_clk", "rising_edge", side, body)
     divider_pin += "    }\n"
     core_clk_pin = re.search(r'^    pin\("core_clk"\) \{\n', model, re.M)
@@ -128,7 +163,7 @@ def main():
         groups = ""
         for side in ("early", "late"):
             groups += timing_group("core_clk", "falling_edge", side,
-                                   load_body(clocks, lambda t, load: (clock, t, side, load)))
+                                   load_body(clocks, lambda t, load: (clock, t, side, load), side, derates))
         add_arcs(clock, groups)
         for bit in range(16):
             pin = f"tx{lane}_data[{bit}]"
@@ -136,7 +171,7 @@ def main():
             for launch, timing_type in (("rise", "rising_edge"), ("fall", "falling_edge")):
                 for side in ("early", "late"):
                     groups += timing_group("tx_lclk", timing_type, side,
-                                           load_body(data, lambda t, load: (pin, launch, t, side, load)))
+                                           load_body(data, lambda t, load: (pin, launch, t, side, load), side, derates))
             add_arcs(pin, groups)
 
     with open(output_path, "w") as output:

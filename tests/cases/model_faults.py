@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Broken copies of a hand-off timing model, for the model check.
 
-usage: model_faults.py drop|shift MODEL COPY
+usage: model_faults.py drop|shift|host MODEL COPY
 
 drop   takes out the late arc of tx1_data[7] from the falling tx_lclk edge
 shift  makes every setup constraint of rx0_data[3] 5 ps larger
+host   makes every hold constraint of m_axis_tready 5 ps larger
 """
 
 import re
@@ -33,15 +34,15 @@ def drop(model):
     return model[:match.start()] + block + model[match.end():]
 
 
-def shift(model):
-    match = pin_block(model, "rx0_data[3]")
+def shift(model, pin="rx0_data[3]", check="setup"):
+    match = pin_block(model, pin)
     block = match.group(0)
     shifted = 0
 
     def later(group):
         nonlocal shifted
         text = group.group(0)
-        if not re.search(r"timing_type : setup_(rising|falling);", text):
+        if not re.search(r"timing_type : " + check + r"_(rising|falling);", text):
             return text
         shifted += 1
         return re.sub(r'values\((.*?)\);',
@@ -53,16 +54,17 @@ def shift(model):
 
     block = re.sub(r'^      timing\(\) \{\n.*?^      \}\n', later, block, flags=re.M | re.S)
     if shifted == 0:
-        sys.exit("model_faults: rx0_data[3] has no setup arc")
+        sys.exit(f"model_faults: {pin} has no {check} arc")
     return model[:match.start()] + block + model[match.end():]
 
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("drop", "shift"):
+    faults = {"drop": drop, "shift": shift, "host": lambda model: shift(model, "m_axis_tready", "hold")}
+    if len(sys.argv) != 4 or sys.argv[1] not in faults:
         sys.exit(__doc__)
     fault, source, copy = sys.argv[1:]
     model = open(source).read()
-    model = drop(model) if fault == "drop" else shift(model)
+    model = faults[fault](model)
     with open(copy, "w") as output:
         output.write(model)
 
