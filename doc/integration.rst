@@ -232,7 +232,38 @@ setup and hold arcs against ``core_clk``. Every arc includes the clock tree
 of the block from its pin. The host budgets of the block count from the
 clock arrival at a reference register (see the constraints below), so a
 chip-level run that times the host ports against the model must add that
-arrival to the 520 ps.
+arrival to the 520 ps: the late arrival for setup and the early one for
+hold, at inputs and outputs alike.
+
+Derates. The delay arcs of the model (clock-to-output, the TX arcs and the
+divider) are nominal: the block's on-chip-variation derates, 0.95 early and
+1.05 late on cells and wires (``constraints/environment.sdc``), are taken out
+of them, and the early arcs are the timing groups with an ``sdf_cond``. The
+setup and hold arcs keep the derates of the block's inner paths. A chip-level
+run applies the same derates to the block instance, as it does to its own
+cells:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 0.95 -cell_delay [get_cells u_block]
+   set_timing_derate -late 1.05 -cell_delay [get_cells u_block]
+
+A chip run that sets these derates globally covers the block with them. A
+chip run without derates on the block reads every clock-to-output arc about
+5% early (about 20 ps at SS), which is optimistic for setup at the host
+outputs and the TX pins. The model writer of the layout tool divides the
+derates out of the arcs it writes (measured on the 1.1 layout: flat arrival
+over the model's arc 1.049 late and 0.950 early at every host output,
+``make model-diagnosis``), and ``scripts/model_tx_arcs.py`` divides the
+measured TX figures by the derate of their side in the same way.
+
+Gates with several inputs on one signal. The model is written with every
+input of a gate timed on its own, as sign-off's timing tool times the block.
+By default the layout tool times inputs of a gate that carry one signal as
+switching together, which made the early path from ``m_axis_tready``
+through an ``AO332x1`` 8.0 ps faster and the model's hold arc of that port
+8.1 ps more pessimistic than the flat timing at SS in release 1.1
+(run r20). Release 1.1.1 writes the model without that credit.
 
 The model is checked by ``scripts/model_check.tcl`` at each corner. It
 builds a chip top with one instance of the block, times it through the
@@ -243,9 +274,12 @@ setup and hold slack of every RX and TX bit on both clock edges, and of
 every host port, with the per-bit report and the flat timing of the layout
 at the same corner. Both sides take no credit for the clock path that
 launch and capture share inside the block (CRPR), which the model cannot
-carry. A difference of more than 2 ps fails. On the r19 layout 404 items
-were compared at each corner, and three failed (Known limitations). A model with one TX arc removed, or with an
-RX setup arc 5 ps late, fails the check on that bit (``make model-fault``).
+carry. The chip applies the block's derates to the model, as above. A
+difference of more than 2 ps fails. On the 1.1 layout with the 1.1.1 models
+(run r20) 404 items were compared at each corner and all passed, the
+largest difference 0.89 ps at SS and 0.80 ps at FF. A model with one TX arc
+removed, with an RX setup arc 5 ps late, or with the ``m_axis_tready`` hold
+arc 5 ps larger fails the check on that item (``make model-fault``).
 
 Constraints
 ~~~~~~~~~~~
@@ -344,17 +378,6 @@ Known limitations
   untimed (4,905 unconstrained endpoints in the constraints check, with the
   project's constraints and the hand-off file alike). Sign-off times them
   in shift, and its shift-mode slack passes.
-* The model check fails on three host port items, all on the
-  ``m_axis_tready`` input and the egress output registers, whose clocks come
-  a delay buffer later than the rest: the model's hold arc of
-  ``m_axis_tready`` is 8.1 ps more pessimistic than the flat timing at SS
-  and 3.2 ps at FF, and the clock-to-output of ``m_axis_tdata[23]`` 2.0 ps
-  more optimistic at SS, against 2 ps allowed. The layout tool that writes
-  the model and the timing tool of the flat figures disagree there: for
-  the ``m_axis_tready`` hold the first ends its worst path at
-  ``m_axis_tdata[7]`` and the second at ``m_axis_tdata[17]``, with about
-  20 ps between their delays from the pin. The cause was not found, and
-  the items stand in the pending list.
 * The TX arcs of the model were measured at the slew that the block's
   constraints give ``core_clk`` (a ``BUFx4`` driver) and do not vary with
   it. A chip clock with a much slower edge at the block's pin moves the TX

@@ -230,6 +230,17 @@ cell area without taps, fill or decap.
      - 0 (on 63 of 315 windows)
      - 8,673 (die 202.6 x 144.7 um)
      - :doc:`r19_release`
+   * - r20
+     - work tree on 6f3f3ff, the layout of r19 (build of 1b1f72d)
+     - hand-off views and model check only; layout unchanged (same DEF digest)
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+     - :doc:`r20_model`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

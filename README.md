@@ -79,7 +79,7 @@ specification's uncertainty.
 | static IR drop at SS | 3% per rail, of which the block takes 1.5% | 1.37% (8.6 mV, worst rail) at 52.1 mW, bumps 40 um apart (r19, 1b1f72d) | 1.40% |
 | coverage | 90% of lines and branches | 98.5% lines, 97.0% branches (r19, 1b1f72d) | 98.4%, 97.6% |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 (100%), 19 of 20 (95%) (r19, 1b1f72d) | same |
-| hand-off model against the layout | every RX and TX bit on both clock edges and every host port within 2 ps of the flat timing, at SS and FF | 404 items at each corner; 401 pass at SS and 403 at FF; the `m_axis_tready` hold arc is 8.1 ps (SS) and 3.2 ps (FF) more pessimistic than the flat timing, `m_axis_tdata[23]` 2.03 ps optimistic at SS; pending (r19, 1b1f72d) | 404 of 404 |
+| hand-off model against the layout | every RX and TX bit on both clock edges and every host port within 2 ps of the flat timing, at SS and FF | 1.1.1: 404 of 404 items pass at each corner, largest difference 0.89 ps (SS) and 0.80 ps (FF) (r20); 1.1: 401 at SS and 403 at FF, the `m_axis_tready` hold arc 8.1 ps (SS) and 3.2 ps (FF) pessimistic, `m_axis_tdata[23]` 2.03 ps optimistic at SS (r19, 1b1f72d) | 404 of 404 |
 | hand-off constraints | read without the sign-off procedures and time as signed off | `func` and `shift` pass at SS and FF (r19, 1b1f72d) | pass |
 | SerDes pin order | the order of the integration notes, taken from the layout | order check passes (r19, 1b1f72d) | pass |
 | hand-off views | equal to the views rebuilt from the signed-off layout | 8 of 8 equal, the duty table included (sign-off's `rebuilt`, r19, 1b1f72d) | 7 of 7 |
@@ -110,11 +110,16 @@ targets with gated and ungated branches, the static drop within the block's
 share, the outline, pins and utilization, and the hand-off views, which
 sign-off proves equal to the layout.
 
+Closed with release 1.1.1: the model check's three host port items. The
+layout tool timed the inputs of a gate that carry one signal as switching
+together when it wrote the model, which sign-off's timing tool does not,
+and the model check set no derates at the chip although the model writer
+takes them out of the delay arcs; run r20 records the diagnosis and the fix.
+The hand-off model now asks the chip to apply the block's derates to it
+(integration notes, Timing model).
+
 Open, or not judged:
 
-* the model check's three host port items at the `m_axis_tready` input and
-  the egress registers (`signoff/pending`, integration notes, Known
-  limitations);
 * the worst setup path in `func`, from `scan_in[6]` to the first flop of
   chain 6, keeps 1.0 ps at SS after the hold padding that shift needs
   (r18 record);
@@ -221,6 +226,8 @@ Other targets:
 * `make synth`, `make flow-place`, `make equivalence`, `make early`,
   `make floorplan-check` run single steps, and `make unit-counts` counts the
   synthesized cells by unit.
+* `make model-diagnosis` reports the hand-off model's host items arc by
+  arc in the layout tool and in OpenSTA at both corners (run r20).
 * `make own-faults` shows each own check failing on its bad input (after
   `make flow-final`), among them a clock gate held closed for the clock
   report (`make clock-gate-fault`).
@@ -231,8 +238,7 @@ Other targets:
 The project needs these tools on the machine:
 
 * `signoff`, the project's sign-off command. Only its SIGNOFF PASS counts as
-  signed off. `signoff/pending` lists the open items: the three model check
-  items, which are the project's own.
+  signed off. `signoff/pending` lists the open items; it is empty.
 * the synthesis, layout, simulation and equivalence tools, with their versions
   and the step each runs, in `tools/README.rst`.
 * OpenROAD (pictures, the floorplan check), KLayout (GDS merge), Verilator,
