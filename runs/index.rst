@@ -241,6 +241,17 @@ cell area without taps, fill or decap.
      - as r19
      - as r19
      - :doc:`r20_model`
+   * - r21
+     - e284229 (clean clone, release 1.1.1)
+     - GDS and hand-off views; full sign-off and release run, own checks 14 of 14, recorded
+     - 47,492 synthesized; 58,380 placed
+     - +1.0 func SS
+     - 0
+     - +17.1 (FF)
+     - 0
+     - 0 (on 63 of 315 windows)
+     - 8,673 (die 202.6 x 144.7 um)
+     - :doc:`r21_release`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

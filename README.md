@@ -10,24 +10,29 @@ west edge.
 
 ![Routed layout, run r19](doc/layout.png)
 
-The picture is the routed layout of release 1.1 (run r19): SRAMs in green,
+The picture is the routed layout of releases 1.1 and 1.1.1 (run r19; r21
+rebuilt it with the same DEF digest): SRAMs in green,
 M7 straps in red, and every pin as a bar outside the die edge, coloured by
 group (host ingress blue, host egress green, `core_clk` and `core_rst_n`
 red, TX lanes orange, PHY status and sideband white, RX lanes magenta, test
 pins yellow).
 
-**Release 1.1 is commit 1b1f72d.** It adds 16 clock gates over 4,707
-registers to release 1.0 and takes the standard cells from 21.27 mW to
-14.66 mW on the workload, with the function, outline and pins of 1.0. In a
-clean clone of it, `make signoff SIGNOFF_FLAGS=--record` (run r19) rebuilt
-every stage and the hand-off views from the committed files and ended in
-`SIGNOFF PASS`, with every check passed in both modes at the SS, TT and FF
-corners and the committed views proved equal to the rebuilt ones. Twelve of
-the project's fourteen own checks passed. The model check failed on three
-host port items at the `m_axis_tready` input and the egress registers (by
-at most 8.1 ps against 2 ps allowed), which stand in `signoff/pending`.
-`signoff run signoff/buteo_tgx.toml --release` then passed on the same
-build (SIGNOFF PASS, 30 checks).
+**Release 1.1.1 is commit e284229.** It keeps the layout, function, outline
+and pins of release 1.1 and corrects the hand-off timing model: the model is
+now written with each input of a gate timed on its own, as sign-off times
+the block, and the chip applies the block's derates to it (integration
+notes, Timing model; diagnosis in run r20). In a clean clone of it,
+`make signoff SIGNOFF_FLAGS=--record` (run r21) rebuilt every stage and the
+hand-off views from the committed files, ended in `SIGNOFF PASS` with every
+check passed in both modes at the SS, TT and FF corners and the committed
+views proved equal to the rebuilt ones, passed all fourteen of the
+project's own checks and exited 0. `signoff run signoff/buteo_tgx.toml --release` then passed on the
+same build (SIGNOFF PASS, 30 checks).
+
+Release 1.1 (commit 1b1f72d, run r19) added 16 clock gates over 4,707
+registers to release 1.0 and took the standard cells from 21.27 mW to
+14.66 mW on the workload; its model check failed on three host port items,
+which 1.1.1 closes.
 What sign-off states it did not judge is listed under the table.
 
 The block is handed to chip integration as the views in `handoff/` (LEF,
@@ -42,6 +47,7 @@ checked, and what integration must know, is in the integration notes
 |---|---|---|---|---|
 | 1.0 | 65e15f2 | 2026-12-23 | first release: function, timing, PHY windows, hand-off views | run r17 |
 | 1.1 | 1b1f72d | 2026-12-23 | 16 clock gates over 4,707 registers; standard cells 21.27 to 14.66 mW; gated clock trees; views rebuilt, LEF and pins unchanged | run r19 |
+| 1.1.1 | e284229 | 2026-12-23 | hand-off model corrected at its cause (each gate input timed on its own; the chip applies the block's derates); model check 404 of 404 at SS and FF; only the Liberty views changed, layout of 1.1 | run r21 |
 
 The repository holds no release tags. Release 1.0 is rebuilt from its
 commit in a clean clone: `git clone` this repository, `git checkout
@@ -52,7 +58,10 @@ its commit at the layout tool's fixed thread count.
 ## Targets and results
 
 Every row is from run r19 (commit 1b1f72d, release 1.1), which
-rebuilt the layout of run r18 byte for byte, and gives release 1.0's figure
+rebuilt the layout of run r18 byte for byte, except the model check and
+sign-off rows, which give run r21 (commit e284229, release 1.1.1) on the
+same layout (same DEF digest, every recorded figure equal to r19's). The
+last column gives release 1.0's figure
 (run r17, commit 65e15f2) beside it where it changed. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with extracted parasitics, 5% OCV and the
 specification's uncertainty.
@@ -79,11 +88,11 @@ specification's uncertainty.
 | static IR drop at SS | 3% per rail, of which the block takes 1.5% | 1.37% (8.6 mV, worst rail) at 52.1 mW, bumps 40 um apart (r19, 1b1f72d) | 1.40% |
 | coverage | 90% of lines and branches | 98.5% lines, 97.0% branches (r19, 1b1f72d) | 98.4%, 97.6% |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 (100%), 19 of 20 (95%) (r19, 1b1f72d) | same |
-| hand-off model against the layout | every RX and TX bit on both clock edges and every host port within 2 ps of the flat timing, at SS and FF | 1.1.1: 404 of 404 items pass at each corner, largest difference 0.89 ps (SS) and 0.80 ps (FF) (r20); 1.1: 401 at SS and 403 at FF, the `m_axis_tready` hold arc 8.1 ps (SS) and 3.2 ps (FF) pessimistic, `m_axis_tdata[23]` 2.03 ps optimistic at SS (r19, 1b1f72d) | 404 of 404 |
+| hand-off model against the layout | every RX and TX bit on both clock edges and every host port within 2 ps of the flat timing, at SS and FF | 1.1.1: 404 of 404 items pass at each corner, largest difference 0.89 ps (SS) and 0.80 ps (FF) (r21, e284229); 1.1: 401 at SS and 403 at FF, the `m_axis_tready` hold arc 8.1 ps (SS) and 3.2 ps (FF) pessimistic, `m_axis_tdata[23]` 2.03 ps optimistic at SS (r19, 1b1f72d) | 404 of 404 |
 | hand-off constraints | read without the sign-off procedures and time as signed off | `func` and `shift` pass at SS and FF (r19, 1b1f72d) | pass |
 | SerDes pin order | the order of the integration notes, taken from the layout | order check passes (r19, 1b1f72d) | pass |
 | hand-off views | equal to the views rebuilt from the signed-off layout | 8 of 8 equal, the duty table included (sign-off's `rebuilt`, r19, 1b1f72d) | 7 of 7 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r19, 1b1f72d); release run SIGNOFF PASS, 30 checks, on the same build (r19, 1b1f72d) | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS | 1.1.1: SIGNOFF PASS, 29 checks, 14 of 14 own checks, `make signoff` exit 0 (r21, e284229); release run SIGNOFF PASS, 30 checks, on the same build (r21, e284229). 1.1: SIGNOFF PASS, 29 checks, release run 30 checks (r19, 1b1f72d) | SIGNOFF PASS |
 
 Sign-off's own notes on r19 say what it did not judge: the DRC deck ran on
 63 of the die's 315 windows, and the markers of the rules that stock blocks
@@ -137,8 +146,9 @@ Open, or not judged:
   ``core_clk`` and do not vary with it;
 * host access to the checker memories gets one cycle in 33 under full-rate
   traffic of two-dword packets (integration notes, Known limitations);
-* CI took 20 minutes 6 seconds on an idle machine for release 1.0, just over
-  its 20-minute aim (below).
+* CI took 25 minutes 49 seconds on an idle machine for release 1.1.1
+  (commit e284229, run r21), over its 20-minute aim (release 1.0: 20 minutes
+  6 seconds); see below.
 
 ### Size against the estimate
 
@@ -202,10 +212,13 @@ command's lock, design, bench, coverage and mutant checks on 7 cores, and
 synthesis, the layout through placement, the equivalence proofs of the
 synthesized and placed netlists, early sign-off on the placed layout and the
 floorplan check (with its outline fault) on 8 threads. A clean clone of
-commit 0145323 passed `.ci/run` in 20 minutes 6 seconds on an otherwise idle
-machine, just over the 20-minute aim. The layout branch ended after about
-15 minutes, and the function branch (bench, coverage and mutants) set the
-time.
+commit e284229 (release 1.1.1) passed `.ci/run` with an empty HOME in 25
+minutes 49 seconds on an otherwise idle machine (run r21), over the
+20-minute aim; the function branch set the time, its mutant check ending
+at 25 minutes 46 seconds. For release 1.0,
+commit 0145323 passed in 20 minutes 6 seconds, where the layout branch
+ended after about 15 minutes and the function branch (bench, coverage and
+mutants) set the time.
 
 Other targets:
 
