@@ -47,15 +47,15 @@ but one. At ``AO332x1 _051720_``, pin ``A3`` falling, on the way to
 
 ::
 
-    layout tool, SS   1    1.25   11.39   18.77  339.46 v _051720_/Y (AO332x1_ASAP7_75t_SL)
-                      Table value = 28.131
-                      Inputs that switch together: delay -8.371, slew -5.229
     OpenSTA, SS       1    1.25   14.56   26.73  348.36 v _051720_/Y (AO332x1_ASAP7_75t_SL)
                       Table value = 28.133
-
-    layout tool, FF   1    1.36    6.58   10.89  209.86 v _051720_/Y (AO332x1_ASAP7_75t_SL)
-                      Inputs that switch together: delay -4.961, slew -4.088
     OpenSTA, FF       1    1.36    8.57   15.51  214.46 v _051720_/Y (AO332x1_ASAP7_75t_SL)
+
+The layout tool gives 18.77 ps at SS (output slew 11.39 ps) and 10.89 ps at
+FF (6.58 ps) for the same arc, from the same table value (28.131 at SS),
+less its own correction of 8.371 ps at SS and 4.961 ps at FF; its report
+lines stand in the tool notes (``tools/README.rst``, model diagnosis),
+since they carry that tool's own messages.
 
 The layout tool times the inputs of a gate that carry one signal as
 switching together, and takes 8.37 ps (4.96 ps at FF) off the early delay
@@ -92,17 +92,17 @@ report, which takes no CRPR credit since 1.1, counts setup from the late
 arrival (258.35 ps at SS) and hold from the early one (220.96 ps): a credit
 of 18.7 ps for the model that the flat side does not take. The two errors
 offset each other to within 2 ps at most outputs, and left 2.03 ps at
-``m_axis_tdata[23]``, whose clock comes latest. The reading of the issue, a
-derate applied on one side only, holds for the output arcs (all of each
-arc, not only its clock path); the 8.1 ps hold item was the gate timing
-above.
+``m_axis_tdata[23]``, whose clock comes latest. A derate applied on one
+side only, which the 8.1 ps figure (about 5% of the clock insertion)
+suggested, holds for the output arcs (all of each arc, not only its clock
+path); the 8.1 ps hold item itself was the gate timing above.
 
 Fix
 ---
 
 * ``tools/model_writer.tcl``, sourced by ``flow/handoff.tcl`` ahead of the
   model writer, has the layout tool time each input of a gate on its own,
-  as sign-off does (``set_joint_inputs 0``). The layout stages are not
+  as sign-off does (the tool notes give the setting). The layout stages are not
   touched.
 * The model keeps the writer's convention: delay arcs nominal, check arcs
   with the block's derates. ``scripts/model_tx_arcs.py`` divides each TX
