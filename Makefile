@@ -283,6 +283,7 @@ $(addprefix own-,$(SDC_CHECKS)): own-sdc_%: $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/s
 # sign-off compares with this one.
 POWER_DIR := build/power
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_INCLUDES := tb model rtl
 
 .PHONY: gate-duty
 gate-duty: $(POWER_DIR)/gate_duty.rst
@@ -291,7 +292,7 @@ $(POWER_DIR)/duty.sha256: FORCE $(SYNTH_NETLIST)
 	$(call content_stamp,$@,$(SYNTH_NETLIST) $(RTL_FILES) $(BENCH_FILES) tests/power/gate_duty_probe.sv scripts/gate_duty.py)
 
 $(POWER_DIR)/gate_duty.rst: $(POWER_DIR)/duty.sha256 $(SYNTH_NETLIST) $(OWN_DIR)/cells/asap7_R.v
-	$(call rtl_simulation,tb_$(TOP),tb model rtl,$(OWN_DIR)/cells/asap7_R.v $(RTL_FILES) $(BENCH_FILES) \
+	$(call rtl_simulation,tb_$(TOP),$(BENCH_INCLUDES),$(OWN_DIR)/cells/asap7_R.v $(RTL_FILES) $(BENCH_FILES) \
 	  tests/power/gate_duty_probe.sv +test=workload +period_ns=0.8) > $(POWER_DIR)/workload.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/workload.log; exit 1; }
 	grep -q "^BENCH PASS" $(POWER_DIR)/workload.log
@@ -486,6 +487,7 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds handoff-views gate-duty
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/full || touch build/signoff/full.failed
 	$(MAKE) own-checks
 	test ! -f build/signoff/full.failed
+	$(MAKE) signoff-eco
 
 # HAND-OFF VIEWS
 # The views for chip integration, from the final database. Each corner's
@@ -576,5 +578,11 @@ $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc: $(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/s
 $(VIEWS_DIR)/$(TOP)_pins.csv $(VIEWS_DIR)/pin_order.rst &: $(FLOW_DIR)/final.def scripts/pin_order.py
 	@mkdir -p $(dir $@)
 	python3 scripts/pin_order.py $(FLOW_DIR)/final.def --csv $(VIEWS_DIR)/$(TOP)_pins.csv --rst $(VIEWS_DIR)/pin_order.rst --check
+
+# The ECO of release 1.2 has its rules in eco/. They are left out of the
+# sub-make that runs the rules above on the ECO layout.
+ifndef ECO_SUBMAKE
+include eco/eco.mk
+endif
 
 FORCE:

@@ -8,7 +8,11 @@ Findings R1 to R13 come from the review of the plan. S1 to S4 come from the
 review of the changes that those fixes made to the architecture. Every fix is
 now part of the specification. G1 to G5 come from the review of the clock
 gating plan of release 1.1 (specification, Power plan), made by one reviewer
-with no part in it before the gates were written into the RTL.
+with no part in it before the gates were written into the RTL. E1 to E5 come
+from the review of the snapshot ECO of release 1.2 (specification, Release
+1.2), made by one reviewer with no part in it, given the requirements, the
+specification and the ECO plan, before the change was written into the
+RTL.
 
 Each row names the testbench run (``test=NAME``) or the later run that
 covers it. The status says whether that run has been made and passed; the
@@ -236,3 +240,33 @@ requirement was eased.
      - The flow holds ``test_mode`` low, and ``scan_en``, the gates' test enable, stays free. The Clocks section and the comment in the flow constraints say so.
      - sign-off ``shift`` mode at both corners
      - passes in r19
+   * - E1
+     - The plan copied the fan-in cones of the registers' D pins. With no load mux, the snapshot strobe reaches only the new clock gate's enable, which a D-cone walk never reaches, so the registers would never load (or load every cycle) and nothing before sign-off would show it.
+     - high
+     - The gate enable is an output of the ECO's own logic, beside the register data and the changed next states, and the layout netlist of the ECO is proved equal to the patched RTL by the equivalence checker before it is routed.
+     - the ECO stage's equivalence run; ``test=snapshot`` on the ECO netlist in sign-off
+     - open
+   * - E2
+     - Cone leaves were taken at the named register's own pin. ``core_reset``'s flop drives one buffer, so 97 new loads (30 to 43 fF of pins alone against its 46 fF limit) would land there, slow every reset path, and no repair was planned on released nets.
+     - high
+     - Inputs of the new logic join the branch of the signal's buffer tree nearest to the new cell. Slew, capacitance and fanout are repaired on every net whose loads changed, and every path through a changed net is timed again after routing.
+     - sign-off ``electrical`` and ``slack`` on the ECO layout
+     - open
+   * - E3
+     - Copying whole cones of ``response_word[1]`` and ``status`` from the new netlist would delete and rebuild about 530 routed and repaired cells (53 um2), including the SRAM read data paths, against a read mux estimated at 12 um2.
+     - high
+     - The released logic stays. Each changed register gets a mux between its released D logic and its new value, synthesized from the ECO's logic, and no released cell is removed. Sign-off proves the result equal to the whole patched netlist.
+     - sign-off ``equiv`` and ``rtl`` on the ECO layout
+     - open
+   * - E4
+     - The area plan recovered 50 of 57 um2 and still ended above its own 54.95% target, left out hold buffers (about 10 um2 at one ``BUFx4`` a counter path), and named a recovery pool (``BUFx12f`` off the clock tree) that has 4 cells.
+     - medium
+     - The area table counts hold buffers. The target is at most 54.98% with the band unchanged, and the pool is measured on the released layout: mainly 1,847 ``BUFx4`` hold buffers, 54 um2 as ``BUFx2``, resized only where their paths keep margin.
+     - floorplan check on the ECO layout (own check)
+     - open
+   * - E5
+     - A snapshot as ``CONTROL`` bit 6 is a read-modify-write: a host that writes 0x40 to take a snapshot clears ``link_enable`` and ``tx_enable``, stops the link and cuts a packet, and a core reset between the read and the write restores stale bits.
+     - medium
+     - The snapshot is a write to register 13, which changes no other register. Writes to 14 and 15 complete with ``REFUSED``.
+     - ``test=snapshot``
+     - open

@@ -524,7 +524,7 @@ does nothing and completes with status ``BAD_COMMAND``. A command whose index or
 argument is out of range does nothing and completes with ``REFUSED``: a slot
 at or above ``N_SLOTS`` (in ``START_SLOT``, ``STOP_SLOT``, or the slot field
 of a ``WRITE_PATH`` with ``enable`` = 1; with ``enable`` = 0 the slot field
-is stored as written and binds nothing), a register index above 12, a memory select above 3, or
+is stored as written and binds nothing), a register index above 15 (above 12 before release 1.2), a memory select above 3, or
 an ``SB_BIT_TIME`` below 16. While the core is in
 reset ``s_axis_tready`` is low. Commands are taken one at a time: the next
 header is accepted once the previous command has been carried out, its
@@ -711,9 +711,57 @@ Registers
      - R
      - 0
      - dwords of data packets sent, modulo 2^32
+   * - 13
+     - ``SNAP_TIMESTAMP``
+     - R, a write takes a snapshot
+     - 0
+     - ``TIMESTAMP`` at the last snapshot (release 1.2)
+   * - 14
+     - ``SNAP_RX_DWORDS``
+     - R
+     - 0
+     - ``RX_DWORDS`` at the last snapshot (release 1.2)
+   * - 15
+     - ``SNAP_TX_DWORDS``
+     - R
+     - 0
+     - ``TX_DWORDS`` at the last snapshot (release 1.2)
 
 Counters saturate at ``32'hFFFF_FFFF`` except ``TIMESTAMP``, ``RX_DWORDS``
 and ``TX_DWORDS``, which wrap. A write to a read-only register completes with
+``REFUSED``.
+
+Counter snapshot
+~~~~~~~~~~~~~~~~
+
+From release 1.2, a ``WRITE_REGISTER`` to index 13 takes a snapshot: it
+copies ``TIMESTAMP``, ``RX_DWORDS`` and ``TX_DWORDS`` into
+``SNAP_TIMESTAMP``, ``SNAP_RX_DWORDS`` and ``SNAP_TX_DWORDS`` at one
+``core_clk`` edge and completes with ``OK``. Its data dword is required, as
+for every ``WRITE_REGISTER``, and ignored. No other register changes, so a
+snapshot never disturbs ``CONTROL`` or the link.
+
+* The copy takes the values that the three counters hold in the cycle in
+  which the command is carried out, the cycle in which a register write
+  takes effect. ``SNAP_TIMESTAMP`` is therefore the value that a
+  ``READ_REGISTER`` of ``TIMESTAMP`` in the same place of the command
+  stream would return. With the command port idle, that cycle ends at the
+  fourth ``core_clk`` rising edge after the edge that transfers the
+  command's last dword (``s_axis_tvalid``, ``s_axis_tready`` and
+  ``s_axis_tlast`` high), and the copy is made at that edge.
+* The snapshot registers hold their values until the next snapshot or
+  core reset, and read 0 after a core reset and before the first snapshot.
+  A snapshot on each of two consecutive commands gives two copies, each of
+  its own cycle.
+* A write to register 14 or 15 changes nothing and completes with
+  ``REFUSED``, as does any access to an index above 15. A write with a bad
+  ``tkeep`` or a wrong number of data dwords takes no snapshot.
+* A snapshot during the sweep after a core reset is carried out at once
+  like any register command, and copies the counters as they stand
+  (``RX_DWORDS`` and ``TX_DWORDS`` count from 0 at the end of the reset).
+* A lane reset leaves the snapshot registers as they are.
+
+Before release 1.2, a write or read of index 13 to 15 completed with
 ``REFUSED``.
 
 ``STATUS`` bit 7 (lane skew error) is set while ``link_enable`` is 1 and a
@@ -859,7 +907,7 @@ Resets
    * - reset
      - outcome
    * - ``core_rst_n``
-     - every ``core_clk`` and ``tx_lclk`` register returns to its reset value: slots unbound and stopped, link ``DISABLED``, queues empty, both trace banks free, counters in registers zero, timestamp zero. ``s_axis_tready`` and ``m_axis_tvalid`` fall right after the second ``core_clk`` rising edge that follows the fall of ``core_rst_n``, one edge before the registers behind them take the reset, and no dword moves until the reset has ended. Both elastic buffers are emptied. The sweep then clears path configuration and counters. The first command after the reset ends is accepted as soon as ``s_axis_tready`` rises, and one that touches path configuration or counters completes after the sweep
+     - every ``core_clk`` and ``tx_lclk`` register returns to its reset value: slots unbound and stopped, link ``DISABLED``, queues empty, both trace banks free, counters and snapshot registers zero, timestamp zero. ``s_axis_tready`` and ``m_axis_tvalid`` fall right after the second ``core_clk`` rising edge that follows the fall of ``core_rst_n``, one edge before the registers behind them take the reset, and no dword moves until the reset has ended. Both elastic buffers are emptied. The sweep then clears path configuration and counters. The first command after the reset ends is accepted as soon as ``s_axis_tready`` rises, and one that touches path configuration or counters completes after the sweep
    * - ``rx0_rst_n``
      - lane 0's capture, elastic buffer write side, and through the buffer's reset handshake its read side, block sync, descrambler and deskew FIFO are emptied. Lane 0 loses block lock, so an ``ACTIVE`` link goes to ``TS1`` and a link event is sent. When ``rx_lclk0`` stops before the reset, lane 1's deskew FIFO overflows first and the link event gives cause 4 instead of 2. A packet cut off in the checker is ended at the cut: its received dwords are checked and counted, and the rest of its payload is not counted as errors. No stale word from before the reset reaches the checker
    * - ``rx1_rst_n``

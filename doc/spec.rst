@@ -840,6 +840,145 @@ chains   shift clock          contents
   long wire to a scan-out pin.
 * ``scan_en`` gets its own buffer tree.
 
+Release 1.2: counter snapshot (ECO)
+-----------------------------------
+
+Release 1.2 adds the counter snapshot of the interface (Registers, Counter
+snapshot): a write to register 13 copies ``TIMESTAMP``, ``RX_DWORDS`` and
+``TX_DWORDS`` in one cycle into three read-only registers at indexes 13 to
+15. It is made as an ECO on the signed-off database of release 1.1.1, whose
+RTL, testbench, model and scripts stay as they are, so that ``make`` still
+rebuilds that database with the same DEF digest. The RTL and testbench
+changes stand as patches in ``eco/``, which make applies to a copy, and the
+layout change is a script on the released routed database with its own
+sign-off configuration.
+
+Logic
+~~~~~
+
+All of the change is in ``host_ingress``.
+
+==============================  ==============================================
+registers                       change
+==============================  ==============================================
+``snapshot_timestamp``,         new, 3 x 32 bits, reset to 0, loaded from the
+``snapshot_rx_dwords``,         three counters when a write to register 13 is
+``snapshot_tx_dwords``          carried out
+``response_word[1]``            loads a snapshot register on a read of 13 to 15
+``response_total``              2 on a read of 13 to 15
+``status``                      kept (``OK``) on a read of 13 to 15 and a
+                                write to 13, where it was set to ``REFUSED``
+==============================  ==============================================
+
+The decode is the register state with the opcode and the whole index, so it
+comes from registers through a few gates. The 96 new registers are one
+group behind a new clock gate, ``u_clock_gate_snapshot``, under the gating
+rules of the Power plan, since they are idle in all but the snapshot
+cycles. Their gate enable is the snapshot strobe OR ``core_reset``, which is
+exactly their load condition, so unlike the gated groups of release 1.1
+they have no load mux of their own. This saves about 96 mux cells in a
+layout at the top of its utilization band. Their data input is the counter
+AND NOT ``core_reset``.
+
+How the netlist changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized whole, and that netlist is the reference of
+the ECO: sign-off proves the final netlist equal to it. The layout does not
+copy its cones, which would replace about 530 routed and repaired cells of
+the read and status logic. Instead, the difference is added in front of
+the released logic:
+
+* ``eco/snapshot_logic.v`` gives the new next state of each changed
+  register as a mux between its released D logic and the new value, the
+  snapshot strobe and gate enable, and the data of the new registers. Its
+  inputs are released register outputs and the released D nets. It is
+  synthesized with the block's libraries and settings.
+* The ECO stage inserts those cells, puts each changed register's D pin on
+  the mux output, and adds the 96 registers (as ``SDFHx1`` scan flops) and
+  the gate under the names that the patched netlist gives them. No released
+  cell is removed.
+* Inputs of the new logic that come from a released register with a
+  buffer tree behind it (``core_reset``, the counters, the decode
+  registers) join the branch of that tree nearest to the new cell, not the
+  register's own pin.
+* Before routing, the layout netlist of the ECO is proved equal to the
+  patched RTL by the equivalence checker, as the placed netlist is in CI.
+
+Where the cells go
+~~~~~~~~~~~~~~~~~~
+
+The three counters and ``response_word[1]`` sit in the centre of the core,
+between the middle SRAM bands: ``response_word[1]`` at x 94 to 117 um, y
+65 to 85 um, the ``RX_DWORDS`` counter at x 92 to 110 um, y 63 to 80 um,
+``core_reset`` at (115.7, 67.2) um. Each new cell starts at the centroid of
+the placed cells that it connects to, and the legalizer puts it in the
+filler gaps there with every released cell locked. No released cell moves.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+``u_clock_gate_snapshot`` is an ``ICGx1`` with ``scan_en`` as its test
+enable, like the other sixteen gates. Its clock pin joins the ``core_clk``
+tree net that drives the nearest gated branch, and behind it the 96
+registers get leaf buffers of the tree's own kinds in clusters of at most
+32 sinks within 20 um (Clock trees). The branch must arrive within the
+80 ps skew of the other ``core_clk`` registers at SS; the released gated
+branches arrive at 157.6 to 182.2 ps, the whole domain at up to 194.5 ps.
+No other part of the tree changes.
+
+The new registers join the ``core_clk`` chain whose stripe holds their
+centroid, after the chain flop nearest to them, through a buffer on the
+new hop so that its hold can be padded. One of chains 0 to 8 grows from
+1,127 to 1,223 flops and the rest keep their length. No ``core_clk`` chain
+holds a falling-edge flop, so the order rule of the chains holds. The
+chain table (Scan) keeps its contents; the lengths stand in the ECO run
+record.
+
+Timing and routing
+~~~~~~~~~~~~~~~~~~
+
+The stage times the block as sign-off does, with each gate input on its
+own, on the released parasitics with the new nets estimated. Slew,
+capacitance and fanout are repaired on every net whose loads changed, and
+setup and hold on the new paths only: every released net and cell is kept
+as it is by the repair. Every path through a changed net is timed again
+once routed, and the stage stops if a path that passed in the released
+layout fails. Every net whose pins changed is routed again by incremental
+global and detailed routing, the filler cells are put back and the GDS is
+merged.
+
+Area
+~~~~
+
+=============================================  ==========
+cells                                          um\ :sup:`2`
+=============================================  ==========
+96 ``SDFHx1`` (0.365 um\ :sup:`2` each)        35.0
+96 AND-NOT gates on their data inputs          8.4
+read muxes of ``response_word[1]``, status     about 9
+and total muxes, decode
+clock gate and 3 to 4 leaf buffers             about 1.5
+hold buffers on the new paths (one per         about 10
+counter path, ``BUFx4``)
+total added                                    about 64
+=============================================  ==========
+
+The released layout uses 15,464 of the core's 28,143 um\ :sup:`2`
+(54.95%), and the band of the floorplan check ends at 55.0%,
+14.5 um\ :sup:`2` above it. The change alone would give about 55.18%. We
+therefore recover area by downsizing cells in place on paths with ample
+slack, outside the clock tree and the port cells, to at most 54.98%, which
+leaves 5.6 um\ :sup:`2` to the edge of the band for what routing repair may
+add. The pool on the released layout is mainly its hold buffers: 1,847
+``BUFx4`` hold buffers, each 0.029 um\ :sup:`2` smaller as ``BUFx2``
+(54 um\ :sup:`2` in all), and 3,907 that are ``BUFx2`` already. A smaller
+hold buffer is slower, which keeps its hold path and costs setup slack, so
+a cell is resized only where its paths keep a setup margin at SS and a hold
+margin at FF, and the stage times every resized cell's paths again. Only
+the master changes and every cell keeps its origin, so no released cell
+moves; the resized cells' nets are routed again. The band is left as it is.
+
 Path slots
 ----------
 

@@ -1,0 +1,93 @@
+# RELEASE 1.2: COUNTER SNAPSHOT ECO
+# The frozen design's RTL, testbench and model stay as released. The patches
+# in eco/ are applied to a copy in ECO_SOURCE, which has its own design.json
+# with every path into the copy. The layout change is a stage on the released
+# final database, in ECO_FLOW_DIR.
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_SOURCE)/design.json
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SOURCE_FILES := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.svh tb/macros/*.v model/*.sv))
+
+.PHONY: eco-source eco-synth eco-bench eco-layout eco-views eco-own-checks signoff-eco
+eco-source: $(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH_NETLIST)
+eco-layout: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds
+
+# PATCHED COPY
+$(ECO_DIR)/source.sha256: FORCE
+	$(call content_stamp,$@,$(ECO_SOURCE_FILES) $(ECO_PATCHES) scripts/eco_design.py)
+
+$(ECO_DESIGN): $(ECO_DIR)/source.sha256
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r design.json rtl tb model $(ECO_SOURCE)/
+	for file in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	python3 scripts/eco_design.py $@ $(ECO_SOURCE) > $@.new
+	mv $@.new $@
+
+# Lock, design and bench checks of the patched copy
+eco-bench: $(ECO_DESIGN)
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(ECO_DIR)/bench
+
+# SYNTHESIS OF THE PATCHED RTL
+$(ECO_SYNTH_DIR)/inputs.sha256: FORCE $(ECO_DESIGN)
+	$(call content_stamp,$@,$(ECO_DESIGN) $(ECO_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(FLOW_SDC),$(ECO_RTL_FILES))
+
+# ECO STAGE
+# The cone list comes from both synthesized netlists. The stage starts from
+# the released final database and writes its own 6_final database, DEF and
+# parasitics, so that the hand-off and own-check rules serve it unchanged.
+ECO_SCRIPTS := $(FLOW_COMMON) flow/snapshot_eco.tcl scripts/eco_cones.py eco/registers.txt tools/model_writer.tcl
+
+$(ECO_FLOW_DIR)/eco.sha256: FORCE $(FLOW_DIR)/6_final.def $(ECO_SYNTH_NETLIST)
+	$(call content_stamp,$@,$(FLOW_DIR)/6_final.def $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_SCRIPTS) $(CONSTRAINTS))
+
+$(ECO_FLOW_DIR)/cones.json: $(ECO_FLOW_DIR)/eco.sha256
+	@mkdir -p $(ECO_FLOW_DIR)
+	python3 scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/registers.txt $@ > $(ECO_FLOW_DIR)/cones.log
+
+$(ECO_FLOW_DIR)/6_final.def: $(ECO_FLOW_DIR)/eco.sha256 $(ECO_FLOW_DIR)/cones.json
+	START_DIR=$(FLOW_DIR) CONES=$(ECO_FLOW_DIR)/cones.json \
+	  $(call layout_stage,snapshot_eco,$(ECO_FLOW_DIR),$(ECO_SYNTH_NETLIST),$(FLOW_SDC))
+
+$(ECO_FLOW_DIR)/final.def: $(ECO_FLOW_DIR)/6_final.def
+	cp $< $@
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.def scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(ECO_FLOW_DIR)/final.def -rd gds_file=$@ \
+	  > $(ECO_FLOW_DIR)/merge_gds.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/merge_gds.log; exit 1; }
+
+# HAND-OFF VIEWS, GATE DUTY AND OWN CHECKS OF THE ECO LAYOUT
+# The rules of the released layout run on the ECO folders. The ECO database
+# is taken as it stands, so that the sub-make never reaches back into the
+# released stages.
+ECO_SETTINGS := ECO_SUBMAKE=1 FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff OWN_DIR=$(ECO_DIR)/own POWER_DIR=$(ECO_DIR)/power \
+  SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" \
+  BENCH_FILES="$(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))" BENCH_INCLUDES="$(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/rtl" \
+  -o $(ECO_FLOW_DIR)/6_final.def -o $(ECO_FLOW_DIR)/final.def -o $(ECO_SYNTH_NETLIST)
+
+eco-views: $(ECO_FLOW_DIR)/final.def $(ECO_DESIGN)
+	$(MAKE) $(ECO_SETTINGS) handoff-views gate-duty
+
+eco-own-checks: eco-views
+	$(MAKE) $(ECO_SETTINGS) own-checks
+
+# SIGN-OFF OF THE ECO
+signoff-eco: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds eco-views
+	@mkdir -p build/signoff
+	rm -f build/signoff/eco.failed
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/eco || touch build/signoff/eco.failed
+	$(MAKE) $(ECO_SETTINGS) own-checks
+	test ! -f build/signoff/eco.failed
