@@ -16,7 +16,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/flow.sdc
 
-.PHONY: all synth flow-place equivalence early bench bench-mutants floorplan-check ci ci-function ci-layout signoff FORCE
+.PHONY: all synth flow-place equivalence early bench bench-coverage mutants bench-mutants floorplan-check ci ci-function \
+  ci-mutants ci-layout ci-eco signoff FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -133,6 +134,15 @@ bench:
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_JOBS) --only lock,design,bench --out build/bench
 
 # Coverage joined these checks at RTL freeze.
+bench-coverage:
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/bench
+
+# The mutant check builds and runs a bench of its own, with its own run of
+# every test without a mutant, so it can run apart from the others. Its
+# folder is its own because each run empties the folder it writes to.
+mutants:
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_JOBS) --only mutants --out build/mutants
+
 bench-mutants:
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/bench
 
@@ -152,21 +162,38 @@ floorplan-check: $(FLOW_DIR)/2_place.def
 	grep "^FAIL  die_aspect" build/floorplan_fault/outline.log
 
 # CONTINUOUS INTEGRATION
-# The function checks and the layout checks share nothing, so they run side
-# by side: sign-off's simulations on 7 cores beside the layout tools' 8
-# threads, which fits 15 cores.
+# Four branches side by side. Every bench build spends about nine minutes
+# compiling one large testbench file on a single core, so the mutant check
+# runs on its own and starts its build at once rather than after the bench.
+# Sign-off books four cores for a build that keeps one busy, so the counts
+# below add up past 15 while the load stays under it. The mutant runs come
+# last, when the other branches are done, and may take every core.
 ci:
 	$(MAKE) tools-check
-	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+	$(MAKE) -j4 --output-sync=target ci-function ci-mutants ci-layout ci-eco
 
+# Bench and coverage build at the same time
 ci-function:
-	$(MAKE) bench-mutants SIGNOFF_CORES=7
+	$(MAKE) bench-coverage SIGNOFF_CORES=8
+
+ci-mutants:
+	$(MAKE) mutants SIGNOFF_CORES=15
 
 ci-layout:
 	$(MAKE) flow-place
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) floorplan-check
+
+# Bench of the ECO copy, once its configuration is in
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+ci-eco:
+ifneq ($(wildcard $(ECO_CONFIG)),)
+	$(MAKE) eco-bench SIGNOFF_CORES=4
+else
+	@echo "ci-eco: no $(ECO_CONFIG), nothing to run"
+endif
 
 # OWN CHECKS
 # What sign-off does not measure, on the final layout once it exists and on

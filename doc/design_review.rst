@@ -197,7 +197,7 @@ requirement was eased.
    * - C9
      - CI took about 30 minutes against an aim of 20.
      - low
-     - The function checks run on 7 cores beside synthesis, placement, equivalence and the floorplan check on 8 threads.
+     - The mutant check runs in a sign-off run of its own, beside the bench and coverage run, the layout branch and the ECO bench, so that its bench build no longer waits for theirs.
      - clean-clone CI run, README
      - see README
    * - C10

@@ -207,15 +207,28 @@ locked as they stood in 1.0 and judge the function of 1.1 unchanged.
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It checks that the
-tools are installed, then runs two branches side by side: the sign-off
-command's lock, design, bench, coverage and mutant checks on 7 cores, and
-synthesis, the layout through placement, the equivalence proofs of the
-synthesized and placed netlists, early sign-off on the placed layout and the
-floorplan check (with its outline fault) on 8 threads. A clean clone of
-commit e284229 (release 1.1.1) passed `.ci/run` with an empty HOME in 25
-minutes 49 seconds on an otherwise idle machine (run r21), over the
-20-minute aim; the function branch set the time, its mutant check ending
-at 25 minutes 46 seconds. For release 1.0,
+tools are installed, then runs four branches side by side:
+
+* the sign-off command's lock, design, bench and coverage checks
+  (`make bench-coverage`, 8 cores);
+* its mutant check, in a run of its own (`make mutants`, 15 cores);
+* synthesis, the layout through placement, the equivalence proofs of the
+  synthesized and placed netlists, early sign-off on the placed layout and
+  the floorplan check with its outline fault (8 threads);
+* the bench of the ECO copy (`make eco-bench`, 4 cores), once
+  `signoff/buteo_tgx_eco.toml` is in the repository.
+
+Every bench build of the sign-off command spends about nine minutes
+compiling one large file of the testbench on a single core, whatever the
+core count. In one run the mutant check waited for the bench and coverage
+builds to end before it began its own, so it now starts at once in a run of
+its own, and its mutant runs take the machine once the other branches are
+done. `make bench-mutants` still runs the four checks in one run.
+
+For release 1.1.1, a clean clone of commit e284229 passed `.ci/run` with an
+empty HOME in 25 minutes 49 seconds on an otherwise idle machine (run r21),
+over the 20-minute aim; the mutant check, run after the bench in the same
+sign-off run, ended at 25 minutes 46 seconds. For release 1.0,
 commit 0145323 passed in 20 minutes 6 seconds, where the layout branch
 ended after about 15 minutes and the function branch (bench, coverage and
 mutants) set the time.
