@@ -145,10 +145,7 @@ Open, or not judged:
 * the model's TX arcs were measured at the slew that the constraints give
   ``core_clk`` and do not vary with it;
 * host access to the checker memories gets one cycle in 33 under full-rate
-  traffic of two-dword packets (integration notes, Known limitations);
-* CI took 25 minutes 49 seconds on an idle machine for release 1.1.1
-  (commit e284229, run r21), over its 20-minute aim (release 1.0: 20 minutes
-  6 seconds); see below.
+  traffic of two-dword packets (integration notes, Known limitations).
 
 ### Size against the estimate
 
@@ -224,6 +221,17 @@ core count. In one run the mutant check waited for the bench and coverage
 builds to end before it began its own, so it now starts at once in a run of
 its own, and its mutant runs take the machine once the other branches are
 done. `make bench-mutants` still runs the four checks in one run.
+
+A clean clone of commit 85f2d61 passed `.ci/run` with an empty HOME in 12
+minutes 43 seconds (763 s), within the 20-minute aim. Other work shared the
+machine: the load average was 2.4 at the start, and other jobs kept six to
+eight cores busy from the sixth minute on. There was no ECO
+configuration yet, so `ci-eco` ran nothing. The mutant check set the time:
+its bench build ended at 586 s and its runs at 762 s. Bench and coverage
+ended at 625 s, and the layout branch at 209 s. The same commit merged with
+the ECO rules and configuration of release 1.2 (59cc705) passed in 11
+minutes 14 seconds (674 s) on an idle machine, the ECO bench passing at
+522 s and the mutant check again last (build to 532 s, runs to 672 s).
 
 For release 1.1.1, a clean clone of commit e284229 passed `.ci/run` with an
 empty HOME in 25 minutes 49 seconds on an otherwise idle machine (run r21),
