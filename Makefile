@@ -185,15 +185,9 @@ ci-layout:
 	$(MAKE) early
 	$(MAKE) floorplan-check
 
-# Bench of the ECO copy, once its configuration is in
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-
+# Lock, design and bench checks of the ECO's patched copy
 ci-eco:
-ifneq ($(wildcard $(ECO_CONFIG)),)
 	$(MAKE) eco-bench SIGNOFF_CORES=4
-else
-	@echo "ci-eco: no $(ECO_CONFIG), nothing to run"
-endif
 
 # OWN CHECKS
 # What sign-off does not measure, on the final layout once it exists and on
