@@ -45,22 +45,57 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(call synthesize,$(ECO_SYNTH_DIR),$(FLOW_SDC),$(ECO_RTL_FILES))
 
+# ECO LOGIC
+# The logic that the change puts in front of the released registers, mapped
+# on its own, and the list of cells that the ECO stage adds.
+ECO_LOGIC := $(ECO_DIR)/logic/snapshot_logic.v
+
+$(ECO_DIR)/logic/inputs.sha256: FORCE
+	$(call content_stamp,$@,eco/snapshot_logic.v eco/snapshot_logic.sdc tools/synth_logic.tcl)
+
+$(ECO_LOGIC): $(ECO_DIR)/logic/inputs.sha256
+	@mkdir -p $(dir $@)
+	$(call synthesize_logic,$@,snapshot_logic,eco/snapshot_logic.sdc,eco/snapshot_logic.v)
+
 # ECO STAGE
-# The cone list comes from both synthesized netlists. The stage starts from
-# the released final database and writes its own 6_final database, DEF and
-# parasitics, so that the hand-off and own-check rules serve it unchanged.
-ECO_SCRIPTS := $(FLOW_COMMON) flow/snapshot_eco.tcl scripts/eco_cones.py eco/registers.txt tools/model_writer.tcl
+# The first part edits and places the netlist on the released final
+# database, and its netlist is proved equal to the patched RTL before the
+# second part routes it. The second part writes the ECO's own 6_final
+# database, DEF and parasitics, so that the hand-off and own-check rules
+# serve it unchanged.
+ECO_PLACE_SCRIPTS := $(FLOW_COMMON) flow/snapshot_eco.tcl scripts/eco_patch.py tools/model_writer.tcl
 
-$(ECO_FLOW_DIR)/eco.sha256: FORCE $(FLOW_DIR)/6_final.def $(ECO_SYNTH_NETLIST)
-	$(call content_stamp,$@,$(FLOW_DIR)/6_final.def $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_SCRIPTS) $(CONSTRAINTS))
+$(ECO_FLOW_DIR)/place.sha256: FORCE $(FLOW_DIR)/6_final.def $(ECO_SYNTH_NETLIST) $(ECO_LOGIC)
+	$(call content_stamp,$@,$(FLOW_DIR)/6_final.def $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_LOGIC) $(ECO_PLACE_SCRIPTS) $(CONSTRAINTS))
 
-$(ECO_FLOW_DIR)/cones.json: $(ECO_FLOW_DIR)/eco.sha256
+$(ECO_FLOW_DIR)/7_eco_place.odb: $(ECO_FLOW_DIR)/place.sha256
 	@mkdir -p $(ECO_FLOW_DIR)
-	python3 scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/registers.txt $@ > $(ECO_FLOW_DIR)/cones.log
-
-$(ECO_FLOW_DIR)/6_final.def: $(ECO_FLOW_DIR)/eco.sha256 $(ECO_FLOW_DIR)/cones.json
-	START_DIR=$(FLOW_DIR) CONES=$(ECO_FLOW_DIR)/cones.json \
+	python3 scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_LOGIC) $(ECO_FLOW_DIR)/cells.txt
+	START_DIR=$(FLOW_DIR) CELLS=$(ECO_FLOW_DIR)/cells.txt \
 	  $(call layout_stage,snapshot_eco,$(ECO_FLOW_DIR),$(ECO_SYNTH_NETLIST),$(FLOW_SDC))
+
+# The placed ECO netlist against the patched RTL, with scan_en low and the
+# scan outputs taken off both sides
+ECO_EQ_DIR := $(ECO_DIR)/eq
+ECO_EQ_IN := $(ECO_EQ_DIR)/in
+
+$(ECO_EQ_IN)/reference_scan.v: $(ECO_SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(ECO_EQ_IN)
+	$(call equivalence_reference,$@,$(ECO_RTL_FILES),scan_out)
+
+$(ECO_EQ_DIR)/place.pass: $(ECO_FLOW_DIR)/7_eco_place.odb $(ECO_EQ_IN)/reference_scan.v
+	rm -f $@
+	rm -rf $(ECO_EQ_IN)/stages && cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQ_IN)/stages
+	$(call without_ports,$(ECO_FLOW_DIR)/7_eco_place.v,$(ECO_EQ_IN)/place.v,scan_out)
+	$(call equivalence_job,$(ECO_EQ_DIR)/place.yaml,in/reference_scan.v,in/place.v,in/stages,scan_en: 0)
+	$(call equivalence_run,$(ECO_EQ_DIR),$(ECO_EQ_DIR)/place.yaml)
+	touch $@
+
+$(ECO_FLOW_DIR)/route.sha256: FORCE $(ECO_FLOW_DIR)/7_eco_place.odb
+	$(call content_stamp,$@,$(ECO_FLOW_DIR)/7_eco_place.odb $(FLOW_COMMON) flow/snapshot_route.tcl tools/model_writer.tcl $(CONSTRAINTS))
+
+$(ECO_FLOW_DIR)/6_final.def: $(ECO_FLOW_DIR)/route.sha256 $(ECO_EQ_DIR)/place.pass
+	$(call layout_stage,snapshot_route,$(ECO_FLOW_DIR),$(ECO_SYNTH_NETLIST),$(FLOW_SDC))
 
 $(ECO_FLOW_DIR)/final.def: $(ECO_FLOW_DIR)/6_final.def
 	cp $< $@
