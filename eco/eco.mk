@@ -14,7 +14,7 @@ ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 ECO_SOURCE_FILES := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.svh tb/macros/*.v model/*.sv))
 
-.PHONY: eco-source eco-synth eco-bench eco-layout eco-views eco-own-checks signoff-eco
+.PHONY: eco-source eco-synth eco-bench eco-layout eco-views eco-own-checks eco-picture eco-pins signoff-eco
 eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_SYNTH_NETLIST)
 eco-layout: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds
@@ -119,10 +119,34 @@ eco-views: $(ECO_FLOW_DIR)/final.def $(ECO_DESIGN)
 eco-own-checks: eco-views
 	$(MAKE) $(ECO_SETTINGS) own-checks
 
+# Every pin row of the ECO's tables equals release 1.1.1's. Only the line
+# that names the layout digest may differ, and a table with one row changed
+# must fail.
+ECO_PIN_TABLES := handoff/$(TOP)_pins.csv:eco/handoff/$(TOP)_pins.csv doc/pin_order.rst:eco/pin_order.rst
+
+eco-pins:
+	@mkdir -p $(ECO_DIR)/pins
+	for pair in $(ECO_PIN_TABLES); do \
+	  grep -v 'sha256' $${pair%%:*} > $(ECO_DIR)/pins/released.txt; \
+	  grep -v 'sha256' $${pair##*:} > $(ECO_DIR)/pins/eco.txt; \
+	  cmp $(ECO_DIR)/pins/released.txt $(ECO_DIR)/pins/eco.txt || { echo "FAIL  pin rows of $${pair##*:}"; exit 1; }; \
+	  echo "PASS  pin rows of $${pair##*:} equal to $${pair%%:*}"; \
+	done
+	sed '0,/rx0_data\[0\]/s/rx0_data\[0\]/rx0_data[1]/' eco/handoff/$(TOP)_pins.csv | grep -v 'sha256' > $(ECO_DIR)/pins/fault.txt
+	grep -v 'sha256' handoff/$(TOP)_pins.csv > $(ECO_DIR)/pins/released.txt
+	if cmp -s $(ECO_DIR)/pins/released.txt $(ECO_DIR)/pins/fault.txt; then echo "the pin row check passed a changed row"; exit 1; fi
+
+# Picture of the ECO layout with its added and resized cells marked
+eco-picture: $(ECO_FLOW_DIR)/final.def
+	cat $(ECO_FLOW_DIR)/reports/eco_cells.txt $(ECO_FLOW_DIR)/reports/eco_route_cells.txt > $(ECO_FLOW_DIR)/marked.txt
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FLOW_DIR)/final.def PICTURE=doc/layout_eco.png MARK=$(ECO_FLOW_DIR)/marked.txt \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
+
 # SIGN-OFF OF THE ECO
 signoff-eco: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds eco-views
 	@mkdir -p build/signoff
 	rm -f build/signoff/eco.failed
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/eco || touch build/signoff/eco.failed
 	$(MAKE) $(ECO_SETTINGS) own-checks
+	$(MAKE) eco-pins
 	test ! -f build/signoff/eco.failed

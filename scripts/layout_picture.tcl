@@ -149,6 +149,37 @@ foreach bterm [$block getBTerms] {
 }
 puts "layout picture: $drawn pins drawn"
 
+# MARKED CELLS
+# An ECO's cell list (lines "added NAME" and "resized NAME") marks each
+# cell as a dot: added cells white, resized cells blue.
+if {[info exists ::env(MARK)]} {
+  set mark_colors {added {255 255 255} resized {96 128 255}}
+  set marked 0
+  set channel [open $::env(MARK)]
+  foreach line [split [read $channel] \n] {
+    set kind [lindex $line 0]
+    if {![dict exists $mark_colors $kind]} {
+      continue
+    }
+    set inst [$block findInst [lindex $line 1]]
+    if {$inst == "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set column [expr {$margin + int(double(([$box xMin] + [$box xMax]) / 2 - [$die xMin]) / $dbu / $pixel_um)}]
+    set row [expr {$margin + $height - 1 - int(double(([$box yMin] + [$box yMax]) / 2 - [$die yMin]) / $dbu / $pixel_um)}]
+    set size [expr {$kind eq "added" ? 2 : 1}]
+    for {set dx 0} {$dx < $size} {incr dx} {
+      for {set dy 0} {$dy < $size} {incr dy} {
+        paint [expr {$column + $dx}] [expr {$row + $dy}] [dict get $mark_colors $kind]
+      }
+    }
+    incr marked
+  }
+  close $channel
+  puts "layout picture: $marked cells marked"
+}
+
 set image_data ""
 foreach line $canvas {
   append image_data [binary format c 0] [binary format c* $line]
