@@ -358,6 +358,37 @@ must hold ``core_rst_n``, ``rx0_rst_n`` and ``rx1_rst_n`` high while it
 shifts, because test mode passes them straight to the registers. The
 shift-mode constraints set them constant.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the counter snapshot of the interface (registers 13 to 15)
+as an ECO on the layout of release 1.1.1. Nothing changes at the pins.
+
+=============================  =============================================
+view                           change from 1.1.1
+=============================  =============================================
+outline, pins, pin order       none: the abstract is byte for byte that of
+                               1.1.1, and every row of the pin tables is
+                               equal (only the layout digest that the
+                               tables name differs)
+timing models                  rebuilt from the ECO layout, committed as
+                               ``eco/handoff/buteo_tgx_slow.lib`` and
+                               ``_fast.lib``
+constraints                    rebuilt as ``eco/handoff/func.sdc`` and
+                               ``shift.sdc``; the ``core_clk`` reference
+                               register that the ECO layout gives is written
+                               in, the budgets are unchanged
+scan                           96 flops more on one ``core_clk`` chain (Scan)
+registers                      ``SNAP_TIMESTAMP``, ``SNAP_RX_DWORDS`` and
+                               ``SNAP_TX_DWORDS`` at indexes 13 to 15; a
+                               write to 13 takes a snapshot
+=============================  =============================================
+
+The 1.2 views are built by ``make eco-views`` from the ECO database, which
+``make eco-layout`` makes from the released one, and its sign-off
+configuration proves them equal to the committed ones. The 1.1.1 views stay
+in ``handoff/`` for a chip that keeps release 1.1.1.
+
 Known limitations
 -----------------
 

@@ -920,9 +920,12 @@ Clock and scan
 
 ``u_clock_gate_snapshot`` is an ``ICGx1`` with ``scan_en`` as its test
 enable, like the other sixteen gates. Its clock pin joins the ``core_clk``
-tree net that drives the nearest gated branch, and behind it the 96
-registers get leaf buffers of the tree's own kinds in clusters of at most
-32 sinks within 20 um (Clock trees). The branch must arrive within the
+tree net that drives the nearest gated branch (that of
+``u_clock_gate_data``), and behind it the 96 registers get leaf buffers of
+the tree's own kinds in clusters of at most 32 sinks (Clock trees). The
+leaf buffer size is the one that brings the mean arrival at the new
+registers nearest the released mean arrival of ``core_clk``, because the
+port budgets count from the register nearest that mean. The branch must arrive within the
 80 ps skew of the other ``core_clk`` registers at SS; the released gated
 branches arrive at 157.6 to 182.2 ps, the whole domain at up to 194.5 ps.
 No other part of the tree changes.
@@ -939,10 +942,12 @@ Timing and routing
 ~~~~~~~~~~~~~~~~~~
 
 The stage times the block as sign-off does, with each gate input on its
-own, on the released parasitics with the new nets estimated. Slew,
+own. Slew,
 capacitance and fanout are repaired on every net whose loads changed, and
 setup and hold on the new paths only: every released net and cell is kept
-as it is by the repair. Every path through a changed net is timed again
+as it is by the repair. The new paths are padded for hold to 25 ps, above
+the 15 ps of the released flow, because sign-off read the first ECO
+layout's scan hop into the released chain 10 ps under the router. Every path through a changed net is timed again
 once routed, and the stage stops if a path that passed in the released
 layout fails. Every net whose pins changed is routed again by incremental
 global and detailed routing, the filler cells are put back and the GDS is

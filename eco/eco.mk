@@ -63,7 +63,7 @@ $(ECO_LOGIC): $(ECO_DIR)/logic/inputs.sha256
 # second part routes it. The second part writes the ECO's own 6_final
 # database, DEF and parasitics, so that the hand-off and own-check rules
 # serve it unchanged.
-ECO_PLACE_SCRIPTS := $(FLOW_COMMON) flow/snapshot_eco.tcl scripts/eco_patch.py tools/model_writer.tcl
+ECO_PLACE_SCRIPTS := $(FLOW_COMMON) flow/snapshot_eco.tcl scripts/eco_patch.py tools/model_writer.tcl tools/eco_repair.tcl
 
 $(ECO_FLOW_DIR)/place.sha256: FORCE $(FLOW_DIR)/6_final.def $(ECO_SYNTH_NETLIST) $(ECO_LOGIC)
 	$(call content_stamp,$@,$(FLOW_DIR)/6_final.def $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_LOGIC) $(ECO_PLACE_SCRIPTS) $(CONSTRAINTS))
@@ -92,7 +92,7 @@ $(ECO_EQ_DIR)/place.pass: $(ECO_FLOW_DIR)/7_eco_place.odb $(ECO_EQ_IN)/reference
 	touch $@
 
 $(ECO_FLOW_DIR)/route.sha256: FORCE $(ECO_FLOW_DIR)/7_eco_place.odb
-	$(call content_stamp,$@,$(ECO_FLOW_DIR)/7_eco_place.odb $(FLOW_COMMON) flow/snapshot_route.tcl tools/model_writer.tcl $(CONSTRAINTS))
+	$(call content_stamp,$@,$(ECO_FLOW_DIR)/7_eco_place.odb $(FLOW_COMMON) flow/snapshot_route.tcl tools/model_writer.tcl tools/eco_repair.tcl $(CONSTRAINTS))
 
 $(ECO_FLOW_DIR)/6_final.def: $(ECO_FLOW_DIR)/route.sha256 $(ECO_EQ_DIR)/place.pass
 	$(call layout_stage,snapshot_route,$(ECO_FLOW_DIR),$(ECO_SYNTH_NETLIST),$(FLOW_SDC))

@@ -616,9 +616,8 @@ set eco_hold_margin 25          ;# ps
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 >> $flow_dir/reports/eco_start.rpt
 report_worst_slack -min -digits 1 >> $flow_dir/reports/eco_start.rpt
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp -skip_gate_cloning
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+source tools/eco_repair.tcl
+eco_repair_placed $eco_setup_margin $eco_hold_margin
 legalize
 
 foreach net [$block getNets] {

@@ -86,10 +86,9 @@ foreach net [$block getNets] {
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max -digits 1 > $flow_dir/reports/eco_routed.rpt
 report_worst_slack -min -digits 1 >> $flow_dir/reports/eco_routed.rpt
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_design \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -repair_args {-skip_cell_moves -skip_last_gasp -skip_gate_cloning} -hold_args {-skip_cell_moves} \
-  -route_args [list -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top]
+source tools/eco_repair.tcl
+eco_repair_routed $eco_setup_margin $eco_hold_margin [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  [list -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top]
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
