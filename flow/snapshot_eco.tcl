@@ -50,11 +50,18 @@ proc register {name} {
   return [dict get $::registers $name]
 }
 
+# New nets get names of word characters only. Register names keep the
+# escaped brackets of the released ones, so that the netlist and the
+# parasitics written from the layout name them alike.
+proc plain_name {name} {
+  return [regsub -all {[^A-Za-z0-9_]+} $name _]
+}
+
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net == "NULL"} {
-    set net [odb::dbNet_create $::block "eco_[$inst getName]_$pin"]
+    set net [odb::dbNet_create $::block [plain_name "eco_[$inst getName]_$pin"]]
     $iterm connect $net
   }
   return $net
@@ -99,7 +106,7 @@ set new_nets [dict create]
 
 proc logic_net {name} {
   if {![dict exists $::new_nets $name]} {
-    dict set ::new_nets $name [odb::dbNet_create $::block "eco_snapshot_$name"]
+    dict set ::new_nets $name [odb::dbNet_create $::block [plain_name "eco_snapshot_$name"]]
   }
   return [dict get $::new_nets $name]
 }
@@ -112,7 +119,7 @@ foreach entry [lines_of register] {
   if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> drive vt]} {
     utl::error FLW 201 "new register $name is a $master"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDFH${drive}_ASAP7_75t_$vt] $name]
+  set inst [odb::dbInst_create $block [$db findMaster SDFH${drive}_ASAP7_75t_$vt] [string map {[ \\[ ] \\]} $name]]
   lappend new_insts $inst
   lappend snapshot_flops $inst
   dict set registers [register_key $inst] $inst

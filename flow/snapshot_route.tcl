@@ -39,6 +39,17 @@ foreach line [split [read $channel] \n] {
   }
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  } else {
+    # A net made in the first part has no wire yet, and the router takes
+    # up only nets that change within its session, so one pin of a cell
+    # that may change is joined again.
+    foreach iterm [$net getITerms] {
+      if {![[$iterm getInst] isDoNotTouch]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
   }
   incr rerouted
 }
