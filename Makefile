@@ -40,8 +40,10 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$@,design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl)
 
+ifndef ECO_SUBMAKE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(FLOW_SDC),$(RTL_FILES))
+endif
 
 # Cells of the flat netlist by RTL unit, for the size figures in the README
 .PHONY: unit-counts
@@ -464,6 +466,9 @@ KLAYOUT ?= klayout
 flow-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 flow-eco: $(FLOW_DIR)/6_eco.def
 
+# The ECO's sub-make runs the rules below on a layout made elsewhere, so
+# these stages are left out of it.
+ifndef ECO_SUBMAKE
 $(FLOW_DIR)/cts.sha256: FORCE $(FLOW_DIR)/2_place.def
 	$(call content_stamp,$@,$(FLOW_DIR)/2_place.def $(FLOW_COMMON) flow/cts.tcl $(CONSTRAINTS))
 
@@ -494,6 +499,7 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/6_final.def
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
 	  > $(FLOW_DIR)/merge_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/merge_gds.log; exit 1; }
+endif
 
 # FULL SIGN-OFF
 # From a clean checkout this builds every stage to GDS first. A run whose
@@ -502,13 +508,17 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 # run even when sign-off fails, and either failure fails the target. The
 # recursive make stands on a line of its own, because make -n runs such a
 # line.
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds handoff-views gate-duty
+# The released configuration and the ECO's run side by side under -j2, since
+# the ECO needs only the released final layout.
+.PHONY: signoff-released
+signoff: signoff-released signoff-eco
+
+signoff-released: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds handoff-views gate-duty
 	@mkdir -p build/signoff
 	rm -f build/signoff/full.failed
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/full || touch build/signoff/full.failed
 	$(MAKE) own-checks
 	test ! -f build/signoff/full.failed
-	$(MAKE) signoff-eco
 
 # HAND-OFF VIEWS
 # The views for chip integration, from the final database. Each corner's

@@ -105,13 +105,12 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.def scripts/merge_gds.py
 	  > $(ECO_FLOW_DIR)/merge_gds.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/merge_gds.log; exit 1; }
 
 # HAND-OFF VIEWS, GATE DUTY AND OWN CHECKS OF THE ECO LAYOUT
-# The rules of the released layout run on the ECO folders. The ECO database
-# is taken as it stands, so that the sub-make never reaches back into the
-# released stages.
+# The rules of the released layout run on the ECO folders, in a sub-make
+# that leaves out the released stages and synthesis, so that it takes the
+# ECO database and netlist as they stand.
 ECO_SETTINGS := ECO_SUBMAKE=1 FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff OWN_DIR=$(ECO_DIR)/own POWER_DIR=$(ECO_DIR)/power \
   SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" \
-  BENCH_FILES="$(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))" BENCH_INCLUDES="$(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/rtl" \
-  -o $(ECO_FLOW_DIR)/6_final.def -o $(ECO_FLOW_DIR)/final.def -o $(ECO_SYNTH_NETLIST)
+  BENCH_FILES="$(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))" BENCH_INCLUDES="$(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/rtl"
 
 eco-views: $(ECO_FLOW_DIR)/final.def $(ECO_DESIGN)
 	$(MAKE) $(ECO_SETTINGS) handoff-views gate-duty
