@@ -245,28 +245,28 @@ requirement was eased.
      - high
      - The gate enable is an output of the ECO's own logic, beside the register data and the changed next states, and the layout netlist of the ECO is proved equal to the patched RTL by the equivalence checker before it is routed.
      - the ECO stage's equivalence run; ``test=snapshot`` on the ECO netlist in sign-off
-     - open
+     - passes in r23 (ECO netlist proved equal before routing; sign-off equiv, rtl, gatesim)
    * - E2
      - Cone leaves were taken at the named register's own pin. ``core_reset``'s flop drives one buffer, so 97 new loads (30 to 43 fF of pins alone against its 46 fF limit) would land there, slow every reset path, and no repair was planned on released nets.
      - high
      - Inputs of the new logic join the branch of the signal's buffer tree nearest to the new cell. Slew, capacitance and fanout are repaired on every net whose loads changed, and every path through a changed net is timed again after routing.
      - sign-off ``electrical`` and ``slack`` on the ECO layout
-     - open
+     - passes in r23 (electrical 13 of 13, slack 39 of 39)
    * - E3
      - Copying whole cones of ``response_word[1]`` and ``status`` from the new netlist would delete and rebuild about 530 routed and repaired cells (53 um2), including the SRAM read data paths, against a read mux estimated at 12 um2.
      - high
      - The released logic stays. Each changed register gets a mux between its released D logic and its new value, synthesized from the ECO's logic, and no released cell is removed. Sign-off proves the result equal to the whole patched netlist.
      - sign-off ``equiv`` and ``rtl`` on the ECO layout
-     - open
+     - passes in r23 (equiv 6 of 6, rtl 6 of 6; no released cell removed)
    * - E4
      - The area plan recovered 50 of 57 um2 and still ended above its own 54.95% target, left out hold buffers (about 10 um2 at one ``BUFx4`` a counter path), and named a recovery pool (``BUFx12f`` off the clock tree) that has 4 cells.
      - medium
      - The area table counts hold buffers. The target is at most 54.98% with the band unchanged, and the pool is measured on the released layout: mainly 1,847 ``BUFx4`` hold buffers, 54 um2 as ``BUFx2``, resized only where their paths keep margin.
      - floorplan check on the ECO layout (own check)
-     - open
+     - passes in r23 (54.955%, floorplan check)
    * - E5
      - A snapshot as ``CONTROL`` bit 6 is a read-modify-write: a host that writes 0x40 to take a snapshot clears ``link_enable`` and ``tx_enable``, stops the link and cuts a packet, and a core reset between the read and the write restores stale bits.
      - medium
      - The snapshot is a write to register 13, which changes no other register. Writes to 14 and 15 complete with ``REFUSED``.
      - ``test=snapshot``
-     - open
+     - passes in r23 (bench 17 of 17 with test=snapshot)

@@ -451,3 +451,129 @@ others, so the mutant is replaced by another draw in one run and counted
 as a survivor in the next. Run r17 caught 19 of its 20 control mutants, and
 a later clean-clone run of the same commit 18, with this mutant surviving
 beside the context seed mutant above.
+
+Release 1.2: counter snapshot
+-----------------------------
+
+Release 1.2 adds the counter snapshot described in Buteo-TGX interface
+(Registers, Counter snapshot). The frozen bench stays as released, and the ECO copy of
+the design gets the bench changes as a patch, with ``test=snapshot`` as the
+new test. Sign-off takes twelve runs at most and the bench already had
+twelve, so in the copy the test follows the core reset test in the same run
+(``+test=core_reset +then=snapshot``), starting from a core reset of its
+own. It also runs alone as ``+test=snapshot``.
+
+The run checks the following.
+
+* Indexes 13 to 15 read 0 before any snapshot and again after a core reset.
+  Before release 1.2 they completed ``REFUSED``. The descriptors run now
+  reads them as 0 beside the other registers.
+* Two slots send 64 and 40 dword packets while the partner sends its own
+  stream on two HopIDs, both at 0.97 data dwords per cycle. Under this
+  traffic we take 33 single snapshots with the port idle, one at each phase
+  of the 33-cycle lane frame, and eight pairs of snapshots on consecutive
+  commands. Every value of every snapshot is compared exactly.
+* ``CONTROL``, the settled ``STATUS`` of the link and ``TRAIN_RETRIES`` are
+  unchanged after the snapshots, no event arrives and the partner sees no
+  link drop. Half of the snapshots carry a data dword of 0, which would
+  stop the link if it reached ``CONTROL``.
+* Writes to 14 and 15 complete ``REFUSED``, and so do reads and writes of
+  16, 29 and 255. Index 29 has the low four bits of 13. A write to 13
+  without its data dword, with two data dwords, or with a bad ``tkeep`` on
+  either beat takes no snapshot. The snapshot registers read the same
+  afterwards, and again after a reset of lane 1.
+* A snapshot is the first command after a core reset. It must be accepted at
+  the first edge with ``s_axis_tready`` high and complete ``OK`` while
+  ``STATUS`` still shows the sweep running. Its ``SNAP_TIMESTAMP`` is
+  exact, below 256, and both dword counts are 0.
+* At the end of the traffic, ``RX_DWORDS`` and ``TX_DWORDS`` equal the
+  dwords that the partner logged, and the counters of both HopIDs are exact.
+
+Exact values
+~~~~~~~~~~~~
+
+The interface puts the copy of a command with the port idle at the fourth
+rising edge after the edge that moves its last dword, and a
+``READ_REGISTER`` of ``TIMESTAMP`` at the same place returns the same
+value. After each core reset we read ``TIMESTAMP`` with the port idle and
+keep its value less its copy edge. Every later read must give the same
+difference, and ``SNAP_TIMESTAMP`` must be that difference plus the
+snapshot's copy edge.
+
+The interface does not say where in the stream ``RX_DWORDS`` and
+``TX_DWORDS`` count. The reference model therefore takes each counter as the data-packet dwords
+seen at the pins before the copy edge, less a fixed latency, and measures
+that latency with reads of the live counter. The partner logs every
+data-packet dword with a ``core_clk`` edge.
+
+* A TX dword is logged at the edge that sends its last bit. The framer hands
+  the lanes one dword per cycle and each lane sends 16 bits per cycle, so
+  this edge follows the count by a fixed number of cycles. The first bit
+  does not, because the four-bit sync headers move the dwords of one block
+  in each frame by a cycle against the others.
+* An RX dword is logged at the first edge after both lanes have captured the
+  word that holds the last bit of its block, plus its place in the block
+  (0 to 7). A lane captures a whole 32-bit word with its falling-edge half,
+  and the merge delivers a block one dword per cycle once both lanes have
+  it.
+
+Each read with the port idle leaves the latencies, from -200 to +200 edges,
+that give its value. The reads fall once at each of the 33 frame phases for
+each counter. A snapshot is judged only where every latency left gives the
+same value, and the run fails if no latency is left or the values differ.
+We see one latency for each counter: the RX count 11 edges behind the pins
+and the TX count 14 edges ahead of them.
+
+The second of two consecutive commands waits in the port, and the interface
+gives no cycle for it. Its copy edge is taken as its response edge less the
+response delay of the single snapshots, which must be the same for all 33
+(5 edges).
+
+Fault runs
+~~~~~~~~~~
+
+The run was tried on the released RTL of the command port and on three
+copies of the patched RTL with one fault each. It failed every time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - first failures
+   * - released, before release 1.2
+     - reads of 13 to 15 ``REFUSED`` before any snapshot, then each
+       snapshot ``REFUSED`` until the run stopped at 20 errors
+   * - copy one cycle late
+     - all three values one above the model from the first snapshot on
+   * - ``RX_DWORDS`` and ``TX_DWORDS`` swapped in the copy
+     - both dword counts of every snapshot wrong
+   * - snapshot decoded from the low four bits of the index
+     - the refused write to index 29 took a snapshot
+
+An earlier version of the model logged TX dwords at their first bit. It
+fitted a single latency to 24 reads at random phases and then missed 13 of
+36 snapshots by one. The reads now cover every frame phase.
+
+Limits of the snapshot checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The latencies are measured in the run, from the design's own reads. A
+  fault that moved register reads and snapshots alike by a cycle would
+  shift the measured ``TIMESTAMP`` difference and latencies with it and go
+  unseen. The interface does not tie ``TIMESTAMP`` to a pin edge, so the
+  difference itself is not judged.
+* The copy edge of the second of two consecutive snapshots rests on a fixed
+  response delay, which the interface does not give.
+* The pin timing is exact only with the lane clocks in a fixed phase to
+  ``core_clk``. The run uses the partner at 0 ppm with lane 1 one block
+  late, and no snapshot is taken with a frequency offset or a lane skew
+  other than that.
+* A snapshot during a retrain or in the cycle of a lane reset is not tried.
+  The lane reset check resets lane 1 with its clock running.
+* The test clears ``link_enable`` before each of its core resets. The TX
+  lanes are defined only from the fourth edge of a core reset, and the
+  partner judges them until ``phy_tx_enable`` falls. On an active link with
+  no packet in flight, it read the stream cut off by the reset as a header
+  with a bad HEC, in one sign-off run and in two of seven seeds with the
+  team's simulator. A core reset on an active link is therefore tried
+  only mid-packet, in the core reset run.

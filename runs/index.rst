@@ -252,6 +252,28 @@ cell area without taps, fill or decap.
      - 0 (on 63 of 315 windows)
      - 8,673 (die 202.6 x 144.7 um)
      - :doc:`r21_release`
+   * - r22
+     - 917f4cf to 7a7ebaf (work tree)
+     - ECO of release 1.2 on the 1.1.1 database, first ECO sign-off
+     - 359 added, 2,261 resized
+     - +0.7 (first layout, sign-off)
+     - 0
+     - +11.1 (first layout)
+     - none
+     - 0
+     - 54.955% utilization
+     - :doc:`r22_eco`
+   * - r23
+     - 2848fba (clean clone)
+     - release 1.2: both configurations to GDS and SIGNOFF PASS
+     - 47,424 synthesized (ECO)
+     - +0.8
+     - 0
+     - +13.6
+     - none
+     - 0
+     - 8,675.1
+     - :doc:`r22_eco`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

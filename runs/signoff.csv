@@ -17,3 +17,21 @@ buteo_tgx,setup_slack_ns,0.001039
 buteo_tgx,synth_cells,47492
 buteo_tgx,timed_endpoints,45167
 buteo_tgx,wire_length_um,409817
+buteo_tgx_eco,bench_cycles,33086
+buteo_tgx_eco,bench_grant_to_eligible_cycles,3
+buteo_tgx_eco,bench_rx_throughput_pct,96.961
+buteo_tgx_eco,bench_tx_throughput_pct,96.97
+buteo_tgx_eco,cell_area_um2,8675.06
+buteo_tgx_eco,cell_power_mw,14.6307
+buteo_tgx_eco,core_area_um2,28142.9
+buteo_tgx_eco,die_area_um2,29321.4
+buteo_tgx_eco,excepted_endpoints,406
+buteo_tgx_eco,exceptions,17
+buteo_tgx_eco,hold_slack_ns,0.013594
+buteo_tgx_eco,max_delays_ns,0.8
+buteo_tgx_eco,period_ns,0.8
+buteo_tgx_eco,power_mw,52.0756
+buteo_tgx_eco,setup_slack_ns,0.000845
+buteo_tgx_eco,synth_cells,47424
+buteo_tgx_eco,timed_endpoints,45553
+buteo_tgx_eco,wire_length_um,415606

@@ -163,6 +163,9 @@ if {[info exists ::env(MARK)]} {
     }
     set inst [$block findInst [lindex $line 1]]
     if {$inst == "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [lindex $line 1]]]
+    }
+    if {$inst == "NULL"} {
       continue
     }
     set box [$inst getBBox]

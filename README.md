@@ -10,12 +10,32 @@ west edge.
 
 ![Routed layout, run r19](doc/layout.png)
 
+![ECO layout of release 1.2, run r23](doc/layout_eco.png)
+
 The picture is the routed layout of releases 1.1 and 1.1.1 (run r19; r21
 rebuilt it with the same DEF digest): SRAMs in green,
 M7 straps in red, and every pin as a bar outside the die edge, coloured by
 group (host ingress blue, host egress green, `core_clk` and `core_rst_n`
 red, TX lanes orange, PHY status and sideband white, RX lanes magenta, test
 pins yellow).
+
+**Release 1.2 is commit 2848fba.** It adds the counter snapshot of the
+interface (a write to register 13 copies `TIMESTAMP`, `RX_DWORDS` and
+`TX_DWORDS` in one cycle into registers 13 to 15) as an ECO on the signed-off
+database of release 1.1.1, whose RTL, testbench, model and scripts stay as
+they are. The second picture is the ECO layout (run r23), made by `make
+eco-picture`: the 359 added cells are white and the 2,261 hold and repair
+buffers resized in place to keep the utilization in its band are blue. In a
+clean clone of it, `make -j2 signoff SIGNOFF_FLAGS=--record` (run r23)
+rebuilt release 1.1.1 with its DEF digest unchanged, made the ECO on it,
+and ended in `SIGNOFF PASS` for both configurations (29 and 30 checks),
+with all fourteen own checks passing on each and exit 0. The ECO kept every
+port, pin, the pin order, the outline, the placement of every released cell
+and the clock tree (sign-off's `frozen`, 0 changes), and its abstract and
+pin rows equal those of 1.1.1. The ECO's plan, review and run are in the
+specification (Release 1.2), the design review (E1 to E5) and
+`runs/r22_eco.rst`; the 1.2 views are in `eco/handoff/` (integration notes,
+Release 1.2).
 
 **Release 1.1.1 is commit e284229.** It keeps the layout, function, outline
 and pins of release 1.1 and corrects the hand-off timing model: the model is
@@ -48,6 +68,7 @@ checked, and what integration must know, is in the integration notes
 | 1.0 | 65e15f2 | 2026-12-23 | first release: function, timing, PHY windows, hand-off views | run r17 |
 | 1.1 | 1b1f72d | 2026-12-23 | 16 clock gates over 4,707 registers; standard cells 21.27 to 14.66 mW; gated clock trees; views rebuilt, LEF and pins unchanged | run r19 |
 | 1.1.1 | e284229 | 2026-12-23 | hand-off model corrected at its cause (each gate input timed on its own; the chip applies the block's derates); model check 404 of 404 at SS and FF; only the Liberty views changed, layout of 1.1 | run r21 |
+| 1.2 | 2848fba | 2026-12-24 | counter snapshot, registers 13 to 15, as an ECO on the 1.1.1 database: 96 scan registers behind a 17th clock gate, ECO logic in front of 43 released registers, 2,261 buffers downsized in place; LEF and pin rows unchanged, Liberty and SDC rebuilt | run r23 |
 
 The repository holds no release tags. Release 1.0 is rebuilt from its
 commit in a clean clone: `git clone` this repository, `git checkout
@@ -108,6 +129,31 @@ proof that is not decided in time leaves its mutant counted as a survivor,
 so the same commit can give one mutant more in one run than in another
 (the framer's pattern-mode mutant, argued in the testbench notes, is such a
 case).
+
+### Release 1.2 against 1.1.1
+
+Both columns are from run r23 (clean clone of 2848fba), at SS unless named.
+
+| target | specification | 1.2 | 1.1.1 |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 30 checks, 14 of 14 own checks | PASS, 29 checks, 14 of 14 |
+| core clock | 800 ps, both modes, every corner | setup +0.8 ps (`scan_in[6]`), hold +13.6 ps (FF) | +1.0, +17.1 ps |
+| standard-cell power | at most 17.0 mW | 14.631 mW (total 52.076) | 14.662 mW (52.107) |
+| static IR drop | 1.5% block share | 1.37% | 1.37% |
+| utilization | 54% +- 1 point | 54.955% (floorplan check prints 55.0%) | 54.949% |
+| PHY windows, TX at SS | every bit | setup 7.9, hold 37.6 ps | 7.1, 38.3 ps |
+| hand-off model | 2 ps at SS and FF | 404 of 404 at each, largest 0.89 ps | same |
+| throughput, grant to eligibility | 96.9%, 6 cycles | 96.970% TX, 96.961% RX, 3 cycles | same |
+| scan chains | every chain shifts | 1,127 x 8, 1,223, 128, 340, 340; all pass | 1,127 x 9, 128, 340, 340 |
+| ECO figures | cells moved 0 | 359 added, 0 removed, 2,261 resized, 0 moved, 4,357 nets routed again | - |
+
+Open for release 1.2: `signoff run signoff/buteo_tgx_eco.toml --release`
+was not run on the r23 build, and `.ci/run` was not timed on commit
+2848fba (the last timed CI, on 85f2d61 merged with the first ECO rules, took
+11 minutes 14 seconds). The new registers sit on one chain, which is now
+96 flops longer than the others. The layout stages of 1.1.1 still time gate
+inputs on one signal as switching together; the ECO stage does not, and
+the next full layout should follow it (r22 record).
 
 ### Closed and open
 
