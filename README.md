@@ -258,8 +258,8 @@ tools are installed, then runs four branches side by side:
 * synthesis, the layout through placement, the equivalence proofs of the
   synthesized and placed netlists, early sign-off on the placed layout and
   the floorplan check with its outline fault (8 threads);
-* the bench of the ECO copy (`make eco-bench`, 4 cores), once
-  `signoff/buteo_tgx_eco.toml` is in the repository.
+* the bench of the ECO copy (`make eco-bench`, 4 cores), with the
+  snapshot test of release 1.2.
 
 Every bench build of the sign-off command spends about nine minutes
 compiling one large file of the testbench on a single core, whatever the
