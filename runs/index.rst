@@ -274,6 +274,17 @@ cell area without taps, fill or decap.
      - 0
      - 8,675.1
      - :doc:`r22_eco`
+   * - r24
+     - ebf176d (clean clone, rebuilt machine)
+     - release 1.2 again from an empty build: both configurations to GDS, SIGNOFF PASS, then the ECO release run (SIGNOFF PASS, 31 checks)
+     - 47,424 synthesized (ECO)
+     - +0.8
+     - 0
+     - +13.6
+     - none
+     - 0
+     - 8,675.1
+     - :doc:`r22_eco`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

@@ -26,7 +26,11 @@ cells added                            359: 96 ``SDFHx1``, the gate, 3 leaf
 cells removed, cells moved             0, 0
 cells resized in place                 2,261: 1,732 ``BUFx4`` and 529 ``BUFx3``
                                        hold and repair buffers to ``BUFx2``
-nets routed again                      4,357
+nets routed again                      4,357 by the ECO stage's own count:
+                                       359 new nets and 3,998 released nets
+                                       whose wires it removed (counted on the
+                                       r24 DEFs); sign-off's
+                                       ``nets_rerouted`` gives 4,025 (r23, r24)
 utilization                            54.955% (released 54.949%, band 53 to 55%)
 scan chains                            1,127 x 8 and 1,223 on ``core_clk``,
                                        128, 340, 340 (released 1,127 x 9)
@@ -128,6 +132,50 @@ TX window, least setup / hold          7.1 / 38.3    7.9 / 37.6 ps
 model check, largest difference        0.89 ps       0.89 ps
 =====================================  ============  ============
 
-Not run on release 1.2: ``signoff run signoff/buteo_tgx_eco.toml
---release`` and a timed ``.ci/run`` of the release commit. Both were left
-for lack of time in the session, and stand open in the README.
+Run r23 did not include ``signoff run signoff/buteo_tgx_eco.toml
+--release`` or a timed ``.ci/run`` of its commit. Run r24 below did both.
+
+Release run on a rebuilt machine (r24)
+--------------------------------------
+
+The machine was replaced after r23, with every build folder lost. Run r24
+is ``make -j2 signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+ebf176d, whose design, constraints, flow, ECO and sign-off files are those
+of 2848fba (the commits between them changed the README, records, the
+design review and testbench notes, and the picture script). The build
+folder began empty.
+
+* Exit 0 after 82 minutes (wall 81 min 59 s). Release 1.1.1 came out with
+  the same final DEF digest (``24849e02...``) and the ECO with the same
+  (``b68db4f9...``) as in r23.
+* ``SIGNOFF PASS buteo_tgx: 29 passed`` and ``SIGNOFF PASS buteo_tgx_eco:
+  30 passed``; fourteen of fourteen own checks on each configuration; the
+  ECO's pin rows equal to the released ones, and the pin row check seen to
+  fail on a changed row.
+* ``--record`` wrote the same figures as r23: ``runs/signoff.csv`` was
+  unchanged in the clone after the run.
+
+Then, on the same build, ``signoff run signoff/buteo_tgx_eco.toml
+--release --out build/signoff/eco_release`` took 43 minutes 42 seconds:
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+          note: survivor 91 (control) ... u_return_checker.context_seed
+          note: survivor 109 (control) ... u_tx_framer.entry_mode
+    PASS  goals        7 of 7 items passed
+          note: cells_added = 359, with no bound
+          note: cells_removed = 0, with no bound
+          note: cells_resized = 2261, with no bound
+          note: nets_rerouted = 4025, with no bound
+    PASS  record       20 of 20 items passed
+    figures: ... setup_slack_ns=0.000845 hold_slack_ns=0.013594 ...
+             cell_power_mw=14.631 power_mw=52.076 synth_cells=47424
+    SIGNOFF PASS buteo_tgx_eco: 31 passed; not applicable: antenna, levels, faults
+
+The two surviving mutants are those that the testbench notes argue
+equivalent (91 and 109), as on release 1.1.1.
+
+A clean clone of ebf176d then ran ``.ci/run`` on the idle machine; its time
+is in the README (Using the repository).

@@ -19,17 +19,21 @@ group (host ingress blue, host egress green, `core_clk` and `core_rst_n`
 red, TX lanes orange, PHY status and sideband white, RX lanes magenta, test
 pins yellow).
 
-**Release 1.2 is commit 2848fba.** It adds the counter snapshot of the
+**Release 1.2 is commit ebf176d.** It adds the counter snapshot of the
 interface (a write to register 13 copies `TIMESTAMP`, `RX_DWORDS` and
 `TX_DWORDS` in one cycle into registers 13 to 15) as an ECO on the signed-off
 database of release 1.1.1, whose RTL, testbench, model and scripts stay as
 they are. The second picture is the ECO layout (run r23), made by `make
 eco-picture`: the 359 added cells are white and the 2,261 hold and repair
 buffers resized in place to keep the utilization in its band are blue. In a
-clean clone of it, `make -j2 signoff SIGNOFF_FLAGS=--record` (run r23)
-rebuilt release 1.1.1 with its DEF digest unchanged, made the ECO on it,
-and ended in `SIGNOFF PASS` for both configurations (29 and 30 checks),
-with all fourteen own checks passing on each and exit 0. The ECO kept every
+clean clone of it, on a machine whose build folders had all been lost,
+`make -j2 signoff SIGNOFF_FLAGS=--record` (run r24) rebuilt release 1.1.1
+with its DEF digest unchanged, made the ECO on it with the same DEF digest
+as the earlier run r23 (commit 2848fba, the same design files), and ended
+in `SIGNOFF PASS` for both configurations (29 and 30 checks), with all
+fourteen own checks passing on each and exit 0. `signoff run
+signoff/buteo_tgx_eco.toml --release` then passed on the same build
+(SIGNOFF PASS, 31 checks). The ECO kept every
 port, pin, the pin order, the outline, the placement of every released cell
 and the clock tree (sign-off's `frozen`, 0 changes), and its abstract and
 pin rows equal those of 1.1.1. The ECO's plan, review and run are in the
@@ -68,7 +72,7 @@ checked, and what integration must know, is in the integration notes
 | 1.0 | 65e15f2 | 2026-12-23 | first release: function, timing, PHY windows, hand-off views | run r17 |
 | 1.1 | 1b1f72d | 2026-12-23 | 16 clock gates over 4,707 registers; standard cells 21.27 to 14.66 mW; gated clock trees; views rebuilt, LEF and pins unchanged | run r19 |
 | 1.1.1 | e284229 | 2026-12-23 | hand-off model corrected at its cause (each gate input timed on its own; the chip applies the block's derates); model check 404 of 404 at SS and FF; only the Liberty views changed, layout of 1.1 | run r21 |
-| 1.2 | 2848fba | 2026-12-24 | counter snapshot, registers 13 to 15, as an ECO on the 1.1.1 database: 96 scan registers behind a 17th clock gate, ECO logic in front of 43 released registers, 2,261 buffers downsized in place; LEF and pin rows unchanged, Liberty and SDC rebuilt | run r23 |
+| 1.2 | ebf176d | 2026-12-24 | counter snapshot, registers 13 to 15, as an ECO on the 1.1.1 database: 96 scan registers behind a 17th clock gate, ECO logic in front of 43 released registers, 2,261 buffers downsized in place; LEF and pin rows unchanged, Liberty and SDC rebuilt | runs r23 (2848fba) and r24 (ebf176d) |
 
 The repository holds no release tags. Release 1.0 is rebuilt from its
 commit in a clean clone: `git clone` this repository, `git checkout
@@ -132,7 +136,8 @@ case).
 
 ### Release 1.2 against 1.1.1
 
-Both columns are from run r23 (clean clone of 2848fba), at SS unless named.
+Both columns are from run r23 (clean clone of 2848fba), at SS unless named;
+run r24 (clean clone of ebf176d) recorded the same figures.
 
 | target | specification | 1.2 | 1.1.1 |
 |---|---|---|---|
@@ -145,12 +150,13 @@ Both columns are from run r23 (clean clone of 2848fba), at SS unless named.
 | hand-off model | 2 ps at SS and FF | 404 of 404 at each, largest 0.89 ps | same |
 | throughput, grant to eligibility | 96.9%, 6 cycles | 96.970% TX, 96.961% RX, 3 cycles | same |
 | scan chains | every chain shifts | 1,127 x 8, 1,223, 128, 340, 340; all pass | 1,127 x 9, 128, 340, 340 |
-| ECO figures | cells moved 0 | 359 added, 0 removed, 2,261 resized, 0 moved, 4,357 nets routed again | - |
+| ECO figures | cells moved 0 | 359 added, 0 removed, 2,261 resized, 0 moved, 4,025 nets rerouted by sign-off's count; the ECO stage routed 4,357: 359 new nets and 3,998 released nets whose wires it removed (r24 DEFs) | - |
 
-Open for release 1.2: `signoff run signoff/buteo_tgx_eco.toml --release`
-was not run on the r23 build, and `.ci/run` was not timed on commit
-2848fba (the last timed CI, on 85f2d61 merged with the first ECO rules, took
-11 minutes 14 seconds). The new registers sit on one chain, which is now
+Run r24 (clean clone of ebf176d, empty build) repeated r23 with the same
+DEF digests and recorded figures, and `signoff run
+signoff/buteo_tgx_eco.toml --release` passed on its build (31 checks,
+43 minutes). A clean clone of ebf176d passed `.ci/run` in 15 minutes 49
+seconds (Using the repository). The new registers sit on one chain, which is now
 96 flops longer than the others. The layout stages of 1.1.1 still time gate
 inputs on one signal as switching together; the ECO stage does not, and
 the next full layout should follow it (r22 record).
@@ -172,6 +178,11 @@ and the model check set no derates at the chip although the model writer
 takes them out of the delay arcs; run r20 records the diagnosis and the fix.
 The hand-off model now asks the chip to apply the block's derates to it
 (integration notes, Timing model).
+
+Closed with release 1.2: the counter snapshot of the interface, made as
+an ECO on the signed-off database of 1.1.1 with its own sign-off
+configuration, which passed with the placement, clock tree, pins and
+outline of 1.1.1 frozen (runs r23 and r24) and in a release run (r24).
 
 Open, or not judged:
 
@@ -278,6 +289,12 @@ ended at 625 s, and the layout branch at 209 s. The same commit merged with
 the ECO rules and configuration of release 1.2 (59cc705) passed in 11
 minutes 14 seconds (674 s) on an idle machine, the ECO bench passing at
 522 s and the mutant check again last (build to 532 s, runs to 672 s).
+
+For release 1.2, a clean clone of commit ebf176d passed `.ci/run` with an
+empty HOME in 15 minutes 49 seconds (949 s) on an otherwise idle machine,
+within the 20-minute aim (run r24). The ECO bench set the time, ending at
+948 s; the mutant check ended at 784 s, bench and coverage at 732 s, and
+the layout branch at 254 s (times of the last file each branch wrote).
 
 For release 1.1.1, a clean clone of commit e284229 passed `.ci/run` with an
 empty HOME in 25 minutes 49 seconds on an otherwise idle machine (run r21),
