@@ -17,7 +17,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/flow.sdc
 
 .PHONY: all synth flow-place equivalence early bench bench-coverage mutants bench-mutants floorplan-check ci ci-function \
-  ci-mutants ci-layout ci-eco signoff FORCE
+  ci-mutants ci-layout signoff FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -40,10 +40,8 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$@,design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl)
 
-ifndef ECO_SUBMAKE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(FLOW_SDC),$(RTL_FILES))
-endif
 
 # Cells of the flat netlist by RTL unit, for the size figures in the README
 .PHONY: unit-counts
@@ -172,7 +170,7 @@ floorplan-check: $(FLOW_DIR)/2_place.def
 # last, when the other branches are done, and may take every core.
 ci:
 	$(MAKE) tools-check
-	$(MAKE) -j4 --output-sync=target ci-function ci-mutants ci-layout ci-eco
+	$(MAKE) -j4 --output-sync=target ci-function ci-mutants ci-layout
 
 # Bench and coverage build at the same time
 ci-function:
@@ -186,10 +184,6 @@ ci-layout:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) floorplan-check
-
-# Lock, design and bench checks of the ECO's patched copy
-ci-eco:
-	$(MAKE) eco-bench SIGNOFF_CORES=4
 
 # OWN CHECKS
 # What sign-off does not measure, on the final layout once it exists and on
@@ -466,9 +460,6 @@ KLAYOUT ?= klayout
 flow-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 flow-eco: $(FLOW_DIR)/6_eco.def
 
-# The ECO's sub-make runs the rules below on a layout made elsewhere, so
-# these stages are left out of it.
-ifndef ECO_SUBMAKE
 $(FLOW_DIR)/cts.sha256: FORCE $(FLOW_DIR)/2_place.def
 	$(call content_stamp,$@,$(FLOW_DIR)/2_place.def $(FLOW_COMMON) flow/cts.tcl $(CONSTRAINTS))
 
@@ -499,7 +490,6 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/6_final.def
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
 	  > $(FLOW_DIR)/merge_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/merge_gds.log; exit 1; }
-endif
 
 # FULL SIGN-OFF
 # From a clean checkout this builds every stage to GDS first. A run whose
@@ -508,12 +498,7 @@ endif
 # run even when sign-off fails, and either failure fails the target. The
 # recursive make stands on a line of its own, because make -n runs such a
 # line.
-# The released configuration and the ECO's run side by side under -j2, since
-# the ECO needs only the released final layout.
-.PHONY: signoff-released
-signoff: signoff-released signoff-eco
-
-signoff-released: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds handoff-views gate-duty
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds handoff-views gate-duty
 	@mkdir -p build/signoff
 	rm -f build/signoff/full.failed
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/full || touch build/signoff/full.failed
@@ -609,11 +594,5 @@ $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc: $(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/s
 $(VIEWS_DIR)/$(TOP)_pins.csv $(VIEWS_DIR)/pin_order.rst &: $(FLOW_DIR)/final.def scripts/pin_order.py
 	@mkdir -p $(dir $@)
 	python3 scripts/pin_order.py $(FLOW_DIR)/final.def --csv $(VIEWS_DIR)/$(TOP)_pins.csv --rst $(VIEWS_DIR)/pin_order.rst --check
-
-# The ECO of release 1.2 has its rules in eco/. They are left out of the
-# sub-make that runs the rules above on the ECO layout.
-ifndef ECO_SUBMAKE
-include eco/eco.mk
-endif
 
 FORCE:

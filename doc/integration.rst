@@ -371,10 +371,10 @@ outline, pins, pin order       none: the abstract is byte for byte that of
                                1.1.1, and every row of the pin tables is
                                equal (only the layout digest that the
                                tables name differs)
-timing models                  rebuilt from the ECO layout, committed as
-                               ``eco/handoff/buteo_tgx_slow.lib`` and
-                               ``_fast.lib``
-constraints                    rebuilt as ``eco/handoff/func.sdc`` and
+timing models                  rebuilt from the ECO layout, committed
+                               then as ``buteo_tgx_slow.lib`` and
+                               ``_fast.lib`` of the ECO's view folder
+constraints                    rebuilt as ``func.sdc`` and
                                ``shift.sdc``; the ``core_clk`` reference
                                register that the ECO layout gives is written
                                in, the budgets are unchanged
@@ -384,10 +384,11 @@ registers                      ``SNAP_TIMESTAMP``, ``SNAP_RX_DWORDS`` and
                                write to 13 takes a snapshot
 =============================  =============================================
 
-The 1.2 views are built by ``make eco-views`` from the ECO database, which
-``make eco-layout`` makes from the released one, and its sign-off
-configuration proves them equal to the committed ones. The 1.1.1 views stay
-in ``handoff/`` for a chip that keeps release 1.1.1.
+The 1.2 views were built from the ECO database, and the 1.2 sign-off
+configuration proved them equal to the ones then committed. Both 1.1.1 and
+1.2 are rebuilt from their own release commits (README, Releases). From
+release 1.3 the counter snapshot is part of the RTL, and ``handoff/`` holds
+the views of the layout built from it.
 
 Known limitations
 -----------------

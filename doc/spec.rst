@@ -759,11 +759,16 @@ return_checker    host read registers of the expected and count       2      64
                   memories: the host read
 host_ingress      command data words: a data dword taken from the     1      128
                   skid buffer
+host_ingress      counter snapshot (``snapshot_timestamp``,           1      96
+                  ``snapshot_rx_dwords``, ``snapshot_tx_dwords``):
+                  a write to register 13 (Counter snapshot)
 ================  =================================================  =====  =========
 
 Every enable also holds ``core_reset``. Synthesis merges the
 ``block_is_os`` registers of the two TX lanes, so the lane 1 gate drives
-155 registers. That makes 16 gates over 4,707 registers, 43% of the 10,960.
+155 registers. That made 16 gates over 4,707 registers, 43% of the 10,960,
+in release 1.1; the counter snapshot adds a 17th gate over its 96
+registers.
 
 Before the RTL was written we expected duties of 0.01 to 0.25 from the data
 rates of the workload. The duties measured on the workload run of the RTL,
@@ -840,18 +845,17 @@ chains   shift clock          contents
   long wire to a scan-out pin.
 * ``scan_en`` gets its own buffer tree.
 
-Release 1.2: counter snapshot (ECO)
------------------------------------
+Counter snapshot
+----------------
 
-Release 1.2 adds the counter snapshot of the interface (Registers, Counter
-snapshot): a write to register 13 copies ``TIMESTAMP``, ``RX_DWORDS`` and
-``TX_DWORDS`` in one cycle into three read-only registers at indexes 13 to
-15. It is made as an ECO on the signed-off database of release 1.1.1, whose
-RTL, testbench, model and scripts stay as they are, so that ``make`` still
-rebuilds that database with the same DEF digest. The RTL and testbench
-changes stand as patches in ``eco/``, which make applies to a copy, and the
-layout change is a script on the released routed database with its own
-sign-off configuration.
+The counter snapshot of the interface (Registers, Counter snapshot): a
+write to register 13 copies ``TIMESTAMP``, ``RX_DWORDS`` and ``TX_DWORDS``
+in one cycle into three read-only registers at indexes 13 to 15. It came
+with release 1.2 as an ECO on the layout of release 1.1.1. From release 1.3
+it is part of the RTL, the testbench and the model, and the layout is built
+from that RTL like the rest of the block. The subsections after Logic are
+the plan by which release 1.2 was made, kept as history; release 1.2 is
+rebuilt from its own commit (README, Releases).
 
 Logic
 ~~~~~
@@ -880,8 +884,8 @@ they have no load mux of their own. This saves about 96 mux cells in a
 layout at the top of its utilization band. Their data input is the counter
 AND NOT ``core_reset``.
 
-How the netlist changes
-~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.2 ECO (history): how the netlist changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The patched RTL is synthesized whole, and that netlist is the reference of
 the ECO: sign-off proves the final netlist equal to it. The layout does not
@@ -889,7 +893,7 @@ copy its cones, which would replace about 530 routed and repaired cells of
 the read and status logic. Instead, the difference is added in front of
 the released logic:
 
-* ``eco/snapshot_logic.v`` gives the new next state of each changed
+* The ECO's logic file gives the new next state of each changed
   register as a mux between its released D logic and the new value, the
   snapshot strobe and gate enable, and the data of the new registers. Its
   inputs are released register outputs and the released D nets. It is
@@ -905,8 +909,8 @@ the released logic:
 * Before routing, the layout netlist of the ECO is proved equal to the
   patched RTL by the equivalence checker, as the placed netlist is in CI.
 
-Where the cells go
-~~~~~~~~~~~~~~~~~~
+Release 1.2 ECO (history): where the cells went
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The three counters and ``response_word[1]`` sit in the centre of the core,
 between the middle SRAM bands: ``response_word[1]`` at x 94 to 117 um, y
@@ -915,8 +919,8 @@ between the middle SRAM bands: ``response_word[1]`` at x 94 to 117 um, y
 the placed cells that it connects to, and the legalizer puts it in the
 filler gaps there with every released cell locked. No released cell moves.
 
-Clock and scan
-~~~~~~~~~~~~~~
+Release 1.2 ECO (history): clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``u_clock_gate_snapshot`` is an ``ICGx1`` with ``scan_en`` as its test
 enable, like the other sixteen gates. Its clock pin joins the ``core_clk``
@@ -938,8 +942,8 @@ holds a falling-edge flop, so the order rule of the chains holds. The
 chain table (Scan) keeps its contents; the lengths stand in the ECO run
 record.
 
-Timing and routing
-~~~~~~~~~~~~~~~~~~
+Release 1.2 ECO (history): timing and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stage times the block as sign-off does, with each gate input on its
 own. Slew,
@@ -953,8 +957,8 @@ layout fails. Every net whose pins changed is routed again by incremental
 global and detailed routing, the filler cells are put back and the GDS is
 merged.
 
-Area
-~~~~
+Release 1.2 ECO (history): area
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =============================================  ==========
 cells                                          um\ :sup:`2`

@@ -456,10 +456,10 @@ Release 1.2: counter snapshot
 -----------------------------
 
 Release 1.2 adds the counter snapshot described in Buteo-TGX interface
-(Registers, Counter snapshot). The frozen bench stays as released, and the ECO copy of
-the design gets the bench changes as a patch, with ``test=snapshot`` as the
-new test. Sign-off takes twelve runs at most and the bench already had
-twelve, so in the copy the test follows the core reset test in the same run
+(Registers, Counter snapshot), with ``test=snapshot`` as the new test. In
+release 1.2 the bench changes stood as a patch applied to a copy of the
+design; from release 1.3 they are part of the bench. Sign-off takes twelve
+runs at most and the bench already had twelve, so the test follows the core reset test in the same run
 (``+test=core_reset +then=snapshot``), starting from a core reset of its
 own. It also runs alone as ``+test=snapshot``.
 

@@ -19,11 +19,20 @@ group (host ingress blue, host egress green, `core_clk` and `core_rst_n`
 red, TX lanes orange, PHY status and sideband white, RX lanes magenta, test
 pins yellow).
 
+**Work after release 1.2.** The head carries the function of release 1.2
+in its RTL, testbench and reference model: the counter snapshot is part of
+`host_ingress`, the bench runs `test=snapshot` after the core reset test,
+and the ECO's patches, stages and sign-off configuration have left the
+head. Release 1.2 is rebuilt from its commit, as the earlier releases are
+(Releases, below). The head's layout is built from this RTL and is not yet
+signed off; until it is, the views in `handoff/` are those of release 1.2,
+which `make signoff` at the head compares against its own layout.
+
 **Release 1.2 is commit ebf176d.** It adds the counter snapshot of the
 interface (a write to register 13 copies `TIMESTAMP`, `RX_DWORDS` and
 `TX_DWORDS` in one cycle into registers 13 to 15) as an ECO on the signed-off
 database of release 1.1.1, whose RTL, testbench, model and scripts stay as
-they are. The second picture is the ECO layout (run r23), made by `make
+they are. The second picture is the ECO layout (run r23), made then by `make
 eco-picture`: the 359 added cells are white and the 2,261 hold and repair
 buffers resized in place to keep the utilization in its band are blue. In a
 clean clone of it, on a machine whose build folders had all been lost,
@@ -38,8 +47,8 @@ port, pin, the pin order, the outline, the placement of every released cell
 and the clock tree (sign-off's `frozen`, 0 changes), and its abstract and
 pin rows equal those of 1.1.1. The ECO's plan, review and run are in the
 specification (Release 1.2), the design review (E1 to E5) and
-`runs/r22_eco.rst`; the 1.2 views are in `eco/handoff/` (integration notes,
-Release 1.2).
+`runs/r22_eco.rst`; the 1.2 views were in the ECO's view folder of that commit (integration
+notes, Release 1.2).
 
 **Release 1.1.1 is commit e284229.** It keeps the layout, function, outline
 and pins of release 1.1 and corrects the hand-off timing model: the model is
@@ -261,16 +270,17 @@ locked as they stood in 1.0 and judge the function of 1.1 unchanged.
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It checks that the
-tools are installed, then runs four branches side by side:
+tools are installed, then runs three branches side by side:
 
 * the sign-off command's lock, design, bench and coverage checks
   (`make bench-coverage`, 8 cores);
 * its mutant check, in a run of its own (`make mutants`, 15 cores);
 * synthesis, the layout through placement, the equivalence proofs of the
   synthesized and placed netlists, early sign-off on the placed layout and
-  the floorplan check with its outline fault (8 threads);
-* the bench of the ECO copy (`make eco-bench`, 4 cores), with the
-  snapshot test of release 1.2.
+  the floorplan check with its outline fault (8 threads).
+
+The bench runs the snapshot test of the counter snapshot after the core
+reset test (`+test=core_reset +then=snapshot`).
 
 Every bench build of the sign-off command spends about nine minutes
 compiling one large file of the testbench on a single core, whatever the
@@ -335,7 +345,8 @@ Other targets:
 The project needs these tools on the machine:
 
 * `signoff`, the project's sign-off command. Only its SIGNOFF PASS counts as
-  signed off. `signoff/pending` lists the open items; it is empty.
+  signed off. `tb/pending` lists the open items (sign-off keeps one list);
+  it holds only the locked row `*`.
 * the synthesis, layout, simulation and equivalence tools, with their versions
   and the step each runs, in `tools/README.rst`.
 * OpenROAD (pictures, the floorplan check), KLayout (GDS merge), Verilator,
@@ -352,7 +363,7 @@ The project needs these tools on the machine:
 | `flow/` | the layout stages: floorplan, power grid, placement, scan, clock tree, routing, ECO, finish and hand-off views |
 | `scripts/` | the project's own checks, the hand-off view writers and the layout picture |
 | `handoff/` | the committed hand-off views: LEF, Liberty at SS and FF, SDC for each mode, pin table (generated, see the integration notes) |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, testbench and model notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
