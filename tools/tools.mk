@@ -35,13 +35,6 @@ $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)
 grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
 endef
 
-# Logic of an ECO on its own, with the block's libraries
-# $(call synthesize_logic,NETLIST,TOP,SDC,SOURCES)
-define synthesize_logic
-$(SYNTH) tools/synth_logic.tcl $(1) $(2) $(3) $(4) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
-grep -h "FLOW-040\|PROOF-001" $(1).log
-endef
-
 # LAYOUT STAGES
 # Each stage is run from the project root as flow/STAGE.tcl, with FLOW_DIR the
 # folder that holds the stage databases, NETLIST the synthesized netlist and
