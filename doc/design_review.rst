@@ -12,7 +12,10 @@ with no part in it before the gates were written into the RTL. E1 to E5 come
 from the review of the snapshot ECO of release 1.2 (specification, Release
 1.2), made by one reviewer with no part in it, given the requirements, the
 specification and the ECO plan, before the change was written into the
-RTL.
+RTL. P1 to P4 come from the review of the base-layer respin of release 1.3
+(specification, Release 1.3: base-layer respin), made by one reviewer with
+no part in it, given the requirements, the specification and the respin's
+plan, before the layout work.
 
 Each row names the testbench run (``test=NAME``) or the later run that
 covers it. The status says whether that run has been made and passed; the
@@ -270,3 +273,27 @@ requirement was eased.
      - The snapshot is a write to register 13, which changes no other register. Writes to 14 and 15 complete with ``REFUSED``.
      - ``test=snapshot``
      - passes in r23 (bench 17 of 17 with test=snapshot)
+   * - P1
+     - On the head's layout under the 1.2 flow, ``core_reset`` to ``u_tx_clock_gen.div_fall`` failed setup by 32.6 ps at SS: a half-cycle path from a register clocked at 260.8 ps to a falling-edge flop clocked from the root at 34.1 ps, with 86 ps of reset buffering and a NOR, and no part of the plan touched it.
+     - high
+     - The path is named in the plan as watched and reported in the run record. The RTL keeps the reset of ``div_fall`` (the function of 1.2 is carried unchanged); if sign-off finds it failing, it is mended in the layout's ECO stage.
+     - sign-off slack at SS; the run record
+     - open
+   * - P2
+     - Scan hold buffers were only swapped for hold cells. On the head's layout 4,377 of 10,978 scan hops joined flops on different leaf nets, and they carried 2,533 of the 2,627 shift hold buffers (96%), because the chains are cut by location before the tree exists.
+     - medium
+     - After the tree is built, each ``core_clk`` chain keeps its flops and is stitched again leaf net by leaf net (specification, Release 1.3, Scan), before hold repair.
+     - hold buffers by class in the run record; sign-off hold in shift at FF; the scan shift simulation
+     - open
+   * - P3
+     - The pitch assumed an x2 driver on both legs and no gate delay. A ``NOR2x1`` qualifier 30 um away on a net driven by an ``AO32x1`` costs 75 to 85 ps at SS, against the 40 ps budget, which held only to about 11 um; in a control tile at x 91 to 121, y 32 to 62 a register at (91.4, 62.0) stays 29.5 um from any site.
+     - medium
+     - The budget is restated as a tenth of the cycle (80 ps), which the 30 um pitch meets with x1 gates, and control tiles keep the second cluster for about 15 um. The spare report gives the farthest register from a cluster in each unit.
+     - the spare report on the final layout
+     - open
+   * - P4
+     - The cluster table adds up to 13 cells, not 14. The plan's rules give 49 clusters (637 cells, 72 um2) on the head's placement, not about 45. The spares were LVT, while 78% of the logic and 96% of the registers are RVT.
+     - low
+     - The counts are corrected, the spares are RVT, and the spare report checks every cell that the placement created rather than a count of its own.
+     - the spare report on the final layout
+     - open

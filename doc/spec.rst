@@ -988,6 +988,235 @@ margin at FF, and the stage times every resized cell's paths again. Only
 the master changes and every cell keeps its origin, so no released cell
 moves; the resized cells' nets are routed again. The band is left as it is.
 
+Release 1.3: base-layer respin
+------------------------------
+
+Release 1.3 is a new layout of the block from its RTL, which since 1.3
+holds the counter snapshot. It keeps the outline, pins and pin order of
+1.2, so that the chip's floorplan stands, and it is the base layer for the
+changes that follow it, which are to be made with metal layers only. It
+adds spare cells and takes the hold buffers back to what sign-off needs.
+
+What the 1.2 layout spent
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted on the final DEF of 1.1.1 (run r24, the database under the 1.2 ECO)
+by following each hold buffer forward to the pins it serves:
+
+==========================  =======  ===============  ==========
+hold buffers serving        count    masters          um\ :sup:`2`
+==========================  =======  ===============  ==========
+SRAM inputs                 2,607    BUFx2, BUFx4     219.5
+scan inputs (SI) only       2,426    BUFx2, BUFx4     193.4
+register data inputs        742      BUFx2, BUFx4     62.2
+total                       5,775                     475.1
+==========================  =======  ===============  ==========
+
+475 um\ :sup:`2` is 1.7 points of the 28,143 um\ :sup:`2` core. The head's
+RTL, laid out by the 1.2 flow unchanged, ends at 55.1% with 32.6 ps of
+setup missed, out of the 54 +- 1% band before any spare is added.
+
+Causes, each measured with the layout tool on that layout and on the
+head's:
+
+* **The SRAM hold was counted twice.** The fakeram views carry a 50 ps hold
+  time on every input, which the layout tool applies ("library hold time
+  50.0" on each SRAM input path), and the flow added a 50 ps hold
+  uncertainty on every SRAM clock pin for repair on top of it. Repair
+  therefore padded each SRAM input for about 115 ps (50 + 50 + the 15 ps
+  margin) where sign-off asks for 50 + 8. The head's routed layout holds 62
+  to 67 ps of hold slack at FF at every SRAM's inputs, and up to eight
+  buffers in one input path.
+* **The kit's hold cells were barred.** The don't-use list bars every
+  ``xp`` cell, the weak logic cells for which it was written and with them
+  ``HB1xp67`` to ``HB4xp67``. At FF an ``HB4xp67`` gives about 38 ps in the
+  area of a ``BUFx4`` (22 ps), and an ``HB1xp67`` 15 ps in 0.058 um\
+  :sup:`2` against 17 ps in 0.073 for a ``BUFx2``.
+* **The SRAM clock pins are among the last sinks.** Each SRAM clock pin has
+  a leaf buffer of its own fed beside a register leaf buffer. Routed at SS
+  they arrive at 173 to 194.5 ps, against 148 to 194 ps for the registers
+  (mean 170), and at FF at 99 to 110 against 87 to 133 (mean 99): the SRAMs
+  set the ``core_clk`` insertion and get their hold from buffers.
+
+Hold plan
+~~~~~~~~~
+
+1. The SRAM hold uncertainty is removed: repair sees the views' 50 ps and
+   the specification's 8 ps uncertainty, as sign-off does.
+2. Hold repair may use ``HB1xp67`` to ``HB4xp67``. They are freed for the
+   hold repair command alone and barred again before any other repair, so
+   that setup, slew and capacitance repair still never use a weak ``xp``
+   cell, the reason the list was written.
+3. Each SRAM clock pin is tapped one tree level earlier: its own buffer is
+   fed from the net that drives the leaf buffer's input, not from the
+   leaf buffer's input net. One level is about 25 to 30 ps at SS and 15 at
+   FF, which puts the SRAMs near the earliest registers (148 ps at SS)
+   rather than the latest, inside the register spread. The ``core_clk``
+   skew limit of 80 ps counts the SRAM pins; the registers alone spread
+   46 ps at SS in 1.1.1, so the offset must not take an SRAM more than
+   about 25 ps below the earliest register, and the clock report checks
+   it on every layout.
+
+   * SRAM input paths (register to SRAM) lose the offset from their setup.
+     On the head's layout under the 1.2 flow their worst setup slack is
+     21.5 ps (``trace_bank0``) to 69.8 ps, with up to eight hold buffers
+     in the path; with the double count gone about four of those buffers
+     (some 100 ps at SS) leave each path, so the setup budget of an SRAM
+     input becomes 800 - 50 (setup time) - 24 (uncertainty) - 25
+     (offset) = about 700 ps from the launching clock edge, and the
+     paths kept more than 20 ps of it before any buffer was removed.
+   * SRAM read paths (SRAM clock to register) gain the offset. They have
+     378 to 423 ps of setup slack, so the gain is stated, not needed.
+   * Hold at SRAM inputs needs the offset less: about 15 ps at FF.
+
+4. The repair hold margin stays at 15 ps. Sign-off read the worst hold at
+   +17.1 ps (FF) on the 1.1.1 layout repaired to 15 ps, 2 ps more than the
+   layout tool, and the 1.2 ECO's new scan hop at +13.6 ps where the tool
+   had padded it to 25 ps, 11 ps less. A smaller margin would save about
+   a third of a cell on each padded path, and these two figures do not
+   show that sign-off would keep it.
+5. Every layout stage times each input of a gate on its own, as sign-off
+   and the 1.2 ECO stage do; the layout tool's default takes inputs that
+   carry one signal as switching together.
+
+Expected: about a fifth of the 2,607 SRAM buffers stay (one ``HB`` cell on
+most inputs at most), scan and data hold buffers become ``HB`` cells of
+the same count or fewer, and the hold area falls from 475 to about 200
+um\ :sup:`2`, about 1 point of utilization. The run record gives hold
+buffers by master, their area and the standard-cell power before and after.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares are placed by the layout, after global placement, so that the
+netlist that synthesis gives and the RTL stay free of them. Each spare
+cluster holds the gates that a metal-only fix of this design needs: a
+decode term, an extra condition in an enable, an inverted or delayed
+signal, a parity or compare bit, and one more register.
+
+============================  =====  ==============================
+master                        count  use
+============================  =====  ==============================
+``INVx2_ASAP7_75t_R``         2      polarity, a second copy
+``BUFx2_ASAP7_75t_R``         2      a long wire, a hold pad
+``NAND2x1_ASAP7_75t_R``       2      AND with an inversion, decode
+``NOR2x1_ASAP7_75t_R``        2      OR terms, a qualifier
+``AOI22x1_ASAP7_75t_R``       1      a 2:1 mux with an inverter
+``OAI22x1_ASAP7_75t_R``       1      an OR of two ANDed pairs
+``XOR2x2_ASAP7_75t_R``        1      parity, compare, toggle
+``SDFHx1_ASAP7_75t_R``        1      a register (scan flop)
+``TIELOx1_ASAP7_75t_R``       1      drives every input above
+============================  =====  ==============================
+
+A cluster is 13 cells and 1.47 um\ :sup:`2`. The gates are RVT, the
+flavour of 78% of the logic cells and 96% of the registers in the layout,
+so that a fix behaves like the logic around it. None is an ``xp`` cell,
+whose drive a wire of the cluster's reach would make slow.
+
+**Pitch.** A metal-only fix routes a signal to a spare and back. We let
+such a detour spend at most a tenth of the 800 ps cycle, 80 ps at SS. A
+signal wire costs 0.173 fF and 32 ohm a micron (the flow's estimate). For
+a ``NOR2x1`` qualifier 30 um away on a net driven by an ``AO32x1`` (about
+6.7 kohm at SS), the first leg adds about 35 ps to the existing driver and
+the spare, driving the second leg at about 5 kohm, takes about 40 ps, 75 to
+85 ps in all. On a square grid of pitch P the Manhattan distance from any
+point to the nearest site is at most P, so the pitch is 30 um: 7 columns by
+5 rows of tiles over the 200 x 140 um core, 28.6 x 28.1 um each, with a
+site at the centre of each.
+
+**Control logic.** A fix on a path with less slack, such as the scheduler
+loop (about 50 ps after placement), must find a nearer cluster. Where the
+registers of a tile are mostly those of the control units,
+``credit_scheduler``, ``descriptor_engine``, ``return_checker``,
+``host_ingress`` and ``host_egress``, the tile gets a second cluster at one
+of its corners, the one that lands farthest from the first. That halves the
+distance over most of the tile, to about 15 um and 40 ps. The spare report
+gives, for each region, the distance from the farthest ``core_clk``
+register to its nearest cluster.
+
+**Sites.** A site inside an SRAM, its halo or a pin channel moves to the
+nearest free row in its tile; a tile with less than a fifth of its area in
+rows gets no cluster, since it has almost no logic to fix. The layout
+places each cluster's cells in a row from its site, and the legalizer
+settles them in the gaps.
+
+**Registers.** Each cluster's ``SDFHx1`` takes ``core_clk`` from the root
+net before the tree is built, so the tree builder gives it the ungated
+tree, and ``scan_en`` on SE; the stitcher puts it in the ``core_clk``
+chain of its stripe like any other register, with D on the tie. Only
+``core_clk`` gets spare registers: the lane clocks' capture and
+elastic-buffer registers sit on trees of one or two levels bounded for
+the 30 ps capture skew, and the ``tx_lclk`` registers on matched trunks,
+where an added sink would change a window rather than fix logic.
+
+**Ties.** Every input of the cluster's gates and the register's D take the
+cluster's ``TIELOx1`` output on one net, so a metal change cuts an input off
+that net and routes it to the signal it needs. Outputs are left open, the
+register's QN aside, which the chain uses.
+
+**Kept.** The gates and tie cells are under dont_touch from creation, so
+repair, the tree builder and routing keep them; the register stays free,
+because a dont_touch register stops the tree builder. Fill goes around
+them. Names are ``spare_C_KIND_N`` and ``spare_C_tie`` for cluster C.
+
+**Size.** On the head's placement the rules give 31 first clusters (four
+tiles over the trace banks and the south middle have too few rows) and 18
+second ones: 49 clusters, 637 cells and 72 um\ :sup:`2` (0.26 points of
+the core). They are counted apart from the 48,000-cell estimate, and the
+run record gives the size figures with and without them.
+
+**Report.** ``scripts/spare_report.py`` reads the final DEF and lists the
+spares by master and by region, and fails unless every cell that the
+placement created is still present with the same master, placed, every
+gate input and register D on its cluster's tie net with nothing else on
+that net, and every gate output open. It is seen to fail on a layout with
+one spare input taken onto a logic net and on one with a spare missing.
+
+Area budget
+~~~~~~~~~~~
+
+=============================================  ==========  ======
+item                                           um\ :sup:`2`  points
+=============================================  ==========  ======
+head's RTL with the 1.2 flow, routed           15,507      55.1
+hold buffers, 475 down to about 200            about -275  -1.0
+spare cells                                    about +72   +0.26
+expected                                       about 15,300 54.3
+=============================================  ==========  ======
+
+The band is 53 to 55% and is not widened. If the hold recovery falls short
+by more than 0.3 points, the spare count is not cut to fit; the plan and the
+run record say what fell short.
+
+Scan
+~~~~
+
+The chains are stitched by location after global placement as before, so
+the snapshot registers and spare registers fall into the stripes where
+they are placed, and the nine ``core_clk`` chains are equal stripes of the
+rising-edge flops (the longest is within a few flops of the mean; 2% is
+about 23 flops). On the head's layout 4,377 of the 10,978 scan hops joined
+flops on different leaf nets, and those hops carried 96% of the shift hold
+buffers. Once the tree stands, each ``core_clk`` chain therefore keeps its
+flops but is stitched again leaf net by leaf net, the leaves in 20 um
+columns of the stripe and the flops of a leaf in 4 um columns, which
+leaves about one hop between leaves for each leaf net.
+
+Watched paths
+~~~~~~~~~~~~~
+
+* ``core_reset`` to ``u_tx_clock_gen.div_fall`` is a half-cycle path from a
+  register deep in the tree (about 260 ps at SS in the flow's timing) to a
+  falling-edge flop clocked from the root (34 ps). It failed by 32.6 ps on
+  the head's layout under the 1.2 flow and passed by 13.6 ps in 1.1.1, so
+  the layout's repair alone decides it. It is reported in the run record.
+* The worst ``func`` setup of 1.2 (+0.8 ps, ``scan_in[6]`` through its
+  shift hold buffers) and the TX window off its centre (setup 7.9, hold
+  37.6 ps at SS) are carried. Centring the window would need about 15 ps
+  more lag of ``tx_lclk_q``, and the lag of 1.2 stands at 77 ps of the
+  clock report's 80 ps limit, so the window stays as it is unless the new
+  layout gives room.
+
 Path slots
 ----------
 
