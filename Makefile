@@ -57,9 +57,9 @@ unit-counts: $(SYNTH_NETLIST)
 FLOW_DIR := build/flow
 HANDOFF_DIR := build/handoff
 VIEWS_DIR := $(HANDOFF_DIR)/views
-FLOW_COMMON := flow/settings.tcl flow/platform.tcl
+FLOW_COMMON := flow/settings.tcl flow/platform.tcl tools/stage_timing.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/io_registers.tcl flow/scan_stitch.tcl flow/place_reports.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/io_registers.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_reports.tcl
 
 flow-place: $(FLOW_DIR)/2_place.def
 
@@ -196,13 +196,13 @@ OWN_LAYOUT ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/2_place.
 OWN_SPEF ?= $(if $(filter $(FLOW_DIR)/final.def,$(OWN_LAYOUT)),$(wildcard $(FLOW_DIR)/6_final.spef))
 OWN_NETLIST := $(OWN_DIR)/netlist/$(TOP).v
 OWN_CHECKS := floorplan slvt clocks scan reset phy_slow phy_fast pins model_slow model_fast \
-  sdc_func_slow sdc_func_fast sdc_shift_slow sdc_shift_fast
+  sdc_func_slow sdc_func_fast sdc_shift_slow sdc_shift_fast spares
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(foreach vt,R L SL,$(OWN_DIR)/cells/asap7_$(vt).v)
 GATE_FILES := $(CELL_MODELS) $(wildcard tb/macros/*.v)
 
 .PHONY: own-checks own-faults $(addprefix own-,$(OWN_CHECKS)) scan-faults reset-fault slvt-fault phy-margin-tight floorplan-fault \
-  pin-order-fault model-fault sdc-fault clock-gate-fault
+  pin-order-fault model-fault sdc-fault clock-gate-fault spare-faults
 
 own-checks:
 	rm -rf $(OWN_RESULTS)
@@ -210,7 +210,7 @@ own-checks:
 	python3 scripts/own_summary.py $(OWN_RESULTS) $(OWN_CHECKS)
 
 own-faults: scan-faults reset-fault slvt-fault phy-margin-tight floorplan-fault pin-order-fault model-fault sdc-fault \
-  clock-gate-fault
+  clock-gate-fault spare-faults
 
 # $(call record_result,CHECK) right after the command that wrote the check's log
 record_result = status=$$?; echo $$status > $(OWN_RESULTS)/$(1).status; grep -v "^\[INFO\|^\[WARNING\|^Warning" $(OWN_RESULTS)/$(1).log | tail -80; exit $$status
@@ -272,6 +272,12 @@ own-phy_slow own-phy_fast: own-phy_%:
 own-pins:
 	@mkdir -p $(OWN_RESULTS)
 	python3 scripts/pin_order.py $(OWN_LAYOUT) --check > $(OWN_RESULTS)/pins.log 2>&1; $(call record_result,pins)
+
+# Spare cells of the layout against the placed layout that created them
+own-spares:
+	@mkdir -p $(OWN_RESULTS)
+	python3 scripts/spare_report.py $(OWN_LAYOUT) --start $(FLOW_DIR)/2_place.def > $(OWN_RESULTS)/spares.log 2>&1; \
+	  $(call record_result,spares)
 
 # The hand-off model in a chip-level run against the flat per-bit report and
 # host port slacks of the same corner
@@ -439,6 +445,20 @@ clock-gate-fault:
 	fi
 	grep -E "^clock slow gate .* 0 timed +FAIL" $(OWN_DIR)/clock_gate_fault/clocks.log
 
+# A spare input taken onto a logic net, and a spare missing, must each fail
+# the spare report on that cell.
+spare-faults:
+	mkdir -p $(OWN_DIR)/spare_fault
+	for fault in tied missing; do \
+	  python3 tests/cases/spare_faults.py $$fault $(OWN_LAYOUT) $(OWN_DIR)/spare_fault/$$fault.def || exit 1; \
+	  if python3 scripts/spare_report.py $(OWN_DIR)/spare_fault/$$fault.def --start $(FLOW_DIR)/2_place.def \
+	      > $(OWN_DIR)/spare_fault/$$fault.log 2>&1; then \
+	    echo "the spare report passed a layout with a $$fault fault"; exit 1; \
+	  fi; \
+	done
+	grep "^FAIL  spare_0_nand2_0/A: on .*, not the tie net" $(OWN_DIR)/spare_fault/tied.log
+	grep "^FAIL  spare_3_xor2_0: missing from the layout" $(OWN_DIR)/spare_fault/missing.log
+
 # A 60 ps RX window leaves 200 ps less margin on each side than 260 ps.
 phy-margin-tight:
 	mkdir -p $(OWN_DIR)/phy_tight
@@ -461,7 +481,7 @@ flow-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 flow-eco: $(FLOW_DIR)/6_eco.def
 
 $(FLOW_DIR)/cts.sha256: FORCE $(FLOW_DIR)/2_place.def
-	$(call content_stamp,$@,$(FLOW_DIR)/2_place.def $(FLOW_COMMON) flow/cts.tcl $(CONSTRAINTS))
+	$(call content_stamp,$@,$(FLOW_DIR)/2_place.def $(FLOW_COMMON) flow/cts.tcl flow/scan_order.tcl $(CONSTRAINTS))
 
 $(FLOW_DIR)/3_cts.def: $(FLOW_DIR)/cts.sha256 $(FLOW_DIR)/2_place.def
 	$(call layout_stage,cts,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))
@@ -490,6 +510,14 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/6_final.def
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
 	  > $(FLOW_DIR)/merge_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/merge_gds.log; exit 1; }
+
+# LAYOUT PICTURE
+# The routed layout with every spare cell marked
+.PHONY: picture
+picture: $(FLOW_DIR)/final.def
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[0-9]*_[a-z0-9_]*\) .*/spare \1/p' $(FLOW_DIR)/final.def > $(FLOW_DIR)/spares.txt
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def PICTURE=doc/layout.png MARK=$(FLOW_DIR)/spares.txt \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
 
 # FULL SIGN-OFF
 # From a clean checkout this builds every stage to GDS first. A run whose

@@ -4,6 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
 read_db $flow_dir/2_place.odb
 source flow/platform.tcl
+source tools/stage_timing.tcl
 define_flow_corners
 set_dont_use $dont_use_cells
 read_sdc $::env(SDC)
@@ -67,10 +68,12 @@ clock_tree_synthesis -clk_nets core_clk -buf_list $clock_buffers -root_buf $cloc
   -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_span
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a leaf buffer of its own, beside the nearest leaf
-# buffer and fed from the same net, so that it is clocked at the registers'
-# depth. Hung on a leaf net directly, the clock pins and their wires pushed
-# the leaf slew to 107 ps at the typical corner (run r08).
+# Each SRAM clock pin gets a buffer of its own, fed from the net that drives
+# the nearest leaf buffer's input, one level earlier than the registers. At
+# the leaf level the SRAMs were the latest sinks and their inputs took hold
+# buffers for it (specification, Hold plan). Hung on a leaf net directly,
+# the clock pins and their wires pushed the leaf slew to 107 ps at the
+# typical corner (run r08).
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -107,6 +110,11 @@ foreach iterm $sram_clock_pins {
     }
   }
   set feed_net [[$best_driver findITerm A] getNet]
+  foreach feed_pin [$feed_net getITerms] {
+    if {[$feed_pin isOutputSignal] && [string match clkbuf_* [[$feed_pin getInst] getName]]} {
+      set feed_net [[[$feed_pin getInst] findITerm A] getNet]
+    }
+  }
   set sram_name [[$iterm getInst] getName]
   set buffer [odb::dbInst_create $block [$best_driver getMaster] "clkbuf_sram_[llength $sram_leaf_buffers]"]
   set clock_net [odb::dbNet_create $block "clknet_sram_[llength $sram_leaf_buffers]"]
@@ -117,7 +125,7 @@ foreach iterm $sram_clock_pins {
   $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
   lappend sram_leaf_buffers $buffer
-  utl::info FLW 61 [format "%s/clk on a buffer fed from %s, %.1f um from that leaf buffer" \
+  utl::info FLW 61 [format "%s/clk on a buffer fed from %s, a level above the leaf buffer %.1f um away" \
     $sram_name [$feed_net getName] [expr {double($best_distance) / $dbu}]]
 }
 detailed_placement
@@ -139,6 +147,8 @@ foreach iterm $root_pins {
   $inst setDoNotTouch 1
 }
 
+source flow/scan_order.tcl
+
 # SCAN PATHS FROM THE DIVIDERS
 # A divider output is a clock net, which hold repair leaves alone. Its scan
 # loads get a buffer of their own, so that the chain into the core tree,
@@ -146,13 +156,21 @@ foreach iterm $root_pins {
 foreach name {u_tx_clock_gen.div_rise$_SDFF_PP0_ u_tx_clock_gen.div_fall$_SDFF_NP0_} {
   set output_net [[[$block findInst $name] findITerm QN] getNet]
   set scan_loads {}
+  set kept {}
   foreach iterm [$output_net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend scan_loads "[[$iterm getInst] getName]/SI"
+      if {[[$iterm getInst] isDoNotTouch]} {
+        lappend kept [$iterm getInst]
+        [$iterm getInst] setDoNotTouch 0
+      }
     }
   }
   if {$scan_loads ne {}} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $scan_loads -buffer_name divider_scan -net_name divider_scan
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 1
   }
 }
 
@@ -301,12 +319,79 @@ foreach lane {0 1} {
 # SCAN ENABLE TREE
 repair_design
 
-# HOLD UNCERTAINTY AT THE SRAMS
-set_sram_hold_uncertainty
+# RESET COPY FOR THE FALLING DIVIDER
+# div_fall takes core_reset through a gate within half a cycle, and it is
+# clocked from the root about 200 ps ahead of core_reset's register, deep in
+# the tree. Through the reset's buffer tree that path missed setup by 33 to
+# 36 ps, and by 7 ps with a tap of its own on the register's output. The
+# gate's reset input therefore takes a copy of the register, clocked from
+# the root beside the dividers and placed at the gate.
+set divider_flop [$block findInst {u_tx_clock_gen.div_fall$_SDFF_NP0_}]
+foreach iterm [[[$divider_flop findITerm D] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set divider_gate [$iterm getInst]
+  }
+}
+set reset_register [$block findInst {core_reset$_DFF_P_}]
+foreach input [$divider_gate getITerms] {
+  if {![$input isInputSignal]} {
+    continue
+  }
+  set net [$input getNet]
+  set inversions 0
+  set driver NULL
+  while {$net != "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL" || $driver eq $reset_register || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver ne $reset_register} {
+    continue
+  }
+  lassign [$divider_gate getLocation] x y
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] u_tx_clock_gen.div_reset_copy]
+  set copy_net [odb::dbNet_create $block divider_reset_copy]
+  [$copy findITerm D] connect [[$reset_register findITerm D] getNet]
+  [$copy findITerm CLK] connect $root_buffer_net
+  [$copy findITerm QN] connect $copy_net
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  $divider_gate setDoNotTouch 0
+  $input disconnect
+  if {$inversions % 2} {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] u_tx_clock_gen.div_reset_inverter]
+    set inverter_net [odb::dbNet_create $block divider_reset]
+    [$inverter findITerm A] connect $copy_net
+    [$inverter findITerm Y] connect $inverter_net
+    $input connect $inverter_net
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+  } else {
+    $input connect $copy_net
+  }
+  $copy setDoNotTouch 1
+  utl::info FLW 68 "[$divider_gate getName]/[[$input getMTerm] getName] on a copy of core_reset clocked from the root, [expr {$inversions % 2 ? "inverted" : "direct"}]"
+}
+detailed_placement
+estimate_parasitics -placement
 
 # TIMING REPAIR
+# Hold is padded here only where it misses, and to its margin once the
+# wires are routed globally, since padding to the margin on placement
+# estimates left up to 17 ps more than the margin on the host ready paths
+# at global route.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold 0
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left $detail_padding_sites -right $detail_padding_sites

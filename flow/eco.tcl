@@ -4,12 +4,12 @@ set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
 read_db $flow_dir/5_route.odb
 source flow/platform.tcl
+source tools/stage_timing.tcl
 define_flow_corners
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set_sram_hold_uncertainty
 set block [ord::get_db_block]
 
 # PARASITICS
@@ -38,9 +38,49 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# SURPLUS HOLD BUFFERS
+# Hold was padded on placement and global-route estimates, and a buffer at a
+# shared input pads every path behind it for the shortest one. On the routed
+# wires, a hold buffer on a path that misses setup comes out where every path
+# through it keeps the hold margin without it.
+set surplus_nets {}
+set surplus 0
+for {set round 0} {$round < 4} {incr round} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -of_objects $pin]
+      if {[string match hold* [get_full_name $cell]] && [get_property $pin direction] eq "output"} {
+        dict set candidates [get_full_name $cell] 1
+      }
+    }
+  }
+  set removed_this_round 0
+  foreach name [dict keys $candidates] {
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    set slack [get_property $output slack_min]
+    if {$slack eq "INF" || $slack - $delay < $hold_margin + 2} {
+      continue
+    }
+    set inst [$block findInst $name]
+    lappend surplus_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    remove_buffers $name
+    incr surplus
+    incr removed_this_round
+  }
+  if {$removed_this_round == 0} {
+    break
+  }
+}
+utl::info FLW 86 "$surplus surplus hold buffers removed from paths that miss setup"
+
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 set changed {}
 set locked {}
@@ -67,6 +107,12 @@ foreach inst $changed {
     if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $surplus_nets {
+  set net [$block findNet $name]
+  if {$net != "NULL"} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {

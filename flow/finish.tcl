@@ -6,6 +6,7 @@ file mkdir $flow_dir/reports
 set source_stage 6_eco
 read_db $flow_dir/$source_stage.odb
 source flow/platform.tcl
+source tools/stage_timing.tcl
 
 # FILL
 # The platform has no metal fill rules, so fill is the filler cells that

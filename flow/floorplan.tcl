@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/platform.tcl
+source tools/stage_timing.tcl
 
 set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports

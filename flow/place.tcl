@@ -4,6 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
 read_db $flow_dir/1_floorplan.odb
 source flow/platform.tcl
+source tools/stage_timing.tcl
 set_dont_use $dont_use_cells
 read_sdc $::env(SDC)
 set_flow_rc
@@ -46,6 +47,8 @@ utl::info FLW 40 [format "cells fill %.3f of the rows, placement density %.3f" [
 
 set_placement_padding -global -left $global_padding_sites -right $global_padding_sites
 global_placement -timing_driven -density $density
+
+source flow/spares.tcl
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

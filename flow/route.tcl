@@ -5,12 +5,12 @@ file mkdir $flow_dir/reports
 set detail_only [expr {[info exists ::env(ROUTE_STEP)] && $::env(ROUTE_STEP) eq "detail"}]
 read_db $flow_dir/[expr {$detail_only ? "4_grt" : "3_cts"}].odb
 source flow/platform.tcl
+source tools/stage_timing.tcl
 define_flow_corners
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set_sram_hold_uncertainty
 
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $routing_layer_adjustment
@@ -27,7 +27,7 @@ if {!$detail_only} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   detailed_placement
   global_route -end_incremental -guide_file $guide_file
 

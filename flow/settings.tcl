@@ -171,20 +171,17 @@ set tx_select_delay_cells {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set egress_clock_delay_cell BUFx2_ASAP7_75t_L  ;# about 19 ps at the slow corner
 
 # POST-CTS REPAIR
+# The fakeram views carry their own 50 ps hold time, which repair sees. The
+# kit's hold cells are free for hold repair alone, so that setup and slew
+# repair never take a weak xp cell (see don't use above).
 set hold_margin 15              ;# ps
-# The fakeram inputs need about 50 ps of hold at every corner, so their clock
-# pins carry that much hold uncertainty during repair.
-set sram_hold_uncertainty 50
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set slvt_share_limit 0.25
 
-proc set_sram_hold_uncertainty {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend pins "[$inst getName]/clk"
-    }
-  }
-  set_clock_uncertainty -hold $::sram_hold_uncertainty [get_pins $pins]
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
 }
 
 # Shift mode times the RX data pins with a minimum input delay of 0 at the

@@ -150,10 +150,10 @@ foreach bterm [$block getBTerms] {
 puts "layout picture: $drawn pins drawn"
 
 # MARKED CELLS
-# An ECO's cell list (lines "added NAME" and "resized NAME") marks each
-# cell as a dot: added cells white, resized cells blue.
+# A cell list (lines "added NAME", "resized NAME" or "spare NAME") marks
+# each cell as a dot: added cells white, resized cells blue, spares cyan.
 if {[info exists ::env(MARK)]} {
-  set mark_colors {added {255 255 255} resized {96 128 255}}
+  set mark_colors {added {255 255 255} resized {96 128 255} spare {0 255 255}}
   set marked 0
   set channel [open $::env(MARK)]
   foreach line [split [read $channel] \n] {
@@ -171,7 +171,7 @@ if {[info exists ::env(MARK)]} {
     set box [$inst getBBox]
     set column [expr {$margin + int(double(([$box xMin] + [$box xMax]) / 2 - [$die xMin]) / $dbu / $pixel_um)}]
     set row [expr {$margin + $height - 1 - int(double(([$box yMin] + [$box yMax]) / 2 - [$die yMin]) / $dbu / $pixel_um)}]
-    set size [expr {$kind eq "added" ? 2 : 1}]
+    set size [expr {$kind eq "resized" ? 1 : 2}]
     for {set dx 0} {$dx < $size} {incr dx} {
       for {set dy 0} {$dy < $size} {incr dy} {
         paint [expr {$column + $dx}] [expr {$row + $dy}] [dict get $mark_colors $kind]

@@ -11,6 +11,7 @@ HEADLINES = {
     "reset": r"^reset check:",
     "phy_slow": r"^summary ",
     "phy_fast": r"^summary ",
+    "spares": r"^spare report:",
 }
 
 
