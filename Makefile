@@ -436,7 +436,7 @@ sdc-fault: $(VIEWS_DIR)/func.sdc
 
 # A clock gate held closed drops its registers from the timer's core_clk
 # registers, and the clock report must fail on that gate rather than measure
-# skew without them.
+# skew without them. The same holds for an SRAM whose clock buffer is cut.
 clock-gate-fault:
 	mkdir -p $(OWN_DIR)/clock_gate_fault
 	if CORNER=slow EXTRA_SDC=tests/cases/clock_gate_stopped.sdc LAYOUT=$(OWN_LAYOUT) \
@@ -444,6 +444,11 @@ clock-gate-fault:
 	  echo "the clock report passed a layout with a clock gate held closed"; exit 1; \
 	fi
 	grep -E "^clock slow gate .* 0 timed +FAIL" $(OWN_DIR)/clock_gate_fault/clocks.log
+	if CORNER=slow EXTRA_SDC=tests/cases/sram_clock_stopped.sdc LAYOUT=$(OWN_LAYOUT) \
+	    $(OPENROAD) -no_splash -exit scripts/clock_report.tcl > $(OWN_DIR)/clock_gate_fault/sram.log 2>&1; then \
+	  echo "the clock report passed a layout with an SRAM clock stopped"; exit 1; \
+	fi
+	grep -E "^clock slow sram .* untimed +FAIL" $(OWN_DIR)/clock_gate_fault/sram.log
 
 # A spare input taken onto a logic net, and a spare missing, must each fail
 # the spare report on that cell.

@@ -291,7 +291,8 @@ foreach lane {0 1} {
     set clock_arrival [mean_arrival $clock_pin 400]
     set lag [expr {$clock_arrival - $data_arrival}]
     utl::info FLW 62 [format "tx lane %d: tx_lclk %.1f ps, tx_lclk_q %.1f ps at the clock mux" $lane $data_arrival $clock_arrival]
-    if {$lag >= $tx_clock_lag - $tx_lag_tolerance} {
+    set gap [expr {$tx_clock_lag - $lag}]
+    if {$gap <= $tx_lag_tolerance || abs($gap - $tx_lag_trim_step) >= $gap} {
       break
     }
     set clock_net [get_nets -of_objects $clock_pin]
@@ -301,7 +302,7 @@ foreach lane {0 1} {
         lappend loads [get_full_name $pin]
       }
     }
-    set cell [expr {$tx_clock_lag - $lag < $tx_lag_trim_below ? $tx_lag_trim_buffer : $tx_lag_buffer}]
+    set cell [expr {abs($gap - $tx_lag_step) <= abs($gap - $tx_lag_trim_step) ? $tx_lag_buffer : $tx_lag_trim_buffer}]
     set mux [$block findInst u_tx${lane}_lane.u_clock_out.u_mux]
     set inverter [$block findInst u_tx${lane}_lane.u_clock_out.u_select_inv]
     lassign [$mux getLocation] mux_x mux_y

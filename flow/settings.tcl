@@ -150,16 +150,16 @@ set trunk_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}  ;# tx_lclk_q, whose 
 # at that lane's output registers, at the slow corner. The register path
 # (clock-to-output, inverter and mux data arc) bounds setup, and the select
 # path through the data mux bounds hold, so the lag puts the forwarded edge
-# between them.
-set tx_clock_lag 70             ;# ps, reached in delay buffer steps of about 19 ps
+# between them. The clock report allows 80 ps routed. Routed, the lag came
+# out 7 to 11 ps above the placement estimate (runs r25), so the estimate
+# aims at 66 ps, and each step takes the delay buffer (about 19 ps) or the
+# faster SLVT one (about 15 ps) that lands nearer the aim.
+set tx_clock_lag 66             ;# ps
 set tx_lag_buffer BUFx2_ASAP7_75t_L
-# Routed, the lag came out 3.4 ps above the placement estimate, and the
-# clock report allows 80 ps. A last gap under 15 ps takes a faster SLVT
-# buffer, and the steps end within 5 ps of the lag (run r15 reached 80.1 ps
-# after six whole steps).
 set tx_lag_trim_buffer BUFx2_ASAP7_75t_SL
-set tx_lag_trim_below 15        ;# ps
-set tx_lag_tolerance 5          ;# ps
+set tx_lag_step 18.6            ;# ps, placement estimate of each buffer
+set tx_lag_trim_step 15.5
+set tx_lag_tolerance 3          ;# ps
 # The data mux selects take two buffers more than the output registers,
 # about 43 ps at the slow corner, which widens the window by as much on the
 # hold side. That stays well under the registers' clock-to-output and

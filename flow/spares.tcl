@@ -79,7 +79,11 @@ proc row_point {column row x y} {
 }
 
 # SITES
+# First a site in each tile, then a second in each control tile, at the
+# tile corner farthest from every site so far, since a corner in an SRAM
+# moves back next to a site and neighbouring tiles share corners.
 set spare_sites {}
+set control_tiles {}
 for {set row 0} {$row < $spare_rows} {incr row} {
   for {set column 0} {$column < $spare_columns} {incr column} {
     set cx [expr {[$core xMin] + ($column + 0.5) * $tile_width}]
@@ -93,26 +97,42 @@ for {set row 0} {$row < $spare_rows} {incr row} {
     set tile [list $column $row]
     set registers [expr {[dict exists $tile_registers $tile] ? [dict get $tile_registers $tile] : 0}]
     set control [expr {[dict exists $tile_control $tile] ? [dict get $tile_control $tile] : 0}]
-    # The second cluster takes the tile corner that lands farthest from the
-    # first, since a corner in an SRAM moves back next to it.
     if {$registers > 0 && $control >= $spare_control_share * $registers} {
-      set second {}
-      set second_distance [expr {$tile_width / 4}]
-      foreach {dx dy} {0.5 0.5 -0.5 0.5 0.5 -0.5 -0.5 -0.5} {
-        set corner [row_point $column $row [expr {$cx + $dx * $tile_width}] [expr {$cy + $dy * $tile_height}]]
-        if {$corner eq {}} {
-          continue
-        }
-        set distance [expr {abs([lindex $corner 0] - [lindex $point 0]) + abs([lindex $corner 1] - [lindex $point 1])}]
-        if {$distance > $second_distance} {
-          set second $corner
-          set second_distance $distance
-        }
-      }
-      if {$second ne {}} {
-        lappend spare_sites $second
-      }
+      lappend control_tiles [list $column $row $cx $cy]
     }
+  }
+}
+
+proc nearest_site {point} {
+  set nearest {}
+  foreach site $::spare_sites {
+    set distance [expr {abs([lindex $site 0] - [lindex $point 0]) + abs([lindex $site 1] - [lindex $point 1])}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+foreach tile $control_tiles {
+  lassign $tile column row cx cy
+  set second {}
+  set second_distance [expr {$tile_width / 4}]
+  foreach {dx dy} {0.5 0.5 -0.5 0.5 0.5 -0.5 -0.5 -0.5} {
+    set corner [row_point $column $row [expr {$cx + $dx * $tile_width}] [expr {$cy + $dy * $tile_height}]]
+    if {$corner eq {}} {
+      continue
+    }
+    set distance [nearest_site $corner]
+    if {$distance > $second_distance} {
+      set second $corner
+      set second_distance $distance
+    }
+  }
+  if {$second ne {}} {
+    lappend spare_sites $second
+  } else {
+    utl::info FLW 82 "control tile $column,$row has no free corner for a second cluster"
   }
 }
 

@@ -213,6 +213,23 @@ if {[llength $gated_arrivals] > 0} {
     [tcl::mathfunc::min {*}$gated_arrivals] [tcl::mathfunc::max {*}$gated_arrivals]]
 }
 
+# SRAM CLOCK PINS
+# The SRAM clock pins count among the core_clk registers above, and one
+# that the tree does not reach would drop out of them unseen. Each must be
+# timed, and its arrival is shown against the registers'.
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [plain_name "[$inst getName]/clk"]
+  if {[dict exists $timed_pins $name]} {
+    puts [format "clock %-4s sram %-58s %7.1f ps  PASS" $corner $name [dict get $timed_pins $name]]
+  } else {
+    puts [format "clock %-4s sram %-58s untimed     FAIL" $corner $name]
+    incr failures
+  }
+}
+
 # TX LANE CLOCKS
 set tx_arrivals [arrivals [clock_pins tx_lclk] 0]
 figure "tx_lclk skew" [spread $tx_arrivals] tx_lclk_skew
