@@ -133,9 +133,9 @@ clock             direction    supplied by and relation
 * In scan shift the chip drives ``core_clk``, ``rx_lclk0`` and ``rx_lclk1`` at
   100 MHz. The TX lane registers then shift on ``core_clk`` through the
   bypass muxes.
-* Inside the block, ``core_clk`` reaches 4,707 of its 10,151 registers
-  through 16 clock gates (``ICGx1``), each with ``scan_en`` as its test
-  enable. The gated registers are clocked within the ``core_clk`` tree's
+* Inside the block, ``core_clk`` reaches 4,803 of its 10,296 register and
+  SRAM clock pins through 17 clock gates (``ICGx1``, release 1.3), each
+  with ``scan_en`` as its test enable. The gated registers are clocked within the ``core_clk`` tree's
   skew, so the gates are not seen at the pins. The hand-off model carries
   their paths inside its arcs, and the gates' enable checks are the
   block's own.
@@ -324,30 +324,33 @@ Scan
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a
 clock domain. The lengths were traced with ``scripts/scan_chains.py`` in the
-netlist of the r19 layout.
+netlist of the release 1.3 layout.
 
 =====  ================  =====  ====================  ========
 chain  shift clock       flops  contents              output
 =====  ================  =====  ====================  ========
-0      ``core_clk``      1,127  core registers        inverted
-1      ``core_clk``      1,127  core registers        inverted
-2      ``core_clk``      1,127  core registers        inverted
-3      ``core_clk``      1,127  core registers        inverted
-4      ``core_clk``      1,127  core registers        inverted
-5      ``core_clk``      1,127  core registers        inverted
-6      ``core_clk``      1,127  core registers        inverted
-7      ``core_clk``      1,127  core registers        inverted
-8      ``core_clk``      1,127  core registers        inverted
+0      ``core_clk``      1,144  core registers        true
+1      ``core_clk``      1,144  core registers        true
+2      ``core_clk``      1,144  core registers        true
+3      ``core_clk``      1,144  core registers        true
+4      ``core_clk``      1,144  core registers        true
+5      ``core_clk``      1,144  core registers        true
+6      ``core_clk``      1,144  core registers        true
+7      ``core_clk``      1,144  core registers        true
+8      ``core_clk``      1,136  core registers        true
 9      ``core_clk``      128    TX lane registers     true
 10     ``rx_lclk0``      340    RX lane 0 registers   true
 11     ``rx_lclk1``      340    RX lane 1 registers   true
 =====  ================  =====  ====================  ========
 
-The chains hold all 10,951 scan flops of the netlist. Every scan flop has
-only an inverted output, and the inverters that repair adds on the chains
-come in pairs, so a chain of odd length returns the pattern inverted.
-``div_fall`` of ``tx_clock_gen`` and the two stages of each of the four
-reset synchronizers are not on any chain.
+The chains hold all 11,096 scan flops of the layout, the 49 spare
+registers among them. Every scan flop has only an inverted output, and the
+inverters that repair adds on the chains come in pairs, so a chain of odd
+length returns the pattern inverted; every chain of 1.3 has an even length.
+Within each ``core_clk`` chain the flops follow one leaf net of the clock
+tree after another. ``div_fall`` of ``tx_clock_gen``, the copy of
+``core_reset`` that resets it (``u_tx_clock_gen.div_reset_copy``) and the
+two stages of each of the four reset synchronizers are not on any chain.
 
 In test mode (``test_mode`` = 1) the TX dividers and the reset synchronizers
 are bypassed, so the tester controls the resets through the reset pins.
@@ -390,6 +393,57 @@ configuration proved them equal to the ones then committed. Both 1.1.1 and
 release 1.3 the counter snapshot is part of the RTL, and ``handoff/`` holds
 the views of the layout built from it.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of the block from its RTL, which holds the
+counter snapshot of 1.2. It keeps the outline, pins and pin order of 1.2,
+so the chip's floorplan and the block's abstract stand.
+
+=============================  =============================================
+view                           change from 1.2
+=============================  =============================================
+abstract (LEF)                 none: byte for byte that of 1.2
+pin table, pin order           every row equal to 1.2's (the tables name the
+                               new layout's digest)
+GDS                            new: a new placement and routing, spare cells
+timing models                  rebuilt from the new layout
+constraints                    rebuilt; the ``core_clk`` reference
+                               registers of the new layout are written in,
+                               the budgets are unchanged
+scan                           the same twelve chains with new lengths and a
+                               new order (Scan)
+function                       none
+=============================  =============================================
+
+The layout holds 49 clusters of spare cells for later changes made with
+metal layers only, 637 cells in all: in each cluster two ``INVx2``, two
+``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an
+``OAI22x1``, an ``XOR2x2`` and an ``SDFHx1``, all RVT, with every gate
+input and the register's D on the cluster's ``TIELOx1``. The spare
+registers are clocked by ``core_clk`` on its ungated tree and stand in
+the ``core_clk`` chains. The clusters sit on a grid of about 30 um, with a
+second cluster in each grid tile whose registers are mostly control logic.
+``make`` lists them by master and by the unit nearest to each cluster
+(``scripts/spare_report.py``, part of the project's own checks):
+
+========================  ========  ===========================================================================================================
+unit nearest              clusters  cluster sites, x and y in um from the die origin
+========================  ========  ===========================================================================================================
+``u_credit_scheduler``    7         (9,44) (9,73) (15,100) (15,129) (1,30) (1,58) (1,114)
+``u_descriptor_engine``   12        (44,100) (72,101) (44,129) (73,129) (101,128) (58,114) (58,89) (92,114) (30,115) (58,142) (72,114) (92,141)
+``u_host_egress``         8         (8,16) (72,16) (73,45) (73,72) (1,2) (65,2) (87,58) (87,86)
+``u_host_ingress``        3         (130,73) (101,100) (116,86)
+``u_link_trainer``        1         (137,59)
+``u_return_checker``      4         (101,46) (130,44) (101,72) (116,58)
+``u_rx0_elastic_buffer``  2         (165,73) (187,72)
+``u_rx1_elastic_buffer``  1         (187,16)
+``u_rx_deskew_merge``     5         (130,16) (159,16) (159,44) (187,44) (144,30)
+``u_tx0_lane``            2         (165,101) (187,100)
+``u_tx1_lane``            1         (187,129)
+``u_tx_framer``           3         (130,101) (130,129) (165,129)
+========================  ========  ===========================================================================================================
+
 Known limitations
 -----------------
 
@@ -406,9 +460,10 @@ Known limitations
   connectivity without device extraction, which the kit does not support.
 * In ``shift``, ``scan_en`` holds the test enable of every clock gate at 1,
   and OpenSTA then passes no clock edge through an ``ICGx1``. A chip-level
-  run in OpenSTA with ``shift.sdc`` leaves the 4,707 gated registers
-  untimed (4,905 unconstrained endpoints in the constraints check, with the
-  project's constraints and the hand-off file alike). Sign-off times them
+  run in OpenSTA with ``shift.sdc`` leaves the gated registers untimed
+  (4,803 behind 17 gates in 1.3; in 1.1 the constraints check counted
+  4,905 unconstrained endpoints, with the project's constraints and the
+  hand-off file alike). Sign-off times them
   in shift, and its shift-mode slack passes.
 * The TX arcs of the model were measured at the slew that the block's
   constraints give ``core_clk`` (a ``BUFx4`` driver) and do not vary with

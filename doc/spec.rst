@@ -546,7 +546,8 @@ item                                     figure
 core                                     200.448 x 140.400 um
 die                                      202.608 x 144.720 um, 1 : 1.4000
 die area                                 29,321 um2
-utilization, routed                      54.2% (run r16), 54.9% with the clock gates (run r19)
+utilization, routed                      54.2% (run r16), 54.9% with the clock gates (run r19),
+                                         53.9% in 1.3 with 637 spare cells (run r25)
 =======================================  ======================================
 
 The outline was frozen with the RTL, and the floorplan stage stops if the
@@ -1085,6 +1086,14 @@ the same count or fewer, and the hold area falls from 475 to about 200
 um\ :sup:`2`, about 1 point of utilization. The run record gives hold
 buffers by master, their area and the standard-cell power before and after.
 
+Measured on the 1.3 layout (run r25, trial t5): 1,528 hold buffers in
+94.5 um\ :sup:`2` by the cells' LEF sizes, against 5,775 in 428.0 um\
+:sup:`2` in 1.2, of which 211 serve SRAM inputs (2,607 in 1.1.1), 536
+scan hops alone (2,426) and 781 register data inputs (742). The SRAM clock
+pins arrive at 153 to 168 ps at SS against 151 to 191 ps for the registers
+(mean about 172),
+and the ``core_clk`` skew with them is 40.4 ps (clock report).
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -1161,8 +1170,8 @@ them. Names are ``spare_C_KIND_N`` and ``spare_C_tie`` for cluster C.
 
 **Size.** On the head's placement the rules give 31 first clusters (four
 tiles over the trace banks and the south middle have too few rows) and 18
-second ones: 49 clusters, 637 cells and 72 um\ :sup:`2` (0.26 points of
-the core). They are counted apart from the 48,000-cell estimate, and the
+second ones: 49 clusters, 637 cells and 72.2 um\ :sup:`2` (0.26 points of
+the core), as the 1.3 layout holds them (run r25). They are counted apart from the 48,000-cell estimate, and the
 run record gives the size figures with and without them.
 
 **Report.** ``scripts/spare_report.py`` reads the final DEF and lists the

@@ -8,10 +8,10 @@
 # sign-off takes at each corner. The port delays count from it.
 proc at_reference_pin {clock} {
     set pins {
-        core_clk  {u_credit_scheduler.grant_count_less_one_q[2]$_SDFF_PP0_/CLK}
-        rx_lclk0  {u_rx0_elastic_buffer.entries[6][27]$_SDFFE_PP0P_/CLK}
-        rx_lclk1  {u_rx1_capture.word[16]$_SDFF_PP0_/CLK}
-        tx_lclk   {u_tx0_lane.word_high[11]$_SDFF_PP0_/CLK}
+        core_clk  {u_credit_scheduler.grant_match_q[2]$_SDFF_PP0_/CLK}
+        rx_lclk0  {u_rx0_elastic_buffer.entries[2][5]$_SDFFE_PP0P_/CLK}
+        rx_lclk1  {u_rx1_capture.word[28]$_SDFF_PP0_/CLK}
+        tx_lclk   {u_tx1_lane.word_high[0]$_SDFF_PP0_/CLK}
     }
     return [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]
 }

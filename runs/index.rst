@@ -285,6 +285,17 @@ cell area without taps, fill or decap.
      - 0
      - 8,675.1
      - :doc:`r22_eco`
+   * - r25
+     - 40a1fac to the release commit (trial folders t1 to t5 of the work tree)
+     - respin of release 1.3 to GDS: spare cells, hold at its cause, scan by leaf; sign-off slack, electrical and clocks on t3, a full sign-off of the main build on t3 (every check but the views of 1.2)
+     - 47,424 synthesized, 58,618 placed with taps (t5)
+     - +3.1 (t3, sign-off); t5 +8.5 in the layout tool
+     - 0
+     - +15.05 (t3, sign-off); t5 +9.5 in the layout tool
+     - none
+     - 0
+     - 8,433.5 (t3, sign-off)
+     - :doc:`r25_respin`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

@@ -1,0 +1,86 @@
+r25: base-layer respin of release 1.3
+=====================================
+
+Run r25 is the development of the release 1.3 layout (specification,
+Release 1.3: base-layer respin) from the RTL that holds the counter
+snapshot. Trial layouts were built into folders of their own with
+``make flow-final FLOW_DIR=...`` from the scripts then in the work tree and
+judged with the layout tool's reports, the project's own checks and
+``signoff run ... --only slack,electrical,clocks -D layout=FOLDER``. The
+layout tool ran every stage at 8 threads and repeated it exactly: the main
+build and the trial folder of the same scripts gave the same final DEF.
+
+Where it started
+----------------
+
+The head's RTL laid out by the 1.2 flow unchanged ended at 55.1%
+utilization, out of the band, with the layout tool's setup at -32.6 ps
+(``core_reset`` to ``u_tx_clock_gen.div_fall``) and the host ready paths
+at -57.5 ps before its ECO stage. Its hold buffers served SRAM inputs
+first, with up to eight in one SRAM input path and 62 to 67 ps of hold
+slack left at FF on every SRAM's inputs, where the views ask for 50 ps
+and repair had been told 50 more.
+
+Steps
+-----
+
+=====  ===============================================  ======  ======  =========  ======
+trial  change                                           hold    util.   setup      hold
+                                                        bufs    %       ps (tool)  ps
+=====  ===============================================  ======  ======  =========  ======
+t1     SRAM hold counted once, hold cells for hold      4,476   54.5    +6.3       +17.2
+       repair, gate inputs one by one, SRAMs a level
+       earlier, 49 spare clusters
+t2     core_clk chains stitched again by leaf net       1,552   53.9    -36.1      +17.7
+t3     div_fall reset from a root-clocked copy of       1,805   54.1    +0.8       +15.4
+       core_reset; hold padded to its margin at
+       global route only; surplus hold buffers off
+       setup-failing paths in the routed ECO
+t4     second spare clusters at the corner farthest     1,558   53.9    +3.1       +15.3
+       from every site
+t5     forwarded clock lag aimed at 66 ps with the      1,528   53.9    +8.5       +9.5
+       nearer of two delay steps
+=====  ===============================================  ======  ======  =========  ======
+
+What failed on the way
+----------------------
+
+* t1's SRAM clock step reused the loop variable that held the SRAM clock
+  pin, so every SRAM clock pin was left unconnected and seven leaf buffers
+  lost their inputs. The clock report passed it, because an SRAM without a
+  clock simply dropped out of its register list (10,289 registers against
+  10,296). The report now lists each SRAM clock pin and fails on one that
+  is not timed; a layout with ``clkbuf_sram_0`` cut is seen to fail
+  (``make clock-gate-fault``).
+* t1 put 3,447 hold cells on scan hops alone, more than the 2,426 buffers
+  of 1.1.1, because the cheaper ``HB1xp67`` padded every short hop between
+  two leaf nets. Stitching the chains again by leaf net in t2 took the
+  hops between leaf nets from 4,165 to 585 and those cells to 463.
+* The first try at ``div_fall`` gave its reset input an inverter of its own
+  on ``core_reset``'s output. Repair buffered the long wire again and the
+  path still missed by 6.7 ps. The copy of the register clocked from the
+  root beside the dividers takes the whole path off the tree.
+* In t2 the host ready paths missed by up to 54 ps at global route. Hold
+  had been padded to its margin on placement estimates, at the shared
+  ``m_axis_tready`` input, and after routing the least hold slack behind it
+  was 29 to 32 ps at FF. From t3 the clock tree stage pads only what
+  misses, global route pads to the margin, and the routed ECO takes out
+  hold buffers on setup-failing paths where every path through them keeps
+  the margin.
+* t3 placed three second clusters on the same spot (58, 114) and two on
+  (87, 58) and (115, 58), since neighbouring control tiles share corners
+  and a corner over an SRAM moved back beside a first site. From t4 each
+  second cluster takes the corner farthest from every site placed so far.
+* t4's forwarded clock came out 81.8 ps behind ``tx_lclk`` routed against
+  70.8 ps estimated, over the clock report's 80 ps. t3 had gone from 71.5
+  to 78.9 ps. From t5 the lag aims at 66 ps and each step takes the delay
+  buffer that lands nearer the aim.
+
+Sign-off on t3
+--------------
+
+``signoff run signoff/buteo_tgx.toml --only slack,electrical,clocks -D
+layout=build/t3``: slack 39 of 39, electrical 13 of 13, clocks 28 of 28;
+setup +3.1 ps, hold +15.05 ps. A full ``make -j2 signoff`` of the main
+build on the t3 layout passed every check but ``rebuilt`` (the committed
+views were those of 1.2) up to the point that t4 replaced it.

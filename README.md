@@ -19,14 +19,15 @@ group (host ingress blue, host egress green, `core_clk` and `core_rst_n`
 red, TX lanes orange, PHY status and sideband white, RX lanes magenta, test
 pins yellow).
 
-**Work after release 1.2.** The head carries the function of release 1.2
-in its RTL, testbench and reference model: the counter snapshot is part of
-`host_ingress`, the bench runs `test=snapshot` after the core reset test,
-and the ECO's patches, stages and sign-off configuration have left the
-head. Release 1.2 is rebuilt from its commit, as the earlier releases are
-(Releases, below). The head's layout is built from this RTL and is not yet
-signed off; until it is, the views in `handoff/` are those of release 1.2,
-which `make signoff` at the head compares against its own layout.
+**Release 1.3 (in sign-off).** The head is the base-layer respin of
+release 1.2: a new layout from the RTL, which now holds the counter
+snapshot, with the outline, pins and pin order of 1.2, 637 spare cells in
+49 clusters for later changes made with metal layers only, and the hold
+buffers taken from 5,775 to 1,528 at their cause (specification, Release
+1.3: base-layer respin; run record `runs/r25_respin.rst`). The views in
+`handoff/` are those of this layout; the abstract is byte for byte that
+of 1.2. Release 1.2 is rebuilt from its commit, as the earlier releases
+are (Releases, below).
 
 **Release 1.2 is commit ebf176d.** It adds the counter snapshot of the
 interface (a write to register 13 copies `TIMESTAMP`, `RX_DWORDS` and
