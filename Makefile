@@ -292,10 +292,10 @@ own-model_slow own-model_fast: own-model_%: own-phy_% $(VIEWS_DIR)/$(TOP)_%.lib 
 # procedures, against the project's constraints read with them, one corner a
 # session
 SDC_CHECKS := sdc_func_slow sdc_func_fast sdc_shift_slow sdc_shift_fast
-$(addprefix own-,$(SDC_CHECKS)): own-sdc_%: $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+$(addprefix own-,$(SDC_CHECKS)): own-sdc_%: $(VIEWS_DIR)/%.sdc
 	@mkdir -p $(OWN_RESULTS) $(OWN_DIR)/sdc
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(HANDOFF_SDC_LAYOUT) \
-	  SDC=$(VIEWS_DIR)/$(word 1,$(subst _, ,$*)).sdc WORK_DIR=$(OWN_DIR)/sdc \
+	  SDC=$(VIEWS_DIR)/$*.sdc WORK_DIR=$(OWN_DIR)/sdc \
 	  $(OPENROAD) -threads 4 -no_splash -exit scripts/handoff_sdc_check.tcl > $(OWN_RESULTS)/sdc_$*.log 2>&1; \
 	  $(call record_result,sdc_$*)
 
@@ -421,10 +421,10 @@ model-diagnosis: $(FLOW_DIR)/final.def $(addprefix $(MODEL_SDC_DIR)/,$(HANDOFF_S
 # The constraints check must fail on a core_clk reference register about
 # 180 ps ahead of the mean, on a missing set_output_delay and on a call to
 # at_mean_arrival, each on the item that was broken.
-sdc-fault: $(VIEWS_DIR)/func.sdc
+sdc-fault: $(VIEWS_DIR)/func_slow.sdc
 	mkdir -p $(OWN_DIR)/sdc_fault
 	for fault in pin output call; do \
-	  python3 tests/cases/handoff_sdc_faults.py $$fault $(VIEWS_DIR)/func.sdc $(OWN_DIR)/sdc_fault/$$fault.sdc || exit 1; \
+	  python3 tests/cases/handoff_sdc_faults.py $$fault $(VIEWS_DIR)/func_slow.sdc $(OWN_DIR)/sdc_fault/$$fault.sdc || exit 1; \
 	  if MODE=func CORNER=slow $(HANDOFF_SDC_LAYOUT) SDC=$(OWN_DIR)/sdc_fault/$$fault.sdc WORK_DIR=$(OWN_DIR)/sdc_fault \
 	      $(OPENROAD) -threads 4 -no_splash -exit scripts/handoff_sdc_check.tcl > $(OWN_DIR)/sdc_fault/$$fault.log 2>&1; then \
 	    echo "the constraints check passed the $$fault fault"; exit 1; \
@@ -553,7 +553,8 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds handoff-views gate-duty
 # constraints have the reference registers of the layout written in.
 HANDOFF_SDC := $(notdir $(filter-out $(FLOW_SDC),$(CONSTRAINTS)))
 MODEL_SDC_DIR := $(HANDOFF_DIR)/model_sdc
-VIEWS := $(addprefix $(VIEWS_DIR)/,$(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib func.sdc shift.sdc $(TOP)_pins.csv pin_order.rst)
+VIEWS := $(addprefix $(VIEWS_DIR)/,$(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib func_slow.sdc func_fast.sdc shift_slow.sdc \
+  shift_fast.sdc $(TOP)_pins.csv pin_order.rst)
 
 .PHONY: handoff handoff-views handoff-update
 handoff: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib \
@@ -610,18 +611,19 @@ $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_%
 	python3 scripts/model_tx_arcs.py $(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/phy/tx_figures_$*.txt \
 	  constraints/environment.sdc $@
 
-# One SDC a mode that reads without sign-off's SDC procedures, with the
-# reference registers that at_mean_arrival chose over both corners written
-# in. OpenROAD cannot read the final database, whose schema is newer, so the
+# One SDC a mode and corner that reads without sign-off's SDC procedures,
+# with the reference registers that at_mean_arrival chooses at that corner
+# written in. OpenROAD cannot read the final database, whose schema is newer, so the
 # DEF that the finish stage writes beside it is read instead.
 HANDOFF_SDC_LAYOUT := LAYOUT=$(FLOW_DIR)/6_final.def SPEF=$(FLOW_DIR)/6_final.spef
 
 $(VIEWS_DIR)/sdc.sha256: FORCE $(FLOW_DIR)/6_final.def
 	$(call content_stamp,$@,$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef $(FLOW_COMMON) scripts/handoff_sdc.tcl $(CONSTRAINTS))
 
-$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc: $(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/sdc.sha256 $(FLOW_DIR)/6_final.def
-	MODE=$* $(HANDOFF_SDC_LAYOUT) OUT=$@.new $(OPENROAD) -threads 4 -no_splash -exit scripts/handoff_sdc.tcl \
-	  > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+HANDOFF_SDC_VIEWS := func_slow.sdc func_fast.sdc shift_slow.sdc shift_fast.sdc
+$(addprefix $(VIEWS_DIR)/,$(HANDOFF_SDC_VIEWS)): $(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/sdc.sha256 $(FLOW_DIR)/6_final.def
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(HANDOFF_SDC_LAYOUT) OUT=$@.new \
+	  $(OPENROAD) -threads 4 -no_splash -exit scripts/handoff_sdc.tcl > $(VIEWS_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
 	mv $@.new $@
 
 $(VIEWS_DIR)/$(TOP)_pins.csv $(VIEWS_DIR)/pin_order.rst &: $(FLOW_DIR)/final.def scripts/pin_order.py

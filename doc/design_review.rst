@@ -278,22 +278,22 @@ requirement was eased.
      - high
      - The path is named in the plan as watched and reported in the run record. The RTL keeps the reset of ``div_fall`` (the function of 1.2 is carried unchanged); if sign-off finds it failing, it is mended in the layout's ECO stage.
      - sign-off slack at SS; the run record
-     - open
+     - passes in r26 (sign-off slack 39 of 39; the path no longer among the misses)
    * - P2
      - Scan hold buffers were only swapped for hold cells. On the head's layout 4,377 of 10,978 scan hops joined flops on different leaf nets, and they carried 2,533 of the 2,627 shift hold buffers (96%), because the chains are cut by location before the tree exists.
      - medium
      - After the tree is built, each ``core_clk`` chain keeps its flops and is stitched again leaf net by leaf net (specification, Release 1.3, Scan), before hold repair.
      - hold buffers by class in the run record; sign-off hold in shift at FF; the scan shift simulation
-     - open
+     - passes in r26 (hops between leaf nets 4,165 to 585, scan-only hold cells 536 against 2,426; shift hold and the scan shift simulation pass)
    * - P3
      - The pitch assumed an x2 driver on both legs and no gate delay. A ``NOR2x1`` qualifier 30 um away on a net driven by an ``AO32x1`` costs 75 to 85 ps at SS, against the 40 ps budget, which held only to about 11 um; in a control tile at x 91 to 121, y 32 to 62 a register at (91.4, 62.0) stays 29.5 um from any site.
      - medium
      - The budget is restated as a tenth of the cycle (80 ps), which the 30 um pitch meets with x1 gates, and control tiles keep the second cluster for about 15 um. The spare report gives the farthest register from a cluster in each unit.
      - the spare report on the final layout
-     - open
+     - passes in r26 (spare report; farthest control-unit register 27.3 um from a cluster, median 9.4 to 10.3 um)
    * - P4
      - The cluster table adds up to 13 cells, not 14. The plan's rules give 49 clusters (637 cells, 72 um2) on the head's placement, not about 45. The spares were LVT, while 78% of the logic and 96% of the registers are RVT.
      - low
      - The counts are corrected, the spares are RVT, and the spare report checks every cell that the placement created rather than a count of its own.
      - the spare report on the final layout
-     - open
+     - passes in r26 (spare report: 49 clusters, 637 RVT cells, each placed, tied and untouched)

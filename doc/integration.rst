@@ -180,8 +180,9 @@ file                         content
                              straps, every layer in use obstructed
 ``buteo_tgx_slow.lib``       timing model at SS, 0.63 V and 100 C
 ``buteo_tgx_fast.lib``       timing model at FF, 0.77 V and 0 C
-``func.sdc``, ``shift.sdc``  constraints of each mode as signed off, in one
-                             file each
+``func_slow.sdc`` and so on  constraints of each mode as signed off, one
+                             file a mode and corner (``func_slow``,
+                             ``func_fast``, ``shift_slow``, ``shift_fast``)
 ``buteo_tgx_pins.csv``       every pin with layer, centre and pitch, by edge
 ``buteo_tgx.gds``            layout merged with the cell layouts (SRAM
                              cells empty, see below)
@@ -284,38 +285,36 @@ arc 5 ps larger fails the check on that item (``make model-fault``).
 Constraints
 ~~~~~~~~~~~
 
-``func.sdc`` and ``shift.sdc`` are the constraints of the two modes as
-signed off, each in one file that reads in a timing tool without the
+``func_slow.sdc``, ``func_fast.sdc``, ``shift_slow.sdc`` and
+``shift_fast.sdc`` are the constraints of the two modes as signed off, one
+file a mode and corner, each of which reads in a timing tool without the
 sign-off command's SDC procedures. ``scripts/handoff_sdc.tcl`` writes them
 from the project's constraints and the signed-off layout. The files that
 the constraints source are written in place, and every comment stays, so
 each exception keeps its written reason. The port budgets of the project's
 constraints count from the register whose clock arrival is nearest the mean
 of its clock, chosen on the layout by a procedure of the sign-off command
-at each corner. The hand-off files hold one register a clock for both
-corners: for ``core_clk`` the register whose early and late arrivals are
-nearest those of each corner's own choice, and for the lane clocks the
-procedure's choice with both corners loaded:
+at each corner, and each file holds the registers chosen at its own
+corner. Until release 1.2 one file a mode named one register for both
+corners; on the 1.3 layout no register came within 1 ps of both corners'
+own choices (1.11 ps at best, at FF), so the files were split by corner.
+The chip reads the file of the corner it times. In ``func``:
 
-=============  ==========================================================
-clock          reference register (clock pin) in ``func``
-=============  ==========================================================
-``core_clk``   ``u_credit_scheduler.slot_limit[3][6]$_SDFFE_PP0P_/CLK``
-``tx_lclk``    ``u_tx0_lane.word_high[11]$_SDFF_PP0_/CLK``
-``rx_lclk0``   ``u_rx0_elastic_buffer.entries[6][27]$_SDFFE_PP0P_/CLK``
-``rx_lclk1``   ``u_rx1_capture.word[16]$_SDFF_PP0_/CLK``
-=============  ==========================================================
+=============  ========================================================  ===============================================================
+clock          reference register (clock pin) at SS                      at FF
+=============  ========================================================  ===============================================================
+``core_clk``   ``u_tx_framer.pattern_left[5]$_SDFFE_PP0P_/CLK``          ``u_rx_deskew_merge.deskew[0].entries[1][69]$_SDFFE_PP0P_/CLK``
+``tx_lclk``    ``u_tx0_lane.word_low[14]$_SDFF_PP0_/CLK``                ``u_tx0_lane.out_low[13]$_SDFF_PP0_/CLK``
+``rx_lclk0``   ``u_rx0_elastic_buffer.entries[6][13]$_SDFFE_PP0P_/CLK``  ``u_rx0_elastic_buffer.entries[4][16]$_SDFFE_PP0P_/CLK``
+``rx_lclk1``   ``u_rx1_capture.word[11]$_SDFF_PP0_/CLK``                 ``u_rx1_elastic_buffer.entries[5][22]$_SDFFE_PP0P_/CLK``
+=============  ========================================================  ===============================================================
 
 ``scripts/handoff_sdc_check.tcl`` reads each file on the signed-off layout
 with none of those procedures loaded, and compares its timing with that of
 the project's constraints read with them, one mode and corner a session: the
 worst setup and hold slack of every path group, clock and port, the
 unconstrained endpoints and every clock's waveform. Slacks must agree within
-0.1 ps, and within 1 ps on paths that start or end at a port, because at one
-corner the sign-off procedure takes the register nearest that corner's mean
-instead. On the gated tree the register nearest the mean at both corners
-at once was 1.24 ps off on host port paths at SS, because a register behind
-a clock gate has a wider spread between its early and late arrivals. A copy with the ``core_clk`` reference moved to a register
+0.1 ps, and within 1 ps on paths that start or end at a port. A copy with the ``core_clk`` reference moved to a register
 180 ps early, one without a ``set_output_delay``, and one that still calls
 the procedure each fail the check (``make sdc-fault``).
 
@@ -378,7 +377,7 @@ timing models                  rebuilt from the ECO layout, committed
                                then as ``buteo_tgx_slow.lib`` and
                                ``_fast.lib`` of the ECO's view folder
 constraints                    rebuilt as ``func.sdc`` and
-                               ``shift.sdc``; the ``core_clk`` reference
+                               ``shift.sdc`` (one file a mode); the ``core_clk`` reference
                                register that the ECO layout gives is written
                                in, the budgets are unchanged
 scan                           96 flops more on one ``core_clk`` chain (Scan)
@@ -408,8 +407,11 @@ pin table, pin order           every row equal to 1.2's (the tables name the
                                new layout's digest)
 GDS                            new: a new placement and routing, spare cells
 timing models                  rebuilt from the new layout
-constraints                    rebuilt; the ``core_clk`` reference
-                               registers of the new layout are written in,
+constraints                    rebuilt, now one file a mode and corner
+                               (``func_slow.sdc``, ``func_fast.sdc``,
+                               ``shift_slow.sdc``, ``shift_fast.sdc``) in
+                               place of ``func.sdc`` and ``shift.sdc``, each
+                               with the reference registers of its corner;
                                the budgets are unchanged
 scan                           the same twelve chains with new lengths and a
                                new order (Scan)
@@ -460,7 +462,7 @@ Known limitations
   connectivity without device extraction, which the kit does not support.
 * In ``shift``, ``scan_en`` holds the test enable of every clock gate at 1,
   and OpenSTA then passes no clock edge through an ``ICGx1``. A chip-level
-  run in OpenSTA with ``shift.sdc`` leaves the gated registers untimed
+  run in OpenSTA with the ``shift`` constraints leaves the gated registers untimed
   (4,803 behind 17 gates in 1.3; in 1.1 the constraints check counted
   4,905 unconstrained endpoints, with the project's constraints and the
   hand-off file alike). Sign-off times them

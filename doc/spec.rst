@@ -1218,13 +1218,24 @@ Watched paths
   register deep in the tree (about 260 ps at SS in the flow's timing) to a
   falling-edge flop clocked from the root (34 ps). It failed by 32.6 ps on
   the head's layout under the 1.2 flow and passed by 13.6 ps in 1.1.1, so
-  the layout's repair alone decides it. It is reported in the run record.
+  the layout's repair alone decided it. In 1.3 the gate in front of
+  ``div_fall`` takes its reset from ``u_tx_clock_gen.div_reset_copy``, a
+  copy of ``core_reset``'s register that the layout adds after the tree,
+  clocked from the root beside the dividers and placed at the gate, with an
+  inverter where the reset tree inverted. Its D is ``core_reset``'s own D,
+  so it holds the same value every cycle; the path from it to ``div_fall``
+  runs root to root, and the path into it, launched in the tree and
+  captured at the root, still has about 600 ps at SS. The
+  copy is not on a scan chain, like ``div_fall``. Sign-off's equivalence
+  and RTL checks take it as a cloned register.
 * The worst ``func`` setup of 1.2 (+0.8 ps, ``scan_in[6]`` through its
   shift hold buffers) and the TX window off its centre (setup 7.9, hold
-  37.6 ps at SS) are carried. Centring the window would need about 15 ps
-  more lag of ``tx_lclk_q``, and the lag of 1.2 stands at 77 ps of the
-  clock report's 80 ps limit, so the window stays as it is unless the new
-  layout gives room.
+  37.6 ps at SS) were carried. The window comes out nearer its centre in
+  1.3 (setup 20.1, hold 32.9 ps at SS, run r25), since the lag of
+  ``tx_lclk_q`` is now aimed at 66 ps in the layout tool, which times gate
+  inputs one by one, and lands at 78.7 ps routed against the clock
+  report's 80 ps. Centring it fully would need about 6 ps more lag, which
+  the 80 ps limit does not leave.
 
 Path slots
 ----------

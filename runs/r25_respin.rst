@@ -76,6 +76,17 @@ What failed on the way
   to 78.9 ps. From t5 the lag aims at 66 ps and each step takes the delay
   buffer that lands nearer the aim.
 
+* The first clean-clone run of the release candidate (d2a4b6d, run r26)
+  ended in SIGNOFF PASS (29 checks), but the project's constraints check
+  failed at FF in ``func``: the hand-off SDC named one ``core_clk``
+  reference register for both corners, and on this layout the best one
+  stood 1.11 ps off the fast corner's own choice, against the check's 1 ps
+  on port paths (1.107 ps on ``m_axis_tdata`` hold and ``s_axis_tdata``
+  setup). Pins of the tree's buffers as candidates came no nearer. The
+  hand-off SDC is now written one file a mode and corner, each with its own
+  corner's reference registers, and all four checks pass with every item
+  equal.
+
 Sign-off on t3
 --------------
 
@@ -84,3 +95,21 @@ layout=build/t3``: slack 39 of 39, electrical 13 of 13, clocks 28 of 28;
 setup +3.1 ps, hold +15.05 ps. A full ``make -j2 signoff`` of the main
 build on the t3 layout passed every check but ``rebuilt`` (the committed
 views were those of 1.2) up to the point that t4 replaced it.
+
+Noticed
+-------
+
+* The RX capture setup margin at SS fell from 78.9 ps (1.1) to 60.2 ps. The
+  flow pads the RX data inputs for shift hold (specification, Scan), and
+  hold repair now takes the kit's hold cells there: ``rx0_data[2]`` has an
+  ``HB4xp67`` at its pin (105.5 ps at SS) and two ``HB1xp67``, 167 ps in
+  all, where 1.2 had five ``BUFx2`` for 146 ps. Every bit still passes at
+  both corners; the specification's planning figure of 80 ps a side before
+  derate no longer holds on the setup side.
+* The host ready paths keep setup and hold close together: in the layout
+  tool t5 ended at +8.5 ps setup and +9.5 ps hold (``m_axis_tready`` to
+  ``m_axis_tdata[21]``), the hold repair leaving that path under its 15 ps
+  margin because padding it would break setup.
+* The forwarded clock lag of t5 is 78.7 ps routed, 1.3 ps under the clock
+  report's limit; the layout repeats exactly, so the figure stands for the
+  release, but a change of the placement may move it by several ps.

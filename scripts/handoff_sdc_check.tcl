@@ -16,12 +16,10 @@ set original_log $work_dir/original_${mode}_$corner.log
 file mkdir $work_dir
 
 # TOLERANCES
-# In ps. A path that starts or ends at a port may move by up to 1 ps. At one
-# corner at_mean_arrival takes the pin nearest that corner's mean, where the
-# generated file holds the pin chosen over both corners, and two pins with
-# the same mean (midway between early and late) can still differ in their
-# late or early arrival. On the signed-off layout the largest gap was 0.94 ps,
-# on host port paths at the slow corner in both modes.
+# In ps. A path that starts or ends at a port may move by up to 1 ps. Until
+# release 1.2 the generated file held one reference pin for both corners,
+# and on the 1.2 layout the largest gap was 0.94 ps, on host port paths at
+# the slow corner. Each file now holds its own corner's pins.
 set tolerance 0.1
 set port_tolerance 1.0
 

@@ -70,7 +70,7 @@ which 1.1.1 closes.
 What sign-off states it did not judge is listed under the table.
 
 The block is handed to chip integration as the views in `handoff/` (LEF,
-Liberty at SS and FF with the PHY windows, one SDC a mode, the pin table),
+Liberty at SS and FF with the PHY windows, one SDC a mode and corner, the pin table),
 with GDS, netlists and SPEF written by `make handoff`. How each is built and
 checked, and what integration must know, is in the integration notes
 (`doc/integration.rst`).
@@ -200,7 +200,7 @@ Open, or not judged:
   chain 6, keeps 1.0 ps at SS after the hold padding that shift needs
   (r18 record);
 * in `shift`, OpenSTA passes no clock through a gate whose test enable is
-  held at 1, so a chip-level run with `shift.sdc` there leaves the gated
+  held at 1, so a chip-level run with the `shift` constraints there leaves the gated
   registers untimed; sign-off times them;
 * a clock gate enable that is wider than needed changes no function and is
   seen only in the duty table and the power; no ATPG run measures the
