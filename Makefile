@@ -77,7 +77,9 @@ $(FLOW_DIR)/2_place.def: $(FLOW_DIR)/place.sha256 $(FLOW_DIR)/1_floorplan.odb
 
 # EQUIVALENCE
 # The synthesized netlist is proved against the RTL, and so is the placed
-# one, with scan_en low and the scan outputs taken off both sides.
+# one, with scan_en low and the scan outputs taken off both sides. Both jobs
+# copy the synthesis hints into one folder, so the placed proof waits for
+# the synthesized one (under -j they raced for it in a CI run).
 EQ_DIR := build/eq
 EQ_IN := $(EQ_DIR)/in
 
@@ -108,7 +110,7 @@ $(EQ_DIR)/synth.pass: $(EQ_DIR)/synth.sha256 $(EQ_IN)/reference.v $(SYNTH_NETLIS
 $(EQ_DIR)/place.sha256: FORCE $(FLOW_DIR)/2_place.def $(EQ_IN)/reference_scan.v
 	$(call content_stamp,$@,$(FLOW_DIR)/2_place.def $(EQ_IN)/reference_scan.v)
 
-$(EQ_DIR)/place.pass: $(EQ_DIR)/place.sha256 $(EQ_IN)/reference_scan.v $(FLOW_DIR)/2_place.def
+$(EQ_DIR)/place.pass: $(EQ_DIR)/place.sha256 $(EQ_IN)/reference_scan.v $(FLOW_DIR)/2_place.def | $(EQ_DIR)/synth.pass
 	rm -f $@
 	rm -rf $(EQ_IN)/stages && cp -r $(SYNTH_DIR)/stages $(EQ_IN)/stages
 	$(call layout_netlist,$(FLOW_DIR)/2_place.odb,$(EQ_DIR)/place_full.v)
