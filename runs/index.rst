@@ -296,6 +296,28 @@ cell area without taps, fill or decap.
      - 0
      - 8,433.5 (t3, sign-off)
      - :doc:`r25_respin`
+   * - r26
+     - d2a4b6d (clean clone, empty build)
+     - release candidate of 1.3 to GDS: SIGNOFF PASS (29 checks), 14 of 15 own checks (constraints at FF in func, 1.11 ps against 1 ps)
+     - 47,424 synthesized, 54,518 placed
+     - +4.9
+     - 0
+     - +13.8
+     - none
+     - 0
+     - 8,390.8
+     - :doc:`r25_respin`
+   * - r27
+     - 7402331 (clean clone, empty build)
+     - release 1.3: SIGNOFF PASS (29 checks), 15 of 15 own checks, exit 0; release run on the same build
+     - 47,424 synthesized, 54,518 placed
+     - +4.9
+     - 0
+     - +13.8
+     - none
+     - 0
+     - 8,390.8
+     - :doc:`r25_respin`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

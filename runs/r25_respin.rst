@@ -113,3 +113,58 @@ Noticed
 * The forwarded clock lag of t5 is 78.7 ps routed, 1.3 ps under the clock
   report's limit; the layout repeats exactly, so the figure stands for the
   release, but a change of the placement may move it by several ps.
+
+Release runs (r26, r27)
+-----------------------
+
+Run r26 was a clean clone of the release candidate d2a4b6d with an empty
+build: ``make -j2 signoff SIGNOFF_FLAGS=--record`` rebuilt every stage with
+the same final DEF digest as t5 (7d182079...) and ended in SIGNOFF PASS (29
+checks), but ``make`` failed on the constraints check at FF in ``func``
+(14 of 15 own checks), as told above.
+
+Run r27 was a clean clone of 7402331, with the hand-off constraints split by
+corner, from an empty build: SIGNOFF PASS (29 checks; frozen, antenna,
+levels and faults not applicable), 15 of 15 own checks, exit 0, in 55
+minutes. The final DEF digest is again 7d182079..., and the recorded
+figures stand in ``runs/signoff.csv``.
+
+::
+
+    SIGNOFF PASS buteo_tgx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    figures: synth_cells=47424 cell_area_um2=8390.8 power_mw=52.108 setup_slack_ns=0.004926
+             hold_slack_ns=0.013842 cell_power_mw=14.663
+    spare report: PASS, 49 clusters, 637 cells planned
+    model check slow: 404 items, largest difference 0.99 ps of 2.0
+    model check fast: 404 items, largest difference 1.17 ps of 2.0
+    summary slow: RX setup 60.2 hold 263.9, TX setup 20.1 hold 32.9, lane skew 4.1 of 200 ps
+    15 of 15 own checks passed
+
+Before and after
+----------------
+
+=====================================  ==================  ==================
+item                                   1.2 (r24)           1.3 (r27)
+=====================================  ==================  ==================
+logic cells (final DEF, fill aside)    41,271              40,544
+registers                              11,056              11,057 (the reset
+                                                           copy)
+hold buffers                           5,775, 428.0 um2    1,528, 94.5 um2
+clock cells                            637                 752
+spare cells                            0                   637, 72.2 um2
+taps                                   4,100               4,100
+utilization                            54.955%             53.9%
+setup, SS                              +0.8 ps             +4.9 ps
+hold, FF                               +13.6 ps            +13.8 ps
+standard-cell power                    14.631 mW           14.663 mW
+total power                            52.076 mW           52.108 mW
+core_clk chains                        1,127 x 8, 1,223    1,144 x 8, 1,136
+TX window at SS, setup and hold        7.9, 37.6 ps        20.1, 32.9 ps
+RX setup at SS                         78.9 ps (1.1)       60.2 ps
+=====================================  ==================  ==================
+
+Hold buffers by master in 1.3: 1,281 ``HB1xp67``, 134 ``HB2xp67``, 75
+``HB3xp67``, 10 ``HB4xp67``, 10 ``BUFx2``, 14 ``BUFx4`` and 4 SLVT buffers
+(``scripts/cells_by_kind.py`` on the final DEF). The standard-cell power
+stays within 0.03 mW of 1.2's: the 4,247 fewer hold buffers and the 637
+idle spares and their leakage about balance, on the same workload.

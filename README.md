@@ -8,34 +8,41 @@ flat in ASAP7 at a 1.25 GHz core clock with seven single-port SRAMs, with
 source-synchronous DDR lanes on the east edge and the host streams on the
 west edge.
 
-![Routed layout, run r19](doc/layout.png)
+![Routed layout of release 1.3, run r27](doc/layout.png)
 
 ![ECO layout of release 1.2, run r23](doc/layout_eco.png)
 
-The picture is the routed layout of releases 1.1 and 1.1.1 (run r19; r21
-rebuilt it with the same DEF digest): SRAMs in green,
-M7 straps in red, and every pin as a bar outside the die edge, coloured by
-group (host ingress blue, host egress green, `core_clk` and `core_rst_n`
-red, TX lanes orange, PHY status and sideband white, RX lanes magenta, test
-pins yellow).
+The first picture is the routed layout of release 1.3 (run r27; r25's
+trial t5 and r26 gave the same DEF digest), made by `make picture`: SRAMs in green,
+M7 straps in red, the 637 spare cells in cyan (49 clusters of 13), and every
+pin as a bar outside the die edge, coloured by group (host ingress blue,
+host egress green, `core_clk` and `core_rst_n` red, TX lanes orange, PHY
+status and sideband white, RX lanes magenta, test pins yellow).
 
-**Release 1.3 (in sign-off).** The head is the base-layer respin of
+**Release 1.3 is commit 7402331.** It is the base-layer respin of
 release 1.2: a new layout from the RTL, which now holds the counter
-snapshot, with the outline, pins and pin order of 1.2, 637 spare cells in
-49 clusters for later changes made with metal layers only, and the hold
-buffers taken from 5,775 to 1,528 at their cause (specification, Release
-1.3: base-layer respin; run record `runs/r25_respin.rst`). The views in
-`handoff/` are those of this layout; the abstract is byte for byte that
-of 1.2. Release 1.2 is rebuilt from its commit, as the earlier releases
-are (Releases, below).
+snapshot, with the outline, pins and pin order of 1.2 (the abstract is byte
+for byte that of 1.2 and every row of the pin table is equal), ready for
+later changes made with metal layers only. It adds 637 spare cells in 49
+clusters (gates, a scan register and a tie cell each), and takes the hold
+buffers from 5,775 to 1,528 at their cause: the SRAM hold was counted twice,
+the kit's hold cells were barred, the SRAM clock pins were the latest sinks,
+and scan hops crossed leaf nets (specification, Release 1.3: base-layer
+respin; design review P1 to P4; `runs/r25_respin.rst`). In a clean clone of
+it, `make -j2 signoff SIGNOFF_FLAGS=--record` (run r27) rebuilt every stage
+from an empty build, ended in `SIGNOFF PASS` (29 checks) with
+all 15 own checks passing and exit 0, in 55 minutes;
+`signoff run signoff/buteo_tgx.toml --release` then passed on the same
+build (RELEASEFIG). Release 1.2 is rebuilt from its commit, as the earlier
+releases are (Releases, below).
 
 **Release 1.2 is commit ebf176d.** It adds the counter snapshot of the
 interface (a write to register 13 copies `TIMESTAMP`, `RX_DWORDS` and
 `TX_DWORDS` in one cycle into registers 13 to 15) as an ECO on the signed-off
 database of release 1.1.1, whose RTL, testbench, model and scripts stay as
-they are. The second picture is the ECO layout (run r23), made then by `make
-eco-picture`: the 359 added cells are white and the 2,261 hold and repair
-buffers resized in place to keep the utilization in its band are blue. In a
+they are. In the second picture (run r23, made then by `make eco-picture`)
+the 359 added cells are white and the 2,261 hold and repair buffers resized
+in place to keep the utilization in its band are blue. In a
 clean clone of it, on a machine whose build folders had all been lost,
 `make -j2 signoff SIGNOFF_FLAGS=--record` (run r24) rebuilt release 1.1.1
 with its DEF digest unchanged, made the ECO on it with the same DEF digest
@@ -43,7 +50,7 @@ as the earlier run r23 (commit 2848fba, the same design files), and ended
 in `SIGNOFF PASS` for both configurations (29 and 30 checks), with all
 fourteen own checks passing on each and exit 0. `signoff run
 signoff/buteo_tgx_eco.toml --release` then passed on the same build
-(SIGNOFF PASS, 31 checks). The ECO kept every
+(SIGNOFF PASS, 31 checks). The second picture is that ECO layout. The ECO kept every
 port, pin, the pin order, the outline, the placement of every released cell
 and the clock tree (sign-off's `frozen`, 0 changes), and its abstract and
 pin rows equal those of 1.1.1. The ECO's plan, review and run are in the
@@ -83,14 +90,19 @@ checked, and what integration must know, is in the integration notes
 | 1.1 | 1b1f72d | 2026-12-23 | 16 clock gates over 4,707 registers; standard cells 21.27 to 14.66 mW; gated clock trees; views rebuilt, LEF and pins unchanged | run r19 |
 | 1.1.1 | e284229 | 2026-12-23 | hand-off model corrected at its cause (each gate input timed on its own; the chip applies the block's derates); model check 404 of 404 at SS and FF; only the Liberty views changed, layout of 1.1 | run r21 |
 | 1.2 | ebf176d | 2026-12-24 | counter snapshot, registers 13 to 15, as an ECO on the 1.1.1 database: 96 scan registers behind a 17th clock gate, ECO logic in front of 43 released registers, 2,261 buffers downsized in place; LEF and pin rows unchanged, Liberty and SDC rebuilt | runs r23 (2848fba) and r24 (ebf176d) |
+| 1.3 | 7402331 | 2026-12-24 | base-layer respin: new layout from the RTL with the snapshot, outline, pins and pin order of 1.2 (LEF unchanged, pin rows equal); 637 spare cells in 49 clusters; hold buffers 5,775 to 1,528; core_clk chains balanced and stitched by leaf; Liberty and GDS rebuilt, SDC one file a mode and corner | run r27 |
 
-The repository holds no release tags. Release 1.0 is rebuilt from its
-commit in a clean clone: `git clone` this repository, `git checkout
+The repository holds no release tags. Each release is rebuilt from its
+commit in a clean clone. Release 1.0, for example: `git clone` this repository, `git checkout
 65e15f2`, and `make signoff` (run r17 took 64 minutes with `-j2`). The
 layout, netlists and views of each release are rebuilt byte for byte from
 its commit at the layout tool's fixed thread count.
 
 ## Targets and results
+
+The targets of release 1.3 stand in the table "Release 1.3 against 1.2"
+below, with 1.2 beside them. The first table gives releases 1.1 and 1.1.1,
+whose layout 1.2 kept.
 
 Every row is from run r19 (commit 1b1f72d, release 1.1), which
 rebuilt the layout of run r18 byte for byte, except the model check and
@@ -144,6 +156,41 @@ so the same commit can give one mutant more in one run than in another
 (the framer's pattern-mode mutant, argued in the testbench notes, is such a
 case).
 
+### Release 1.3 against 1.2
+
+The 1.3 column is from run r27 (clean clone of 7402331), at SS unless
+named; the 1.2 column from run r24 (clean clone of ebf176d). An earlier
+clean-clone run of the candidate d2a4b6d (r26) gave the same layout and
+sign-off figures, but failed the project's constraints check at FF, which
+led to the hand-off constraints one file a corner (r25 record). After
+7402331 only the CI's equivalence rules (997d3b9), the README and the run
+records changed.
+
+| target | specification | 1.3 | 1.2 |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 29 checks, 15 of 15 own checks; release run RELEASEFIG | PASS, 30 checks, 14 of 14; release run 31 checks |
+| core clock | 800 ps, both modes, every corner | setup +4.9 (`m_axis_tready` to `m_axis_tdata[17]`) ps, hold +13.8 ps (FF); all 39 slack items pass | +0.8 ps (`scan_in[6]`), +13.6 ps |
+| standard-cell power | at most 17.0 mW | 14.663 mW (total 52.108) | 14.631 mW (52.076) |
+| static IR drop | 1.5% block share | 1.37% | 1.37% |
+| utilization | 54% +- 1 point, with the spares | 53.9% | 54.955% |
+| outline, pins, pin order | those of 1.2 | LEF byte for byte, every pin row equal, order check passes | - |
+| cells by kind (final DEF, fill aside) | - | logic 40,544, registers 11,057, hold buffers 1,528, clock cells 752, spares 637, taps 4,100 | 41,271, 11,056, 5,775, 637, 0, 4,100 |
+| hold buffers | - | 1,528 in 94.5 um2: 1,281 `HB1xp67`, 134 `HB2xp67`, 75 `HB3xp67`, 10 `HB4xp67`, 28 `BUFx2` to `BUFx4` | 5,775 in 428.0 um2: 5,539 `BUFx2`, 215 `BUFx4`, 21 others |
+| spare cells | planned population | 49 clusters, 637 cells, 72.2 um2; spare report passes (placed, tied, untouched) | none |
+| scan chains | longest `core_clk` chain within 2% of the mean | 1,144 x 8 and 1,136 (longest 0.08% over the mean of 1,143.1), 128, 340, 340; every chain shifts | 1,127 x 8, 1,223 (7.5% over), 128, 340, 340 |
+| clock skew and insertion | 80 ps; 350 ps | `core_clk` 40.4 / 191.1 ps with the SRAMs at 153.2 to 168.0 ps; `tx_lclk` 5.2 / 243.7 ps, `rx_lclk0` 4.2 / 64.0 ps, `rx_lclk1` 4.2 / 63.3 ps; forwarded clock 78.7 ps behind `tx_lclk` (at most 80) | 47.5 / 195.8 ps, SRAMs the latest sinks; 77.2 ps |
+| RX capture skew, TX lane skew | 30 ps, 200 ps | RX 0.7 ps (lane 0), 3.9 ps (lane 1); TX 6.4 ps (worst data bit) | 2.0, 3.0 ps; 6.1 ps |
+| PHY windows per bit, SS | every bit, both corners | RX setup 60.2 ps, TX setup 20.1, hold 32.9 ps; FF passes | 78.9; 7.9, 37.6 ps |
+| hand-off model | 2 ps at SS and FF | 404 of 404 at each, largest 0.99 ps (SS), 1.17 ps (FF) | 404 of 404, 0.89, 0.80 ps |
+| hand-off constraints, pin order | as signed off | `func` and `shift` pass at SS and FF; order check passes | pass |
+| throughput, grant to eligibility | 96.9%, 6 cycles | 96.970% TX, 96.961% RX, 3 cycles | 96.970%, 96.961%, 3 cycles |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.6% lines, 97.2% branches; 30 of 30 (100%), 18 of 20 (90%); survivors 91 and 109 as in 1.2 | as 1.2's bench |
+| SLVT share | at most 25% | 6.2% | 5.7% |
+
+The spares are counted apart from the size estimate: synthesis gives
+47,424 cells, and the layout 54,518 by sign-off's count, of which 637
+are spares.
+
 ### Release 1.2 against 1.1.1
 
 Both columns are from run r23 (clean clone of 2848fba), at SS unless named;
@@ -194,11 +241,30 @@ an ECO on the signed-off database of 1.1.1 with its own sign-off
 configuration, which passed with the placement, clock tree, pins and
 outline of 1.1.1 frozen (runs r23 and r24) and in a release run (r24).
 
+Closed with release 1.3: a layout that later changes can reach with metal
+layers only, with 637 spare cells in 49 clusters that the spare report
+finds placed, tied and untouched; the hold buffers taken from 5,775 to
+1,528 at their cause; the `core_clk` chains within 0.1% of their mean; and
+every target of 1.2 on a new layout with the outline, abstract and pins of
+1.2 (run r27). The worst `func` setup path of 1.2 (`scan_in[6]`, +0.8 ps)
+is gone with the new chain order; the worst is now a host ready path. The
+TX window is nearer its centre (setup 20.1, hold 32.9 ps at SS against
+7.9 and 37.6).
+
 Open, or not judged:
 
-* the worst setup path in `func`, from `scan_in[6]` to the first flop of
-  chain 6, keeps 1.0 ps at SS after the hold padding that shift needs
-  (r18 record);
+* the host ready paths (`m_axis_tready` to the egress output registers)
+  hold both the worst setup (+4.9 ps at SS) and the worst hold (+13.8 ps at
+  FF), because padding them for hold at FF costs setup at SS (r25 record);
+* the forwarded clock lag is 78.7 ps at SS against the clock report's
+  80 ps, and the TX window stays about 6 ps off its centre for it;
+* the RX capture setup margin at SS fell from 78.9 to 60.2 ps, since the
+  shift hold padding of the RX data inputs now takes the kit's hold cells
+  (r25 record); every bit passes at both corners;
+* the spares reach every `core_clk` register within 28 um, and the
+  control units' registers within 10 um at the median; a fix farther than
+  about 15 um from a cluster costs more than 40 ps of detour (specification,
+  Spare cells);
 * in `shift`, OpenSTA passes no clock through a gate whose test enable is
   held at 1, so a chip-level run with the `shift` constraints there leaves the gated
   registers untimed; sign-off times them;
@@ -208,7 +274,8 @@ Open, or not judged:
 * the items above that sign-off does not judge (DRC outside its windows and
   the stock-rule markers, LVS without device extraction, the SRAMs' typical
   views, glitch power);
-* the size is about 22% over the estimate of 48,000 cells (below);
+* the size is about 12% over the estimate of 48,000 cells with the spares
+  left out (below);
 * the model's TX arcs were measured at the slew that the constraints give
   ``core_clk`` and do not vary with it;
 * host access to the checker memories gets one cycle in 33 under full-rate
@@ -217,9 +284,11 @@ Open, or not judged:
 ### Size against the estimate
 
 The specification estimates about 48,000 placed cells. At `N_SLOTS` 16,
-the smallest value it allows, synthesis gives 47,492 cells and the routed
-layout 58,380 by sign-off's count, about 22% over the estimate (release
-1.0: 47,347 and 56,450). The unit table below counts 47,499, because it
+the smallest value it allows, synthesis gives 47,424 cells in release 1.3
+and the routed layout 54,518 by sign-off's count, of which 637 are spare
+cells: 53,881 without them, about 12% over the estimate (release 1.1:
+47,492 and 58,380, 22% over, with 4,247 more hold buffers; release 1.0:
+47,347 and 56,450). The unit table below counts 47,499, because it
 counts the synthesized netlist's cells itself.
 No logic was added or cut to move the count. The clock gates added 16 cells
 and moved the enable logic of the gated groups. The locked limits take
@@ -301,6 +370,18 @@ the ECO rules and configuration of release 1.2 (59cc705) passed in 11
 minutes 14 seconds (674 s) on an idle machine, the ECO bench passing at
 522 s and the mutant check again last (build to 532 s, runs to 672 s).
 
+For release 1.3, a clean clone of commit 997d3b9 (the release commit
+7402331 with the equivalence rules of `make ci` ordered) passed `.ci/run`
+with an empty HOME in 19 minutes 59 seconds (1,199 s), just within the
+20-minute aim, while the release run of `signoff --release` shared the
+machine (run r27). The mutant check set the time, ending at 1,198 s; bench
+and coverage ended at 1,164 s and the layout branch at 332 s. A clean-clone
+run of 7402331 itself failed in the layout branch after 6 minutes: the
+equivalence proofs of the synthesized and placed netlists both copy the
+synthesis hints into one folder, and under `make -j` they raced for it
+(997d3b9 makes the placed proof wait). An idle machine has not been
+measured for 1.3.
+
 For release 1.2, a clean clone of commit ebf176d passed `.ci/run` with an
 empty HOME in 15 minutes 49 seconds (949 s) on an otherwise idle machine,
 within the 20-minute aim (run r24). The ECO bench set the time, ending at
@@ -327,8 +408,10 @@ Other targets:
   `make handoff-update` copies the rebuilt views over the committed ones.
 * `make own-checks` runs the project's own checks on the final layout:
   floorplan, SLVT share, clock report, scan shift, four-state reset, PHY
-  margins at both corners, pin order, model check at both corners, and the
-  constraints check for both modes at both corners.
+  margins at both corners, pin order, model check at both corners, the
+  constraints check for both modes at both corners, and the spare report.
+* `make picture` draws the routed layout with the spare cells marked
+  (`doc/layout.png`).
 * `make model` runs the two protocol models (needs the Debian package rumur,
   which the target installs).
 * `make synth`, `make flow-place`, `make equivalence`, `make early`,
@@ -337,8 +420,10 @@ Other targets:
 * `make model-diagnosis` reports the hand-off model's host items arc by
   arc in the layout tool and in OpenSTA at both corners (run r20).
 * `make own-faults` shows each own check failing on its bad input (after
-  `make flow-final`), among them a clock gate held closed for the clock
-  report (`make clock-gate-fault`).
+  `make flow-final`), among them a clock gate held closed and an SRAM clock
+  buffer cut for the clock report (`make clock-gate-fault`), and a spare
+  input taken onto a logic net and a spare missing for the spare report
+  (`make spare-faults`).
 * `make gate-duty` measures the enable duty of every clock gate on the
   workload run of the RTL and writes the table that the specification
   includes (`doc/gate_duty.rst`, compared by sign-off).
@@ -361,9 +446,9 @@ The project needs these tools on the machine:
 | `rtl/` | the RTL, one module per file, and the wrappers for SRAMs, clock gates, clock muxes and synchronizers |
 | `tb/`, `model/` | the top-level testbench, the link partner model, the reference model and the protocol models |
 | `constraints/` | constraints by mode (`func.sdc`, `shift.sdc`) and the flow copy |
-| `flow/` | the layout stages: floorplan, power grid, placement, scan, clock tree, routing, ECO, finish and hand-off views |
+| `flow/` | the layout stages: floorplan, power grid, placement, spare cells, scan, clock tree, routing, ECO, finish and hand-off views |
 | `scripts/` | the project's own checks, the hand-off view writers and the layout picture |
-| `handoff/` | the committed hand-off views: LEF, Liberty at SS and FF, SDC for each mode, pin table (generated, see the integration notes) |
+| `handoff/` | the committed hand-off views: LEF, Liberty at SS and FF, SDC for each mode and corner, pin table (generated, see the integration notes) |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, testbench and model notes |
 | `runs/` | the run table and a record of each run that decided something |
