@@ -127,7 +127,10 @@ Run r27 was a clean clone of 7402331, with the hand-off constraints split by
 corner, from an empty build: SIGNOFF PASS (29 checks; frozen, antenna,
 levels and faults not applicable), 15 of 15 own checks, exit 0, in 55
 minutes. The final DEF digest is again 7d182079..., and the recorded
-figures stand in ``runs/signoff.csv``.
+figures stand in ``runs/signoff.csv``. ``signoff run signoff/buteo_tgx.toml
+--release --out build/signoff/release`` on the same build then passed
+(SIGNOFF PASS, 30 checks, record 20 of 20), in 45 minutes with a CI run
+sharing the machine.
 
 ::
 
