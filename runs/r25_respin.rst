@@ -169,5 +169,63 @@ RX setup at SS                         78.9 ps (1.1)       60.2 ps
 Hold buffers by master in 1.3: 1,281 ``HB1xp67``, 134 ``HB2xp67``, 75
 ``HB3xp67``, 10 ``HB4xp67``, 10 ``BUFx2``, 14 ``BUFx4`` and 4 SLVT buffers
 (``scripts/cells_by_kind.py`` on the final DEF). The standard-cell power
-stays within 0.03 mW of 1.2's: the 4,247 fewer hold buffers and the 637
-idle spares and their leakage about balance, on the same workload.
+is 0.033 mW above 1.2's on the same workload. The hold buffers saved are
+outweighed by the clocked spare flops and a larger clock tree, as the next
+section shows.
+
+Standard-cell power by group
+----------------------------
+
+The power reports of the sign-off runs r24 (release 1.2, configuration
+``buteo_tgx_eco``) and r27 (release 1.3) were compared with
+``python3 scripts/power_by_group.py`` on their two report folders. Both
+runs take the same 26,469 ns workload at SS. The first table holds the
+sign-off report's own groups, and the second one the per-instance power,
+grouped by the rule of ``scripts/cells_by_kind.py``, so that hold buffers
+are the cells named ``hold*`` whatever their master. The kinds add up to
+the report's standard-cell figure in both runs.
+
+======================  =========  =========  =======
+report groups, mW       r24        r27        change
+======================  =========  =========  =======
+clock network           3.617      3.717      +0.100
+registers (sequential)  8.184      8.256      +0.072
+logic (combinational)   2.830      2.691      -0.139
+standard cells          14.631     14.663     +0.033
+macros                  37.445     37.445     0.000
+total                   52.076     52.108     +0.033
+======================  =========  =========  =======
+
+============  ======  ======  ======  ======  =======  ========  =========  =======
+kind          cells   cells   mW      mW      change   internal  switching  leakage
+              r24     r27     r24     r27     mW       change    change     change
+============  ======  ======  ======  ======  =======  ========  =========  =======
+hold buffers  5,775   1,528   0.204   0.054   -0.149   -0.100    -0.039     -0.011
+spares        0       637     0       0.059   +0.059   +0.058    0.000      +0.001
+clock cells   637     752     3.541   3.641   +0.100   +0.049    +0.055     -0.003
+registers     11,056  11,057  8.184   8.197   +0.013   +0.001    +0.011     +0.002
+logic         41,271  40,544  2.702   2.711   +0.009   -0.001    +0.006     +0.004
+============  ======  ======  ======  ======  =======  ========  =========  =======
+
+* The 4,247 fewer hold buffers save 0.149 mW, two thirds of it internal
+  power.
+* The spares are not idle. The 49 spare flops sit on the ungated
+  ``core_clk`` tree, so their clock pins toggle every cycle, which costs
+  58.4 uW of internal power between them (r27). The leakage of all 637
+  spares is 0.8 uW.
+* Together the two leave r27 0.090 mW below r24. The clock tree takes that
+  back with 115 more clock cells and 0.100 mW more, of which 0.091 mW is on
+  LVT clock cells. The leaf buffers went from 509 to 614, while the registers
+  and spare flops went only from 11,056 to 11,106.
+* Registers add 0.013 mW. The LVT registers went from 364 to 450 (+0.078
+  mW) and the RVT ones lost 0.064 mW.
+* Logic adds 0.009 mW net, but its flavours moved more. SLVT logic rose by
+  0.106 mW (3,046 to 3,082 cells) and LVT logic fell by 0.093 mW (6,611 to
+  6,088 cells).
+
+The report's sequential group holds the registers and the spare flops, and
+its combinational group the logic, the hold buffers and the spare gates.
+Its clock group is 0.076 mW above the cells named as clock cells, in r24
+and r27 alike, so the two tables agree on every change. The activity of
+both runs comes from a simulation without cell delays, so glitch power is
+left out of both.
