@@ -17,7 +17,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/flow.sdc
 
 .PHONY: all synth flow-place equivalence early bench bench-coverage mutants bench-mutants floorplan-check ci ci-function \
-  ci-mutants ci-layout signoff FORCE
+  ci-mutants ci-layout ci-metal signoff FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -37,11 +37,15 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
 
+# The sub-make of the metal ECO takes the synthesized netlist and the
+# stage databases as they stand, so it leaves out their rules.
+ifndef METAL_SUBMAKE
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$@,design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(FLOW_SDC),$(RTL_FILES))
+endif
 
 # Cells of the flat netlist by RTL unit, for the size figures in the README
 .PHONY: unit-counts
@@ -63,6 +67,7 @@ PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/io_registers.tcl flow/spares
 
 flow-place: $(FLOW_DIR)/2_place.def
 
+ifndef METAL_SUBMAKE
 $(FLOW_DIR)/floorplan.sha256: FORCE $(SYNTH_NETLIST)
 	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS))
 
@@ -74,6 +79,7 @@ $(FLOW_DIR)/place.sha256: FORCE $(FLOW_DIR)/1_floorplan.odb
 
 $(FLOW_DIR)/2_place.def: $(FLOW_DIR)/place.sha256 $(FLOW_DIR)/1_floorplan.odb
 	$(call layout_stage,place,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))
+endif
 
 # EQUIVALENCE
 # The synthesized netlist is proved against the RTL, and so is the placed
@@ -164,7 +170,7 @@ floorplan-check: $(FLOW_DIR)/2_place.def
 	grep "^FAIL  die_aspect" build/floorplan_fault/outline.log
 
 # CONTINUOUS INTEGRATION
-# Four branches side by side. Every bench build spends about nine minutes
+# Five branches side by side. Every bench build spends about nine minutes
 # compiling one large testbench file on a single core, so the mutant check
 # runs on its own and starts its build at once rather than after the bench.
 # Sign-off books four cores for a build that keeps one busy, so the counts
@@ -172,7 +178,7 @@ floorplan-check: $(FLOW_DIR)/2_place.def
 # last, when the other branches are done, and may take every core.
 ci:
 	$(MAKE) tools-check
-	$(MAKE) -j4 --output-sync=target ci-function ci-mutants ci-layout
+	$(MAKE) -j5 --output-sync=target ci-function ci-mutants ci-layout ci-metal
 
 # Bench and coverage build at the same time
 ci-function:
@@ -180,6 +186,10 @@ ci-function:
 
 ci-mutants:
 	$(MAKE) mutants SIGNOFF_CORES=15
+
+# The bench of release 1.3.1 on the patched copy
+ci-metal:
+	$(MAKE) metal-bench SIGNOFF_CORES=4
 
 ci-layout:
 	$(MAKE) flow-place
@@ -276,9 +286,11 @@ own-pins:
 	python3 scripts/pin_order.py $(OWN_LAYOUT) --check > $(OWN_RESULTS)/pins.log 2>&1; $(call record_result,pins)
 
 # Spare cells of the layout against the placed layout that created them
+SPARE_START ?= $(FLOW_DIR)/2_place.def
+SPARE_FLAGS ?=
 own-spares:
 	@mkdir -p $(OWN_RESULTS)
-	python3 scripts/spare_report.py $(OWN_LAYOUT) --start $(FLOW_DIR)/2_place.def > $(OWN_RESULTS)/spares.log 2>&1; \
+	python3 scripts/spare_report.py $(OWN_LAYOUT) --start $(SPARE_START) $(SPARE_FLAGS) > $(OWN_RESULTS)/spares.log 2>&1; \
 	  $(call record_result,spares)
 
 # The hand-off model in a chip-level run against the flat per-bit report and
@@ -487,6 +499,7 @@ KLAYOUT ?= klayout
 flow-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 flow-eco: $(FLOW_DIR)/6_eco.def
 
+ifndef METAL_SUBMAKE
 $(FLOW_DIR)/cts.sha256: FORCE $(FLOW_DIR)/2_place.def
 	$(call content_stamp,$@,$(FLOW_DIR)/2_place.def $(FLOW_COMMON) flow/cts.tcl flow/scan_order.tcl $(CONSTRAINTS))
 
@@ -517,6 +530,7 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/6_final.def
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
 	  > $(FLOW_DIR)/merge_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/merge_gds.log; exit 1; }
+endif
 
 # LAYOUT PICTURE
 # The routed layout with every spare cell marked
@@ -533,12 +547,21 @@ picture: $(FLOW_DIR)/final.def
 # run even when sign-off fails, and either failure fails the target. The
 # recursive make stands on a line of its own, because make -n runs such a
 # line.
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds handoff-views gate-duty
-	@mkdir -p build/signoff
-	rm -f build/signoff/full.failed
-	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/full || touch build/signoff/full.failed
-	$(MAKE) own-checks
+#
+# Release 1.3 is signed off first, then the metal ECO of release 1.3.1 on
+# its database (signoff-metal in eco/metal.mk). Either failure fails the
+# target, after both have run.
+signoff: signoff-release
+	$(MAKE) signoff-metal || touch build/signoff/metal.failed
 	test ! -f build/signoff/full.failed
+	test ! -f build/signoff/metal.failed
+
+.PHONY: signoff-release
+signoff-release: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds handoff-views gate-duty
+	@mkdir -p build/signoff
+	rm -f build/signoff/full.failed build/signoff/metal.failed
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/full || touch build/signoff/full.failed
+	$(MAKE) own-checks || touch build/signoff/full.failed
 
 # HAND-OFF VIEWS
 # The views for chip integration, from the final database. Each corner's
@@ -633,3 +656,10 @@ $(VIEWS_DIR)/$(TOP)_pins.csv $(VIEWS_DIR)/pin_order.rst &: $(FLOW_DIR)/final.def
 	python3 scripts/pin_order.py $(FLOW_DIR)/final.def --csv $(VIEWS_DIR)/$(TOP)_pins.csv --rst $(VIEWS_DIR)/pin_order.rst --check
 
 FORCE:
+
+# RELEASE 1.3.1
+# The sub-make that runs the released rules on the ECO's folders leaves
+# the ECO's own rules out.
+ifndef METAL_SUBMAKE
+include eco/metal.mk
+endif

@@ -15,7 +15,12 @@ specification and the ECO plan, before the change was written into the
 RTL. P1 to P4 come from the review of the base-layer respin of release 1.3
 (specification, Release 1.3: base-layer respin), made by one reviewer with
 no part in it, given the requirements, the specification and the respin's
-plan, before the layout work.
+plan, before the layout work. M1 and M2 come from the review of the metal
+ECO of release 1.3.1 (specification, Release 1.3.1: metal-only ECO), made
+by one reviewer with no part in it, given the requirements, the
+specification and the plan, with the connections list and a trial route in
+a scratch folder, before the ECO stage was committed. It found no fault in
+function, reset, scan or timing.
 
 Each row names the testbench run (``test=NAME``) or the later run that
 covers it. The status says whether that run has been made and passed; the
@@ -297,3 +302,15 @@ requirement was eased.
      - The counts are corrected, the spares are RVT, and the spare report checks every cell that the placement created rather than a count of its own.
      - the spare report on the final layout
      - passes in r26 (spare report: 49 clusters, 637 RVT cells, each placed, tied and untouched)
+   * - M1
+     - The plan holds M4 to M9 and V3 to V8, but the GDS comparison failed only on base layers: a GDS with one M4 shape of the top cell moved listed 40/0 as changed, printed that the base layers were unchanged and passed.
+     - medium
+     - The comparison holds every base layer and every metal and via layer above M3, and fails on any change there. A fault case with one M4 shape moved must fail, beside the cases with an active shape and a cell moved.
+     - ``make mask-faults``; the comparison of the 1.3 and 1.3.1 GDS in the run record
+     - open
+   * - M2
+     - The reach figures in the plan's spare table did not match the route: the reset branch starts 19.1 um from the NOR2, not 13.7, the select branch about 17 um from the AOI22, not 10, and the bit 0 spares stand about 10.8 um from their register, not 9.1.
+     - low
+     - The table gives, for each taken spare, the distance to the register it feeds and to the via from which the router branches, as the route stage reports them.
+     - the plan in the specification and the run record
+     - open

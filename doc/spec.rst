@@ -730,12 +730,12 @@ Gated groups
 unit              group and enable                                   gates  registers
 ================  =================================================  =====  =========
 rx_deskew_merge   FIFO entries of each lane: a block written          2      640
-descriptor_       descriptor fields of all slots (``descriptor``,     1      1008
+descriptor\_      descriptor fields of all slots (``descriptor``,     1      1008
 engine            ``next_descriptor``, ``length``, ``pattern``,
                   ``gap_less_one``, ``seq_number``): a slot rebind,
                   start, fetch issue or landing, or a slot in
                   ``pick_q``
-descriptor_       ``read_data_q``: a memory read returning            1      128
+descriptor\_      ``read_data_q``: a memory read returning            1      128
 engine
 credit_scheduler  configuration of all slots (``slot_hop``,           1      432
                   ``slot_priority``, ``slot_weight``,
@@ -1184,14 +1184,14 @@ one spare input taken onto a logic net and on one with a spare missing.
 Area budget
 ~~~~~~~~~~~
 
-=============================================  ==========  ======
+=============================================  ============  ======
 item                                           um\ :sup:`2`  points
-=============================================  ==========  ======
-head's RTL with the 1.2 flow, routed           15,507      55.1
-hold buffers, 475 down to about 200            about -275  -1.0
-spare cells                                    about +72   +0.26
-expected                                       about 15,300 54.3
-=============================================  ==========  ======
+=============================================  ============  ======
+head's RTL with the 1.2 flow, routed           15,507        55.1
+hold buffers, 475 down to about 200            about -275    -1.0
+spare cells                                    about +72     +0.26
+expected                                       about 15,300  54.3
+=============================================  ============  ======
 
 The band is 53 to 55% and is not widened. If the hold recovery falls short
 by more than 0.3 points, the spare count is not cut to fit; the plan and the
@@ -1236,6 +1236,131 @@ Watched paths
   inputs one by one, and lands at 78.7 ps routed against the clock
   report's 80 ps. Centring it fully would need about 6 ps more lag, which
   the 80 ps limit does not leave.
+
+Release 1.3.1: metal-only ECO
+-----------------------------
+
+Release 1.3.1 changes two registers of ``host_ingress`` on the routed layout
+of 1.3 (commit 7402331, final DEF digest 7d182079...). Every cell keeps its
+master and its place, fill and taps included, and only wires and vias
+change. The RTL, testbench and model of the head stay those of 1.3; the
+change lives in ``eco/`` as patches applied to a copy.
+
+- ``STATUS`` bit 11 holds a lane skew error until the host reads ``STATUS``.
+  The new register ``lane_skew_seen`` is cleared by a core reset, set at the
+  edge after any cycle with ``STATUS`` bit 7 set, and otherwise cleared at
+  the edge that ends the cycle in which a ``READ_REGISTER`` of ``STATUS``
+  loads its response word. That read returns the bit as it stood before
+  it. A lane reset leaves it alone.
+- ``ID`` reads ``32'h4254_0002``.
+
+The change in gates
+~~~~~~~~~~~~~~~~~~~
+
+The read word of a ``READ_REGISTER`` is loaded into
+``response_word[1]``, whose D logic the synthesis built as one AND-OR tree
+a bit, with an active-low select a register index. Two selects exist as
+nets and are used as they stand (both carry ``core_reset``, so they are
+high in reset):
+
+==============  =============================================================
+net             low exactly when
+==============  =============================================================
+``_017035_``    ``state`` is ``REGISTER``, ``opcode`` is ``READ_REGISTER``,
+                ``index`` is 0, ``core_reset`` low (``ID`` read)
+``_016831_``    the same with ``index`` 2 (``STATUS`` read); ``net2306`` is
+                its buffered copy
+==============  =============================================================
+
+Both were found by random simulation of the cones with the select inputs
+biased to the decoded values (no mismatch in 3 x 65,536 vectors); the
+equivalence proof of the connected netlist is what stands for them. Other
+nets used: ``_047364_`` is ``lane_skew_error`` (inverter after its QN),
+``net4763`` is ``core_reset`` (a buffer of the reset tree),
+``_016824_``, ``_016868_`` and ``_016974_`` are the old D logic of
+``response_word[1]`` bits 0, 1 and 11 (``_016868_`` and ``_016974_`` are
+the inputs of the inverters that drove D).
+
+================================  ============================================
+new function                      gates (spare, inputs)
+================================  ============================================
+bit 0 = old & ``_017035_``        ``NAND2`` (``_016824_``, ``_017035_``),
+                                  ``INV``
+bit 1 = old or ID read            ``NAND2`` (``_016868_``, ``_017035_``)
+bit 11 = old or (STATUS read      ``OAI22`` (``net2306``, seen_n;
+and seen)                         ``_016974_``, ``_016974_``)
+seen next = not reset and         ``INV`` (seen_n), ``AOI22`` (``_047364_``,
+(error or (seen and not read))    ``_047364_``; seen, ``net2306``), ``NOR2``
+                                  (``net4763``, AOI22 output)
+================================  ============================================
+
+Seen_n is the QN of the spare flop. Eight spares are taken. Distances are
+Manhattan, in um, between cell origins on the 1.3 layout, and a branch
+runs from the via of the old net that the route stage picks (the nearest
+to the new pins) to the new pin:
+
+=======  =======================  ============================  ========  =================================
+cluster  spares                   feed                          distance  branches
+=======  =======================  ============================  ========  =================================
+39       ``nand2_0``, ``inv_0``   bit 0 of ``response_word``    10.8      ID select 8.0
+39       ``nand2_1``              bit 1 of ``response_word``    10.3      ID select 8.9, old D logic 10.4
+35       ``flop_0``, ``inv_0``,   ``lane_skew_seen``, from      38.7      error 26.4, STATUS select 17.1,
+         ``aoi22_0``, ``nor2_0``  ``lane_skew_error``                     reset 19.1, scan net 14.6
+13       ``oai22_0``              bit 11 of ``response_word``   9.1       STATUS select 10.6, old D logic
+                                  (the flop of cluster 35 is              8.5, scan net 12.7
+                                  20.7 away)
+=======  =======================  ============================  ========  =================================
+
+The connections are listed in ``eco/metal_connections.txt`` and made by
+``flow/metal_connect.tcl`` on the 1.3 database. The cuts are the D pins of
+``response_word[1]`` bits 0, 1 and 11, which leave ``_016824_``,
+``_016869_`` and ``_016975_``, and every input of a taken spare, which
+leaves its cluster's tie net. The inverters ``_054092_`` and ``_054198_``
+that drove bits 1 and 11 keep their inputs and drive nothing; nothing else
+loses a load, so no other path changes in function, and the only old paths
+that change in timing are those whose nets gain a load or a wire.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Every new path lies inside ``core_clk`` and starts and ends on registers
+within 40 um of each other. At SS a spare gate with 10 to 25 um of wire
+costs about 25 to 40 ps, against the 53 ps and more that the flow reports
+for the paths through the moved pins after the route (setup at SS and hold
+at FF, layout tool, trial t1 of run r28). The slowest new path is the
+``ID`` select through the NAND2 into bit 1 (two gates and 17 um more than
+the path it replaces), and the shortest is seen_n through the OAI22 into
+bit 11, whose hold rests on a clock-to-QN of about 45 ps at FF and a 20 um
+wire. Hold is met by wire on every new path. Should a path miss, the
+spare ``BUFx2`` cells of clusters 13, 35 and 39 (two each) are the delay
+at hand, and no cell is added.
+
+The register
+~~~~~~~~~~~~
+
+The spare ``SDFHx1`` of cluster 35 sits on leaf 232 of the ungated
+``core_clk`` tree and in chain 4 between two return-checker registers. Its
+D leaves the tie net for the NOR2, so it captures ``lane_skew_seen``; SE,
+SI and QN keep their nets, so the chain keeps its order and length and
+shift is unchanged. The reset is synchronous through the NOR2, as the
+RTL's. Equivalence matches the register to the RTL's ``lane_skew_seen`` by
+its next-state function, since its name stays ``spare_35_flop_0``; the
+proof of the connected netlist against the patched RTL runs before the
+route, with ``scan_en`` low.
+
+Masks
+~~~~~
+
+Every pin of the change is on M1, and every wire that the ECO draws is
+on M2 and M3 with vias V1 and V2, which are the only layers the router is
+given. A net that lost a pin (the three tie nets and the three old D nets)
+loses its wires and is routed again whole; these nets used M1 to M3 only.
+A net that only gained pins (the selects, the reset, ``lane_skew_error``,
+the old D logic and the flop's scan net) keeps every wire, and the router
+draws a branch from its nearest via on M2 or M3 to the new pins. So the
+layers that may change are M1 (via landings), V1, M2, V2 and M3; every
+base layer, M4 to M9, V3 to V8 and the supply straps stay as in 1.3. The
+comparison of the two GDS files gives the mask set that the chip orders.
 
 Path slots
 ----------

@@ -149,14 +149,42 @@ foreach bterm [$block getBTerms] {
 }
 puts "layout picture: $drawn pins drawn"
 
-# MARKED CELLS
-# A cell list (lines "added NAME", "resized NAME" or "spare NAME") marks
-# each cell as a dot: added cells white, resized cells blue, spares cyan.
+# MARKED CELLS AND NETS
+# A list (lines "added NAME", "resized NAME", "spare NAME", "taken NAME" or
+# "net NAME") marks each cell as a dot: added cells white, resized cells
+# blue, spares cyan and taken spares red. A net's wires are drawn yellow.
 if {[info exists ::env(MARK)]} {
-  set mark_colors {added {255 255 255} resized {96 128 255} spare {0 255 255}}
+  set mark_colors {added {255 255 255} resized {96 128 255} spare {0 255 255} taken {255 48 48}}
   set marked 0
   set channel [open $::env(MARK)]
-  foreach line [split [read $channel] \n] {
+  set lines [split [read $channel] \n]
+  close $channel
+  set wire_shape [odb::dbShape]
+  set wire_itr [odb::dbWireShapeItr]
+  foreach line $lines {
+    if {[lindex $line 0] ne "net"} {
+      continue
+    }
+    set net [$block findNet [lindex $line 1]]
+    if {$net == "NULL" || [$net getWire] == "NULL"} {
+      continue
+    }
+    $wire_itr begin [$net getWire]
+    while {[$wire_itr next $wire_shape]} {
+      set box [$wire_shape getBox]
+      set left [expr {$margin + int(double([$box xMin] - [$die xMin]) / $dbu / $pixel_um)}]
+      set right [expr {$margin + int(double([$box xMax] - [$die xMin]) / $dbu / $pixel_um)}]
+      set top [expr {$margin + $height - 1 - int(double([$box yMax] - [$die yMin]) / $dbu / $pixel_um)}]
+      set bottom [expr {$margin + $height - 1 - int(double([$box yMin] - [$die yMin]) / $dbu / $pixel_um)}]
+      for {set column $left} {$column <= $right} {incr column} {
+        for {set row $top} {$row <= $bottom} {incr row} {
+          paint $column $row {255 224 0}
+        }
+      }
+    }
+    incr marked
+  }
+  foreach line $lines {
     set kind [lindex $line 0]
     if {![dict exists $mark_colors $kind]} {
       continue
@@ -171,7 +199,7 @@ if {[info exists ::env(MARK)]} {
     set box [$inst getBBox]
     set column [expr {$margin + int(double(([$box xMin] + [$box xMax]) / 2 - [$die xMin]) / $dbu / $pixel_um)}]
     set row [expr {$margin + $height - 1 - int(double(([$box yMin] + [$box yMax]) / 2 - [$die yMin]) / $dbu / $pixel_um)}]
-    set size [expr {$kind eq "resized" ? 1 : 2}]
+    set size [dict get {added 2 resized 1 spare 2 taken 3} $kind]
     for {set dx 0} {$dx < $size} {incr dx} {
       for {set dy 0} {$dy < $size} {incr dy} {
         paint [expr {$column + $dx}] [expr {$row + $dy}] [dict get $mark_colors $kind]
@@ -179,8 +207,7 @@ if {[info exists ::env(MARK)]} {
     }
     incr marked
   }
-  close $channel
-  puts "layout picture: $marked cells marked"
+  puts "layout picture: $marked cells and nets marked"
 }
 
 set image_data ""
