@@ -649,8 +649,8 @@ Registers
    * - 0
      - ``ID``
      - R
-     - ``32'h4254_0001``
-     - identification
+     - ``32'h4254_0002``
+     - identification, by release (``32'h4254_0001`` in releases 1.0 to 1.3, see Identification)
    * - 1
      - ``CONTROL``
      - R/W
@@ -660,7 +660,7 @@ Registers
      - ``STATUS``
      - R
      -
-     - bit 0 sweep done, 1 lane 0 block lock, 2 lane 1 block lock, 3 link active, 4 deskew aligned, 5 trace bank 0 closed, 6 trace bank 1 closed, 7 lane skew error, bits 10:8 link state code
+     - bit 0 sweep done, 1 lane 0 block lock, 2 lane 1 block lock, 3 link active, 4 deskew aligned, 5 trace bank 0 closed, 6 trace bank 1 closed, 7 lane skew error, bits 10:8 link state code, 11 lane skew error seen (release 1.3.1)
    * - 3
      - ``HEADER_ERRORS``
      - R, clear on read
@@ -769,6 +769,55 @@ deskew FIFO holds an overflow, which the next ordered set or reset of its
 lane clears. It rises within three cycles of the overflow. It is then held,
 also while the link retrains, until bit 4 (deskew aligned) is set or
 ``link_enable`` is cleared. A core reset clears it.
+
+Lane skew error seen
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3.1, ``STATUS`` bit 11 (lane skew error seen) keeps a lane
+skew error until the host reads ``STATUS``. Bit 7 shows the error only while
+it lasts, and a link that recovers between two polls of ``STATUS`` clears
+it, so the host sees through bit 11 an error that came and went between two
+polls.
+
+* Bit 11 is set at the ``core_clk`` edge that ends any cycle in which bit 7
+  is 1.
+* A ``READ_REGISTER`` of ``STATUS`` loads its response word in the cycle in
+  which the command is carried out, the cycle in which a snapshot would
+  copy the counters (Counter snapshot): with the command port idle, that
+  cycle ends at the fourth ``core_clk`` rising edge after the edge that
+  transfers the command's last dword. The word holds bit 11 as it stands in
+  that cycle, as the edges before the read left it.
+* The edge that ends that cycle clears bit 11, unless bit 7 is 1 in the same
+  cycle. Such a read returns bit 7 as 1, and bit 11 stays set, so that the
+  next read shows the error again.
+* A read therefore returns bit 11 as 1 exactly when bit 7 was 1 in some
+  cycle from the cycle of the last read of ``STATUS`` (that cycle included)
+  up to the cycle before its own, or, for the first read after a core
+  reset, in some cycle since the end of the reset.
+* A core reset clears bit 11. A lane reset (``rx0_rst_n``, ``rx1_rst_n``)
+  and clearing ``link_enable`` leave it as it is; a lane skew error that
+  they bring about sets it as any other does. Other commands leave it as
+  it is, and so do a ``READ_REGISTER`` of ``STATUS`` that completes with
+  ``BAD_COMMAND`` or ``BAD_KEEP`` and a ``READ_REGISTER`` of an index above
+  15 (such as 18, whose four low bits are 2), since none is carried out as
+  a read of ``STATUS``.
+
+Before release 1.3.1, bit 11 read 0 with bits 31:12, which still read 0.
+
+Identification
+~~~~~~~~~~~~~~
+
+``ID`` gives the release of the design's function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+   * - 1.0 to 1.3
+     - ``32'h4254_0001``
+   * - 1.3.1
+     - ``32'h4254_0002``
 
 Memories
 --------

@@ -577,3 +577,126 @@ Limits of the snapshot checks
   with a bad HEC, in one sign-off run and in two of seven seeds with the
   team's simulator. A core reset on an active link is therefore tried
   only mid-packet, in the core reset run.
+
+Release 1.3.1: lane skew error seen
+-----------------------------------
+
+Release 1.3.1 is a metal-only change that adds ``STATUS`` bit 11, lane skew
+error seen, and makes ``ID`` read ``32'h4254_0002`` (Buteo-TGX interface,
+Registers, Lane skew error seen and Identification). The released RTL,
+testbench and reference model stay as they are. The bench changes stand as
+``eco/metal_bench.patch``, which ``make metal-source`` applies with the RTL
+patch to a copy of the design in ``build/metal/source``, and ``make
+metal-bench`` runs the patched bench on the patched RTL. In the patched bench
+every run expects the new ``ID``, and nothing else of the existing runs
+changes. Sign-off takes twelve runs at most, so the new test follows the
+backpressure test in the same run (``+test=backpressure +then=skew_seen``),
+starting from a core reset of its own. It also runs alone as
+``+test=skew_seen``.
+
+While the test runs, the monitor logs every ``STATUS`` read with its word
+and every link event of cause 4, and at each checkpoint the reference model
+judges bit 11 of every logged read in order, so no read goes unjudged. A
+lane skew error is made by a partner retrain at six blocks of skew, which
+overflows a deskew FIFO in ``TS2``. Once the event of cause 4 has come in,
+the partner is given the run's skew again and takes it up at the retrain
+that the design starts, so the lanes align and bit 7 clears.
+
+* After the core reset, during the sweep and with the link disabled, two
+  reads give bit 11 as 0, and ``ID`` reads ``32'h4254_0002``.
+* Two slots send 64 and 40 dword packets and the partner sends its own
+  stream on two HopIDs, at full rate both ways. Four reads 250 cycles
+  apart, with no error, give 0.
+* Four errors come and go between two reads, at random points of the
+  traffic: a read, the error, the link ``ACTIVE`` again after 400 cycles,
+  then two reads. The first gives 1 with bit 7 clear and the link active
+  and aligned, the second 0.
+* Errors end while ``STATUS`` is read back to back, with the first read a
+  number of cycles after the partner is active again that steps from 0 to
+  15 over the episodes. Every read with bit 7 set is an error in the cycle
+  of the read, which must leave bit 11 set for the next read. Bit 7 falls
+  at the edge after the first cycle with bit 4 (deskew aligned) set, so a
+  read that shows both bits is made in the last cycle of the error, and
+  the next read, with no error since, must still give 1. Episodes go on
+  until two such reads have been made, for 48 at most, and the run fails
+  without one. Bits 4 and 7 must go from (0, 1) through at most one read of
+  (1, 1) to (1, 0).
+* An error comes and goes, then both lane clocks stop together, so that
+  neither deskew FIFO can overflow, and both lanes are reset and trained
+  again. The first read after it gives 1 and the second 0.
+* The traffic is then checked exactly again: ``HEADER_ERRORS`` 0 across the
+  errors, then 3,000 cycles of full-rate traffic both ways with a read every
+  250 cycles, each giving 0, exact counters on both HopIDs and at least 40
+  TX packets from the two slots.
+* An error comes and goes with no read after it, and a core reset follows.
+  The two reads after the reset give 0.
+
+The model takes bit 7 from the word of each read, which gives it in the
+cycle of the read, and from the link events of cause 4. The interface puts
+both the rise of bit 7 and the trainer's exit within three cycles of the
+overflow, so an event marks bit 7 set within six cycles of its timestamp.
+A read's cycle lies between the fourth edge after its last dword and the
+edge of its response. Bit 11 of a read is 1 when bit 7 was set in the read
+before it, or when an event lies wholly between the two, and 0 otherwise.
+An event that may lie on either side of a read fails the run as not
+predicted. The test therefore makes no read from the partner's retrain
+until the design is active again, except in the back-to-back episodes,
+where the reads start after the retrain at the run's skew and bit 7 is
+already set. Timestamps are turned into edges with a ``TIMESTAMP`` read
+after each core reset, as in the snapshot test.
+
+Retrains cut packets both ways. The partner follows a cut TX packet as in
+any retrain. Dwords that reach the design before it is ``ACTIVE`` again are
+dropped, and the rest of a packet would parse as headers, so the partner
+holds its own packets from its retrain until the design's event into
+``ACTIVE``, and the checker model takes no packet until the traffic is
+checked again.
+
+Fault runs
+~~~~~~~~~~
+
+The run ``+test=backpressure +then=skew_seen`` was tried on two copies of
+the patched RTL with one fault each in the bit 11 register of
+``host_ingress``, and failed on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - first failures
+   * - never cleared by a read (the clearing branch taken out)
+     - the second read after the first error that came and went, with
+       ``STATUS`` ``32'h0000_0C1F``, gives bit 11 as 1 for the model's 0,
+       and so does every read with no error after it (154 errors)
+   * - cleared by a read even with bit 7 set (the read's clear before the
+       error's set)
+     - only the two reads after the reads in the last cycle of an error,
+       with ``STATUS`` ``32'h0000_0317``, give 0 for the model's 1 (2
+       errors). Every other read passes, because bit 7 is still set in the
+       cycle after any other read with it set
+
+On the patched RTL the run judges 276 ``STATUS`` reads, 95 of them with
+bit 11 set and 68 with bit 7 set. It takes 21 back-to-back episodes to
+make two reads in the last cycle of an error, and the run takes 0.63 s.
+
+Limits of the bit 11 checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The exact cycle in which bit 7 rises is not seen, so no read is made
+  within six cycles of a lane skew event with bit 7 clear in the read
+  before.
+* A read in the last cycle of an error is found by stepping the start of
+  the reads, not aimed at. The number of episodes it takes depends on the
+  phase of the lanes.
+* The lane reset with bit 11 set resets both lanes with their clocks
+  stopped. A reset of one lane overflows the other lane's FIFO, which sets
+  bit 11 again and would hide a reset that cleared it.
+* Clearing ``link_enable`` with bit 11 set is not tried. A first version of
+  the test cleared and set it under TX traffic, and the partner then found
+  TX packets out of sequence (one missing on one slot, three on the other).
+  The partner starts its parse afresh when ``phy_tx_enable`` falls and
+  spends no sequence number for a packet cut there, so this is taken to be
+  the partner's, but it was not followed up.
+* Reads of ``STATUS`` that complete ``BAD_COMMAND``, ``BAD_KEEP`` or
+  ``REFUSED`` (index 18, whose low bits are 2) are not tried with bit 11
+  set.
