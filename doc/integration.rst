@@ -446,6 +446,46 @@ unit nearest              clusters  cluster sites, x and y in um from the die or
 ``u_tx_framer``           3         (130,101) (130,129) (165,129)
 ========================  ========  ===========================================================================================================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is a metal-only change of the 1.3 layout. Every cell keeps its
+master and its place, fill and taps included, and only wires and vias on
+M1, V1, M2, V2 and M3 change. The chip orders those five masks again and
+keeps every other mask of 1.3.
+
+=============================  =============================================
+view                           change from 1.3
+=============================  =============================================
+abstract (LEF)                 none: byte for byte that of 1.3
+pin table, pin order           every row equal to 1.3's (the tables name the
+                               ECO layout's digest)
+GDS                            new masks M1, V1, M2, V2 and M3 only; every
+                               other layer is shape for shape that of 1.3
+                               (layer comparison of the two GDS files)
+timing models                  rebuilt from the ECO layout; no arc moves by
+                               more than a few tenths of a picosecond
+constraints                    rebuilt, one file a mode and corner as in 1.3;
+                               only the reference register of each file
+                               may differ
+scan                           the same chains, order and lengths
+function                       ``STATUS`` bit 11 and ``ID``, below
+=============================  =============================================
+
+* ``ID`` reads ``32'h4254_0002``, so that software can tell the metal
+  revision from 1.3, which reads ``32'h4254_0001``.
+* ``STATUS`` bit 11 (lane skew error seen) holds a lane skew error until
+  the host reads ``STATUS``, as the interface specification gives it (Lane
+  skew error seen). Software that polls bit 7 can read bit 11 as well to
+  see an error that came and went between two polls.
+
+Eight spare cells of clusters 13, 35 and 39 were taken (two ``NAND2x1``,
+two ``INVx2``, an ``AOI22x1``, a ``NOR2x1``, an ``OAI22x1`` and the
+``SDFHx1`` of cluster 35, which holds the new bit). 629 spares are left,
+by master: 96 ``INVx2``, 98 ``BUFx2``, 96 ``NAND2x1``, 97 ``NOR2x1``, 48
+``AOI22x1``, 48 ``OAI22x1``, 49 ``XOR2x2``, 48 ``SDFHx1`` and 49
+``TIELOx1``.
+
 Known limitations
 -----------------
 

@@ -1273,8 +1273,9 @@ net             low exactly when
 ==============  =============================================================
 
 Both were found by random simulation of the cones with the select inputs
-biased to the decoded values (no mismatch in 3 x 65,536 vectors); the
-equivalence proof of the connected netlist is what stands for them. Other
+biased to the decoded values (no mismatch in 3 x 65,536 vectors).
+Sign-off's equivalence checks of the final netlist are what stand for
+them. Other
 nets used: ``_047364_`` is ``lane_skew_error`` (inverter after its QN),
 ``net4763`` is ``core_reset`` (a buffer of the reset tree),
 ``_016824_``, ``_016868_`` and ``_016974_`` are the old D logic of
@@ -1343,10 +1344,14 @@ The spare ``SDFHx1`` of cluster 35 sits on leaf 232 of the ungated
 D leaves the tie net for the NOR2, so it captures ``lane_skew_seen``; SE,
 SI and QN keep their nets, so the chain keeps its order and length and
 shift is unchanged. The reset is synchronous through the NOR2, as the
-RTL's. Equivalence matches the register to the RTL's ``lane_skew_seen`` by
-its next-state function, since its name stays ``spare_35_flop_0``; the
-proof of the connected netlist against the patched RTL runs before the
-route, with ``scan_en`` low.
+RTL's. The register keeps the name ``spare_35_flop_0``, so equivalence
+matches it to the RTL's ``lane_skew_seen`` by its next-state function:
+sign-off's ``equiv`` against the synthesis of the patched RTL and its
+``rtl`` check against the patched RTL, both with ``scan_en`` low. Our own
+proof of the connected netlist before the route gives the register the
+name that synthesis gives it in a copy of the netlist, but the checker
+has not decided that job within its budget, so the route does not wait
+for it (run record r28).
 
 Masks
 ~~~~~

@@ -186,13 +186,13 @@ metal-views-update: metal-views
 	cp $(addprefix $(METAL_DIR)/handoff/views/,$(TOP)_slow.lib $(TOP)_fast.lib func_slow.sdc func_fast.sdc shift_slow.sdc \
 	  shift_fast.sdc $(TOP)_pins.csv) eco/handoff/
 	cp $(METAL_DIR)/handoff/views/pin_order.rst eco/pin_order.rst
-	cp $(METAL_DIR)/power/gate_duty.rst eco/gate_duty.rst
 
-# Picture of the ECO layout with the taken spares and the routed nets marked
+# Picture of the ECO layout with the taken spares and the wires of the ECO's
+# nets marked
 metal-picture: $(METAL_FLOW_DIR)/final.def
 	{ sed -n 's/^\s*- \(spare_[0-9]*_[a-z0-9_]*\) .*/spare \1/p' $(METAL_FLOW_DIR)/final.def; \
 	  sed -n 's/^moved \(spare_[^/]*\)\/.*/taken \1/p' $(METAL_FLOW_DIR)/reports/metal_nets.txt | sort -u; \
-	  sed -n 's/^\(routed\|branched\) \(\S*\) .*/net \2/p' $(METAL_FLOW_DIR)/reports/metal_nets.txt; } > $(METAL_FLOW_DIR)/marked.txt
+	  python3 scripts/net_boxes.py $(METAL_FLOW_DIR)/final.def $(METAL_FLOW_DIR)/reports/metal_nets.txt; } > $(METAL_FLOW_DIR)/marked.txt
 	QT_QPA_PLATFORM=offscreen DEF=$(METAL_FLOW_DIR)/final.def PICTURE=doc/layout_metal.png MARK=$(METAL_FLOW_DIR)/marked.txt \
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
 

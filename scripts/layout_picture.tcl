@@ -149,37 +149,29 @@ foreach bterm [$block getBTerms] {
 }
 puts "layout picture: $drawn pins drawn"
 
-# MARKED CELLS AND NETS
+# MARKED CELLS AND WIRES
 # A list (lines "added NAME", "resized NAME", "spare NAME", "taken NAME" or
-# "net NAME") marks each cell as a dot: added cells white, resized cells
-# blue, spares cyan and taken spares red. A net's wires are drawn yellow.
+# "box X1 Y1 X2 Y2" in database units) marks each cell as a dot: added
+# cells white, resized cells blue, spares cyan and taken spares red. A box
+# is a wire, drawn yellow.
 if {[info exists ::env(MARK)]} {
   set mark_colors {added {255 255 255} resized {96 128 255} spare {0 255 255} taken {255 48 48}}
   set marked 0
   set channel [open $::env(MARK)]
   set lines [split [read $channel] \n]
   close $channel
-  set wire_shape [odb::dbShape]
-  set wire_itr [odb::dbWireShapeItr]
   foreach line $lines {
-    if {[lindex $line 0] ne "net"} {
+    if {[lindex $line 0] ne "box"} {
       continue
     }
-    set net [$block findNet [lindex $line 1]]
-    if {$net == "NULL" || [$net getWire] == "NULL"} {
-      continue
-    }
-    $wire_itr begin [$net getWire]
-    while {[$wire_itr next $wire_shape]} {
-      set box [$wire_shape getBox]
-      set left [expr {$margin + int(double([$box xMin] - [$die xMin]) / $dbu / $pixel_um)}]
-      set right [expr {$margin + int(double([$box xMax] - [$die xMin]) / $dbu / $pixel_um)}]
-      set top [expr {$margin + $height - 1 - int(double([$box yMax] - [$die yMin]) / $dbu / $pixel_um)}]
-      set bottom [expr {$margin + $height - 1 - int(double([$box yMin] - [$die yMin]) / $dbu / $pixel_um)}]
-      for {set column $left} {$column <= $right} {incr column} {
-        for {set row $top} {$row <= $bottom} {incr row} {
-          paint $column $row {255 224 0}
-        }
+    lassign [lrange $line 1 4] x1 y1 x2 y2
+    set left [expr {$margin + int(double($x1 - [$die xMin]) / $dbu / $pixel_um)}]
+    set right [expr {$margin + int(double($x2 - [$die xMin]) / $dbu / $pixel_um)}]
+    set top [expr {$margin + $height - 1 - int(double($y2 - [$die yMin]) / $dbu / $pixel_um)}]
+    set bottom [expr {$margin + $height - 1 - int(double($y1 - [$die yMin]) / $dbu / $pixel_um)}]
+    for {set column $left} {$column <= $right} {incr column} {
+      for {set row $top} {$row <= $bottom} {incr row} {
+        paint $column $row {255 224 0}
       }
     }
     incr marked
@@ -207,7 +199,7 @@ if {[info exists ::env(MARK)]} {
     }
     incr marked
   }
-  puts "layout picture: $marked cells and nets marked"
+  puts "layout picture: $marked cells and wires marked"
 }
 
 set image_data ""

@@ -162,9 +162,10 @@ built = "build/metal/handoff/views/pin_order.rst"
 
 # CLOCK GATE DUTY
 # The specification's table of measured duties must equal the one rebuilt
-# from the RTL and the synthesized netlist (make gate-duty).
+# from the patched RTL and its synthesized netlist (make metal-views): the
+# new register is not behind a gate, so the table is that of 1.3.
 [[rebuilt]]
-committed = "eco/gate_duty.rst"
+committed = "doc/gate_duty.rst"
 built = "build/metal/power/gate_duty.rst"
 
 # SUPPLY FEED POINTS
