@@ -463,8 +463,8 @@ pin table, pin order           every row equal to 1.3's (the tables name the
 GDS                            new masks M1, V1, M2, V2 and M3 only; every
                                other layer is shape for shape that of 1.3
                                (layer comparison of the two GDS files)
-timing models                  rebuilt from the ECO layout; no arc moves by
-                               more than a few tenths of a picosecond
+timing models                  rebuilt from the ECO layout; no value moves
+                               by more than 0.02 ps (SS) or 0.01 ps (FF)
 constraints                    rebuilt, one file a mode and corner as in 1.3;
                                only the reference register of each file
                                may differ
