@@ -307,10 +307,10 @@ requirement was eased.
      - medium
      - The comparison holds every base layer and every metal and via layer above M3, and fails on any change there. A fault case with one M4 shape moved must fail, beside the cases with an active shape and a cell moved.
      - ``make mask-faults``; the comparison of the 1.3 and 1.3.1 GDS in the run record
-     - open
+     - passes in r29 (the M4 fault fails on 40/0; 1.3.1 changes M1, V1, M2, V2 and M3 only)
    * - M2
      - The reach figures in the plan's spare table did not match the route: the reset branch starts 19.1 um from the NOR2, not 13.7, the select branch about 17 um from the AOI22, not 10, and the bit 0 spares stand about 10.8 um from their register, not 9.1.
      - low
      - The table gives, for each taken spare, the distance to the register it feeds and to the via from which the router branches, as the route stage reports them.
      - the plan in the specification and the run record
-     - open
+     - corrected in the plan before the release commit (figures of r28's route, equal in r29)

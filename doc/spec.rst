@@ -1180,6 +1180,12 @@ placement created is still present with the same master, placed, every
 gate input and register D on its cluster's tie net with nothing else on
 that net, and every gate output open. It is seen to fail on a layout with
 one spare input taken onto a logic net and on one with a spare missing.
+After a metal ECO it takes the ECO's connections list (``--taken``) and
+the released layout (``--released``): every pin of a taken spare that the
+list names must be on its net and its other inputs still tied, and every
+spare not taken must stand as in the released layout. It is seen to fail on
+an ECO layout with a taken input left on its tie net and on one with an
+untaken spare's input moved onto a logic net (``make metal-spare-faults``).
 
 Area budget
 ~~~~~~~~~~~

@@ -318,6 +318,28 @@ cell area without taps, fill or decap.
      - 0
      - 8,390.8
      - :doc:`r25_respin`
+   * - r28
+     - 8f09404 to the release commit (the work tree's build, ECO folder build/metal/flow)
+     - metal ECO of release 1.3.1 on the 1.3 database: connections, scratch route of the ECO's nets on M2 and M3, splice, router check (0 violations); sign-off of the ECO configuration on every check but the bench, coverage, mutants, gate simulation and views (22 pass, antenna and levels not applicable); 15 of 15 own checks
+     - 48,064 synthesized (patched RTL), 54,518 placed
+     - +4.9
+     - 0
+     - +13.6
+     - none
+     - 0
+     - 8,390.8
+     - :doc:`r28_metal`
+   * - r29
+     - 24ab491 (clean clone, empty build)
+     - release 1.3.1: release 1.3 again (DEF digest 7d182079...) and the ECO (DEF digest 4a43d777...), SIGNOFF PASS for both configurations, 15 of 15 own checks on each; release run of the ECO configuration
+     - 48,064 synthesized (patched RTL), 54,518 placed
+     - +4.9
+     - 0
+     - +13.6
+     - none
+     - 0
+     - 8,390.8
+     - :doc:`r28_metal`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

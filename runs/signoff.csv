@@ -35,3 +35,21 @@ buteo_tgx_eco,setup_slack_ns,0.000845
 buteo_tgx_eco,synth_cells,47424
 buteo_tgx_eco,timed_endpoints,45553
 buteo_tgx_eco,wire_length_um,415606
+buteo_tgx_metal,bench_cycles,33086
+buteo_tgx_metal,bench_grant_to_eligible_cycles,3
+buteo_tgx_metal,bench_rx_throughput_pct,96.961
+buteo_tgx_metal,bench_tx_throughput_pct,96.97
+buteo_tgx_metal,cell_area_um2,8390.76
+buteo_tgx_metal,cell_power_mw,14.6636
+buteo_tgx_metal,core_area_um2,28142.9
+buteo_tgx_metal,die_area_um2,29321.4
+buteo_tgx_metal,excepted_endpoints,406
+buteo_tgx_metal,exceptions,17
+buteo_tgx_metal,hold_slack_ns,0.01364
+buteo_tgx_metal,max_delays_ns,0.8
+buteo_tgx_metal,period_ns,0.8
+buteo_tgx_metal,power_mw,52.1086
+buteo_tgx_metal,setup_slack_ns,0.004922
+buteo_tgx_metal,synth_cells,48064
+buteo_tgx_metal,timed_endpoints,45655
+buteo_tgx_metal,wire_length_um,415126

@@ -8,16 +8,42 @@ flat in ASAP7 at a 1.25 GHz core clock with seven single-port SRAMs, with
 source-synchronous DDR lanes on the east edge and the host streams on the
 west edge.
 
+![ECO layout of release 1.3.1, run r29](doc/layout_metal.png)
+
 ![Routed layout of release 1.3, run r27](doc/layout.png)
 
 ![ECO layout of release 1.2, run r23](doc/layout_eco.png)
 
-The first picture is the routed layout of release 1.3 (run r27; r25's
+The first picture is the layout of release 1.3.1 (run r29, the same DEF
+digest as the trial of r28), made by `make metal-picture`: the wires of the
+ECO's 20 nets in yellow and the eight spare cells it took in red, beside the
+629 spares left in cyan. The second is the routed layout of release 1.3 (run r27; r25's
 trial t5 and r26 gave the same DEF digest), made by `make picture`: SRAMs in green,
 M7 straps in red, the 637 spare cells in cyan (49 clusters of 13), and every
 pin as a bar outside the die edge, coloured by group (host ingress blue,
 host egress green, `core_clk` and `core_rst_n` red, TX lanes orange, PHY
 status and sideband white, RX lanes magenta, test pins yellow).
+
+**Release 1.3.1 is commit 24ab491.** It changes two registers of the
+host port with metal layers only, on the database of release 1.3: `STATUS`
+bit 11 holds a lane skew error until the host reads `STATUS`, and `ID`
+reads `32'h4254_0002` (interface specification, Lane skew error seen and
+Identification). Eight spare cells of 1.3 were rewired, no cell was added,
+removed, resized or moved, and only M1, V1, M2, V2 and M3 differ from the
+1.3 GDS, so the chip orders those five masks again (integration notes,
+Release 1.3.1). The plan, its review and the run are in the specification
+(Release 1.3.1: metal-only ECO), the design review (M1 and M2) and
+`runs/r28_metal.rst`. The RTL, testbench and model of the head stay those
+of 1.3, and the change lives in `eco/` as patches applied to a copy. In a
+clean clone of it, `make -j2 signoff SIGNOFF_FLAGS=--record` (run r29)
+rebuilt release 1.3 with its DEF digest unchanged, made the ECO, and ended
+in `SIGNOFF PASS` for both configurations (28 checks for 1.3, whose lock
+check found no lock folder beside the clone when it started and passed on
+its own afterwards, and 30 for the ECO), with all 15 own checks and the
+ECO's own checks passing and exit 0, in 132 minutes, with the CI run
+beside it for 20 of them;
+`signoff run signoff/buteo_tgx_metal.toml --release` then passed on the
+same build (SIGNOFF PASS, 31 checks with the record, 44 minutes).
 
 **Release 1.3 is commit 7402331.** It is the base-layer respin of
 release 1.2: a new layout from the RTL, which now holds the counter
@@ -91,6 +117,7 @@ checked, and what integration must know, is in the integration notes
 | 1.1.1 | e284229 | 2026-12-23 | hand-off model corrected at its cause (each gate input timed on its own; the chip applies the block's derates); model check 404 of 404 at SS and FF; only the Liberty views changed, layout of 1.1 | run r21 |
 | 1.2 | ebf176d | 2026-12-24 | counter snapshot, registers 13 to 15, as an ECO on the 1.1.1 database: 96 scan registers behind a 17th clock gate, ECO logic in front of 43 released registers, 2,261 buffers downsized in place; LEF and pin rows unchanged, Liberty and SDC rebuilt | runs r23 (2848fba) and r24 (ebf176d) |
 | 1.3 | 7402331 | 2026-12-24 | base-layer respin: new layout from the RTL with the snapshot, outline, pins and pin order of 1.2 (LEF unchanged, pin rows equal); 637 spare cells in 49 clusters; hold buffers 5,775 to 1,528; core_clk chains balanced and stitched by leaf; Liberty and GDS rebuilt, SDC one file a mode and corner | run r27 |
+| 1.3.1 | 24ab491 | 2026-12-24 | metal-only ECO on the 1.3 database: `STATUS` bit 11 (lane skew error seen) and `ID` 0x4254_0002; eight spares rewired, 20 nets routed or branched on M2 and M3, masks M1, V1, M2, V2, M3; LEF and pin rows unchanged, Liberty and SDC rebuilt | run r29 |
 
 The repository holds no release tags. Each release is rebuilt from its
 commit in a clean clone. Release 1.0, for example: `git clone` this repository, `git checkout
@@ -155,6 +182,34 @@ proof that is not decided in time leaves its mutant counted as a survivor,
 so the same commit can give one mutant more in one run than in another
 (the framer's pattern-mode mutant, argued in the testbench notes, is such a
 case).
+
+### Release 1.3.1 against 1.3
+
+The 1.3.1 column is from run r29 (clean clone of 24ab491), at SS unless
+named; the 1.3 column from run r27 (clean clone of 7402331). The new paths
+are timed by the layout tool on the extracted ECO layout (r28, the same DEF
+digest as r29).
+
+| target | specification | 1.3.1 | 1.3 |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 30 checks (lock included), 15 of 15 own checks, abstract and pin rows, kept wires, layer comparison and the fault cases pass; release run PASS, 31 checks | PASS, 29 checks, 15 of 15 own checks; release run 30 checks |
+| metal only | no cell added, removed, resized or moved; only the layers the routes need | 0, 0, 0, 0 (`cells_added`, `cells_removed`, `cells_resized`, `cells_moved`); `frozen` 19 of 19 with base layers, placement, clock tree, ports, pins, pin order, outline and M4 to M9, V3 to V8 held; 20 nets rerouted; GDS layers changed: M1, V1, M2, V2, M3 only | - |
+| wires kept | every net the ECO does not route | 55,635 of 55,648 nets word for word, 7 more with their wires kept ahead of a branch (`make metal-kept`) | - |
+| core clock | 800 ps, both modes, every corner | setup +4.9 ps (`m_axis_tready` to `m_axis_tdata[17]`), hold +13.6 ps (FF, `m_axis_tready` to `m_axis_tdata[21]`); all 39 slack items pass | +4.9 ps, +13.8 ps |
+| new paths | in the 800 ps cycle at SS and FF | setup at least 53.5 ps (SS, the `ID` select into bit 1), hold at least 54.0 ps (FF, the new register into bit 11) | - |
+| standard-cell power | at most 17.0 mW | 14.664 mW (total 52.109) | 14.663 mW (52.108) |
+| static IR drop | 1.5% block share | 1.37% | 1.37% |
+| utilization, SLVT share | 54% +- 1 point; at most 25% | 53.9%, 6.2% | 53.9%, 6.2% |
+| outline, pins, pin order | those of 1.3 | LEF byte for byte, every pin row equal, order check passes | - |
+| clock skew and insertion | 80 ps; 350 ps | `core_clk` 40.4 / 191.1 ps, SRAMs 153.2 to 168.0 ps; `tx_lclk` 5.2 / 243.7 ps, `rx_lclk0` 4.2 / 64.0 ps, `rx_lclk1` 4.2 / 63.3 ps; forwarded clock 78.7 ps behind `tx_lclk` (at most 80) | the same |
+| RX capture skew, TX lane skew | 30 ps, 200 ps | RX 0.7 ps (lane 0), 3.9 ps (lane 1); TX 6.4 ps | the same |
+| PHY windows per bit, SS | every bit, both corners | RX setup 60.2 ps, TX setup 20.1, hold 32.9 ps; FF passes | the same |
+| hand-off model | 2 ps at SS and FF | 404 of 404 at each, largest 0.99 ps (SS), 1.17 ps (FF) | the same |
+| hand-off constraints | as signed off | `func` and `shift` pass at SS and FF | pass |
+| scan chains | order and lengths of 1.3 | 1,144 x 8, 1,136, 128, 340, 340; every chain shifts | the same |
+| spare cells | - | 8 taken, 629 left, each left one placed, tied and untouched against 1.3 (spare report) | 637 |
+| throughput, grant to eligibility | 96.9%, 6 cycles | 96.970% TX, 96.961% RX, 3 cycles (patched bench) | 96.970%, 96.961%, 3 cycles |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.56% lines, 97.18% branches; 30 of 30 (100%), 18 of 20 (90%); survivors 91 and 109 as in 1.3 | 98.6%, 97.2%; 30 of 30, 18 of 20 |
 
 ### Release 1.3 against 1.2
 
@@ -251,11 +306,31 @@ is gone with the new chain order; the worst is now a host ready path. The
 TX window is nearer its centre (setup 20.1, hold 32.9 ps at SS against
 7.9 and 37.6).
 
+Closed with release 1.3.1: `STATUS` bit 11 and the new `ID`, made with
+spare cells and metal layers only on the 1.3 database, signed off with a
+configuration of its own that holds every cell, the clock tree, the pins
+and every layer above M3 (run r29); the GDS differs from 1.3's on M1, V1,
+M2, V2 and M3 only.
+
 Open, or not judged:
 
+* the equivalence checker did not decide the connected ECO netlist against
+  the patched RTL in five jobs of up to an hour, so the ECO stage has no
+  proof of its own before routing; sign-off's `equiv` and `rtl` checks of
+  the final netlist pass (r28 record);
+* sign-off's DRC ran on 63 of 315 windows of the ECO layout, as on every
+  layout, and they held 216 of the 759 wire pieces of the ECO's nets (r28);
+  the rest is covered by the router's own rule check of the whole spliced
+  layout, which counts no violation, and not by the kit's deck;
+* two inverters of 1.3 (`_054092_`, `_054198_`), which drove bits 1 and 11,
+  stay placed with no load;
+* the bench does not clear `link_enable` while bit 11 is set, because the
+  link partner then finds packets out of sequence (testbench notes);
+
 * the host ready paths (`m_axis_tready` to the egress output registers)
-  hold both the worst setup (+4.9 ps at SS) and the worst hold (+13.8 ps at
-  FF), because padding them for hold at FF costs setup at SS (r25 record);
+  hold both the worst setup (+4.9 ps at SS) and the worst hold (+13.6 ps at
+  FF in 1.3.1, +13.8 ps in 1.3), because padding them for hold at FF costs
+  setup at SS (r25 record);
 * the forwarded clock lag is 78.7 ps at SS against the clock report's
   80 ps, and the TX window stays about 6 ps off its centre for it;
 * the RX capture setup margin at SS fell from 78.9 to 60.2 ps, since the
@@ -340,14 +415,18 @@ locked as they stood in 1.0 and judge the function of 1.1 unchanged.
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It checks that the
-tools are installed, then runs three branches side by side:
+tools are installed, then runs four branches side by side:
 
 * the sign-off command's lock, design, bench and coverage checks
   (`make bench-coverage`, 8 cores);
 * its mutant check, in a run of its own (`make mutants`, 15 cores);
 * synthesis, the layout through placement, the equivalence proofs of the
   synthesized and placed netlists, early sign-off on the placed layout and
-  the floorplan check with its outline fault (8 threads).
+  the floorplan check with its outline fault (8 threads);
+* the lock, design and bench checks of the release 1.3.1 configuration on
+  the patched copy (`make metal-bench`, 4 cores), whose bench runs the lane
+  skew test after the backpressure test (`+test=backpressure
+  +then=skew_seen`).
 
 The bench runs the snapshot test of the counter snapshot after the core
 reset test (`+test=core_reset +then=snapshot`).
@@ -369,6 +448,18 @@ ended at 625 s, and the layout branch at 209 s. The same commit merged with
 the ECO rules and configuration of release 1.2 (59cc705) passed in 11
 minutes 14 seconds (674 s) on an idle machine, the ECO bench passing at
 522 s and the mutant check again last (build to 532 s, runs to 672 s).
+
+For release 1.3.1, a clean clone of the release commit 24ab491 passed
+`.ci/run` with an empty HOME in 20 minutes 20 seconds (1,220 s), 20 seconds
+over the 20-minute aim, while run r29's sign-off of the ECO configuration
+shared the machine. The bench of the patched copy, new in this release,
+set the time: its sign-off run ended at 1,220 s (bench 17 of 17 at
+1,217 s), on 4 cores beside the other branches. The mutant check ended at
+1,053 s, bench and coverage at 971 s and the layout branch at 303 s. On an
+idle machine, in a clone with no lock folder beside it, the same commit
+passed in 18 minutes 11 seconds (1,091 s), within the aim; the patched
+bench again set the time (1,090 s), the mutant check ended at 962 s, bench
+and coverage at 909 s and the layout branch at 192 s.
 
 For release 1.3, a clean clone of commit 997d3b9 (the release commit
 7402331 with the equivalence rules of `make ci` ordered) passed `.ci/run`
@@ -399,8 +490,19 @@ mutants) set the time.
 Other targets:
 
 * `make signoff` rebuilds every stage from a clean checkout to GDS and runs
-  the full sign-off and the project's own checks; `SIGNOFF_FLAGS=--record`
-  writes the run's figures to `runs/signoff.csv`.
+  the full sign-off and the project's own checks for release 1.3, then
+  makes the metal ECO of release 1.3.1 on it and runs its sign-off
+  (`signoff/buteo_tgx_metal.toml`), the own checks on the ECO layout and
+  the ECO's own checks (abstract and pin rows, kept wires, the GDS layer
+  comparison and its faults, the spare report's faults);
+  `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`.
+* `make metal-layout` builds the ECO layout of release 1.3.1 in
+  `build/metal/flow`, `make metal-views` its hand-off views and
+  `make metal-views-update` copies them to `eco/handoff/`;
+  `make metal-masks` compares its GDS with 1.3's layer by layer,
+  `make metal-picture` draws it (`doc/layout_metal.png`), and
+  `make metal-equivalence` runs the undecided proof of the connected
+  netlist.
 * `make flow-final` builds the layout to GDS (clock tree, routing, ECO and
   finish stages after placement). `make handoff-views` rebuilds the text
   views of `handoff/` into `build/handoff/views`, and `make handoff` adds
@@ -451,5 +553,6 @@ The project needs these tools on the machine:
 | `handoff/` | the committed hand-off views: LEF, Liberty at SS and FF, SDC for each mode and corner, pin table (generated, see the integration notes) |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, testbench and model notes |
+| `eco/` | release 1.3.1: the RTL and bench patches, the connections list of the metal ECO, its make include and its committed hand-off views |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
