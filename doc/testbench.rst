@@ -76,10 +76,14 @@ run at three blocks goes on to four, five and six. A new skew takes effect
 at the partner's next restart of training, which adds the late lane's
 ordered sets again.
 
-A retrain leaves the TX side of the design alone, so a TX packet cut by
-ordered sets continues in the first data blocks after them. The partner
-follows the stream across the ordered sets. A core reset, seen as
-``phy_tx_enable`` falling, starts the parse afresh.
+A retrain cuts the TX packet that the design is sending when the link
+leaves ``ACTIVE``: the packet ends at the ordered sets and is never resumed,
+and its credit stays spent. Packets that were picked but not yet started are
+sent whole once the link is ``ACTIVE`` again (interface, Lane initialization
+and link states). The partner drops a packet cut by ordered sets, spends its
+pick and sequence number, and parses the first dword of the data blocks
+after them as a header. A core reset, seen as ``phy_tx_enable`` falling,
+starts the parse afresh.
 
 Checks in every run
 -------------------
@@ -645,7 +649,7 @@ where the reads start after the retrain at the run's skew and bit 7 is
 already set. Timestamps are turned into edges with a ``TIMESTAMP`` read
 after each core reset, as in the snapshot test.
 
-Retrains cut packets both ways. The partner follows a cut TX packet as in
+Retrains cut packets both ways. The partner drops a cut TX packet as in
 any retrain. Dwords that reach the design before it is ``ACTIVE`` again are
 dropped, and the rest of a packet would parse as headers, so the partner
 holds its own packets from its retrain until the design's event into
