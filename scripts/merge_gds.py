@@ -3,6 +3,14 @@ import sys
 
 import pya
 
+
+def stop(message):
+    # Under klayout -zz -r, sys.exit with a message ends with status 0 and
+    # prints nothing, so the message goes to stderr and the status is given
+    # as a number, which KLayout passes on.
+    print(f"merge_gds: {message}", file=sys.stderr)
+    sys.exit(1)
+
 # INPUTS
 # Given on the command line as -rd def_file=... -rd gds_file=... (KLayout
 # sets them as globals).
@@ -25,11 +33,13 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 
 # DEF
+if not os.path.isfile(def_file):
+    stop(f"no DEF file {def_file}")
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design_top)
 if top is None:
-    sys.exit(f"no cell {design_top} in {def_file}")
+    stop(f"no cell {design_top} in {def_file}")
 
 # CELL LAYOUTS
 # The abstracts made from the LEFs are cleared and filled from the kit's GDS
@@ -48,7 +58,7 @@ for path in cell_gds + [path for path in sram_gds if os.path.exists(path)]:
 empty = sorted(name for name in masters if layout.cell(name).is_empty())
 missing = [name for name in empty if not name.startswith("fakeram")]
 if missing:
-    sys.exit(f"no layout for {len(missing)} cells, such as {missing[0]}")
+    stop(f"no layout for {len(missing)} cells, such as {missing[0]}")
 
 # PINS
 # The port shapes come on the pin datatype (251) alone, so they are copied
