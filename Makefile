@@ -12,12 +12,37 @@ include tools/tools.mk
 # folder under /var/cache by hand.
 $(shell mkdir -p build)
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(DESIGN_RTL_FILES)
+
+# LAYOUT VARIANT
+# The east layout of releases 1.3 and 1.3.1 builds in build/. The north
+# variant of release 1.4 builds in build/north from the RTL with the 1.3.1
+# patches (eco/metal.mk makes the patched copy), and has a sign-off
+# configuration of its own. The layout scripts read VARIANT too.
+VARIANT ?= east
+export VARIANT
+EAST_FLOW_DIR := build/flow
+ifeq ($(VARIANT),east)
+BUILD_DIR := build
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_NAME := full
+SOURCE_DESIGN :=
+else ifeq ($(VARIANT),north)
+BUILD_DIR := build/north
+SIGNOFF_CONFIG := signoff/$(TOP)_north.toml
+SIGNOFF_NAME := north
+SOURCE_DIR := $(BUILD_DIR)/source
+SOURCE_DESIGN := $(SOURCE_DIR)/design.json
+RTL_FILES := $(addprefix $(SOURCE_DIR)/,$(DESIGN_RTL_FILES))
+else
+$(error VARIANT is east or north, not $(VARIANT))
+endif
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/flow.sdc
 
 .PHONY: all synth flow-place equivalence early bench bench-coverage mutants bench-mutants floorplan-check ci ci-function \
-  ci-mutants ci-layout ci-metal signoff FORCE
+  ci-mutants ci-layout ci-metal ci-north signoff FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -32,7 +57,7 @@ define content_stamp
 endef
 
 # SYNTHESIS
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
@@ -40,7 +65,7 @@ synth: $(SYNTH_NETLIST)
 # The sub-make of the metal ECO takes the synthesized netlist and the
 # stage databases as they stand, so it leaves out their rules.
 ifndef METAL_SUBMAKE
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/inputs.sha256: FORCE $(SOURCE_DESIGN)
 	$(call content_stamp,$@,design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -58,8 +83,8 @@ unit-counts: $(SYNTH_NETLIST)
 # the flow constraints. The floorplan stage sources the power grid. Each
 # stage's stamp holds the scripts that it runs, so an edit restarts the flow
 # at the stage that changed.
-FLOW_DIR := build/flow
-HANDOFF_DIR := build/handoff
+FLOW_DIR := $(BUILD_DIR)/flow
+HANDOFF_DIR := $(BUILD_DIR)/handoff
 VIEWS_DIR := $(HANDOFF_DIR)/views
 FLOW_COMMON := flow/settings.tcl flow/platform.tcl tools/stage_timing.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
@@ -86,12 +111,12 @@ endif
 # one, with scan_en low and the scan outputs taken off both sides. Both jobs
 # copy the synthesis hints into one folder, so the placed proof waits for
 # the synthesized one (under -j they raced for it in a CI run).
-EQ_DIR := build/eq
+EQ_DIR := $(BUILD_DIR)/eq
 EQ_IN := $(EQ_DIR)/in
 
 equivalence: $(EQ_DIR)/synth.pass $(EQ_DIR)/place.pass
 
-$(EQ_DIR)/reference.sha256: FORCE
+$(EQ_DIR)/reference.sha256: FORCE $(SOURCE_DESIGN)
 	$(call content_stamp,$@,design.json $(RTL_FILES))
 
 $(EQ_IN)/reference.v: $(EQ_DIR)/reference.sha256
@@ -130,7 +155,7 @@ $(EQ_DIR)/place.pass: $(EQ_DIR)/place.sha256 $(EQ_IN)/reference_scan.v $(FLOW_DI
 # is one.
 early: $(SYNTH_NETLIST)
 	if [ -f $(FLOW_DIR)/2_place.def ]; then layout=$(FLOW_DIR)/2_place.def; else layout=$(SYNTH_NETLIST); fi; \
-	$(SIGNOFF) run signoff/$(TOP).toml --early $$layout --out build/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $$layout --out $(BUILD_DIR)/early
 
 # BENCH
 # SIGNOFF_CORES bounds sign-off's simulations, which take every core
@@ -156,21 +181,26 @@ bench-mutants:
 
 # FLOORPLAN CHECK
 # The placed layout must pass. The layout in tests/cases with swapped lanes
-# and a lifted SRAM must fail, and so must a copy of the placed layout with a
-# die 3% too wide.
+# and a lifted SRAM must fail, and so must copies of the placed layout with a
+# die 3% too wide and with one PHY pin moved to the next edge.
 floorplan-check: $(FLOW_DIR)/2_place.def
 	LAYOUT=$(FLOW_DIR)/2_place.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 	if LAYOUT=tests/cases/floorplan_swapped_lanes.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl; then \
 	  echo "the floorplan check passed a layout with swapped lanes"; exit 1; fi
-	@mkdir -p build/floorplan_fault
-	python3 tests/cases/floorplan_faults.py outline $(FLOW_DIR)/2_place.def build/floorplan_fault/outline.def
-	if LAYOUT=build/floorplan_fault/outline.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
-	    > build/floorplan_fault/outline.log 2>&1; then \
+	@mkdir -p $(BUILD_DIR)/floorplan_fault
+	python3 tests/cases/floorplan_faults.py outline $(FLOW_DIR)/2_place.def $(BUILD_DIR)/floorplan_fault/outline.def
+	if LAYOUT=$(BUILD_DIR)/floorplan_fault/outline.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(BUILD_DIR)/floorplan_fault/outline.log 2>&1; then \
 	  echo "the floorplan check passed a die 3% too wide"; exit 1; fi
-	grep "^FAIL  die_aspect" build/floorplan_fault/outline.log
+	grep "^FAIL  die_aspect" $(BUILD_DIR)/floorplan_fault/outline.log
+	python3 tests/cases/floorplan_faults.py wrong_edge $(FLOW_DIR)/2_place.def $(BUILD_DIR)/floorplan_fault/wrong_edge.def
+	if LAYOUT=$(BUILD_DIR)/floorplan_fault/wrong_edge.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(BUILD_DIR)/floorplan_fault/wrong_edge.log 2>&1; then \
+	  echo "the floorplan check passed a PHY pin on the wrong edge"; exit 1; fi
+	grep -E "^FAIL  pin_sides .*tx0_data\[3\] on the (east|south) edge" $(BUILD_DIR)/floorplan_fault/wrong_edge.log
 
 # CONTINUOUS INTEGRATION
-# Five branches side by side. Every bench build spends about nine minutes
+# Six branches side by side. Every bench build spends about nine minutes
 # compiling one large testbench file on a single core, so the mutant check
 # runs on its own and starts its build at once rather than after the bench.
 # Sign-off books four cores for a build that keeps one busy, so the counts
@@ -178,7 +208,7 @@ floorplan-check: $(FLOW_DIR)/2_place.def
 # last, when the other branches are done, and may take every core.
 ci:
 	$(MAKE) tools-check
-	$(MAKE) -j5 --output-sync=target ci-function ci-mutants ci-layout ci-metal
+	$(MAKE) -j6 --output-sync=target ci-function ci-mutants ci-layout ci-metal ci-north
 
 # Bench and coverage build at the same time
 ci-function:
@@ -197,12 +227,18 @@ ci-layout:
 	$(MAKE) early
 	$(MAKE) floorplan-check
 
+# The north variant of release 1.4 through global placement
+ci-north:
+	$(MAKE) VARIANT=north flow-place
+	$(MAKE) VARIANT=north early
+	$(MAKE) VARIANT=north floorplan-check
+
 # OWN CHECKS
 # What sign-off does not measure, on the final layout once it exists and on
 # the placed one before it. Every check leaves its log and exit code in
 # OWN_RESULTS, and the table is printed from them, so one failure does not
 # hide the others.
-OWN_DIR := build/own
+OWN_DIR := $(BUILD_DIR)/own
 OWN_RESULTS := $(OWN_DIR)/results
 OWN_LAYOUT ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/2_place.def)
 OWN_SPEF ?= $(if $(filter $(FLOW_DIR)/final.def,$(OWN_LAYOUT)),$(wildcard $(FLOW_DIR)/6_final.spef))
@@ -318,9 +354,13 @@ $(addprefix own-,$(SDC_CHECKS)): own-sdc_%: $(VIEWS_DIR)/%.sdc
 # of the RTL, and the registers behind each gate are counted in the
 # synthesized netlist. The table is committed as doc/gate_duty.rst, which
 # sign-off compares with this one.
-POWER_DIR := build/power
+POWER_DIR := $(BUILD_DIR)/power
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_INCLUDES := tb model rtl
+ifeq ($(VARIANT),north)
+BENCH_FILES := $(addprefix $(SOURCE_DIR)/,$(BENCH_FILES))
+BENCH_INCLUDES := $(addprefix $(SOURCE_DIR)/,$(BENCH_INCLUDES))
+endif
 
 .PHONY: gate-duty
 gate-duty: $(POWER_DIR)/gate_duty.rst
@@ -548,20 +588,34 @@ picture: $(FLOW_DIR)/final.def
 # recursive make stands on a line of its own, because make -n runs such a
 # line.
 #
-# Release 1.3 is signed off first, then the metal ECO of release 1.3.1 on
-# its database (signoff-metal in eco/metal.mk). Either failure fails the
-# target, after both have run.
-signoff: signoff-release
-	$(MAKE) signoff-metal || touch build/signoff/metal.failed
+# The east branch signs off release 1.3, then the metal ECO of release
+# 1.3.1 on its database (signoff-metal in eco/metal.mk). The north branch
+# builds and signs off the north variant of release 1.4 in a sub-make, with
+# the fault cases of its own checks. Under -j the branches run side by side.
+# Every failure fails the target, after all have run.
+signoff: signoff-east signoff-north
 	test ! -f build/signoff/full.failed
 	test ! -f build/signoff/metal.failed
+	test ! -f build/signoff/north.failed
+
+.PHONY: signoff-east signoff-north north-faults
+signoff-east: signoff-release
+	$(MAKE) signoff-metal || touch build/signoff/metal.failed
+
+signoff-north:
+	@mkdir -p build/signoff
+	rm -f build/signoff/north.failed
+	$(MAKE) VARIANT=north signoff-release || touch build/signoff/north.failed
+	$(MAKE) -k VARIANT=north north-faults || touch build/signoff/north.failed
+
+north-faults: floorplan-check spare-faults merge-fault
 
 .PHONY: signoff-release
 signoff-release: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds handoff-views gate-duty
 	@mkdir -p build/signoff
-	rm -f build/signoff/full.failed build/signoff/metal.failed
-	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/full || touch build/signoff/full.failed
-	$(MAKE) own-checks || touch build/signoff/full.failed
+	rm -f build/signoff/$(SIGNOFF_NAME).failed
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME) || touch build/signoff/$(SIGNOFF_NAME).failed
+	$(MAKE) own-checks || touch build/signoff/$(SIGNOFF_NAME).failed
 
 # HAND-OFF VIEWS
 # The views for chip integration, from the final database. Each corner's
@@ -587,10 +641,16 @@ handoff: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)
 
 handoff-views: $(VIEWS)
 
-# Copies the views over the committed ones, after a change to the layout
+# Copies the views over the committed ones, after a change to the layout.
+# The north variant's are all in handoff/north.
 handoff-update: $(VIEWS)
+ifeq ($(VARIANT),north)
+	mkdir -p handoff/north
+	cp $(VIEWS) handoff/north/
+else
 	cp $(filter-out %/pin_order.rst,$(VIEWS)) handoff/
 	cp $(VIEWS_DIR)/pin_order.rst doc/pin_order.rst
+endif
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(dir $@)
@@ -663,3 +723,4 @@ FORCE:
 ifndef METAL_SUBMAKE
 include eco/metal.mk
 endif
+include tests/merge.mk

@@ -1373,6 +1373,156 @@ layers that may change are M1 (via landings), V1, M2, V2 and M3; every
 base layer, M4 to M9, V3 to V8 and the supply straps stay as in 1.3. The
 comparison of the two GDS files gives the mask set that the chip orders.
 
+Release 1.4: north variant
+--------------------------
+
+A second tester ASIC places each Buteo-TGX below its port's SerDes, so the
+PHY lanes leave the block on its north edge and the host streams on its
+south edge. Rows run east to west and a block can't be turned by a quarter
+turn, so the north variant is a layout of its own with a taller outline.
+Its function is that of release 1.3.1 (``STATUS`` bit 11, ``ID``
+``32'h4254_0002``): it is synthesized from the patched copy of the RTL that
+release 1.3.1 made, and judged by the 1.3.1 testbench. The east layouts of
+1.3 and 1.3.1 stay as they are and are rebuilt by the same scripts.
+
+Outline
+~~~~~~~
+
+The variant takes the east core area and the same sizing rule with the
+aspect turned: the die is 1.4 times as tall as it is wide.
+
+=======================================  ======================================
+item                                     figure
+=======================================  ======================================
+core                                     142.884 x 198.720 um
+die                                      145.044 x 203.040 um, 1 : 1.3999
+die area                                 29,450 um2 (limit 29,900)
+planned utilization at the frozen core   54.2%
+=======================================  ======================================
+
+Data flow and macros
+~~~~~~~~~~~~~~~~~~~~
+
+The flow runs south to north. Host ingress enters at the south edge, the
+descriptor engine, scheduler and framer carry TX traffic up to the lanes at
+the north edge, and RX words come down from the north edge through the lane
+units and the checker to the trace banks and host egress at the south edge.
+The macros are upright as before, so a column against the west or east core
+edge holds at most 168 um of them in the 198.7 um core (84 + 42 + 42 with
+their halos), while the seven need 420 um. The TX memories take the west
+column and the RX memories the east one, and trace bank 0 stands inside.
+
+===========  ===============  ============  ====================  ============================
+memory       place            y (um)        pins                  logic in front of the pins
+===========  ===============  ============  ====================  ============================
+descriptors  west edge        13.0 - 97.0   east (MY)             host ingress, engine
+path config  west edge        101.5 - 143.5 east (MY)             credit scheduler
+patterns     west edge        146.9 - 188.9 east (MY)             framer, TX lanes above
+trace 1      east edge        13.0 - 97.0   west (R0)             checker writes, egress reads
+counters     east edge        101.5 - 143.5 west (R0)             checker
+expected     east edge        146.9 - 188.9 west (R0)             checker, RX lanes above
+trace 0      x 65.5, inside   13.0 - 97.0   east (MY)             checker writes, egress reads
+===========  ===============  ============  ====================  ============================
+
+Each macro keeps the 8 um pin channel and the 2 um halo of the east layout.
+Both columns end 12 um short of the north core edge and 10.8 um above the
+south one, which leaves the rows under the PHY and host pins to their
+registers, and every y is a multiple of 2.16 um from the core edge, which
+keeps the macro pins on the M4 tracks.
+
+* Host ingress sits between the descriptors' pin channel and trace bank 0
+  (x 26 to 63, y 0 to 97), next to the descriptors it writes.
+* Host egress and the trace write side sit between the two trace banks,
+  whose pin channels face each other (x 90 to 119), next to the egress pins.
+* The scheduler, engine and framer fill the west half above y 97, the
+  checker and the RX lane units the east half, and the TX and RX lane
+  groups and ``link_trainer`` the rows under the north edge.
+* The longest data paths run between the host and PHY edges, 190 um apart
+  as in the east layout (there across x), so the pipelining of the east
+  plan holds: no path crosses more than about 100 um unregistered.
+
+Pins
+~~~~
+
+The pins of the north and south edges are on M5, whose tracks are vertical
+(pitch 0.048 um). The PHY order, west to east, is the east layout's, north
+to south, turned with the block.
+
+=======  ===================================================================  ===
+edge     pins, west to east                                                   n
+=======  ===================================================================  ===
+north    tx1, tx0, PHY status and sideband, rx0, rx1                          79
+south    host ingress, ``scan_in[0]``, ``core_clk``, ``core_rst_n``, host     106
+         egress, ``test_mode``, ``scan_en``, ``scan_in[11:1]``, ``scan_out``
+=======  ===================================================================  ===
+
+* North edge. Five slots of 28.512 um (66 steps of 0.432 um, the common
+  step of the sites and the M5 tracks), so both lanes of a kind sit alike.
+  Pins are 1.296 um apart (27 tracks), the widest group (18 pins) spans
+  22.0 um, and each lane clock pin sits between bits 8 and 7, each RX reset
+  pin at the west end of its group.
+* South edge. The 25 test pins take the east end at 1.008 um (21 tracks),
+  x 118.8 to 144.0, under the east column and never among the PHY pins.
+  The host pins spread over x 1.1 to 117.5, ingress west of the clock group
+  and egress east of it, about 1.43 um apart. ``core_clk`` is at x 59.3.
+* The pin registers are placed by script row by row inward from the edge,
+  at the pin's x or a few sites beside it, in the same pattern for both
+  lanes of a kind.
+
+Clocks
+~~~~~~
+
+``tx_clock_gen`` stands beside ``core_clk`` at the south edge, and its
+dividers are clocked from the root ahead of the tree. ``tx_lclk`` and
+``tx_lclk_q`` run north on two buffered trunks to the TX lane groups about
+190 um away, the same length as east, so the insertion plan of 345 ps and
+the forwarded clock lag aim of 66 ps at placement stand. Each ``rx_lclkN``
+enters in the middle of its lane's pins and drives a local tree. The core
+tree starts at the south pin and has the same skew and slew bounds.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid script is the same: rails on M1 and M2, straps on M5 and M6, M7 at
+21.6 um, and 1.8 um straps every 6 um on M8 and M9, offset from the die
+origin. The feed points come from the same generator on the north
+floorplan: bumps 40 um apart for each rail with VSS shifted by half a pitch,
+16 um pads on the M9 straps.
+
+Spares
+~~~~~~
+
+The spare clusters stand on tiles of the same 30 um pitch, which the spare
+script now derives from the core: 5 columns by 7 rows on the north core
+(7 by 5 on the east one), so the cluster count and the cells per cluster
+are those of 1.3.
+
+Flow
+~~~~
+
+``VARIANT=north`` selects the variant in make and in the layout scripts,
+and builds it in its own folder. The scripts read their edges, outline and
+macro places from the settings (``flow/settings_north.tcl`` adds to the
+common settings), find every object by query, and copy no coordinate from
+the east layout.
+
+================  ===============================================================
+script            what the north variant changes
+================  ===============================================================
+floorplan         aspect and frozen core from the settings, macro columns by
+                  role, orientation by pin side
+pins              PHY groups on the north edge, host and test pins on the south
+I/O registers     pin registers and ``tx_clock_gen`` placed row by row inward
+                  from a north or south pin
+spares            tile columns and rows from the core and the 30 um pitch
+power grid        none
+clock tree,       none
+routing, ECO
+================  ===============================================================
+
+The east layout is rebuilt by the same scripts with its DEF digest
+unchanged, which shows that nothing of the variant leaks into it.
+
 Path slots
 ----------
 

@@ -8,30 +8,45 @@ METAL_DIR := build/metal
 METAL_SOURCE := $(METAL_DIR)/source
 METAL_PATCHES := $(sort $(wildcard eco/metal_*.patch))
 METAL_DESIGN := $(METAL_SOURCE)/design.json
-METAL_RTL_FILES := $(addprefix $(METAL_SOURCE)/,$(RTL_FILES))
+METAL_RTL_FILES := $(addprefix $(METAL_SOURCE)/,$(DESIGN_RTL_FILES))
 METAL_SYNTH_DIR := $(METAL_DIR)/synth
 METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/$(TOP).v
 METAL_FLOW_DIR := $(METAL_DIR)/flow
 METAL_CONFIG := signoff/$(TOP)_metal.toml
-METAL_SOURCE_FILES := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.svh tb/macros/*.v model/*.sv))
+METAL_SOURCE_FILES := design.json $(DESIGN_RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.svh tb/macros/*.v model/*.sv))
 
 .PHONY: metal-source metal-synth metal-bench metal-bench-coverage metal-mutants
 metal-source: $(METAL_DESIGN)
 metal-synth: $(METAL_SYNTH_NETLIST)
 
 # PATCHED COPY
+# $(call patched_copy,FOLDER) writes the copy with its design.json. The
+# north variant of release 1.4 has a copy of its own in its build folder,
+# so that the two never write one folder at the same time.
+define patched_copy
+rm -rf $(1)
+mkdir -p $(1)
+cp -r design.json rtl tb model $(1)/
+for file in $(METAL_PATCHES); do \
+  patch -d $(1) -p1 -s --no-backup-if-mismatch < $$file || exit 1; \
+done
+python3 scripts/eco_design.py $(1)/design.json $(1) > $(1)/design.json.new
+mv $(1)/design.json.new $(1)/design.json
+endef
+
 $(METAL_DIR)/source.sha256: FORCE
 	$(call content_stamp,$@,$(METAL_SOURCE_FILES) $(METAL_PATCHES) scripts/eco_design.py)
 
 $(METAL_DESIGN): $(METAL_DIR)/source.sha256
-	rm -rf $(METAL_SOURCE)
-	mkdir -p $(METAL_SOURCE)
-	cp -r design.json rtl tb model $(METAL_SOURCE)/
-	for file in $(METAL_PATCHES); do \
-	  patch -d $(METAL_SOURCE) -p1 -s --no-backup-if-mismatch < $$file || exit 1; \
-	done
-	python3 scripts/eco_design.py $@ $(METAL_SOURCE) > $@.new
-	mv $@.new $@
+	$(call patched_copy,$(METAL_SOURCE))
+
+ifeq ($(VARIANT),north)
+$(BUILD_DIR)/source.sha256: FORCE
+	$(call content_stamp,$@,$(METAL_SOURCE_FILES) $(METAL_PATCHES) scripts/eco_design.py)
+
+$(SOURCE_DESIGN): $(BUILD_DIR)/source.sha256
+	$(call patched_copy,$(SOURCE_DIR))
+endif
 
 # Lock, design and bench checks of the patched copy
 metal-bench: $(METAL_DESIGN)
@@ -65,11 +80,11 @@ METAL_STAGE_COMMON := $(FLOW_COMMON)
 .PHONY: metal-layout
 metal-layout: $(METAL_FLOW_DIR)/final.def $(METAL_FLOW_DIR)/final.gds
 
-$(METAL_FLOW_DIR)/connect.sha256: FORCE $(FLOW_DIR)/6_final.def
-	$(call content_stamp,$@,$(FLOW_DIR)/6_final.def $(METAL_CONNECTIONS) $(METAL_STAGE_COMMON) flow/metal_connect.tcl)
+$(METAL_FLOW_DIR)/connect.sha256: FORCE $(EAST_FLOW_DIR)/6_final.def
+	$(call content_stamp,$@,$(EAST_FLOW_DIR)/6_final.def $(METAL_CONNECTIONS) $(METAL_STAGE_COMMON) flow/metal_connect.tcl)
 
 $(METAL_FLOW_DIR)/7_metal_connect.odb: $(METAL_FLOW_DIR)/connect.sha256
-	START_DIR=$(FLOW_DIR) CONNECTIONS=$(METAL_CONNECTIONS) \
+	START_DIR=$(EAST_FLOW_DIR) CONNECTIONS=$(METAL_CONNECTIONS) \
 	  $(call layout_stage,metal_connect,$(METAL_FLOW_DIR),$(METAL_SYNTH_NETLIST),$(FLOW_SDC))
 
 # The connected netlist against the patched RTL, with scan_en low and the
@@ -133,12 +148,12 @@ $(METAL_FLOW_DIR)/final.gds: $(METAL_FLOW_DIR)/final.def scripts/merge_gds.py
 # a layout with one wire of another net moved must fail.
 .PHONY: metal-kept metal-kept-fault
 metal-kept: $(METAL_FLOW_DIR)/final.def
-	python3 scripts/metal_kept.py $(FLOW_DIR)/final.def $(METAL_FLOW_DIR)/final.def $(METAL_FLOW_DIR)/reports/metal_nets.txt
+	python3 scripts/metal_kept.py $(EAST_FLOW_DIR)/final.def $(METAL_FLOW_DIR)/final.def $(METAL_FLOW_DIR)/reports/metal_nets.txt
 
 metal-kept-fault: $(METAL_FLOW_DIR)/final.def
 	mkdir -p $(METAL_DIR)/kept_fault
 	python3 tests/cases/kept_faults.py $(METAL_FLOW_DIR)/final.def $(METAL_DIR)/kept_fault/layout.def
-	if python3 scripts/metal_kept.py $(FLOW_DIR)/final.def $(METAL_DIR)/kept_fault/layout.def \
+	if python3 scripts/metal_kept.py $(EAST_FLOW_DIR)/final.def $(METAL_DIR)/kept_fault/layout.def \
 	    $(METAL_FLOW_DIR)/reports/metal_nets.txt > $(METAL_DIR)/kept_fault/kept.log 2>&1; then \
 	  echo "the kept-wire check passed a layout with a wire of _000001_ moved"; exit 1; \
 	fi
@@ -152,7 +167,7 @@ metal-kept-fault: $(METAL_FLOW_DIR)/final.def
 METAL_SETTINGS := METAL_SUBMAKE=1 FLOW_DIR=$(METAL_FLOW_DIR) HANDOFF_DIR=$(METAL_DIR)/handoff OWN_DIR=$(METAL_DIR)/own \
   POWER_DIR=$(METAL_DIR)/power SYNTH_NETLIST=$(METAL_SYNTH_NETLIST) RTL_FILES="$(METAL_RTL_FILES)" \
   BENCH_FILES="$(addprefix $(METAL_SOURCE)/,$(BENCH_FILES))" BENCH_INCLUDES="$(METAL_SOURCE)/tb $(METAL_SOURCE)/model $(METAL_SOURCE)/rtl" \
-  SPARE_START=$(FLOW_DIR)/2_place.def SPARE_FLAGS="--taken $(METAL_CONNECTIONS) --released $(FLOW_DIR)/final.def"
+  SPARE_START=$(EAST_FLOW_DIR)/2_place.def SPARE_FLAGS="--taken $(METAL_CONNECTIONS) --released $(EAST_FLOW_DIR)/final.def"
 
 .PHONY: metal-views metal-own-checks metal-pins signoff-metal metal-picture
 metal-views: $(METAL_FLOW_DIR)/final.def $(METAL_FLOW_DIR)/final.gds $(METAL_DESIGN) $(METAL_SYNTH_NETLIST)

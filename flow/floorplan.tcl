@@ -98,61 +98,97 @@ proc find_sram {master pattern} {
   return $found
 }
 
-set x_scale [expr {$core_width / $plan_core_width}]
 set macro_keepouts {}
 set placed_srams {}
 
-foreach band $macro_bands {
-  lassign $band band_name north_roles south_roles band_start band_end
-  set band_lx [expr {$core_lx + $band_start * $x_scale}]
-  set band_ux [expr {$core_lx + $band_end * $x_scale}]
-  foreach edge {north south} roles [list $north_roles $south_roles] {
-    foreach role $roles {
-      set entry [lsearch -inline -index 0 $sram_roles $role]
-      lassign $entry role master pattern pin_side
-      set candidates {}
-      foreach inst [find_sram $master $pattern] {
-        if {[lsearch $placed_srams $inst] < 0} {
-          lappend candidates $inst
-        }
-      }
-      if {[llength $candidates] != 1} {
-        utl::error FLW 1 "SRAM $role: [llength $candidates] instances of $master match $pattern"
-      }
-      set inst [lindex $candidates 0]
-      lappend placed_srams $inst
-
-      set width [microns [[$inst getMaster] getWidth]]
-      set height [microns [[$inst getMaster] getHeight]]
-      if {$pin_side eq "W"} {
-        set orient R0
-        set x [expr {$band_lx + $pin_channel}]
-      } else {
-        set orient MY
-        set x [expr {$band_ux - $pin_channel - $width}]
-      }
-      set x [expr {$core_lx + [round_up [expr {$x - $core_lx}] $site_width]}]
-      if {$edge eq "south"} {
-        set y $core_ly
-      } else {
-        set y [expr {$core_uy - $height}]
-      }
-      $inst setOrient $orient
-      $inst setLocation [to_dbu $x] [to_dbu $y]
-      $inst setPlacementStatus FIRM
-      set clock_box [[$inst findITerm clk] getBBox]
-      set offset [expr {(([$clock_box yMin] + [$clock_box yMax]) / 2 - $track_origin) % $track_pitch}]
-      if {$offset != 0} {
-        utl::error FLW 4 "SRAM $role pins lie $offset database units off the M4 tracks"
-      }
-
-      set keep_lx [expr {$x - ($pin_side eq "W" ? $pin_channel : $macro_halo)}]
-      set keep_ux [expr {$x + $width + ($pin_side eq "E" ? $pin_channel : $macro_halo)}]
-      set keep_ly [expr {$edge eq "south" ? $core_ly : $y - $macro_halo}]
-      set keep_uy [expr {$edge eq "north" ? $core_uy : $y + $height + $macro_halo}]
-      lappend macro_keepouts [list $keep_lx $keep_ly $keep_ux $keep_uy]
-      puts [format "SRAM %-12s %-45s %s x %.3f y %.3f" $role [$inst getName] $orient $x $y]
+proc take_sram {role} {
+  set entry [lsearch -inline -index 0 $::sram_roles $role]
+  lassign $entry role master pattern pin_side
+  set candidates {}
+  foreach inst [find_sram $master $pattern] {
+    if {[lsearch $::placed_srams $inst] < 0} {
+      lappend candidates $inst
     }
+  }
+  if {[llength $candidates] != 1} {
+    utl::error FLW 1 "SRAM $role: [llength $candidates] instances of $master match $pattern"
+  }
+  lappend ::placed_srams [lindex $candidates 0]
+  return [list [lindex $candidates 0] $pin_side]
+}
+
+proc fix_sram {role inst orient x y} {
+  $inst setOrient $orient
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus FIRM
+  set clock_box [[$inst findITerm clk] getBBox]
+  set offset [expr {(([$clock_box yMin] + [$clock_box yMax]) / 2 - $::track_origin) % $::track_pitch}]
+  if {$offset != 0} {
+    utl::error FLW 4 "SRAM $role pins lie $offset database units off the M4 tracks"
+  }
+  puts [format "SRAM %-12s %-45s %s x %.3f y %.3f" $role [$inst getName] $orient $x $y]
+}
+
+if {[info exists macro_bands]} {
+  set x_scale [expr {$core_width / $plan_core_width}]
+  foreach band $macro_bands {
+    lassign $band band_name north_roles south_roles band_start band_end
+    set band_lx [expr {$core_lx + $band_start * $x_scale}]
+    set band_ux [expr {$core_lx + $band_end * $x_scale}]
+    foreach edge {north south} roles [list $north_roles $south_roles] {
+      foreach role $roles {
+        lassign [take_sram $role] inst pin_side
+
+        set width [microns [[$inst getMaster] getWidth]]
+        set height [microns [[$inst getMaster] getHeight]]
+        if {$pin_side eq "W"} {
+          set orient R0
+          set x [expr {$band_lx + $pin_channel}]
+        } else {
+          set orient MY
+          set x [expr {$band_ux - $pin_channel - $width}]
+        }
+        set x [expr {$core_lx + [round_up [expr {$x - $core_lx}] $site_width]}]
+        if {$edge eq "south"} {
+          set y $core_ly
+        } else {
+          set y [expr {$core_uy - $height}]
+        }
+        fix_sram $role $inst $orient $x $y
+
+        set keep_lx [expr {$x - ($pin_side eq "W" ? $pin_channel : $macro_halo)}]
+        set keep_ux [expr {$x + $width + ($pin_side eq "E" ? $pin_channel : $macro_halo)}]
+        set keep_ly [expr {$edge eq "south" ? $core_ly : $y - $macro_halo}]
+        set keep_uy [expr {$edge eq "north" ? $core_uy : $y + $height + $macro_halo}]
+        lappend macro_keepouts [list $keep_lx $keep_ly $keep_ux $keep_uy]
+      }
+    }
+  }
+} else {
+  # Columns against the west and east edges, and columns inside, with the y
+  # of each macro's south edge on the height step, so that its pins stay on
+  # the M4 tracks as against the south edge.
+  set x_scale [expr {$core_width / $plan_core_width}]
+  set y_scale [expr {$core_height / $plan_core_height}]
+  foreach place $macro_columns {
+    lassign $place role x_place y_place
+    lassign [take_sram $role] inst pin_side
+    set width [microns [[$inst getMaster] getWidth]]
+    set height [microns [[$inst getMaster] getHeight]]
+    set orient [expr {$pin_side eq "W" ? "R0" : "MY"}]
+    switch $x_place {
+      west {set x $core_lx}
+      east {set x [expr {$core_lx + floor(($core_ux - $width - $core_lx) / $site_width + 1e-9) * $site_width}]}
+      default {set x [expr {$core_lx + [round_up [expr {$x_place * $x_scale}] $site_width]}]}
+    }
+    set y [expr {$core_ly + [round_up [expr {$y_place * $y_scale}] $height_step]}]
+    fix_sram $role $inst $orient $x $y
+
+    set keep_lx [expr {max($core_lx, $x - ($pin_side eq "W" ? $pin_channel : $macro_halo))}]
+    set keep_ux [expr {min($core_ux, $x + $width + ($pin_side eq "E" ? $pin_channel : $macro_halo))}]
+    set keep_ly [expr {max($core_ly, $y - $macro_halo)}]
+    set keep_uy [expr {min($core_uy, $y + $height + $macro_halo)}]
+    lappend macro_keepouts [list $keep_lx $keep_ly $keep_ux $keep_uy]
   }
 }
 

@@ -153,6 +153,9 @@ proc row_orient {row_y} {
 # Puts a cell at the first free place going inward from the edge, in the
 # pin's row or the nearest rows beside it.
 proc place_inward {inst pin_y edge} {
+  if {$edge in {north south}} {
+    return [place_downward $inst $pin_y $edge]
+  }
   set width [[$inst getMaster] getWidth]
   set core [$::block getCoreArea]
   set base_row [expr {[$core yMin] + int(floor(double($pin_y - [$core yMin]) / $::row_step)) * $::row_step}]
@@ -179,17 +182,70 @@ proc place_inward {inst pin_y edge} {
   return 0
 }
 
+# On the north and south edges, the same going inward row by row from the
+# edge, at the pin's x or a few sites beside it.
+proc place_downward {inst pin_x edge} {
+  set width [[$inst getMaster] getWidth]
+  set core [$::block getCoreArea]
+  set rows [expr {([$core yMax] - [$core yMin]) / $::row_step}]
+  set base_x [expr {[$core xMin] + int(round(double($pin_x - $width / 2 - [$core xMin]) / $::site_step)) * $::site_step}]
+  for {set step 0} {$step < $rows} {incr step} {
+    if {$edge eq "south"} {
+      set row_y [expr {[$core yMin] + $step * $::row_step}]
+    } else {
+      set row_y [expr {[$core yMax] - ($step + 1) * $::row_step}]
+    }
+    if {![dict exists $::row_space $row_y]} {
+      continue
+    }
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+      set lx [expr {$base_x + $shift * $::site_step}]
+      if {[span_free $row_y $lx [expr {$lx + $width}]]} {
+        $inst setOrient [row_orient $row_y]
+        $inst setLocation $lx $row_y
+        $inst setPlacementStatus FIRM
+        dict lappend ::fixed_spans $row_y [list $lx [expr {$lx + $width}]]
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Edge of a pin, and its place along that edge
+proc pin_edge {bterm} {
+  set box [$bterm getBBox]
+  set core [$::block getCoreArea]
+  if {[$box xMin] < [$core xMin]} {
+    return west
+  } elseif {[$box xMax] > [$core xMax]} {
+    return east
+  } elseif {[$box yMin] < [$core yMin]} {
+    return south
+  }
+  return north
+}
+
+proc pin_position {bterm} {
+  set box [$bterm getBBox]
+  if {[pin_edge $bterm] in {west east}} {
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
 set io_cells {}
 
 # TX CLOCK GENERATOR
 # tx_clock_gen sits beside the core_clk pin, so that its dividers take the
-# clock from the root ahead of the tree and drive the lane clock trunks east.
+# clock from the root ahead of the tree and drive the lane clock trunks to
+# the PHY edge.
 set clock_pin [$block findBTerm core_clk]
-set clock_box [$clock_pin getBBox]
-set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+set clock_y [pin_position $clock_pin]
+set clock_edge [pin_edge $clock_pin]
 foreach inst [$block getInsts] {
   if {[string match {u_tx_clock_gen[./]*} [$inst getName]] && ![$inst isFixed]} {
-    if {![place_inward $inst $clock_y west]} {
+    if {![place_inward $inst $clock_y $clock_edge]} {
       utl::warn FLW 22 "no room for [$inst getName] beside core_clk"
       continue
     }
@@ -212,9 +268,10 @@ foreach pattern {s_axis_* m_axis_* tx0_data* tx_lclk0 tx1_data* tx_lclk1 rx0_dat
 # search, which then places each gate at its own pin.
 set handshake_y 0
 foreach port_name {s_axis_tready m_axis_tvalid} {
-  set pin_box [[$block findBTerm $port_name] getBBox]
-  incr handshake_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 4}]
+  set bterm [$block findBTerm $port_name]
+  incr handshake_y [expr {[pin_position $bterm] / 2}]
 }
+set handshake_edge [pin_edge [$block findBTerm s_axis_tready]]
 set handshake_reset {}
 foreach inst [$block getInsts] {
   if {[regexp {^handshake_reset(\$|$)} [$inst getName]]} {
@@ -224,7 +281,7 @@ foreach inst [$block getInsts] {
 if {[llength $handshake_reset] != 1} {
   utl::error FLW 23 "[llength $handshake_reset] instances match handshake_reset"
 }
-if {![place_inward $handshake_reset $handshake_y west]} {
+if {![place_inward $handshake_reset $handshake_y $handshake_edge]} {
   utl::error FLW 24 "no room for handshake_reset beside the host handshake pins"
 }
 $handshake_reset setDoNotTouch 1
@@ -232,9 +289,8 @@ lappend io_cells $handshake_reset
 
 foreach port_name $io_ports {
   set bterm [$block findBTerm $port_name]
-  set pin_box [$bterm getBBox]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set edge [expr {[$pin_box xMin] < [[$block getCoreArea] xMin] ? "west" : "east"}]
+  set pin_y [pin_position $bterm]
+  set edge [pin_edge $bterm]
   foreach inst [pin_cells $port_name] {
     if {![place_inward $inst $pin_y $edge]} {
       utl::warn FLW 20 "no room for [$inst getName] beside $port_name"

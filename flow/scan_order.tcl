@@ -133,6 +133,8 @@ for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
     set order [concat [lreplace $order $index $index] [list $tail]]
   }
 
+  set order [move_root_clocked_off_head $order]
+
   # Stitch again
   set previous $chain_head
   set previous_leaf {}

@@ -180,6 +180,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set tail [lindex $order $index]
     set order [concat [lreplace $order $index $index] [list $tail]]
   }
+  set order [move_root_clocked_off_head $order]
 
   # Each scan port has a buffer of its own at the pin.
   set scan_in [$block findBTerm "scan_in\[$chain\]"]

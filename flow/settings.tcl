@@ -1,6 +1,16 @@
 set design_top buteo_tgx
 set_thread_count 4
 
+# VARIANT
+# The east layout (releases 1.3 and 1.3.1) has the PHY lanes on the east
+# edge. The north variant has them on the north edge, for a SerDes above the
+# block, and takes the settings of its own from flow/settings_north.tcl at
+# the end of this file.
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "east"}]
+if {$variant ni {east north}} {
+  error "unknown layout variant $variant"
+}
+
 # LIBRARIES
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
 # Weak x1p and xp cells, and cells that repair must never create. SLVT stays
@@ -55,8 +65,11 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # PINS
-# The east edge, north to south, is the pin order handed to the SerDes.
-set east_pin_order {tx1 tx0 status rx0 rx1}
+# The PHY edge, north to south, is the pin order handed to the SerDes.
+set phy_edge east
+set host_edge west
+set test_edge south
+set phy_pin_order {tx1 tx0 status rx0 rx1}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set lane_pin_pitch 1.296        ;# east edge
@@ -81,6 +94,30 @@ set scan_chain_count 12
 # register and broke the 40 ps port skew limit, and as in the rest of
 # tx_clock_gen, test_mode bypasses its output. It stays a plain flop.
 set scan_excluded {u_tx_clock_gen.div_fall*}
+set scan_root_clocked {u_tx_clock_gen.*}   ;# never at the head of a chain
+
+proc is_root_clocked {inst} {
+  foreach pattern $::scan_root_clocked {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A flop clocked from the root ahead of the tree never heads a chain, where
+# it would be the scan_in port register about 230 ps before the mean
+# core_clk arrival that the port budget counts from.
+proc move_root_clocked_off_head {order} {
+  set first 0
+  while {$first < [llength $order] && [is_root_clocked [lindex $order $first]]} {
+    incr first
+  }
+  if {$first > 0 && $first < [llength $order]} {
+    set order [concat [list [lindex $order $first]] [lreplace $order $first $first]]
+  }
+  return $order
+}
 set scan_core_chains 9          ;# chains 0 to 8 on core_clk
 
 # PORT BUFFERS
@@ -208,3 +245,8 @@ set route_setup_margin 10       ;# ps kept at global route for the detailed wire
 # repairs to a margin above that.
 set eco_setup_margin 8          ;# ps
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# The north variant's own settings
+if {$variant eq "north"} {
+  source flow/settings_north.tcl
+}

@@ -16,13 +16,14 @@ set spare_cluster {
   SDFHx1 flop 1
 }
 set spare_tie TIELOx1
-set spare_columns 7
-set spare_rows 5
+set spare_pitch 30.0             ;# um between tile centres
 set spare_min_row_share 0.2
 set spare_control_share 0.5
 set spare_control_units {u_credit_scheduler u_descriptor_engine u_return_checker u_host_ingress u_host_egress}
 
 set core [$block getCoreArea]
+set spare_columns [expr {max(1, round([microns [$core dx]] / $spare_pitch))}]
+set spare_rows [expr {max(1, round([microns [$core dy]] / $spare_pitch))}]
 set tile_width [expr {double([$core dx]) / $spare_columns}]
 set tile_height [expr {double([$core dy]) / $spare_rows}]
 

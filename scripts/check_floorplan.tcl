@@ -45,12 +45,11 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is 1.4 times as wide as it is tall, with the short edges east and
-# west.
+# The aspect is width over height, so the north variant's is below one.
 set die [$block getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict die_aspect [expr {abs($aspect / $die_aspect - 1) <= $die_aspect_tolerance}] \
-  [format "%.3f x %.3f um, 1 : %.4f (1 : %.1f +- %.1f %%)" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
+  [format "%.3f x %.3f um, 1 : %.4f (1 : %.4g +- %.1f %%)" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
     $aspect $die_aspect [expr {100 * $die_aspect_tolerance}]]
 
 # UTILIZATION
@@ -108,42 +107,7 @@ foreach inst $macros {
 verdict macros_legal [expr {[llength $macros] == [llength $sram_roles] && $problems eq {}}] \
   "[llength $macros] SRAMs [join $problems {, }]"
 
-# Upright against the north or south edge. A tall macro (84 um) shares its
-# x range with no other tall one, nor with any macro on the opposite edge.
-set core_height [expr {$core_uy - $core_ly}]
-set problems {}
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[$inst getOrient] ni {R0 MY}} {
-    lappend problems "[$inst getName] is [$inst getOrient]"
-  }
-  if {[$box yMin] != $core_ly && [$box yMax] != $core_uy} {
-    lappend problems "[$inst getName] not flush with the north or south edge"
-  }
-}
-foreach first $macros {
-  foreach second $macros {
-    if {[$first getName] >= [$second getName]} {
-      continue
-    }
-    set box_a [$first getBBox]
-    set box_b [$second getBBox]
-    if {[$box_a xMin] >= [$box_b xMax] || [$box_a xMax] <= [$box_b xMin]} {
-      continue
-    }
-    set tall_a [expr {[$box_a getDY] > $core_height / 2}]
-    set tall_b [expr {[$box_b getDY] > $core_height / 2}]
-    set opposite [expr {([$box_a yMin] == $core_ly) != ([$box_b yMin] == $core_ly)}]
-    if {($tall_a && $tall_b) || (($tall_a || $tall_b) && $opposite)} {
-      lappend problems "[$first getName] and [$second getName] share an x range"
-    }
-  }
-}
-verdict macro_placement [expr {$problems eq {}}] [join $problems {, }]
-
-# KEEP-OUTS
-# The pin channel lies in front of the side that holds the signal pins, in
-# the macro's own orientation, and the halo on the other sides.
+# Side of the signal pins, W or E, in the macro's own orientation
 proc pin_side {inst} {
   set master [$inst getMaster]
   set sum 0.0
@@ -163,15 +127,139 @@ proc pin_side {inst} {
   return [expr {$west ? "W" : "E"}]
 }
 
+# The pin channel lies in front of the side that holds the signal pins, and
+# the halo on the other sides.
 set channel [expr {round($pin_channel * $dbu)}]
 set halo [expr {round($macro_halo * $dbu)}]
-set keepouts {}
-foreach inst $macros {
+proc keepout_box {inst} {
   set box [$inst getBBox]
   set side [pin_side $inst]
-  lappend keepouts [list $inst \
-    [expr {[$box xMin] - ($side eq "W" ? $channel : $halo)}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + ($side eq "E" ? $channel : $halo)}] [expr {[$box yMax] + $halo}]]
+  return [list \
+    [expr {[$box xMin] - ($side eq "W" ? $::channel : $::halo)}] [expr {[$box yMin] - $::halo}] \
+    [expr {[$box xMax] + ($side eq "E" ? $::channel : $::halo)}] [expr {[$box yMax] + $::halo}]]
+}
+
+set core_height [expr {$core_uy - $core_ly}]
+set problems {}
+if {[info exists macro_bands]} {
+  # Upright against the north or south edge. A tall macro (84 um) shares its
+  # x range with no other tall one, nor with any macro on the opposite edge.
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MY}} {
+      lappend problems "[$inst getName] is [$inst getOrient]"
+    }
+    if {[$box yMin] != $core_ly && [$box yMax] != $core_uy} {
+      lappend problems "[$inst getName] not flush with the north or south edge"
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getName] >= [$second getName]} {
+        continue
+      }
+      set box_a [$first getBBox]
+      set box_b [$second getBBox]
+      if {[$box_a xMin] >= [$box_b xMax] || [$box_a xMax] <= [$box_b xMin]} {
+        continue
+      }
+      set tall_a [expr {[$box_a getDY] > $core_height / 2}]
+      set tall_b [expr {[$box_b getDY] > $core_height / 2}]
+      set opposite [expr {([$box_a yMin] == $core_ly) != ([$box_b yMin] == $core_ly)}]
+      if {($tall_a && $tall_b) || (($tall_a || $tall_b) && $opposite)} {
+        lappend problems "[$first getName] and [$second getName] share an x range"
+      }
+    }
+  }
+} else {
+  # Upright in the columns, each where macro_columns puts it and with its
+  # pins on the side that sram_roles gives. Plan places scale to the real
+  # core and round up, x to the sites and y to the height step common to a
+  # row pair and the M4 pitch. An east column macro ends within a site of
+  # the core edge, because its width is no whole number of sites.
+  set row_pair [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set m4_pitch [[$tech findLayer M4] getPitch]
+  set height_step $row_pair
+  while {$height_step % $m4_pitch} {
+    incr height_step $row_pair
+  }
+  set x_scale [expr {double($core_ux - $core_lx) / $plan_core_width}]
+  set y_scale [expr {double($core_height) / $plan_core_height}]
+
+  foreach role $sram_roles {
+    lassign $role role master pattern wanted_side
+    set found {}
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] != 1} {
+      lappend problems "[llength $found] SRAMs for $role"
+      continue
+    }
+    set inst [lindex $found 0]
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set place [lsearch -inline -index 0 $macro_columns $role]
+    if {$place eq {}} {
+      lappend problems "$name has no place in macro_columns"
+      continue
+    }
+    lassign $place role x_place y_place
+
+    if {[$inst getOrient] ni {R0 MY}} {
+      lappend problems "$name is [$inst getOrient]"
+    }
+    set side [pin_side $inst]
+    if {$side ne $wanted_side} {
+      lappend problems "$name has its pins $side, not $wanted_side"
+    }
+    if {$side eq "W" ? [$box xMin] - $channel < $core_lx : [$box xMax] + $channel > $core_ux} {
+      lappend problems "$name has its pin channel outside the core"
+    }
+
+    switch $x_place {
+      west {
+        if {[$box xMin] != $core_lx} {
+          lappend problems "$name not flush with the west core edge"
+        }
+      }
+      east {
+        if {[$box xMax] > $core_ux || [$box xMax] <= $core_ux - $site_width} {
+          lappend problems "$name not flush with the east core edge"
+        }
+      }
+      default {
+        set x [expr {$core_lx + round(ceil($x_place * $x_scale / $site_width - 1e-9)) * $site_width}]
+        if {[$box xMin] != $x} {
+          lappend problems [format "%s at x %.3f, not %.3f" $name [expr {double([$box xMin]) / $dbu}] [expr {double($x) / $dbu}]]
+        }
+      }
+    }
+    set y [expr {$core_ly + round(ceil($y_place * $y_scale / $height_step - 1e-9)) * $height_step}]
+    if {[$box yMin] != $y} {
+      lappend problems [format "%s at y %.3f, not %.3f" $name [expr {double([$box yMin]) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+
+  # No macro within another's channel or halo
+  foreach first $macros {
+    lassign [keepout_box $first] lx ly ux uy
+    foreach second $macros {
+      set box [$second getBBox]
+      if {$second ne $first && [$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly} {
+        lappend problems "[$second getName] inside the keep-out of [$first getName]"
+      }
+    }
+  }
+}
+verdict macro_placement [expr {$problems eq {}}] [join $problems {, }]
+
+# KEEP-OUTS
+set keepouts {}
+foreach inst $macros {
+  lappend keepouts [list $inst {*}[keepout_box $inst]]
 }
 set intruders 0
 set example ""
@@ -238,69 +326,138 @@ proc pin_group {name} {
   return other
 }
 
-set problems {}
-set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+# Position along an edge in reading order, north to south on the west and
+# east edges and west to east on the others, with the words for its two
+# directions
+proc along {edge x y} {
+  return [expr {$edge in {west east} ? -$y : $x}]
+}
+proc edge_words {edge} {
+  return [expr {$edge in {west east} ? {north south above below} : {west east west east}}]
+}
+
+proc expected_layer {group edge} {
+  set kind [expr {$group in $::phy_pin_order ? "phy" : $group}]
+  if {[info exists ::${kind}_pin_layer]} {
+    return [set ::${kind}_pin_layer]
+  }
+  return [expr {$edge in {west east} ? $::pin_layer_horizontal : $::pin_layer_vertical}]
+}
+
+# Extent of each kind of pin along each edge
+set spans [dict create]
 dict for {name pin} $pins {
   lassign $pin edge x y
   set group [pin_group $name]
-  set expected [dict get {tx1 east tx0 east status east rx0 east rx1 east host west test south other none} $group]
-  # Chain 0 begins in the west column of flops.
+  set kind [expr {$group in $phy_pin_order ? "phy" : $group}]
   if {$name eq "scan_in\[0\]"} {
-    set expected west
+    set kind host
+  }
+  set position [along $edge $x $y]
+  if {[dict exists $spans $edge $kind]} {
+    lassign [dict get $spans $edge $kind] low high
+    dict set spans $edge $kind [list [expr {min($low, $position)}] [expr {max($high, $position)}]]
+  } else {
+    dict set spans $edge $kind [list $position $position]
+  }
+}
+
+# Host ingress lies before the clock pins in reading order, and egress after
+# them. scan_in[0] stays with the host pins, beside the flops where chain 0
+# begins.
+set problems {}
+lassign [edge_words $host_edge] first_half second_half
+set middle 0
+if {[dict exists $spans $host_edge host]} {
+  lassign [dict get $spans $host_edge host] low high
+  set middle [expr {($low + $high) / 2.0}]
+}
+dict for {name pin} $pins {
+  lassign $pin edge x y layer
+  set group [pin_group $name]
+  if {$group in $phy_pin_order} {
+    set expected $phy_edge
+  } else {
+    set expected [dict get [list host $host_edge test $test_edge other none] $group]
+  }
+  if {$name eq "scan_in\[0\]"} {
+    set expected $host_edge
   }
   if {$edge ne $expected} {
     lappend problems "$name on the $edge edge"
+    continue
   }
-  if {[string match s_axis_* $name] && $y <= $middle} {
-    lappend problems "$name in the south half"
+  if {$layer ne "none" && $layer ne [expected_layer $group $edge]} {
+    lappend problems "$name on $layer"
   }
-  if {[string match m_axis_* $name] && $y >= $middle} {
-    lappend problems "$name in the north half"
+  set position [along $edge $x $y]
+  if {[string match s_axis_* $name] && $position >= $middle} {
+    lappend problems "$name in the $second_half half"
+  }
+  if {[string match m_axis_* $name] && $position <= $middle} {
+    lappend problems "$name in the $first_half half"
+  }
+  if {$group eq "test" && $name ne "scan_in\[0\]"} {
+    foreach kind {phy host} {
+      if {[dict exists $spans $edge $kind]} {
+        lassign [dict get $spans $edge $kind] low high
+        if {$position > $low && $position < $high} {
+          lappend problems "$name among the $kind pins"
+        }
+      }
+    }
   }
 }
 foreach name {core_clk core_rst_n} {
-  if {[dict exists $pins $name] && abs([lindex [dict get $pins $name] 2] - $middle) > 5 * $dbu} {
-    lappend problems "$name not in the middle of the west edge"
+  if {[dict exists $pins $name]} {
+    lassign [dict get $pins $name] edge x y
+    if {$edge eq $host_edge && abs([along $edge $x $y] - $middle) > 5 * $dbu} {
+      lappend problems "$name not in the middle of the host pins"
+    }
   }
 }
 verdict pin_sides [expr {$problems eq {}}] "[dict size $pins] pins [join [lrange $problems 0 5] {, }]"
 
-# East-edge order, north to south, with each lane clock between its data pins
-set east {}
+# PHY edge order, with each lane clock between its data pins
+set phy_pins {}
 dict for {name pin} $pins {
-  if {[lindex $pin 0] eq "east"} {
-    lappend east [list $name [lindex $pin 2]]
+  lassign $pin edge x y
+  if {$edge eq $phy_edge} {
+    lappend phy_pins [list $name [along $edge $x $y]]
   }
 }
 set order {}
-foreach entry [lsort -integer -decreasing -index 1 $east] {
+foreach entry [lsort -integer -increasing -index 1 $phy_pins] {
   set group [pin_group [lindex $entry 0]]
   if {[lindex $order end] ne $group} {
     lappend order $group
   }
 }
 set problems {}
-if {$order ne $east_pin_order} {
+if {$order ne $phy_pin_order} {
   lappend problems "order $order"
 }
+lassign [lrange [edge_words $phy_edge] 2 3] before_word after_word
 foreach {clock data} {tx_lclk1 tx1_data tx_lclk0 tx0_data rx_lclk0 rx0_data rx_lclk1 rx1_data} {
-  set above 0
-  set below 0
-  set clock_y [lindex [dict get $pins $clock] 2]
+  set before 0
+  set after 0
+  lassign [dict get $pins $clock] edge x y
+  set clock_position [along $phy_edge $x $y]
   dict for {name pin} $pins {
-    if {[string match $data* $name]} {
-      if {[lindex $pin 2] > $clock_y} {
-        incr above
+    lassign $pin edge x y
+    if {[string match $data* $name] && $edge eq $phy_edge} {
+      if {[along $edge $x $y] < $clock_position} {
+        incr before
       } else {
-        incr below
+        incr after
       }
     }
   }
-  if {$above != $below} {
-    lappend problems "$clock has $above data pins above and $below below"
+  if {$before != $after} {
+    lappend problems "$clock has $before data pins $before_word and $after $after_word"
   }
 }
-verdict east_order [expr {$problems eq {}}] [expr {$problems eq {} ? $order : [join $problems {, }]}]
+verdict ${phy_edge}_order [expr {$problems eq {}}] [expr {$problems eq {} ? $order : [join $problems {, }]}]
 
 # ROUTING LAYERS
 # Signals stay on M1 to M7, and M8 and M9 carry only the supplies.

@@ -24,10 +24,12 @@ GROUPS = [
     (r"test_mode|scan_en", "test", ""),
 ]
 
-# North to south, as the SerDes neighbour presents its pins
-EAST_ORDER = ["TX lane 1", "TX lane 0", "PHY status and sideband", "RX lane 0", "RX lane 1"]
+# The SerDes neighbour presents its pins in this order, north to south on the
+# east layout's edge and west to east on the north variant's.
+PHY_ORDER = ["TX lane 1", "TX lane 0", "PHY status and sideband", "RX lane 0", "RX lane 1"]
+PHY_EDGES = {"east": "east", "north": "north"}  # by layout variant
 
-# Edges in table order, each with the sort key along it
+# Edges in table order after the PHY edge, each with the sort key along it
 EDGES = [
     ("east", "north to south", lambda pin: (-pin["y2"], pin["x2"])),
     ("west", "north to south", lambda pin: (-pin["y2"], pin["x2"])),
@@ -150,7 +152,7 @@ def microns(doubled, units):
     return f"{Decimal(doubled) / (2 * units):.3f}"
 
 
-def collect(path):
+def collect(path, phy_edge):
     units, die, entries, digest = read_def(path)
     problems = []
     supplies = []
@@ -181,7 +183,7 @@ def collect(path):
         pins.append(pin)
 
     edges = {}
-    for edge, direction, key in EDGES:
+    for edge, direction, key in sorted(EDGES, key=lambda entry: entry[0] != phy_edge):
         row = sorted((pin for pin in pins if pin["edge"] == edge), key=key)
         for pin, following in zip(row, row[1:]):
             pitch = abs(following["x2"] - pin["x2"]) + abs(following["y2"] - pin["y2"])
@@ -195,7 +197,7 @@ def collect(path):
     if problems:
         raise LayoutError("\n".join(f"{path}: {problem}" for problem in problems))
     return {"units": units, "die": die, "digest": digest, "source": os.path.basename(path),
-            "supplies": supplies, "edges": edges}
+            "supplies": supplies, "edges": edges, "phy_edge": phy_edge}
 
 
 # OUTPUT FILES
@@ -258,7 +260,7 @@ def write_text(path, text):
         out.write(text)
 
 
-# EAST ORDER CHECK
+# PHY ORDER CHECK
 def lane_sequence(lane_pins):
     data = sorted((pin["name"] for pin in lane_pins if not pin["role"]),
                   key=lambda name: -int(re.search(r"\[(\d+)\]$", name).group(1)))
@@ -268,24 +270,27 @@ def lane_sequence(lane_pins):
     return resets + data[:half] + clocks + data[half:]
 
 
-def check_east(layout):
-    east = layout["edges"]["east"][1]
+def check_phy(layout):
+    phy_edge = layout["phy_edge"]
+    direction, phy_pins = layout["edges"][phy_edge]
+    start = direction.split()[0]
     results = []
 
     runs = []
-    for pin in east:
+    for pin in phy_pins:
         if not runs or runs[-1] != pin["group"]:
             runs.append(pin["group"])
-    results.append((runs == EAST_ORDER, "group order", ", ".join(runs)))
+    results.append((runs == PHY_ORDER, "group order", ", ".join(runs)))
 
-    elsewhere = [pin["name"] for edge, (_, row) in layout["edges"].items() if edge != "east"
-                 for pin in row if pin["group"] in EAST_ORDER]
-    results.append((not elsewhere, "east only", ", ".join(elsewhere) if elsewhere else "every SerDes pin on the east edge"))
+    elsewhere = [pin["name"] for edge, (_, row) in layout["edges"].items() if edge != phy_edge
+                 for pin in row if pin["group"] in PHY_ORDER]
+    results.append((not elsewhere, f"{phy_edge} only",
+                    ", ".join(elsewhere) if elsewhere else f"every SerDes pin on the {phy_edge} edge"))
 
-    for group in EAST_ORDER:
+    for group in PHY_ORDER:
         if not group.startswith(("TX", "RX")):
             continue
-        lane_pins = [pin for pin in east if pin["group"] == group]
+        lane_pins = [pin for pin in phy_pins if pin["group"] == group]
         found = [pin["name"] for pin in lane_pins]
         indices = sorted(int(re.search(r"\[(\d+)\]$", pin["name"]).group(1)) for pin in lane_pins if not pin["role"])
         roles = sorted(pin["role"] for pin in lane_pins if pin["role"])
@@ -298,7 +303,7 @@ def check_east(layout):
             problems.append(f"{' and '.join(roles) or 'no lane clock or reset'} found, {' and '.join(wanted_roles)} expected")
         for position, (seen, wanted) in enumerate(zip(found, expected)):
             if seen != wanted:
-                problems.append(f"{seen} where {wanted} is expected, pin {position + 1} from the north")
+                problems.append(f"{seen} where {wanted} is expected, pin {position + 1} from the {start}")
                 break
         half = len(indices) // 2
         detail = "; ".join(problems) or f"{found[0]} to {found[-1]}, clock between bits {half} and {half - 1}"
@@ -311,13 +316,17 @@ def main():
     parser.add_argument("layout", help="final layout DEF")
     parser.add_argument("--csv", help="hand-off pin table")
     parser.add_argument("--rst", help="pin table for the integration notes")
-    parser.add_argument("--check", action="store_true", help="check the east edge against the SerDes pin order")
+    parser.add_argument("--check", action="store_true", help="check the PHY edge against the SerDes pin order")
+    parser.add_argument("--variant", choices=sorted(PHY_EDGES), default=os.environ.get("VARIANT") or "east",
+                        help="layout variant, which gives the PHY edge (default: VARIANT from the environment, else east)")
     args = parser.parse_args()
     if not (args.csv or args.rst or args.check):
         parser.error("nothing to do: give --csv, --rst or --check")
+    if args.variant not in PHY_EDGES:
+        parser.error(f"unknown layout variant {args.variant}")
 
     try:
-        layout = collect(args.layout)
+        layout = collect(args.layout, PHY_EDGES[args.variant])
     except (LayoutError, OSError, UnicodeDecodeError) as error:
         print(f"pin_order: FAIL\n{error}", file=sys.stderr)
         return 1
@@ -332,7 +341,7 @@ def main():
         print(f"wrote {args.rst}")
 
     if args.check:
-        results = check_east(layout)
+        results = check_phy(layout)
         for passed, item, detail in results:
             print(f"{'PASS' if passed else 'FAIL'}  {item:<12}  {detail}")
         verdict = all(passed for passed, _, _ in results)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Usage: pin_order_faults.py FAULT LAYOUT.def BROKEN.def
 
-off_edge: rx0_rst_n 1 um inside the east edge.
+off_edge: rx0_rst_n 1 um inside the die edge that it sits on.
 swap:     rx0_data[3] and rx0_data[4] trade places.
 """
 import re
@@ -26,13 +26,20 @@ def main():
     fault, source, target = sys.argv[1:]
     layout = open(source).read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", layout, re.M).group(1))
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", layout, re.M)
+    if not die:
+        raise SystemExit(f"{source}: no DIEAREA")
+    die_lx, die_ly, die_ux, die_uy = (int(value) for value in die.groups())
     start = layout.index("\nPINS ")
     end = layout.index("\nEND PINS", start)
     text = layout[start:end]
 
     if fault == "off_edge":
         entry = placement(text, "rx0_rst_n")
-        text = moved(text, entry, int(entry.group(1)) - units, entry.group(2))
+        x, y = int(entry.group(1)), int(entry.group(2))
+        inward = {(units, 0): x - die_lx, (-units, 0): die_ux - x, (0, units): y - die_ly, (0, -units): die_uy - y}
+        step_x, step_y = min(inward, key=inward.get)
+        text = moved(text, entry, x + step_x, y + step_y)
     else:
         low = placement(text, "rx0_data[3]")
         high = placement(text, "rx0_data[4]")
