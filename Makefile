@@ -574,10 +574,11 @@ endif
 
 # LAYOUT PICTURE
 # The routed layout with every spare cell marked
+LAYOUT_PICTURE := $(if $(filter north,$(VARIANT)),doc/layout_north.png,doc/layout.png)
 .PHONY: picture
 picture: $(FLOW_DIR)/final.def
 	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[0-9]*_[a-z0-9_]*\) .*/spare \1/p' $(FLOW_DIR)/final.def > $(FLOW_DIR)/spares.txt
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def PICTURE=doc/layout.png MARK=$(FLOW_DIR)/spares.txt \
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def PICTURE=$(LAYOUT_PICTURE) MARK=$(FLOW_DIR)/spares.txt \
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl
 
 # FULL SIGN-OFF

@@ -78,6 +78,84 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 86 "$surplus surplus hold buffers removed from paths that miss setup"
 
+# BUFFERS ON TX OUTPUT REGISTERS
+# Placement repair runs before the lane clocks have their lag, when the TX
+# outputs miss by about 145 ps, and it may put a buffer between a TX output
+# register and its fixed output logic. On the routed layout such a buffer
+# only delays one bit of the TX window, so the register drives the fixed
+# cells again and the buffer keeps the rest of the net. Repair refuses to
+# remove it because the cells on both sides are dont_touch.
+# The released east layout keeps its database, so only the north variant
+# takes this step.
+set unbuffered 0
+foreach inst [expr {$unbuffer_tx_outputs ? [$block getInsts] : {}}] {
+  if {[$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set register {}
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match {u_tx*_lane.out_*} [[$iterm getInst] getName]]} {
+      set register [$iterm getInst]
+    }
+  }
+  if {$register eq {}} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  foreach load [$output_net getITerms] {
+    set load_inst [$load getInst]
+    if {![$load isInputSignal] || ![$load_inst isDoNotTouch] || ![$load_inst isFixed]} {
+      continue
+    }
+    $load_inst setDoNotTouch 0
+    $load disconnect
+    $load connect $input_net
+    $load_inst setDoNotTouch 1
+    lappend surplus_nets [$input_net getName] [$output_net getName]
+    incr unbuffered
+  }
+}
+utl::info FLW 87 "$unbuffered fixed TX output cells moved from a buffer back to their register"
+
+# FORWARDED CLOCK LAG
+# The lag buffers ahead of each lane's clock mux were chosen on placement
+# estimates, and the routed lag has come out 10 to 20 ps above them. Where
+# a lane is over the routed aim, its delay buffers are taken one at a time
+# to the faster SLVT cell of the same size, about 3 ps each.
+proc lane_lag {lane} {
+  set sum 0.0
+  set pins [get_pins "u_tx${lane}_lane.out_high*/CLK u_tx${lane}_lane.out_low*/CLK"]
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set forwarded [expr {[get_property [get_pins u_tx${lane}_lane.u_clock_out.u_mux/B2] arrival_max_rise] - 400}]
+  return [expr {$forwarded - $sum / [llength $pins]}]
+}
+
+set trimmed 0
+foreach lane [expr {$trim_tx_lag ? {0 1} : {}}] {
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[string match lane${lane}_clock_delay* [$inst getName]] && [[$inst getMaster] getName] eq $tx_lag_buffer} {
+      lappend delays $inst
+    }
+  }
+  set fast_master [[ord::get_db] findMaster $tx_lag_trim_buffer]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $delays] {
+    set lag [lane_lag $lane]
+    if {$lag <= $tx_routed_lag} {
+      break
+    }
+    $inst setDoNotTouch 0
+    $inst swapMaster $fast_master
+    $inst setDoNotTouch 1
+    incr trimmed
+  }
+  utl::info FLW 88 [format "tx lane %d: forwarded clock lag %.1f ps routed" $lane [lane_lag $lane]]
+}
+utl::info FLW 89 "$trimmed lag buffers taken to SLVT"
+
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $hold_margin

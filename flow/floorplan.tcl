@@ -190,6 +190,21 @@ if {[info exists macro_bands]} {
     set keep_uy [expr {min($core_uy, $y + $height + $macro_halo)}]
     lappend macro_keepouts [list $keep_lx $keep_ly $keep_ux $keep_uy]
   }
+
+  # Keep-outs of stacked macros that leave a gap of less than three rows are
+  # joined, because the placer filled a lone row between two halos.
+  set joined {}
+  foreach box $macro_keepouts {
+    lassign $box lx ly ux uy
+    foreach other $macro_keepouts {
+      lassign $other other_lx other_ly other_ux other_uy
+      if {$other_lx < $ux && $other_ux > $lx && $other_ly > $uy && $other_ly - $uy < 3 * $row_height} {
+        set uy $other_ly
+      }
+    }
+    lappend joined [list $lx $ly $ux $uy]
+  }
+  set macro_keepouts $joined
 }
 
 foreach inst [$block getInsts] {

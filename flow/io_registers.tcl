@@ -183,29 +183,37 @@ proc place_inward {inst pin_y edge} {
 }
 
 # On the north and south edges, the same going inward row by row from the
-# edge, at the pin's x or a few sites beside it.
+# edge, at the pin's x or a few sites beside it. A narrow window is tried
+# first, so that each pin's cells stack in a column of their own at its x
+# and its wires stay short, and a wider one only where that column is full.
 proc place_downward {inst pin_x edge} {
   set width [[$inst getMaster] getWidth]
   set core [$::block getCoreArea]
   set rows [expr {([$core yMax] - [$core yMin]) / $::row_step}]
   set base_x [expr {[$core xMin] + int(round(double($pin_x - $width / 2 - [$core xMin]) / $::site_step)) * $::site_step}]
-  for {set step 0} {$step < $rows} {incr step} {
-    if {$edge eq "south"} {
-      set row_y [expr {[$core yMin] + $step * $::row_step}]
-    } else {
-      set row_y [expr {[$core yMax] - ($step + 1) * $::row_step}]
+  foreach {window depth} {4 16 12 $rows} {
+    set shifts 0
+    for {set shift 1} {$shift <= $window} {incr shift} {
+      lappend shifts $shift -$shift
     }
-    if {![dict exists $::row_space $row_y]} {
-      continue
-    }
-    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
-      set lx [expr {$base_x + $shift * $::site_step}]
-      if {[span_free $row_y $lx [expr {$lx + $width}]]} {
-        $inst setOrient [row_orient $row_y]
-        $inst setLocation $lx $row_y
-        $inst setPlacementStatus FIRM
-        dict lappend ::fixed_spans $row_y [list $lx [expr {$lx + $width}]]
-        return 1
+    for {set step 0} {$step < [expr $depth] && $step < $rows} {incr step} {
+      if {$edge eq "south"} {
+        set row_y [expr {[$core yMin] + $step * $::row_step}]
+      } else {
+        set row_y [expr {[$core yMax] - ($step + 1) * $::row_step}]
+      }
+      if {![dict exists $::row_space $row_y]} {
+        continue
+      }
+      foreach shift $shifts {
+        set lx [expr {$base_x + $shift * $::site_step}]
+        if {[span_free $row_y $lx [expr {$lx + $width}]]} {
+          $inst setOrient [row_orient $row_y]
+          $inst setLocation $lx $row_y
+          $inst setPlacementStatus FIRM
+          dict lappend ::fixed_spans $row_y [list $lx [expr {$lx + $width}]]
+          return 1
+        }
       }
     }
   }

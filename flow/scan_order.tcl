@@ -121,7 +121,12 @@ for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
     lappend leaf_entries [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
   }
   set order {}
-  foreach leaf [serpentine_order $leaf_entries $leaf_column_width] {
+  if {$scan_chain_shape eq "loop"} {
+    set leaf_order [loop_order $leaf_entries $leaf_column_width]
+  } else {
+    set leaf_order [serpentine_order $leaf_entries $leaf_column_width]
+  }
+  foreach leaf $leaf_order {
     lappend order {*}[serpentine_order [dict get $leaves $leaf] $flop_column_width]
   }
 

@@ -166,7 +166,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       lappend rising $flop
     }
   }
-  set order [concat [serpentine $falling] [serpentine $rising]]
+  if {$chain < $scan_core_chains && $scan_chain_shape eq "loop"} {
+    set order [concat [loop_order $falling $column_width] [loop_order $rising $column_width]]
+  } else {
+    set order [concat [serpentine $falling] [serpentine $rising]]
+  }
   if {$order eq {}} {
     utl::error FLW 32 "scan chain $chain has no flops"
   }
@@ -180,7 +184,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set tail [lindex $order $index]
     set order [concat [lreplace $order $index $index] [list $tail]]
   }
-  set order [move_root_clocked_off_head $order]
+  if {$chain < $scan_core_chains} {
+    set order [move_root_clocked_off_head $order]
+  }
 
   # Each scan port has a buffer of its own at the pin.
   set scan_in [$block findBTerm "scan_in\[$chain\]"]

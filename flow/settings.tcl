@@ -95,14 +95,47 @@ set scan_chain_count 12
 # tx_clock_gen, test_mode bypasses its output. It stays a plain flop.
 set scan_excluded {u_tx_clock_gen.div_fall*}
 set scan_root_clocked {u_tx_clock_gen.*}   ;# never at the head of a chain
+set scan_chain_shape serpentine ;# or loop, out and back to the south edge
 
 proc is_root_clocked {inst} {
+  # Pin registers at the south edge sit next to the clock root too, and a
+  # chain that goes out and back never starts on one.
+  if {$::scan_chain_shape eq "loop" && [$inst isFixed]} {
+    return 1
+  }
   foreach pattern $::scan_root_clocked {
     if {[string match $pattern [$inst getName]]} {
       return 1
     }
   }
   return 0
+}
+
+# Entries {item x y} north through the east half of their span and back
+# south through the west half, in bands of band_height whose direction
+# alternates, so that a chain starts and ends at the south edge, and starts
+# on the side nearer the test pins at its east end.
+proc loop_order {entries band_height} {
+  set xs [lsort -real [lmap entry $entries {lindex $entry 1}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set west {}
+  set east {}
+  foreach entry $entries {
+    lassign $entry item x y
+    set band [expr {int(floor($y / $band_height))}]
+    if {$x >= $middle} {
+      lappend east [list $band [expr {$band % 2 ? $x : -$x}] $item]
+    } else {
+      lappend west [list [expr {-$band}] [expr {$band % 2 ? -$x : $x}] $item]
+    }
+  }
+  set items {}
+  foreach half [list $east $west] {
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $half]] {
+      lappend items [lindex $entry 2]
+    }
+  }
+  return $items
 }
 
 # A flop clocked from the root ahead of the tree never heads a chain, where
@@ -129,6 +162,9 @@ set scan_port_buffer BUFx2_ASAP7_75t_L
 # GLOBAL PLACEMENT
 set placement_density_margin 0.10
 set global_padding_sites 1
+
+# SPARE CELLS
+set spare_min_row_share 0.2     ;# of a tile's area in rows, or no cluster there
 
 # TIMING REPAIR
 set setup_margin 20             ;# ps kept for clock skew and routed wires
@@ -244,6 +280,9 @@ set route_setup_margin 10       ;# ps kept at global route for the detailed wire
 # router's own (run r06, scan_in[8] at +3.4 against -1.6 ps), so the ECO
 # repairs to a margin above that.
 set eco_setup_margin 8          ;# ps
+set unbuffer_tx_outputs 0       ;# the north variant sets it
+set trim_tx_lag 0               ;# the north variant sets it
+set tx_routed_lag 70            ;# ps, routed aim of the trim, against 80
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # The north variant's own settings

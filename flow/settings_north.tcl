@@ -45,3 +45,23 @@ set test_edge south
 set phy_pin_layer M5
 set host_pin_layer M5
 set test_pin_layer M5
+
+# SCAN
+# The scan pins are at the south edge, so every core_clk chain runs north and
+# back. A chain that ended at the north edge missed the scan_out budget by
+# 18 ps over 283 um.
+set scan_chain_shape loop
+
+# SPARE CELLS
+# Three tile columns are mostly macro keep-out. Their clusters go into the
+# rows beside the pin channels rather than being left out.
+set spare_min_row_share 0.1
+
+# ECO
+# Buffers that placement repair put between a TX output register and its
+# fixed output logic are taken out on the routed layout.
+set unbuffer_tx_outputs 1
+# The forwarded clock lag came out between 68 and 86 ps routed in its first
+# runs, so the routed database trims it to 70 ps on the router's extraction,
+# which read 5 ps under the final extraction.
+set trim_tx_lag 1

@@ -17,7 +17,6 @@ set spare_cluster {
 }
 set spare_tie TIELOx1
 set spare_pitch 30.0             ;# um between tile centres
-set spare_min_row_share 0.2
 set spare_control_share 0.5
 set spare_control_units {u_credit_scheduler u_descriptor_engine u_return_checker u_host_ingress u_host_egress}
 
