@@ -11,7 +11,7 @@ add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -pitch $m7_strap_pitch -offset 5.4
 # M8 and M9 carry only power, so each net's straps are close to the 2 um
 # maximum width and cover 30% of the layer. Straps of 1.6 um every 20 um
 # dropped 7.1% on VDD from 40 um bumps (run r06).

@@ -86,6 +86,7 @@ set clock_layer_top M7
 
 # POWER GRID
 set supply_pin_layer M9
+set m7_strap_pitch 21.6         ;# um, a VDD and a VSS strap each
 
 # SCAN
 set scan_chain_count 12

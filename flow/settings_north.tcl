@@ -46,6 +46,14 @@ set phy_pin_layer M5
 set host_pin_layer M5
 set test_pin_layer M5
 
+# POWER GRID
+# The 256 x 32 macro of the path configuration stands against the west
+# edge, 8.36 um wide, and with M7 pairs every 21.6 um only a VDD strap
+# crossed it: its VSS current ran up to 11 um along M6 to the next VSS strap,
+# and the VSS drop there read 2.43% against the block's 1.5% (run r31). M7
+# pairs every 10.8 um put both nets over every macro.
+set m7_strap_pitch 10.8
+
 # SCAN
 # The scan pins are at the south edge, so every core_clk chain runs north and
 # back. A chain that ended at the north edge missed the scan_out budget by

@@ -8,9 +8,9 @@
 # corner, nearest the mean arrival. The port delays count from it.
 proc at_reference_pin {clock} {
     set pins {
-        core_clk  {u_host_egress.entry_data[52]$_SDFFE_PP0P_/CLK}
-        rx_lclk0  {u_rx0_elastic_buffer.write_ack$_SDFF_PP0_/CLK}
-        rx_lclk1  {u_rx1_elastic_buffer.entries[3][22]$_SDFFE_PP0P_/CLK}
+        core_clk  {u_link_trainer.rx_bit_count[1]$_SDFFE_PP0P_/CLK}
+        rx_lclk0  {u_rx0_capture.word[9]$_SDFF_PP0_/CLK}
+        rx_lclk1  {u_rx1_elastic_buffer.entries[6][15]$_SDFFE_PP0P_/CLK}
         tx_lclk   {u_tx1_lane.word_high[15]$_SDFF_PP0_/CLK}
     }
     return [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]

@@ -8,10 +8,10 @@
 # corner, nearest the mean arrival. The port delays count from it.
 proc at_reference_pin {clock} {
     set pins {
-        core_clk  {u_descriptor_engine.next_descriptor[3][4]$_SDFFE_PP0P_/CLK}
-        rx_lclk0  {u_rx0_elastic_buffer.entries[1][21]$_SDFFE_PP0P_/CLK}
-        rx_lclk1  {u_rx1_elastic_buffer.entries[4][7]$_SDFFE_PP0P_/CLK}
-        tx_lclk   {u_tx1_lane.out_low[3]$_SDFF_PP0_/CLK}
+        core_clk  {u_tx1_lane.collected[52]$_SDFFE_PP0P_/CLK}
+        rx_lclk0  {u_rx0_elastic_buffer.entries[2][1]$_SDFFE_PP0P_/CLK}
+        rx_lclk1  {u_rx1_elastic_buffer.entries[4][27]$_SDFFE_PP0P_/CLK}
+        tx_lclk   {u_tx0_lane.word_low[13]$_SDFF_PP0_/CLK}
     }
     return [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]
 }

@@ -8,9 +8,9 @@
 # corner, nearest the mean arrival. The port delays count from it.
 proc at_reference_pin {clock} {
     set pins {
-        core_clk  {u_return_checker.s2_dword[14]$_SDFF_PP0_/CLK}
-        rx_lclk0  {u_rx0_elastic_buffer.write_ack$_SDFF_PP0_/CLK}
-        rx_lclk1  {u_rx1_elastic_buffer.entries[3][22]$_SDFFE_PP0P_/CLK}
+        core_clk  {u_descriptor_engine.wait_count[14][14]$_SDFFE_PP0P_/CLK}
+        rx_lclk0  {u_rx0_capture.word[9]$_SDFF_PP0_/CLK}
+        rx_lclk1  {u_rx1_elastic_buffer.entries[6][15]$_SDFFE_PP0P_/CLK}
         tx_lclk   {u_tx1_lane.word_high[15]$_SDFF_PP0_/CLK}
     }
     return [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]

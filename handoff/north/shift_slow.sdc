@@ -8,9 +8,9 @@
 # corner, nearest the mean arrival. The port delays count from it.
 proc at_reference_pin {clock} {
     set pins {
-        core_clk  {u_credit_scheduler.slot_run[6][6]$_SDFFE_PP0P_/CLK}
-        rx_lclk0  {u_rx0_elastic_buffer.entries[1][21]$_SDFFE_PP0P_/CLK}
-        rx_lclk1  {u_rx1_elastic_buffer.entries[4][7]$_SDFFE_PP0P_/CLK}
+        core_clk  {u_credit_scheduler.slot_run[7][2]$_SDFFE_PP0P_/CLK}
+        rx_lclk0  {u_rx0_elastic_buffer.entries[2][1]$_SDFFE_PP0P_/CLK}
+        rx_lclk1  {u_rx1_elastic_buffer.entries[4][27]$_SDFFE_PP0P_/CLK}
         tx_lclk   {u_tx1_lane.word_high[15]$_SDFF_PP0_/CLK}
     }
     return [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]
