@@ -20,7 +20,11 @@ ECO of release 1.3.1 (specification, Release 1.3.1: metal-only ECO), made
 by one reviewer with no part in it, given the requirements, the
 specification and the plan, with the connections list and a trial route in
 a scratch folder, before the ECO stage was committed. It found no fault in
-function, reset, scan or timing.
+function, reset, scan or timing. N1 to N3 come from the review of the north
+variant of release 1.4 (specification, Release 1.4: north variant), made by
+one reviewer with no part in it, given the requirements, the specification
+and the plan, with the first placed and routed trial of the variant, before
+its closure.
 
 Each row names the testbench run (``test=NAME``) or the later run that
 covers it. The status says whether that run has been made and passed; the
@@ -314,3 +318,21 @@ requirement was eased.
      - The table gives, for each taken spare, the distance to the register it feeds and to the via from which the router branches, as the route stage reports them.
      - the plan in the specification and the run record
      - corrected in the plan before the release commit (figures of r28's route, equal in r29)
+   * - N1
+     - The test pins sit together at the east end of the south edge, while each ``core_clk`` chain was still cut into a full-height stripe and could end at the north edge. Chain 2 ended at ``u_tx0_lane.pair_word[23]`` (40.9, 198.7 um), 283 um from ``scan_out[2]``; with the 520 ps that the port budget takes in ``func``, the path missed by 18.0 ps at SS after the finish stage (-83.6 ps after the tree).
+     - high
+     - Each ``core_clk`` chain runs north through one half of its stripe and back through the other, and the leaf-by-leaf order after the tree does the same, so that both ends are at the south edge. A chain starts on neither a root-clocked nor a pin register. The test pins stay at the east end of the south edge.
+     - sign-off slack in ``func`` at SS; the scan shift simulation
+     - passes in r32 (worst ``func`` setup at SS +13.0 ps on a host ready path; every chain shifts)
+   * - N2
+     - The plan said the spare clusters were those of 1.3, but three tile columns are 82 to 87% keep-out, and the rule of 1.3 (a fifth of the tile in rows) left 10 tiles without a cluster: 39 clusters and 507 cells, and 13 ``core_clk`` registers more than 30 um from any cluster.
+     - medium
+     - The north variant takes a cluster in every tile with a tenth of its area in rows, so those clusters stand in the free rows beside the pin channels; the plan states the count (55 clusters, 715 cells).
+     - the spare report on the final layout
+     - passes in r32 (55 clusters, 715 cells, each placed, tied and untouched)
+   * - N3
+     - Stacked macros left one free row between their halos (y 99.09 to 99.36 between the descriptors and the path config, and the same in the east column). The placer put 38 cells there, among them a repeater of the failing ``scan_out[2]`` path.
+     - low
+     - Keep-outs of stacked macros closer than three rows are joined into one.
+     - the floorplan check (keep-outs) on the final layout
+     - passes in r32

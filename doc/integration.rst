@@ -3,7 +3,8 @@ Buteo-TGX integration notes
 
 Buteo-TGX is delivered as one flat hard block, ``buteo_tgx``, placed twice on
 the tester ASIC, each copy beside the SerDes of its USB4 port with its east
-edge facing the SerDes. Its behaviour at the ports is given in Buteo-TGX
+edge facing the SerDes. The north variant of release 1.4 (below) is the
+same block laid out for a SerDes above it. Its behaviour at the ports is given in Buteo-TGX
 interface, and its structure and budgets in Buteo-TGX specification.
 
 Outline and pins
@@ -485,6 +486,59 @@ two ``INVx2``, an ``AOI22x1``, a ``NOR2x1``, an ``OAI22x1`` and the
 by master: 96 ``INVx2``, 98 ``BUFx2``, 96 ``NAND2x1``, 97 ``NOR2x1``, 48
 ``AOI22x1``, 48 ``OAI22x1``, 49 ``XOR2x2``, 48 ``SDFHx1`` and 49
 ``TIELOx1``.
+
+Release 1.4: north variant
+--------------------------
+
+Release 1.4 adds a second layout of the block for a chip that places each
+copy below its port's SerDes. The PHY lanes leave on the north edge and the
+host streams on the south edge. Its function is that of release 1.3.1
+(``ID`` ``32'h4254_0002`` and ``STATUS`` bit 11), and its views are in
+``handoff/north``, one set as for the east layout. The east layout of 1.3
+and 1.3.1 is unchanged.
+
+=====================  ======================================================
+item                   north variant
+=====================  ======================================================
+die (block outline)    145.044 x 203.040 um, 1.4 times as tall as it is wide
+core                   142.884 x 198.720 um
+north edge             79 pins on M5
+south edge             106 pins on M5
+west and east edges    none
+supplies               ``VDD`` and ``VSS`` on the M9 straps
+=====================  ======================================================
+
+The north edge holds the five groups of the east edge in the same order,
+read west to east: TX lane 1, TX lane 0, PHY status and sideband, RX lane 0
+and RX lane 1. Within a group the pins are 1.296 um apart. Every lane runs
+from bit 15 in the west to bit 0 in the east, with its lane clock between
+bits 8 and 7, and each RX lane reset is the westmost pin of its group. The
+SerDes above the block must present its pins in that order. The pin order
+tables of the variant are in ``handoff/north/pin_order.rst`` and its CSV
+table beside them.
+
+On the south edge, host ingress takes the west part, ``scan_in[0]``,
+``core_clk`` and ``core_rst_n`` follow at x = 58.0 to 60.6 um, then host
+egress, about 1.43 um apart, and the 25 test pins take the east end
+1.008 um apart, from x = 119.3 to 143.5 um.
+
+What differs from the east layout:
+
+* The pins are on M5 (vertical tracks), where the east edge and the host
+  edge of the east layout use M4. The chip's wires reach them from the
+  north and from the south.
+* The timing models and constraints are the variant's own. Their arcs
+  differ from the east views because the cells and wires differ, while
+  the port budgets and the PHY windows that they must meet are the same.
+* The chip feeds the supplies from bumps 40 um apart on each rail, laid on
+  the variant's outline in the same way as for the east layout, with 16 um
+  pads on the M9 straps. The sign-off IR analysis uses the feed points that
+  ``scripts/power_sources.py`` writes from the variant's floorplan.
+* Each constraints file names the reference registers that were chosen on
+  the variant's layout at its corner, as for the east layout.
+* Scan has the same twelve chains in the same domains, each of which
+  starts and ends near the south edge, and the same spare cell clusters on
+  a 5 by 7 grid of tiles (7 by 5 in the east layout).
 
 Known limitations
 -----------------

@@ -5,8 +5,25 @@ What each release of Buteo-TGX changed, how it was signed off, and its
 targets against the release before it, newest first. The README gives the
 targets of the newest release, what is closed and what is open, and the
 table of releases with their commits, from which each release is rebuilt.
-Release 1.4, which adds a north variant of the block with the PHY lanes on
-the north edge, is not yet released and gets its section with its run.
+
+Release 1.4 (not released)
+--------------------------
+
+.. image:: layout_north.png
+   :alt: North variant of release 1.4, run r32
+
+Release 1.4 adds a north variant of the block, a layout of its own with the
+PHY lanes on the north edge and the host streams on the south edge, made by
+the same scripts as the east layout with ``VARIANT=north`` (specification,
+Release 1.4: north variant; design review, N1 to N3; run record r30). The
+picture is its final layout (``make VARIANT=north picture``), with the
+spare cells in cyan. At commit 3747c66 the clean clone of run r32 rebuilt
+release 1.3 with its DEF digest unchanged and passed its sign-off, and the
+north variant met every target but two sign-off items, which are open: the RTL check's report on ``div_fall`` through the
+unpaired reset copy, and six pins of one net at 0.3298 ns of slew against
+0.32. The release run of the north configuration is not made, and 1.4 has
+no release commit yet. Its figures against the east layout are in the
+README and the run record.
 
 Release 1.3.1
 -------------

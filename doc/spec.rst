@@ -1412,23 +1412,26 @@ edge holds at most 168 um of them in the 198.7 um core (84 + 42 + 42 with
 their halos), while the seven need 420 um. The TX memories take the west
 column and the RX memories the east one, and trace bank 0 stands inside.
 
-===========  ===============  ============  ====================  ============================
-memory       place            y (um)        pins                  logic in front of the pins
-===========  ===============  ============  ====================  ============================
-descriptors  west edge        13.0 - 97.0   east (MY)             host ingress, engine
-path config  west edge        101.5 - 143.5 east (MY)             credit scheduler
-patterns     west edge        146.9 - 188.9 east (MY)             framer, TX lanes above
-trace 1      east edge        13.0 - 97.0   west (R0)             checker writes, egress reads
-counters     east edge        101.5 - 143.5 west (R0)             checker
-expected     east edge        146.9 - 188.9 west (R0)             checker, RX lanes above
-trace 0      x 65.5, inside   13.0 - 97.0   east (MY)             checker writes, egress reads
-===========  ===============  ============  ====================  ============================
+===========  ==============  =============  =========  ============================
+memory       place           y (um)         pins       logic in front of the pins
+===========  ==============  =============  =========  ============================
+descriptors  west edge       13.0 - 97.0    east (MY)  host ingress, engine
+path config  west edge       101.5 - 143.5  east (MY)  credit scheduler
+patterns     west edge       146.9 - 188.9  east (MY)  framer, TX lanes above
+trace 1      east edge       13.0 - 97.0    west (R0)  checker writes, egress reads
+counters     east edge       101.5 - 143.5  west (R0)  checker
+expected     east edge       146.9 - 188.9  west (R0)  checker, RX lanes above
+trace 0      x 65.5, inside  13.0 - 97.0    east (MY)  checker writes, egress reads
+===========  ==============  =============  =========  ============================
 
 Each macro keeps the 8 um pin channel and the 2 um halo of the east layout.
 Both columns end 12 um short of the north core edge and 10.8 um above the
 south one, which leaves the rows under the PHY and host pins to their
 registers, and every y is a multiple of 2.16 um from the core edge, which
-keeps the macro pins on the M4 tracks.
+keeps the macro pins on the M4 tracks. Where two stacked macros' keep-outs
+leave a gap of less than three rows (0.56 um between the descriptors and
+the path config), the keep-outs are joined, so that no lone row is left
+between two halos.
 
 * Host ingress sits between the descriptors' pin channel and trace bank 0
   (x 26 to 63, y 0 to 97), next to the descriptors it writes.
@@ -1466,8 +1469,11 @@ south    host ingress, ``scan_in[0]``, ``core_clk``, ``core_rst_n``, host     10
   The host pins spread over x 1.1 to 117.5, ingress west of the clock group
   and egress east of it, about 1.43 um apart. ``core_clk`` is at x 59.3.
 * The pin registers are placed by script row by row inward from the edge,
-  at the pin's x or a few sites beside it, in the same pattern for both
-  lanes of a kind.
+  first within four sites of the pin's x, so that each pin's cells stack
+  in a column of their own, and only then further aside. Both lanes of a
+  kind take the same pattern. With the cells spread twelve sites aside in
+  the first trial the wires of the TX data paths grew, and the TX window
+  lost about 10 ps on the setup side.
 
 Clocks
 ~~~~~~
@@ -1494,8 +1500,42 @@ Spares
 
 The spare clusters stand on tiles of the same 30 um pitch, which the spare
 script now derives from the core: 5 columns by 7 rows on the north core
-(7 by 5 on the east one), so the cluster count and the cells per cluster
-are those of 1.3.
+(7 by 5 on the east one). The three tile columns over the macro columns are
+81 to 87% keep-out, so the rule of 1.3 (no cluster in a tile with less than
+a fifth of its area in rows) would leave 10 tiles without one and 507
+spare cells. The north variant takes every tile with a tenth in rows, so
+those clusters stand in the free rows beside the pin channels. Every tile
+then has a cluster, as in 1.3, and the control tiles a second one: 55
+clusters of 13 cells, 715 spare cells, where the east layout has 49 and
+637.
+
+Scan
+~~~~
+
+The twelve chains and their domains are those of the east layout. The test
+pins sit at the east end of the south edge, so a chain that ended at the
+north edge of its stripe left its last flop up to 283 um from its
+``scan_out`` pin, which missed the 150 ps that the port budget leaves by
+18 ps. Each ``core_clk`` chain therefore runs north through the east half
+of its stripe and back south through the west half, in 4 um bands of
+alternating direction, and the leaf-by-leaf order after the tree does the
+same with its leaves, so that both ends are at the south edge. A chain
+starts on neither a register clocked from the root ahead of the tree nor a
+pin register, whose clocks arrive early near the root at the south edge.
+
+Routed database
+~~~~~~~~~~~~~~~
+
+Two steps of the ECO stage are set for the north variant only, since the
+east layout is released and keeps its database:
+
+* A buffer that placement repair put between a TX output register and its
+  fixed output logic is taken out, because placement repair works before
+  the lane clocks have their lag, when the TX outputs miss by about 145 ps.
+* The forwarded clock lag is trimmed to 70 ps on the router's extraction by
+  taking lag buffers to the SLVT cell of the same size, about 3 ps each.
+  The routed lag had come out between 68 and 86 ps in the first trials,
+  and the final extraction reads about 5 ps above the router's.
 
 Flow
 ~~~~
@@ -1514,10 +1554,14 @@ floorplan         aspect and frozen core from the settings, macro columns by
 pins              PHY groups on the north edge, host and test pins on the south
 I/O registers     pin registers and ``tx_clock_gen`` placed row by row inward
                   from a north or south pin
-spares            tile columns and rows from the core and the 30 um pitch
+spares            tile columns and rows from the core and the 30 um pitch, and
+                  the least share of rows for a cluster from the settings
+scan              chain shape (out and back) from the settings, and no chain
+                  starts on a root-clocked register (both variants)
+ECO               the two steps above, set for the north variant only
 power grid        none
 clock tree,       none
-routing, ECO
+routing
 ================  ===============================================================
 
 The east layout is rebuilt by the same scripts with its DEF digest

@@ -340,6 +340,39 @@ cell area without taps, fill or decap.
      - 0
      - 8,390.8
      - :doc:`r28_metal`
+   * - r30
+     - 015926e to 3747c66 (the work tree's build, build/north)
+     - north variant of release 1.4: 14 trials from floorplan to the final database; one partial sign-off (slack and electrical) and one of power and IR; own clock and PHY reports on each
+     - 48,064 synthesized (patched RTL), about 54,800 placed
+     - +8.9 (final trial, flow)
+     - 0
+     - +17.5
+     - none
+     - 0
+     - not recorded
+     - :doc:`r30_north`
+   * - r31
+     - cea8e62 (clean clone, empty build)
+     - release 1.3 again (DEF digest 7d182079), SIGNOFF PASS; north variant SIGNOFF FAIL on the IR goal (2.43% against 1.5%); stopped during the ECO's sign-off
+     - 48,064 synthesized (patched RTL)
+     - +10.1 (north, flow)
+     - 0
+     - +17.8
+     - none
+     - 0
+     - not recorded
+     - :doc:`r30_north`
+   * - r32
+     - 3747c66 (clean clone, empty build)
+     - release 1.3 again (DEF digest 7d182079), SIGNOFF PASS, 15 of 15 own checks; north variant (DEF digest b00d7647) SIGNOFF FAIL on ``rtl`` and ``electrical``, 27 of 29 checks, 15 of 15 own checks
+     - 48,064 synthesized (patched RTL), 54,818 placed (north)
+     - +13.0 (north)
+     - 0
+     - +16.5 (north, FF)
+     - none
+     - 0
+     - not recorded
+     - :doc:`r30_north`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

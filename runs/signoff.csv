@@ -53,3 +53,21 @@ buteo_tgx_metal,setup_slack_ns,0.004922
 buteo_tgx_metal,synth_cells,48064
 buteo_tgx_metal,timed_endpoints,45655
 buteo_tgx_metal,wire_length_um,415126
+buteo_tgx_north,bench_cycles,33086
+buteo_tgx_north,bench_grant_to_eligible_cycles,3
+buteo_tgx_north,bench_rx_throughput_pct,96.961
+buteo_tgx_north,bench_tx_throughput_pct,96.97
+buteo_tgx_north,cell_area_um2,8403.61
+buteo_tgx_north,cell_power_mw,14.6256
+buteo_tgx_north,core_area_um2,28393.9
+buteo_tgx_north,die_area_um2,29449.7
+buteo_tgx_north,excepted_endpoints,408
+buteo_tgx_north,exceptions,17
+buteo_tgx_north,hold_slack_ns,0.016464
+buteo_tgx_north,max_delays_ns,0.8
+buteo_tgx_north,period_ns,0.8
+buteo_tgx_north,power_mw,52.0703
+buteo_tgx_north,setup_slack_ns,0.013031
+buteo_tgx_north,synth_cells,48064
+buteo_tgx_north,timed_endpoints,45670
+buteo_tgx_north,wire_length_um,413757
