@@ -147,7 +147,11 @@ configuration                   result
   edge (x 59.3 um) about 120 um to five loads, one of them 66 um down. Its
   slew read 0.2879 ns in trial 3 and 0.3298 ns with the denser M7 straps of
   trial 14. Repair on the routed database reads it under the limit on the
-  router's extraction. The next step is a slew margin for that repair.
+  router's extraction. A 10% slew margin on that repair was tried after
+  r32 and changed nothing (the final DEF kept digest b00d7647), since the
+  router's extraction reads the net well under the limit; it was not
+  kept. The net needs a buffer or a stronger driver chosen on sign-off's
+  extraction.
 * The release run of the north configuration was not made, since its
   sign-off fails.
 
