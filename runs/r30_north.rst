@@ -125,7 +125,9 @@ configuration                   result
                                 ``electrical`` fail; 15 of 15 own checks; the fault
                                 cases of the floorplan check, spare report and GDS
                                 merge pass
-``buteo_tgx_metal`` (1.3.1)     still running when this record was written
+``buteo_tgx_metal`` (1.3.1)     DEF digest 4a43d777 (that of r29), SIGNOFF FAIL:
+                                29 checks pass, ``rtl`` fails on the same register
+                                as the north variant
 ==============================  ===================================================
 
 ::
@@ -152,6 +154,14 @@ configuration                   result
   router's extraction reads the net well under the limit; it was not
   kept. The net needs a buffer or a stronger driver chosen on sign-off's
   extraction.
+* The metal ECO of release 1.3.1 was rebuilt with the DEF digest of r29
+  (4a43d777), from the same patched copy, and its ``rtl`` check failed in
+  r32 exactly as the north variant's: ``div_fall`` through the unpaired
+  ``div_reset_copy``, counting 11,101 registers, where in r29 the same
+  layout passed with 11,200 of 11,201 registers proved. So the check's
+  result on this register changes from run to run on one layout. Why was
+  not analysed within this run; until it is, neither result is taken as
+  settled, and 1.3.1 is not taken as failed or as passed again by r32.
 * The release run of the north configuration was not made, since its
   sign-off fails.
 

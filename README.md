@@ -96,6 +96,11 @@ Open, or not judged:
   driven by an `INVx1` over about 120 um, reach 0.3298 ns of slew at SS
   against 0.32 (run r32; sign-off keeps a single list of open items, the locked `tb/pending`, so they are listed here and in the run record). The release run of the north
   configuration and the release commit of 1.4 are not made yet;
+* the metal ECO of release 1.3.1, rebuilt in run r32 with its DEF digest
+  unchanged (4a43d777), failed sign-off's `rtl` check on the same register
+  (`div_fall` through the unpaired `div_reset_copy`), where the same
+  layout passed it in r29: the check's result on that register changes
+  from run to run, and why has not been analysed (run record r30);
 * the north variant's margins are below the east layout's: TX window setup
   8.1 ps (east 20.1), RX setup 34.5 ps (east 60.2), forwarded clock lag
   78.0 ps of 80 after the routed trim (r32); the lag trim aims at 70 ps on
