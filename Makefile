@@ -16,25 +16,21 @@ DESIGN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 RTL_FILES := $(DESIGN_RTL_FILES)
 
 # LAYOUT VARIANT
-# The east layout of releases 1.3 and 1.3.1 builds in build/. The north
-# variant of release 1.4 builds in build/north from the RTL with the 1.3.1
-# patches (eco/metal.mk makes the patched copy), and has a sign-off
-# configuration of its own. The layout scripts read VARIANT too.
+# The east layout builds in build/. The north variant of release 1.4, which
+# is deferred, builds in build/north from the same RTL with a sign-off
+# configuration of its own; the layout scripts read VARIANT too. Neither
+# sign-off nor CI runs it (the README names the commit at which it was last
+# built).
 VARIANT ?= east
 export VARIANT
-EAST_FLOW_DIR := build/flow
 ifeq ($(VARIANT),east)
 BUILD_DIR := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_NAME := full
-SOURCE_DESIGN :=
 else ifeq ($(VARIANT),north)
 BUILD_DIR := build/north
 SIGNOFF_CONFIG := signoff/$(TOP)_north.toml
 SIGNOFF_NAME := north
-SOURCE_DIR := $(BUILD_DIR)/source
-SOURCE_DESIGN := $(SOURCE_DIR)/design.json
-RTL_FILES := $(addprefix $(SOURCE_DIR)/,$(DESIGN_RTL_FILES))
 else
 $(error VARIANT is east or north, not $(VARIANT))
 endif
@@ -42,7 +38,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/flow.sdc
 
 .PHONY: all synth flow-place equivalence early bench bench-coverage mutants bench-mutants floorplan-check ci ci-function \
-  ci-mutants ci-layout ci-metal ci-north signoff FORCE
+  ci-mutants ci-layout signoff FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -62,15 +58,11 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
 
-# The sub-make of the metal ECO takes the synthesized netlist and the
-# stage databases as they stand, so it leaves out their rules.
-ifndef METAL_SUBMAKE
-$(SYNTH_DIR)/inputs.sha256: FORCE $(SOURCE_DESIGN)
+$(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$@,design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(FLOW_SDC),$(RTL_FILES))
-endif
 
 # Cells of the flat netlist by RTL unit, for the size figures in the README
 .PHONY: unit-counts
@@ -92,7 +84,6 @@ PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/io_registers.tcl flow/spares
 
 flow-place: $(FLOW_DIR)/2_place.def
 
-ifndef METAL_SUBMAKE
 $(FLOW_DIR)/floorplan.sha256: FORCE $(SYNTH_NETLIST)
 	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS))
 
@@ -104,7 +95,6 @@ $(FLOW_DIR)/place.sha256: FORCE $(FLOW_DIR)/1_floorplan.odb
 
 $(FLOW_DIR)/2_place.def: $(FLOW_DIR)/place.sha256 $(FLOW_DIR)/1_floorplan.odb
 	$(call layout_stage,place,$(FLOW_DIR),$(SYNTH_NETLIST),$(FLOW_SDC))
-endif
 
 # EQUIVALENCE
 # The synthesized netlist is proved against the RTL, and so is the placed
@@ -116,7 +106,7 @@ EQ_IN := $(EQ_DIR)/in
 
 equivalence: $(EQ_DIR)/synth.pass $(EQ_DIR)/place.pass
 
-$(EQ_DIR)/reference.sha256: FORCE $(SOURCE_DESIGN)
+$(EQ_DIR)/reference.sha256: FORCE
 	$(call content_stamp,$@,design.json $(RTL_FILES))
 
 $(EQ_IN)/reference.v: $(EQ_DIR)/reference.sha256
@@ -208,7 +198,7 @@ floorplan-check: $(FLOW_DIR)/2_place.def
 # last, when the other branches are done, and may take every core.
 ci:
 	$(MAKE) tools-check
-	$(MAKE) -j6 --output-sync=target ci-function ci-mutants ci-layout ci-metal ci-north
+	$(MAKE) -j6 --output-sync=target ci-function ci-mutants ci-layout
 
 # Bench and coverage build at the same time
 ci-function:
@@ -217,21 +207,11 @@ ci-function:
 ci-mutants:
 	$(MAKE) mutants SIGNOFF_CORES=15
 
-# The bench of release 1.3.1 on the patched copy
-ci-metal:
-	$(MAKE) metal-bench SIGNOFF_CORES=4
-
 ci-layout:
 	$(MAKE) flow-place
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) floorplan-check
-
-# The north variant of release 1.4 through global placement
-ci-north:
-	$(MAKE) VARIANT=north flow-place
-	$(MAKE) VARIANT=north early
-	$(MAKE) VARIANT=north floorplan-check
 
 # OWN CHECKS
 # What sign-off does not measure, on the final layout once it exists and on
@@ -357,10 +337,6 @@ $(addprefix own-,$(SDC_CHECKS)): own-sdc_%: $(VIEWS_DIR)/%.sdc
 POWER_DIR := $(BUILD_DIR)/power
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_INCLUDES := tb model rtl
-ifeq ($(VARIANT),north)
-BENCH_FILES := $(addprefix $(SOURCE_DIR)/,$(BENCH_FILES))
-BENCH_INCLUDES := $(addprefix $(SOURCE_DIR)/,$(BENCH_INCLUDES))
-endif
 
 .PHONY: gate-duty
 gate-duty: $(POWER_DIR)/gate_duty.rst
@@ -539,7 +515,6 @@ KLAYOUT ?= klayout
 flow-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 flow-eco: $(FLOW_DIR)/6_eco.def
 
-ifndef METAL_SUBMAKE
 $(FLOW_DIR)/cts.sha256: FORCE $(FLOW_DIR)/2_place.def
 	$(call content_stamp,$@,$(FLOW_DIR)/2_place.def $(FLOW_COMMON) flow/cts.tcl flow/scan_order.tcl $(CONSTRAINTS))
 
@@ -570,7 +545,6 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/6_final.def
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
 	  > $(FLOW_DIR)/merge_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/merge_gds.log; exit 1; }
-endif
 
 # LAYOUT PICTURE
 # The routed layout with every spare cell marked
@@ -588,28 +562,8 @@ picture: $(FLOW_DIR)/final.def
 # run even when sign-off fails, and either failure fails the target. The
 # recursive make stands on a line of its own, because make -n runs such a
 # line.
-#
-# The east branch signs off release 1.3, then the metal ECO of release
-# 1.3.1 on its database (signoff-metal in eco/metal.mk). The north branch
-# builds and signs off the north variant of release 1.4 in a sub-make, with
-# the fault cases of its own checks. Under -j the branches run side by side.
-# Every failure fails the target, after all have run.
-signoff: signoff-east signoff-north
-	test ! -f build/signoff/full.failed
-	test ! -f build/signoff/metal.failed
-	test ! -f build/signoff/north.failed
-
-.PHONY: signoff-east signoff-north north-faults
-signoff-east: signoff-release
-	$(MAKE) signoff-metal || touch build/signoff/metal.failed
-
-signoff-north:
-	@mkdir -p build/signoff
-	rm -f build/signoff/north.failed
-	$(MAKE) VARIANT=north signoff-release || touch build/signoff/north.failed
-	$(MAKE) -k VARIANT=north north-faults || touch build/signoff/north.failed
-
-north-faults: floorplan-check spare-faults merge-fault
+signoff: signoff-release
+	test ! -f build/signoff/$(SIGNOFF_NAME).failed
 
 .PHONY: signoff-release
 signoff-release: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds handoff-views gate-duty
@@ -718,10 +672,4 @@ $(VIEWS_DIR)/$(TOP)_pins.csv $(VIEWS_DIR)/pin_order.rst &: $(FLOW_DIR)/final.def
 
 FORCE:
 
-# RELEASE 1.3.1
-# The sub-make that runs the released rules on the ECO's folders leaves
-# the ECO's own rules out.
-ifndef METAL_SUBMAKE
-include eco/metal.mk
-endif
 include tests/merge.mk
