@@ -161,7 +161,8 @@ Ports
 
 Host ports follow AXI4-Stream: a dword moves on a rising ``core_clk`` edge at
 which ``tvalid`` and ``tready`` are both high. ``tkeep`` other than ``4'hF``
-on any ingress dword makes the whole command fail with status ``BAD_KEEP``.
+on any ingress dword makes the whole command fail with status ``BAD_KEEP``,
+which goes before ``BAD_COMMAND`` when the number of dwords is wrong too.
 
 Transport stream
 ----------------
@@ -291,7 +292,7 @@ Lane initialization and link states
    * - ``DISABLED``
      - 0
      - nothing (``phy_tx_enable`` = 0)
-     - ``CONTROL.link_enable`` is 1, or a sideband ``LANE_INIT`` request arrives
+     - ``CONTROL.link_enable`` is 1
    * - ``WAIT_PHY``
      - 1
      - nothing
@@ -299,7 +300,7 @@ Lane initialization and link states
    * - ``TS1``
      - 2
      - TS1 on both lanes
-     - both lanes have block lock and have each received 2 TS1 or TS2
+     - both lanes have block lock and have each received 2 TS1 or TS2, counted from the entry into ``TS1`` (block lock may date from before it)
    * - ``TS2``
      - 3
      - TS2 on both lanes
@@ -353,9 +354,9 @@ wrong dword is received. The overflow is cleared by the next ordered
 set on that lane, so while the skew persists the link keeps retraining and
 keeps the skew error set.
 
-An overflow is seen only when it happens. Near the deskew range it can come
-a few cycles after the link has entered ``ACTIVE`` (up to 14 cycles in the
-testbench). Dwords merged until then are correct and are
+An overflow is seen only when it happens. Between three and five blocks the
+overflow can come at any time in ``ACTIVE``, as the lane clocks drift.
+Dwords merged until then are correct and are
 received as usual, and a packet cut by the exit is ended at the cut as in
 any retrain. The host should therefore treat a link event of cause 4, or
 ``STATUS`` bit 7, as a link that cannot carry data.
@@ -404,7 +405,10 @@ response must start within ``SB_TIMEOUT`` bit times (reset value 64) of the
 request's last stop bit. Otherwise the identical request is sent again, up
 to three retries, after which the command completes with status
 ``TIMEOUT``. A response whose sequence bit or address does not match the
-outstanding request, or whose checksum fails, is dropped.
+outstanding request, or whose checksum fails, is dropped. When a dropped
+response started within ``SB_TIMEOUT``, the request is sent again after the
+end of that frame, if that is later than ``SB_TIMEOUT`` bit times after the
+request's last stop bit.
 
 After a ``TIMEOUT`` the requester cannot know whether the far end acted on
 the request, so the two sequence bits may be out of step. The next host
@@ -441,8 +445,9 @@ Sideband registers, which the partner reaches:
      - scratch bytes, reset to 0
 
 A ``LANE_INIT`` request with ``link_enable`` = 1 restarts lane initialization
-at ``TS1`` (or ``WAIT_PHY`` from ``DISABLED``) and is answered with status 0.
-With ``link_enable`` = 0 it is answered with status 0 and does nothing.
+at ``TS1`` (or ``WAIT_PHY`` from ``DISABLED``) and is answered with status 0;
+in ``WAIT_PHY`` it does nothing. With ``link_enable`` = 0 it is answered with
+status 0 and does nothing.
 
 Host command packets
 --------------------
@@ -524,11 +529,12 @@ does nothing and completes with status ``BAD_COMMAND``. A command whose index or
 argument is out of range does nothing and completes with ``REFUSED``: a slot
 at or above ``N_SLOTS`` (in ``START_SLOT``, ``STOP_SLOT``, or the slot field
 of a ``WRITE_PATH`` with ``enable`` = 1; with ``enable`` = 0 the slot field
-is stored as written and binds nothing), a register index above 15 (above 12 before release 1.2), a memory select above 3, or
-an ``SB_BIT_TIME`` below 16. While the core is in
-reset ``s_axis_tready`` is low. Commands are taken one at a time: the next
-header is accepted once the previous command has been carried out, its
-response queued included.
+is stored as written and binds nothing), a register index above 15 (above 12 before release 1.2), a memory select above 3,
+an ``SB_BIT_TIME`` below 16, or an ``SB_BIT_TIME`` or ``SB_TIMEOUT`` above
+65,535. Argument bits that the command table gives no field are ignored.
+While the core is in reset ``s_axis_tready`` is low. The port may take up
+to three dwords of the next command before the previous one is carried
+out; commands are carried out one at a time, in order.
 
 Responses
 ~~~~~~~~~
@@ -597,7 +603,7 @@ dropped and counted in ``EVENT_OVERFLOW``.
    * - 3
      - descriptor done
      - slot, descriptor number, 0
-     - cycle of the descriptor's last pick
+     - cycle of the descriptor's last pick (a descriptor with packet count 0 sends no done event)
      - ``descriptor_events``
    * - 4
      - link
@@ -655,7 +661,7 @@ Registers
      - ``CONTROL``
      - R/W
      - 0
-     - bit 0 ``tx_enable`` (picks allowed), 1 ``trace_enable``, 2 ``grant_events``, 3 ``descriptor_events``, 4 ``link_events``, 5 ``link_enable``
+     - bit 0 ``tx_enable`` (picks allowed), 1 ``trace_enable``, 2 ``grant_events``, 3 ``descriptor_events``, 4 ``link_events``, 5 ``link_enable``; bits 31:6 are ignored and read 0
    * - 2
      - ``STATUS``
      - R
@@ -695,7 +701,7 @@ Registers
      - ``SB_TIMEOUT``
      - R/W
      - 64
-     - sideband response time-out in bit times
+     - sideband response time-out in bit times, at most 65,535
    * - 10
      - ``TIMESTAMP``
      - R
@@ -847,6 +853,9 @@ Memories
      - entry
      - 31:0 timestamp, 63:32 header, 95:64 payload dword 0 or 0, 127:96 flags (bit 0 sequence mismatch, bit 1 grant unmatched, bit 2 grant)
 
+Descriptor bits 127:64 and the path configuration bits that carry no field
+(23:19 and 30) are stored and read back as written.
+
 Memory contents are undefined after power-up. After every core reset a
 sweep of 256 cycles writes zero to every path configuration entry (all paths
 disabled) and every counter entry. ``STATUS.sweep_done`` is then set.
@@ -867,7 +876,10 @@ Rewriting the entry of the slot's own HopID follows the same rule. A ``WRITE_PAT
 old slot is unbound and the new one bound, and both must pass the rule, so
 a HopID is never bound to two slots. "A grant to it in the checker's
 pipeline" covers a decoded grant with the slot's HopID that has not yet been
-matched, and the matched grants not yet added to its credit. A slot whose
+matched, and the matched grants not yet added to its credit. With the command
+port idle, these are the grants whose headers enter the return checker 4 or
+5 cycles after the edge that transfers the command's last dword (the cycle
+that this edge starts is cycle 0). A slot whose
 registered eligibility is high counts as running, which covers a pick in
 the cycle of an unbind right after ``STOP_SLOT``.
 
@@ -908,10 +920,18 @@ error and sets the expected number to the received one. Each wrong payload
 dword counts one error. At the end of the packet the expected number becomes
 the received number plus 1, and the counters add the payload bytes and the
 errors. Data packets of length 0 and credit grants neither read nor change
-the expected entries or the counters.
+the expected entries or the counters. Only bits 15:0 of the sequence dword
+are compared. Bits 31:16 (``hop_id`` and the zero byte) are not checked and
+set no error or trace flag.
+
+After a header error the checker drops every dword, idle ones included,
+until the next data header of length 64 or less or grant with a good HEC,
+or until the link leaves ``ACTIVE``. Errors in that time are neither counted
+nor logged.
 
 Trace. With ``trace_enable`` = 1, every header with a good HEC is logged with
-its timestamp into the filling bank. A bank is closed when it is full or when
+its timestamp into the filling bank, except while the checker drops dwords
+after a header error. A bank is closed when it is full or when
 ``READ_TRACE`` closes it. The checker then fills the other bank if it is
 free, and a header that finds no bank free is not logged and is counted in
 ``TRACE_OVERFLOW``. ``READ_TRACE`` reads a closed bank, or if none is closed,
@@ -958,11 +978,10 @@ Resets
    * - ``core_rst_n``
      - every ``core_clk`` and ``tx_lclk`` register returns to its reset value: slots unbound and stopped, link ``DISABLED``, queues empty, both trace banks free, counters and snapshot registers zero, timestamp zero. ``s_axis_tready`` and ``m_axis_tvalid`` fall right after the second ``core_clk`` rising edge that follows the fall of ``core_rst_n``, one edge before the registers behind them take the reset, and no dword moves until the reset has ended. Both elastic buffers are emptied. The sweep then clears path configuration and counters. The first command after the reset ends is accepted as soon as ``s_axis_tready`` rises, and one that touches path configuration or counters completes after the sweep
    * - ``rx0_rst_n``
-     - lane 0's capture, elastic buffer write side, and through the buffer's reset handshake its read side, block sync, descrambler and deskew FIFO are emptied. Lane 0 loses block lock, so an ``ACTIVE`` link goes to ``TS1`` and a link event is sent. When ``rx_lclk0`` stops before the reset, lane 1's deskew FIFO overflows first and the link event gives cause 4 instead of 2. A packet cut off in the checker is ended at the cut: its received dwords are checked and counted, and the rest of its payload is not counted as errors. No stale word from before the reset reaches the checker
+     - lane 0's capture, elastic buffer write side, and through the buffer's reset handshake its read side, block sync, descrambler and deskew FIFO are emptied. Lane 0 loses block lock, so an ``ACTIVE`` link goes to ``TS1`` and a link event is sent. When ``rx_lclk0`` stops before the reset, lane 1's deskew FIFO overflows first and the link event gives cause 4 instead of 2. A packet cut off in the checker is ended at the cut: its received dwords are checked and counted, and the rest of its payload is not counted as errors. A data packet cut before its sequence dword leaves the HopID's expected sequence number as it was. No stale word from before the reset reaches the checker
    * - ``rx1_rst_n``
      - the same for lane 1
    * - ``rx0_rst_n`` and ``rx1_rst_n`` together
-     - each lane as above. When both pins are released between the same two
-       clock edges, with both lane clocks in phase and the same stream on
-       both lanes (lane numbers aside), both lanes lock in the same cycle,
-       and ``STATUS`` bits 1 and 2 rise together
+     - each lane as above. Each lane locks on its own, and the lock times
+       can differ by many blocks even when both pins are released together;
+       the deskew FIFOs align the lanes

@@ -93,14 +93,15 @@ a partner that breaks the rules.
 Credit grant pipeline
 ---------------------
 
-One rule is one ``core_clk`` cycle. Its inputs are a grant header at the
+One rule is one ``core_clk`` cycle, and cycles are numbered as in the
+specification's credit grant pipeline. Its inputs are a grant header at the
 checker input (cycle 0), ``pick_ready``, the work of each running slot for
 the next cycle, and at most one host command (``WRITE_PATH`` bind or unbind,
 ``START_SLOT``, ``STOP_SLOT``). In a cycle:
 
 * the pick takes the first registered-eligible slot at or after the
   round-robin pointer, when ``pick_ready`` is high, and takes one credit
-* a grant in cycle 3 adds its count to its slot's credit in the same
+* a grant in cycle 2 adds its count to its slot's credit in the same
   update, ``min(limit, credit - pick + count)``
 * the command changes binding and running at the end of the cycle, and a
   bind sets the credit to the limit
@@ -125,8 +126,8 @@ Checks:
   a bound HopID and to zero for an unbound one, until the surplus grant
   (data)
 * at most one slot is bound to a HopID
-* a slot that got a grant in cycle 3 and has work is eligible in cycle 4 and
-  a pick happens in cycle 4 when ``pick_ready`` is high
+* a slot that got a grant in cycle 2 and has work is eligible in cycle 3 and
+  a pick happens in cycle 3 when ``pick_ready`` is high
 * an eligible slot is passed over at most once while ``pick_ready`` is high
   (no starvation)
 
@@ -226,7 +227,7 @@ between, and the pair can cycle without end.
 
 Grant still in cycle 1. An unowed grant for HopID h is in cycle 1 when h is
 unbound. Its compare still sees the old binding, so it reaches the slot in
-cycle 3 after the slot has left h.
+cycle 2 after the slot has left h.
 
 One HopID, two slots. As written, ``WRITE_PATH`` checks only the slot it
 names, so a HopID bound to slot 0 can be bound to slot 1 as well, and a
@@ -251,7 +252,7 @@ Forced by the counterexamples:
      - ``test=sideband``. The partner acts on a host write and loses the answer to it and to every resend, so the command ends in ``TIMEOUT``. The next write to that address, with other data, must be preceded by the read of ``8'h00`` with the unchanged bit, must complete ``OK``, and must leave the new data in the partner.
    * - In ``ACTIVE`` a received TS2 is ignored. Only a TS1, a lost block lock, a lane reset or ``link_enable`` = 0 leave ``ACTIVE``.
      - ``test=sideband``. At the ``LANE_INIT`` retrain the partner enters ``TS2`` six block times late and sends 24 TS2. The link must stay ``ACTIVE`` with one link event into it and ``TRAIN_RETRIES`` at 0.
-   * - A grant is in the pipeline for ``WRITE_PATH`` from cycle 1, when its HopID equals the slot's, through cycles 2 and 3.
+   * - A grant is in the pipeline for ``WRITE_PATH`` when it is matched in cycle 1 or being added in cycle 2.
      - ``test=credit``. With the slot at its limit, an unowed grant to its HopID enters the checker at offsets from -8 to +8 cycles around an unbind. The unbind must be ``REFUSED``, or ``OK`` with the grant either unmatched or landed before it, and never followed by a grant event for the slot.
    * - ``WRITE_PATH`` with ``enable`` = 1 that names a HopID bound to another slot moves it. The old slot is unbound and the new one bound, both under the binding rule, so a HopID is never bound to two slots.
      - ``test=credit``. The interface moves the HopID instead, with both slots under the binding rule. HopID 5 is bound to slot 0 and written with slot 1, after which its grants must name slot 1 and slot 0 must refuse ``START_SLOT``. A move onto a slot bound to another HopID must be refused.

@@ -158,9 +158,9 @@ flush, and the search starts at its bit 0. Lane 0 locks again after 16
 consecutive valid sync headers, and the link retrains through ``TS1`` and
 ``TS2``.
 
-``rx1_rst_n`` does the same for lane 1. The two lanes share no state, so
-when both pins are released between the same two edges of clocks in phase
-and both lanes receive the same stream, they lock in the same cycle.
+``rx1_rst_n`` does the same for lane 1. Each lane locks on its own, and
+the lock times can differ by many blocks even when both pins are released
+together; the deskew FIFOs align the lanes.
 
 Units and data flow
 -------------------

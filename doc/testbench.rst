@@ -368,10 +368,14 @@ finishes its chain beside the loop, and the run fails on that.
 Lanes reset together. The time from a lane reset to block lock depends on
 where the search starts in the partner's stream, and so on how many early
 words the buffer drops, which the interface leaves open. No bound on it
-would catch a buffer that starts a word early or late. With both lanes
-reset together on clocks in phase and the same stream, the interface asks
-for the same lock cycle on both, which needs no such figure. We see both
-locks in the same read, 1,368 cycles after the release. A word from before
+would catch a buffer that starts a word early or late. The interface
+promises no common lock time, because each lane's release and flush
+handshake pass synchronizers of their own. In the bench the two lane clocks
+are in phase with fixed phases against ``core_clk``, every synchronizer
+resolves on the same edge on both lanes, and the test asks for the same
+lock cycle on both, which needs no such figure. This is stricter than the
+interface and holds only for these phases. We see both locks in the same
+read, 1,368 cycles after the release. A word from before
 the flush ahead of one lane's stream moves that lane's search by at least
 32 bits, and its lock by tens of blocks.
 
