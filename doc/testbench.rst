@@ -155,9 +155,12 @@ Runs
      - one HopID looped at 2 dwords (300 packets) then 65 dwords (40), then
        3,000 partner packets, half of them header-only, over ten HopIDs,
        then one HopID at full rate at 2, 65 and mixed lengths. One HopID
-       has PRBS seed 5, so its start state is zero at sequence number 5
+       has PRBS seed 5, so its start state is zero at sequence number 5.
+       Last, 1,200 header-only packets from one slot with limit 255 and a
+       grant per packet
      - 11,440 bytes and no error on the looped HopID, exact counters on
-       every HopID, ``RX_DWORDS`` delta equal to the dwords sent
+       every HopID, ``RX_DWORDS`` delta equal to the dwords sent, no idle
+       dword among 1,000 header-only packets
    * - ``test=trace``
      - 2-dword packets for about 3,000 cycles with ``trace_enable``, and
        every bank read out with ``m_axis_tready`` high 40% of cycles

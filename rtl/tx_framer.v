@@ -29,7 +29,7 @@ module tx_framer #(
 );
 
     localparam [31:0] PRBS_TAPS = 32'h8020_0003;
-    localparam        DEPTH     = 4;
+    localparam        DEPTH     = 8;
 
     localparam [1:0] PHASE_HEADER  = 2'd0;
     localparam [1:0] PHASE_SEQ     = 2'd1;
@@ -117,36 +117,36 @@ module tx_framer #(
     reg  [DEPTH-1:0] entry_used;
     reg  [DEPTH-1:0] entry_ready;                 // pattern prepared or none needed
     reg  [DEPTH-1:0] entry_requested;
-    reg  [1:0]       head;
-    reg  [1:0]       tail;
-    reg  [2:0]       used_count;
+    reg  [2:0]       head;
+    reg  [2:0]       tail;
+    reg  [3:0]       used_count;
     reg              pick_ready_q;
     wire             enqueue;
     wire             dequeue;
-    wire [2:0]       used_next;
-    wire [2:0]       held_next;
+    wire [3:0]       used_next;
+    wire [3:0]       held_next;
 
     assign enqueue   = in_valid_q;
-    assign used_next = used_count + {2'b00, enqueue} - {2'b00, dequeue};
-    assign held_next = used_next + {2'b00, packet_valid};
+    assign used_next = used_count + {3'b000, enqueue} - {3'b000, dequeue};
+    assign held_next = used_next + {3'b000, packet_valid};
 
     // A pick is delivered two cycles later through the input stage, so
     // ready is given only while two places are free beyond those held.
     always @(posedge core_clk) begin
         if (core_reset) begin
-            head         <= 2'd0;
-            tail         <= 2'd0;
-            used_count   <= 3'd0;
+            head         <= 3'd0;
+            tail         <= 3'd0;
+            used_count   <= 4'd0;
             pick_ready_q <= 1'b0;
         end else begin
             if (enqueue) begin
-                tail <= tail + 2'd1;
+                tail <= tail + 3'd1;
             end
             if (dequeue) begin
-                head <= head + 2'd1;
+                head <= head + 3'd1;
             end
             used_count   <= used_next;
-            pick_ready_q <= (held_next <= 3'd2);
+            pick_ready_q <= (held_next <= DEPTH - 2);
         end
     end
 
@@ -154,12 +154,12 @@ module tx_framer #(
 
     // PATTERN MEMORY
     // The host goes first; a preparation read waits for a free cycle.
-    reg  [1:0]  prep_pointer;
+    reg  [2:0]  prep_pointer;
     reg         prep_read_q;
-    reg  [1:0]  prep_read_entry_q;
+    reg  [2:0]  prep_read_entry_q;
     reg  [15:0] prep_read_seq_q;
     reg         prep_data_q;
-    reg  [1:0]  prep_data_entry_q;
+    reg  [2:0]  prep_data_entry_q;
     reg  [15:0] prep_data_seq_q;
     reg  [63:0] pattern_data_q;
     reg         host_write_q;
@@ -184,12 +184,12 @@ module tx_framer #(
 
     always @(posedge core_clk) begin
         if (core_reset) begin
-            prep_pointer      <= 2'd0;
+            prep_pointer      <= 3'd0;
             prep_read_q       <= 1'b0;
-            prep_read_entry_q <= 2'd0;
+            prep_read_entry_q <= 3'd0;
             prep_read_seq_q   <= 16'd0;
             prep_data_q       <= 1'b0;
-            prep_data_entry_q <= 2'd0;
+            prep_data_entry_q <= 3'd0;
             prep_data_seq_q   <= 16'd0;
             pattern_data_q    <= 64'd0;
             host_write_q      <= 1'b0;
@@ -197,7 +197,7 @@ module tx_framer #(
             host_read_done_q  <= 1'b0;
         end else begin
             if (prep_skip | prep_issue) begin
-                prep_pointer <= prep_pointer + 2'd1;
+                prep_pointer <= prep_pointer + 3'd1;
             end
             prep_read_q       <= prep_issue;
             prep_read_entry_q <= prep_pointer;
