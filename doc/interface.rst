@@ -889,10 +889,11 @@ later than it would with no other slot fetching.
 Scheduling. While the link is ``ACTIVE`` and ``tx_enable`` is 1, one packet
 can be picked per cycle from the eligible slots: running, with work, with
 its gap elapsed, and with credit above 0. The pick takes the highest
-priority, and within it the first eligible slot at or after a round-robin
-pointer. A slot keeps the pointer for ``weight`` consecutive picks (weight 0
-counts as 1), after which the pointer moves past it. Each pick takes one
-credit.
+priority, and within it the first eligible slot at or after the round-robin
+pointer of that priority. Each priority has its own pointer, which only
+picks at that priority move. A slot keeps the pointer for ``weight``
+consecutive picks at its priority (weight 0 counts as 1), after which the
+pointer moves past it. Each pick takes one credit.
 
 Credits. A grant adds its count to the credit of the slot bound to its HopID,
 up to the slot's limit. A grant header that enters the return checker in

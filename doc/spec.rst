@@ -466,9 +466,9 @@ logic left                      561     596
 
 We therefore plan about 560 ps of logic with RVT scan flops and about 600 ps
 with LVT. The slot registers are never clock-gated, because an ICG's enable
-setup and early clock would cost another 40 to 120 ps. The round-robin
-pointer is held as a thermometer mask, and its next value comes from the same
-prefix OR that finds the pick, so it adds no depth. Computed a cycle ahead
+setup and early clock would cost another 40 to 120 ps. Each priority has
+its own round-robin pointer as a thermometer mask, set from the prefix OR
+that finds its pick, so the pointers add no depth. Computed a cycle ahead
 and registered are the engine's two work flags, each slot's eligibility split
 by priority level (which keeps the priority compare out of the loop), and the
 grant's match, count and count less one. If the trial synthesis still comes

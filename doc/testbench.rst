@@ -188,7 +188,9 @@ Runs
        errors. Then the model cases below: a grant swept around an unbind,
        a HopID moved to another slot, slot fields 16, 17, 18 and 63 in
        ``WRITE_PATH`` with ``enable`` 1 and 0, and ``STOP_SLOT`` followed by
-       an unbind in 16 rounds
+       an unbind in 16 rounds. Last, two slots at priority 0 (weights 1 and
+       1, then 1 and 2) beside a slot at priority 5 with a gap of 2, then 3,
+       for 950 header-only packets each time
      - exactly 308 packets, unbind and rebind ``REFUSED`` with credit out,
        ``OK`` once it is back, a rewrite refused only for a short, unbroken
        range of grant offsets, one sequence error for a host write during a
@@ -201,7 +203,8 @@ Runs
        unmatched. With ``enable`` 0 the fields 63, 16 and 18 complete
        ``OK`` and read back as written. HopID 5 then leaves slot 1, which
        refuses ``START_SLOT``, grants to both HopIDs are unmatched, and
-       HopID 6 keeps slot 2, which field 18 would alias
+       HopID 6 keeps slot 2, which field 18 would alias. The priority-0
+       slots take turns, each for its weight
    * - ``test=descriptors``
      - a three-descriptor chain, a gap of 300, a long descriptor stopped and
        restarted. Then all 16 slots twice, with complementary HopIDs

@@ -93,7 +93,7 @@ module credit_scheduler #(
     reg  [7:0]         slot_headroom  [0:N_SLOTS-1];   // limit minus credit
     reg  [N_SLOTS-1:0] report;
     reg  [N_SLOTS-1:0] eligible_level [0:LEVELS-1];
-    reg  [N_SLOTS-1:0] pointer_mask;                   // slots at or after the round-robin pointer
+    reg  [N_SLOTS-1:0] pointer_mask   [0:LEVELS-1];   // slots at or after the level's round-robin pointer
 
     assign slot_bound = bound;
 
@@ -133,7 +133,7 @@ module credit_scheduler #(
             wire [N_SLOTS-1:0] full_first;
             wire               wrap;
 
-            assign masked       = eligible_level[level] & pointer_mask;
+            assign masked       = eligible_level[level] & pointer_mask[level];
             assign masked_reach = prefix_or(masked);
             assign masked_first = masked & ~{masked_reach[N_SLOTS-2:0], 1'b0};
             assign full_reach   = prefix_or(eligible_level[level]);
@@ -147,15 +147,12 @@ module credit_scheduler #(
 
     // PICK
     reg [N_SLOTS-1:0] pick_vector;
-    reg [N_SLOTS-1:0] pick_reach;
     integer           level_index;
 
     always @(*) begin
         pick_vector = {N_SLOTS{1'b0}};
-        pick_reach  = {N_SLOTS{1'b0}};
         for (level_index = 0; level_index < LEVELS; level_index = level_index + 1) begin
             pick_vector = pick_vector | (level_first[level_index] & {N_SLOTS{level_top[level_index]}});
-            pick_reach  = pick_reach | (level_reach[level_index] & {N_SLOTS{level_top[level_index]}});
         end
     end
 
@@ -491,8 +488,10 @@ module credit_scheduler #(
             wire       eligible_if_idle;
             wire       eligible_if_picked;
             wire       eligible_next;
+            wire       level_picked;
 
             assign last_at_pointer[slot] = (slot_run[slot] == 8'd0);
+            assign level_picked          = level_top[slot_priority[slot]];
 
             assign grant_add           = grant_match_q[slot] & grant_count_nonzero_q;
             assign limit_nonzero[slot] = |slot_limit[slot];
@@ -533,7 +532,7 @@ module credit_scheduler #(
                 end else begin
                     slot_headroom[slot] <= pick_vector[slot] ? headroom_if_picked : headroom_if_idle;
                     report[slot]        <= grant_match_q[slot] | (report[slot] & ~pick_vector[slot]);
-                    if (pick_valid) begin
+                    if (level_picked) begin
                         slot_run[slot] <= (pick_vector[slot] & ~last_at_pointer[slot]) ? slot_run[slot] - 8'd1 : slot_weight[slot];
                     end
                 end
@@ -568,14 +567,18 @@ module credit_scheduler #(
         end
     endgenerate
 
-    // ROUND-ROBIN POINTER
-    always @(posedge core_clk) begin
-        if (core_reset) begin
-            pointer_mask <= {N_SLOTS{1'b1}};
-        end else if (pick_valid) begin
-            pointer_mask <= pick_reach & ~(pick_vector & last_at_pointer);
+    // ROUND-ROBIN POINTERS
+    generate
+        for (level = 0; level < LEVELS; level = level + 1) begin : g_pointer
+            always @(posedge core_clk) begin
+                if (core_reset) begin
+                    pointer_mask[level] <= {N_SLOTS{1'b1}};
+                end else if (level_top[level]) begin
+                    pointer_mask[level] <= level_reach[level] & ~(level_first[level] & last_at_pointer);
+                end
+            end
         end
-    end
+    endgenerate
 
     // GRANT TO ELIGIBILITY CHECK
     // A matched grant seen in cycle 1 must leave its slot eligible in
