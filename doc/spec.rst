@@ -218,7 +218,7 @@ Scheduler, engine and framer
   with packets left, and the gap elapsed (after a pick at cycle t, the slot is
   pickable from t + gap, and gaps 0 and 1 both allow t + 1).
 * The framer's registered ``pick_ready`` guarantees a place for one more
-  packet, because its eight-entry queue then has two entries free.
+  packet, because its five-entry queue then has two entries free.
 * A pick needs ``tx_enable``, ``link_active`` and ``pick_ready``.
   ``pick_valid``, ``pick_onehot`` and ``pick_slot`` are combinational in the
   pick cycle.
@@ -744,10 +744,10 @@ credit_scheduler  configuration of all slots (``slot_hop``,           1      432
 host_egress       event queue entries (``event_word``,                1      472
                   ``event_time``): a valid record
 host_egress       trace entry ``entry_data``: a trace read arriving   1      128
-tx_framer         header fields of the queue entries                  1      504
+tx_framer         header fields of the queue entries                  1      315
                   (``entry_header``, ``entry_length``,
                   ``entry_pattern``, ``entry_seq``): an enqueue
-tx_framer         first dword and mode of the queue entries           1      272
+tx_framer         first dword and mode of the queue entries           1      170
                   (``entry_first``, ``entry_mode``): a pattern
                   read returning
 tx_lane           block register and scrambler (``block_data``,       2      156

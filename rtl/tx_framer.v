@@ -29,7 +29,7 @@ module tx_framer #(
 );
 
     localparam [31:0] PRBS_TAPS = 32'h8020_0003;
-    localparam        DEPTH     = 8;
+    localparam        DEPTH     = 5;
 
     localparam [1:0] PHASE_HEADER  = 2'd0;
     localparam [1:0] PHASE_SEQ     = 2'd1;
@@ -140,10 +140,10 @@ module tx_framer #(
             pick_ready_q <= 1'b0;
         end else begin
             if (enqueue) begin
-                tail <= tail + 3'd1;
+                tail <= (tail == DEPTH - 1) ? 3'd0 : tail + 3'd1;
             end
             if (dequeue) begin
-                head <= head + 3'd1;
+                head <= (head == DEPTH - 1) ? 3'd0 : head + 3'd1;
             end
             used_count   <= used_next;
             pick_ready_q <= (held_next <= DEPTH - 2);
@@ -197,7 +197,7 @@ module tx_framer #(
             host_read_done_q  <= 1'b0;
         end else begin
             if (prep_skip | prep_issue) begin
-                prep_pointer <= prep_pointer + 3'd1;
+                prep_pointer <= (prep_pointer == DEPTH - 1) ? 3'd0 : prep_pointer + 3'd1;
             end
             prep_read_q       <= prep_issue;
             prep_read_entry_q <= prep_pointer;
