@@ -21,9 +21,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DL
 set site_name asap7sc7p5t
 set core_utilization 0.54
 set utilization_tolerance 0.01  ;# band held by the floorplan check on the routed layout
-# Cell area grew 1.245 times from the netlist to the routed layout of run
-# r06 (scan flops, repair, clock tree, hold buffers and taps).
-set cell_growth 1.245
+# Cell area grew 1.216 times from the netlist to the routed layout of the
+# 1.3.1 RTL on the frozen outline (run r33, scan flops, spares, repair,
+# clock tree, hold buffers and taps), at 54.0% utilization.
+set cell_growth 1.216
 # The die, which is the outline the chip sees, is 1.4 times as wide as it
 # is tall, with the short edges east and west.
 set die_aspect 1.4
