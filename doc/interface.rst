@@ -333,9 +333,12 @@ ignored, since the far end can still be finishing its own TS2 phase.
 
 Deskew. Each lane's received data blocks enter a deskew FIFO of five blocks.
 The first data block after the last TS2 on each lane marks the alignment
-point, and the merge reads both FIFOs together from there on. In ``ACTIVE``
-the merge delivers up to one dword per cycle and never back-pressures the
-lanes.
+point, and the merge reads both FIFOs together from there on. In ``TS2`` and
+``ACTIVE`` the merge delivers up to one dword per cycle to the checker and
+never back-pressures the lanes. The far end can leave ``TS2`` first and send
+packets from its first data block, and these are checked and counted. A
+packet in progress in the checker is ended when the link leaves ``TS2`` or
+``ACTIVE``.
 
 Up to three blocks (about 20 ns) of lane-to-lane skew are absorbed at any
 phase of the lane clocks. Five blocks or more always overflow the FIFO of

@@ -273,6 +273,14 @@ so back-to-back packets of one HopID never read stale state.
 Grants leave the checker as ``grant_valid``, ``grant_hop``, ``grant_count``
 and ``grant_timestamp`` from registers (see the grant pipeline below).
 
+The checker takes the merged stream while the link is in ``TS2`` or
+``ACTIVE``, since a far end that locks first leaves ``TS2`` up to about eight
+blocks earlier and sends from its first data block. A packet in progress is
+ended when the link leaves these states. A far end that retrains while this
+end is in ``TS2`` needs eight more TS2 from this end, more than this end has
+left to send, so this end goes ``ACTIVE`` first and leaves it at the far
+end's TS1 or time-out before any new data is merged.
+
 RX lanes
 ~~~~~~~~
 
@@ -381,8 +389,8 @@ overflow drops the newest block of the early lane and raises the registered
 ``ACTIVE`` to ``TS1`` with a link event of cause 4, so it never enters
 ``ACTIVE`` for a single cycle on a known overflow. ``STATUS`` bit 7 holds
 the error until the lanes align again or ``link_enable`` is cleared. The four blocks
-still queued ahead of the drop pair correctly, so ``link_active`` has fallen
-long before a wrong pair could reach the checker. While the skew persists
+still queued ahead of the drop pair correctly, so the link has left ``TS2``
+and ``ACTIVE`` long before a wrong pair could reach the checker. While the skew persists
 the link keeps retraining, since the overflow returns after every ordered
 set.
 

@@ -58,6 +58,12 @@ enters ``TS2`` six block times after it could and sends 24 TS2, which is
 allowed because 16 is a minimum, so its last TS2 arrive well after the
 design has gone ``ACTIVE``.
 
+The partner locks on the first whole ordered set that its search finds,
+while the design slips one bit a block. After a core reset it therefore
+enters ``TS2`` first, and with the design's own rule (``ts2_send_count``
+16) it leaves ``TS2`` 55 to 63 cycles before the design. Its own stream
+then starts in its first data block, which the partner ahead run uses.
+
 The partner can also replace the sync header of one block in every N on a
 lane with ``4'b0000``, for a given number of blocks or without end.
 
@@ -179,6 +185,15 @@ Runs
        until the design is active and then its own full-rate stream on eight
        HopIDs from the first data dword, for 100,000 cycles
      - exact counters, no header error, ``RX_DWORDS`` delta, no retraining
+   * - ``+then=partner_ahead`` after ``test=fast_partner +ppm=300``
+     - the partner's own stream of 2 to 4 dword packets on four HopIDs from
+       its first data block, at two bring-ups after a core reset, then a
+       partner retrain in mid-stream, then ``link_enable`` cleared in
+       mid-stream and set again
+     - the partner ``ACTIVE`` before the design at every bring-up, exact
+       counters, ``RX_DWORDS`` delta and no header error after each, no
+       header error across either retrain, link events of cause 3 for the
+       partner's retrain
    * - ``test=credit``
      - header-only packets with limit 8 and 300 grants of one credit,
        rebinding, a grant sweep, host expected-entry writes, injected

@@ -297,11 +297,14 @@ module buteo_tgx #(
     wire [31:0]  rx_dwords;
     wire         checker_sweep_done;
 
+    // The far end can leave TS2 first, so its stream is taken in TS2 as well.
+    wire         link_receiving = link_active | (link_state == 3'd3);
+
     return_checker u_return_checker (
         .core_clk             (core_clk),
         .core_reset           (core_reset),
         .scan_en              (scan_en),
-        .link_active          (link_active),
+        .link_receiving       (link_receiving),
         .rx_dword             (rx_dword),
         .rx_dword_valid       (rx_dword_valid),
         .timestamp            (timestamp),

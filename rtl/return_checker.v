@@ -3,7 +3,7 @@ module return_checker (
     input  wire         core_clk,
     input  wire         core_reset,
     input  wire         scan_en,
-    input  wire         link_active,
+    input  wire         link_receiving,         // link in TS2 or ACTIVE
     input  wire [31:0]  rx_dword,
     input  wire         rx_dword_valid,
     output reg  [31:0]  timestamp,
@@ -126,7 +126,7 @@ module return_checker (
     reg       payload_first;   // next payload dword is the sequence dword
     reg       hunting;         // dropping dwords after a bad header
 
-    wire       accept       = rx_dword_valid & link_active & sweep_done;
+    wire       accept       = rx_dword_valid & link_receiving & sweep_done;
     wire       header_slot  = accept & (payload_left == 7'd0);
     wire       payload_slot = accept & (payload_left != 7'd0);
     wire [7:0] rx_hec       = header_check(rx_dword[31:8]);
@@ -144,14 +144,14 @@ module return_checker (
 
     // A packet cut off by the link is closed with an end marker, which
     // takes the place of the dwords that will never arrive.
-    wire       cut_packet   = !link_active & (payload_left != 7'd0);
+    wire       cut_packet   = !link_receiving & (payload_left != 7'd0);
 
     always @(posedge core_clk) begin
         if (core_reset) begin
             payload_left  <= 7'd0;
             payload_first <= 1'b0;
             hunting       <= 1'b0;
-        end else if (!link_active) begin
+        end else if (!link_receiving) begin
             payload_left  <= 7'd0;
             payload_first <= 1'b0;
             hunting       <= 1'b0;
