@@ -136,8 +136,8 @@ because the partner can always return what it owes.
 
 Left out: priorities, weights above 1 and more slots, the descriptor
 engine's work and gap (free inputs here), the framer queue, events,
-timestamps, ``GRANT_UNMATCHED``, ``tx_enable`` and link changes, and reset
-with the sweep.
+timestamps, ``GRANT_UNMATCHED``, ``tx_enable`` and link changes (with the
+credit refill while the link is not ``ACTIVE``), and reset with the sweep.
 
 Results
 -------

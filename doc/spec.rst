@@ -144,8 +144,9 @@ stops first, lane 1's deskew FIFO overflows within about six blocks and the
 link has already left ``ACTIVE`` for lane skew. A packet cut
 off in the checker is ended at the cut, and its received dwords are checked,
 counted and written back as at a normal end. The missing payload is not
-counted as errors. Slots, credits, configuration, counters, trace and lane 1
-are untouched. On the TX side the packet being sent when the link leaves
+counted as errors. Slots, configuration, counters, trace and lane 1 are
+untouched, and the credit of every bound slot is at its limit while the link
+retrains. On the TX side the packet being sent when the link leaves
 ``ACTIVE`` is cut and dropped, so that the far end's checker, which ends it
 at the cut, sees a header as the first dword after retraining.
 
@@ -241,6 +242,11 @@ outcomes in parallel, as the matching work flag AND bound AND next credit
 nonzero, and the pick selects one. A grant and a pick on one slot in one
 cycle both apply, and the credit becomes the lower of the limit and
 credit + count - 1.
+
+While ``link_active`` is low the idle outcome of every slot's credit is its
+limit, because the far end's buffers are empty after training. No pick is
+made then, so the refill stays off the pick path, and the credit of cut
+packets and of grants lost in a retrain comes back without a host command.
 
 A slot may change its HopID, by unbinding or by rewriting its own HopID's
 entry, only when it is not running, its credit is back at its limit and no

@@ -64,6 +64,9 @@ enters ``TS2`` first, and with the design's own rule (``ts2_send_count``
 16) it leaves ``TS2`` 55 to 63 cycles before the design. Its own stream
 then starts in its first data block, which the partner ahead run uses.
 
+With ``grant_cut_packets`` set, the partner grants a packet cut by a retrain
+as it would a whole one.
+
 The partner can also replace the sync header of one block in every N on a
 lane with ``4'b0000``, for a given number of blocks or without end.
 
@@ -84,7 +87,7 @@ ordered sets again.
 
 A retrain cuts the TX packet that the design is sending when the link
 leaves ``ACTIVE``: the packet ends at the ordered sets and is never resumed,
-and its credit stays spent. Packets that were picked but not yet started are
+and its credit is refilled while the link retrains. Packets that were picked but not yet started are
 sent whole once the link is ``ACTIVE`` again (interface, Lane initialization
 and link states). The partner drops a packet cut by ordered sets, spends its
 pick and sequence number, and parses the first dword of the data blocks
@@ -157,6 +160,13 @@ Runs
        reset of both lanes, ``STATUS`` read back to back first shows each
        lane's lock in the same read, then the retrain with its link events
        and no header error
+   * - ``+then=credit_retrain`` after ``test=lane_reset +lane=1``
+     - one slot with credit limit 4 and a gap of 24 cycles sending 3-dword
+       packets, a grant of one credit per packet, cut ones included, and
+       eight lane resets with the lane clock stopped in mid-traffic
+     - at least 8 packets in the 400 cycles after each retrain, link events
+       of cause 4 for each, and the unbind of the stopped slot ``OK`` once
+       every grant has arrived
    * - ``test=back_to_back``
      - one HopID looped at 2 dwords (300 packets) then 65 dwords (40), then
        3,000 partner packets, half of them header-only, over ten HopIDs,

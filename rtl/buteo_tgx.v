@@ -381,6 +381,7 @@ module buteo_tgx #(
         .core_reset            (core_reset),
         .scan_en               (scan_en),
         .tx_enable             (tx_enable & link_active),
+        .link_active           (link_active),
         .timestamp             (timestamp),
         .work_if_picked        (work_if_picked),
         .work_if_idle          (work_if_idle),

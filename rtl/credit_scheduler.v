@@ -6,6 +6,7 @@ module credit_scheduler #(
     input  wire                       core_reset,
     input  wire                       scan_en,
     input  wire                       tx_enable,
+    input  wire                       link_active,
     input  wire [31:0]                timestamp,
 
     input  wire [N_SLOTS-1:0]         work_if_picked,
@@ -465,6 +466,13 @@ module credit_scheduler #(
         .read_data  (memory_rdata)
     );
 
+    // CREDIT REFILL
+    // The far end's buffers are empty after training, so every slot's credit
+    // is held at its limit while the link is not ACTIVE. This returns the
+    // credit of cut packets and of grants lost in a retrain. No pick is made
+    // then, so only the idle outcome takes it.
+    wire credit_refill = ~link_active;
+
     // SLOT UPDATE
     // Every slot computes its next credit and eligibility for both pick
     // outcomes from registers alone, and the one-hot pick only selects.
@@ -500,7 +508,8 @@ module credit_scheduler #(
             assign less_count_less_one = {1'b0, slot_headroom[slot]} - {1'b0, grant_count_less_one_q};
             assign headroom_plus_one   = slot_headroom[slot] + 8'd1;
 
-            assign headroom_if_idle   = ~grant_add          ? slot_headroom[slot]
+            assign headroom_if_idle   = credit_refill       ? 8'd0
+                                      : ~grant_add          ? slot_headroom[slot]
                                       : less_count[8]          ? 8'd0
                                       : less_count[7:0];
             assign headroom_if_picked = ~grant_add          ? headroom_plus_one
