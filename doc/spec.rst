@@ -144,8 +144,9 @@ stops first, lane 1's deskew FIFO overflows within about six blocks and the
 link has already left ``ACTIVE`` for lane skew. A packet cut
 off in the checker is ended at the cut, and its received dwords are checked,
 counted and written back as at a normal end. The missing payload is not
-counted as errors. Slots, credits, configuration, counters, trace and lane 1
-are untouched. On the TX side the packet being sent when the link leaves
+counted as errors. Slots, configuration, counters, trace and lane 1 are
+untouched, and the credit of every bound slot is at its limit while the link
+retrains. On the TX side the packet being sent when the link leaves
 ``ACTIVE`` is cut and dropped, so that the far end's checker, which ends it
 at the cut, sees a header as the first dword after retraining.
 
@@ -242,6 +243,11 @@ nonzero, and the pick selects one. A grant and a pick on one slot in one
 cycle both apply, and the credit becomes the lower of the limit and
 credit + count - 1.
 
+While ``link_active`` is low the idle outcome of every slot's credit is its
+limit, because the far end's buffers are empty after training. No pick is
+made then, so the refill stays off the pick path, and the credit of cut
+packets and of grants lost in a retrain comes back without a host command.
+
 A slot may change its HopID, by unbinding or by rewriting its own HopID's
 entry, only when it is not running, its credit is back at its limit and no
 grant for it is in the pipeline (matched in cycle 1 or being added in
@@ -272,6 +278,14 @@ so back-to-back packets of one HopID never read stale state.
 
 Grants leave the checker as ``grant_valid``, ``grant_hop``, ``grant_count``
 and ``grant_timestamp`` from registers (see the grant pipeline below).
+
+The checker takes the merged stream while the link is in ``TS2`` or
+``ACTIVE``, since a far end that locks first leaves ``TS2`` up to about eight
+blocks earlier and sends from its first data block. A packet in progress is
+ended when the link leaves these states. A far end that retrains while this
+end is in ``TS2`` needs eight more TS2 from this end, more than this end has
+left to send, so this end goes ``ACTIVE`` first and leaves it at the far
+end's TS1 or time-out before any new data is merged.
 
 RX lanes
 ~~~~~~~~
@@ -381,8 +395,8 @@ overflow drops the newest block of the early lane and raises the registered
 ``ACTIVE`` to ``TS1`` with a link event of cause 4, so it never enters
 ``ACTIVE`` for a single cycle on a known overflow. ``STATUS`` bit 7 holds
 the error until the lanes align again or ``link_enable`` is cleared. The four blocks
-still queued ahead of the drop pair correctly, so ``link_active`` has fallen
-long before a wrong pair could reach the checker. While the skew persists
+still queued ahead of the drop pair correctly, so the link has left ``TS2``
+and ``ACTIVE`` long before a wrong pair could reach the checker. While the skew persists
 the link keeps retraining, since the overflow returns after every ordered
 set.
 
