@@ -407,7 +407,8 @@ to three retries, after which the command completes with status
 outstanding request, or whose checksum fails, is dropped.
 
 After a ``TIMEOUT`` the requester cannot know whether the far end acted on
-the request, so the two sequence bits may be out of step. The next host
+the request, so the two sequence bits may be out of step. The same holds
+after a core reset, which sets the sequence bit to 0. The next host
 request is then preceded by a read of address ``8'h00`` with the unchanged
 sequence bit. Any good response with that bit, whatever its address, puts
 both ends back in step, and the host's request follows with the toggled bit.

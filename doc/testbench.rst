@@ -227,14 +227,19 @@ Runs
        chain's span between its two done events grows beside the looping
        slots by at most 135 cycles (9 fetches x 15), and by more than 0
    * - ``test=sideband``
-     - bit time 16 cycles, requests from the partner and from the host
+     - bit time 16 cycles, requests from the partner and from the host.
+       Last, two core resets, each after a host write to scratch 3 that the
+       partner answered with sequence bit 0
      - identification, link state, scratch write and read, a repeated
        sequence bit answered with the previous response, a bad checksum
        dropped, unknown address and type, answers within 4 bit times, a
        retry after a dropped frame, a bad answer and a wrong sequence bit
        dropped, ``TIMEOUT`` after four frames, the read of ``8'h00`` before
        the next request after each of two time-outs, requests from both ends
-       at once, ``LANE_INIT`` retraining with the partner late into ``TS2``
+       at once, ``LANE_INIT`` retraining with the partner late into ``TS2``.
+       After each core reset the read of ``8'h00`` with bit 0 ahead of the
+       next host write (to scratch 3, then 4), which completes ``OK`` with
+       the partner holding the new data
    * - ``test=workload +ppm=-300 +skew=3 +seed=2``
      - the workload with the partner 300 ppm slow and lane 1 three blocks
        late. Then the partner's own stream on two HopIDs at 4, 5, 6 and 3
@@ -273,6 +278,8 @@ Review findings and cases
      - ``test=core_reset``
    * - R11, lane reset with its clock stopped
      - ``test=lane_reset +lane=0`` and ``+lane=1``
+   * - host sideband request after a core reset
+     - ``test=sideband``
    * - R12, counter read in the first cycle the sweep allows
      - ``test=core_reset``
    * - R13, grant to eligibility from the ports

@@ -519,7 +519,8 @@ module link_trainer (
     // so the sequence bits are out of step. The next host request is then
     // preceded by a read of address 0 with the unchanged bit, and any good
     // response with that bit, whatever its address, brings both ends back in
-    // step before the real request is sent with the toggled bit.
+    // step before the real request is sent with the toggled bit. A core reset
+    // leaves the far end's last sequence bit unknown in the same way.
     localparam [1:0] REQ_IDLE = 2'd0;
     localparam [1:0] REQ_SEND = 2'd1;
     localparam [1:0] REQ_WAIT = 2'd2;
@@ -566,7 +567,7 @@ module link_trainer (
             request_address_held <= 8'd0;
             request_data_held    <= 8'd0;
             retry_count          <= 2'd0;
-            out_of_step          <= 1'b0;
+            out_of_step          <= 1'b1;
             probing              <= 1'b0;
             host_type_held       <= 4'd0;
             host_address_held    <= 8'd0;
