@@ -152,9 +152,9 @@ Results
      - time (s)
    * - sideband
      - no error
-     - 11,413,109
-     - 71,508,415
-     - 221
+     - 14,533,546
+     - 90,363,338
+     - 228
    * - grant pipeline
      - no error
      - 534,716
@@ -162,8 +162,8 @@ Results
      - 102
    * - sideband, duplicate detection removed (planted)
      - request acted on twice
-     - 747
-     - 1,452
+     - 768
+     - 1,412
      - 0
    * - grant pipeline, bind ignores credit (planted)
      - credit not conserved
@@ -172,19 +172,19 @@ Results
      - 0
    * - sideband, no resynchronization after ``TIMEOUT``
      - response belongs to an earlier request
-     - 43,209
-     - 160,378
+     - 143,337
+     - 602,519
      - 0
    * - sideband, sequence bit toggled on ``TIMEOUT``
      - response belongs to an earlier request
-     - 109,448
-     - 443,757
-     - 1
+     - 35,049
+     - 123,452
+     - 0
    * - sideband, any ordered set ends ``ACTIVE``
      - restarts on a clean link unbounded
-     - 1,030,790
-     - 5,131,096
-     - 5
+     - 975,259
+     - 4,686,566
+     - 4
    * - grant pipeline, cycle 1 not in the pipeline
      - grant applied to another HopID
      - 1,806
@@ -265,7 +265,8 @@ Taken while writing the models:
   bit, and ``SB_TIMEOUT`` must be at least 60.
 * A responder after reset has no previous request and acts on the first one
   whatever its sequence bit. A requester after reset is out of step, by the
-  same reasoning as after ``TIMEOUT``. Resets are not modelled.
+  same reasoning as after ``TIMEOUT``, so both requesters start out of step.
+  Resets are not modelled otherwise.
 * ``DISABLED`` is left only when ``link_enable`` is 1. A ``LANE_INIT`` with
   ``link_enable`` = 0 is answered with status 0 and does nothing.
 * A TS1 received in ``TS2`` is ignored.

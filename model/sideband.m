@@ -479,7 +479,7 @@ begin
     requester[e].seq := 0;
     undefine requester[e].content;
     undefine requester[e].retries;
-    requester[e].out_of_step := false;
+    requester[e].out_of_step := true;
     requester[e].acted := false;
     responder[e].has_last := false;
     undefine responder[e].last_seq;
