@@ -959,7 +959,7 @@ Resets
    * - ``core_rst_n``
      - every ``core_clk`` and ``tx_lclk`` register returns to its reset value: slots unbound and stopped, link ``DISABLED``, queues empty, both trace banks free, counters and snapshot registers zero, timestamp zero. ``s_axis_tready`` and ``m_axis_tvalid`` fall right after the second ``core_clk`` rising edge that follows the fall of ``core_rst_n``, one edge before the registers behind them take the reset, and no dword moves until the reset has ended. Both elastic buffers are emptied. The sweep then clears path configuration and counters. The first command after the reset ends is accepted as soon as ``s_axis_tready`` rises, and one that touches path configuration or counters completes after the sweep
    * - ``rx0_rst_n``
-     - lane 0's capture, elastic buffer write side, and through the buffer's reset handshake its read side, block sync, descrambler and deskew FIFO are emptied. Lane 0 loses block lock, so an ``ACTIVE`` link goes to ``TS1`` and a link event is sent. When ``rx_lclk0`` stops before the reset, lane 1's deskew FIFO overflows first and the link event gives cause 4 instead of 2. A packet cut off in the checker is ended at the cut: its received dwords are checked and counted, and the rest of its payload is not counted as errors. No stale word from before the reset reaches the checker
+     - lane 0's capture, elastic buffer write side, and through the buffer's reset handshake its read side, block sync, descrambler and deskew FIFO are emptied. Lane 0 loses block lock, also while ``rx_lclk0`` is stopped, so an ``ACTIVE`` link goes to ``TS1`` and a link event is sent. When ``rx_lclk0`` stops more than about six blocks before the reset, lane 1's deskew FIFO overflows first and the link event gives cause 4 instead of 2. A packet cut off in the checker is ended at the cut: its received dwords are checked and counted, and the rest of its payload is not counted as errors. No stale word from before the reset reaches the checker
    * - ``rx1_rst_n``
      - the same for lane 1
    * - ``rx0_rst_n`` and ``rx1_rst_n`` together

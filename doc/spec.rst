@@ -82,8 +82,8 @@ synchronizer           pin             clock         drives
 =====================  ==============  ============  =========================
 ``u_core_reset_sync``  ``core_rst_n``  ``core_clk``  two flops to ``core_reset``
 ``u_tx_reset_sync``    ``core_rst_n``  ``tx_lclk``   TX output stages
-``u_rx0_reset_sync``   ``rx0_rst_n``   ``rx_lclk0``  lane 0 capture, write side
-``u_rx1_reset_sync``   ``rx1_rst_n``   ``rx_lclk1``  lane 1 capture, write side
+``u_rx0_reset_sync``   ``rx0_rst_n``   ``rx_lclk0``  lane 0 capture, write side, flush request
+``u_rx1_reset_sync``   ``rx1_rst_n``   ``rx_lclk1``  lane 1 capture, write side, flush request
 =====================  ==============  ============  =========================
 
 Core reset pipeline
@@ -136,12 +136,14 @@ are free.
 ``rx0_rst_n``. The PHY holds it low while ``rx_lclk0`` is unstable or stopped.
 Lane 0 capture and the buffer's write side reset on ``rx_lclk0`` edges, and
 the synchronizer holds them in reset for at least two edges after the clock
-restarts, whenever the pin is released. The write side's reset crosses to
-``core_clk`` and raises ``lane_reset_core``, which empties the read side and
-clears lane 0's block sync, descrambler and deskew FIFO. Lane 0 loses block
-lock, so an ``ACTIVE`` link goes to ``TS1`` with a link event. When the clock
-stops first, lane 1's deskew FIFO overflows within about six blocks and the
-link has already left ``ACTIVE`` for lane skew. A packet cut
+restarts, whenever the pin is released. The synchronizer output also goes
+into ``core_clk`` through a ``sync_cell`` of the buffer as a flush request,
+which needs no ``rx_lclk0`` edge, and raises ``lane_reset_core``, which
+empties the read side and clears lane 0's block sync, descrambler and deskew
+FIFO. Lane 0 loses block lock, so an ``ACTIVE`` link goes to ``TS1`` with a
+link event of cause 2. When the clock stops more than about six blocks
+before the reset, lane 1's deskew FIFO has already overflowed and the link
+has left ``ACTIVE`` for lane skew (cause 4). A packet cut
 off in the checker is ended at the cut, and its received dwords are checked,
 counted and written back as at a normal end. The missing payload is not
 counted as errors. Slots, credits, configuration, counters, trace and lane 1

@@ -139,18 +139,22 @@ Runs
        70,000 cycles after the reset. Later three invalid headers 20 blocks
        apart, then eight in a row. Last, both lane clocks stopped and
        restarted together and both lane resets released between the same
-       two edges, with the partner's TS1 on both lanes from a block boundary
+       two edges, with the partner's TS1 on both lanes from a block boundary.
+       Then the lane clock stopped until the link leaves ``ACTIVE``, and the
+       lane reset held for 4,000 cycles with the clock still stopped
      - no lane lock in STATUS (read every 100 cycles) while the headers are
        broken, and the lane skew error in every read, because the stopped
-       lane lets the other lane's deskew FIFO overflow before the reset
-       arrives. ``TRAIN_RETRIES`` 1 and then 0 after the clearing read,
-       link events ``ACTIVE`` to ``TS1`` (cause 4) to ``ACTIVE``, no header
+       lane lets the other lane's deskew FIFO overflow. ``TRAIN_RETRIES`` 1
+       and then 0 after the clearing read,
+       link events ``ACTIVE`` to ``TS1`` (cause 2) to ``ACTIVE``, no header
        error and no payload error across the cut, TX traffic resumes, exact counters
        afterwards, lock kept through the three invalid headers with no link
        event, lost after the eight with a retrain of cause 2. After the
        reset of both lanes, ``STATUS`` read back to back first shows each
        lane's lock in the same read, then the retrain with its link events
-       and no header error
+       and no header error. With the reset held after the clock stop, link
+       events of cause 4, that lane unlocked and the other locked in
+       ``STATUS`` and at sideband address ``8'h01``, link in ``TS1``
    * - ``test=back_to_back``
      - one HopID looped at 2 dwords (300 packets) then 65 dwords (40), then
        3,000 partner packets, half of them header-only, over ten HopIDs,
@@ -277,6 +281,8 @@ Review findings and cases
    * - R10, core reset between clock edges
      - ``test=core_reset``
    * - R11, lane reset with its clock stopped
+     - ``test=lane_reset +lane=0`` and ``+lane=1``
+   * - lane reset held with its clock stopped after a lane skew exit
      - ``test=lane_reset +lane=0`` and ``+lane=1``
    * - host sideband request after a core reset
      - ``test=sideband``

@@ -25,6 +25,7 @@ module rx_elastic_buffer (
     wire       write_flush_seen;
     wire       write_ack_seen;
     wire       request_seen;
+    wire       lane_reset_seen;
 
     genvar bit_index;
     generate
@@ -58,6 +59,14 @@ module rx_elastic_buffer (
         .clk      (rx_lclk),
         .data_in  (flush_request),
         .data_out (request_seen)
+    );
+
+    // The lane reset is also taken into core_clk directly, because the PHY
+    // can stop rx_lclk for the whole reset and write_flush then never rises.
+    sync_cell u_lane_reset_sync (
+        .clk      (core_clk),
+        .data_in  (rx_reset),
+        .data_out (lane_reset_seen)
     );
 
     // WRITE SIDE
@@ -106,7 +115,7 @@ module rx_elastic_buffer (
     // FLUSH HANDSHAKE
     // The core side requests a flush after either reset and keeps its read
     // pointer at zero until the write side has acknowledged, the request has
-    // been withdrawn, and the write side has left its flush.
+    // been withdrawn, and the write side has left its flush and its reset.
     reg  [1:0] flush_state;
     reg  [1:0] flush_state_next;
 
@@ -114,7 +123,7 @@ module rx_elastic_buffer (
         flush_state_next = flush_state;
         case (flush_state)
             STATE_RUN: begin
-                if (write_flush_seen) begin
+                if (write_flush_seen | lane_reset_seen) begin
                     flush_state_next = STATE_REQUEST;
                 end
             end
@@ -124,7 +133,7 @@ module rx_elastic_buffer (
                 end
             end
             default: begin
-                if (~write_ack_seen & ~write_flush_seen) begin
+                if (~write_ack_seen & ~write_flush_seen & ~lane_reset_seen) begin
                     flush_state_next = STATE_RUN;
                 end
             end
