@@ -82,8 +82,8 @@ synchronizer           pin             clock         drives
 =====================  ==============  ============  =========================
 ``u_core_reset_sync``  ``core_rst_n``  ``core_clk``  two flops to ``core_reset``
 ``u_tx_reset_sync``    ``core_rst_n``  ``tx_lclk``   TX output stages
-``u_rx0_reset_sync``   ``rx0_rst_n``   ``rx_lclk0``  lane 0 capture, write side, flush request
-``u_rx1_reset_sync``   ``rx1_rst_n``   ``rx_lclk1``  lane 1 capture, write side, flush request
+``u_rx0_reset_sync``   ``rx0_rst_n``   ``rx_lclk0``  lane 0 capture, write side
+``u_rx1_reset_sync``   ``rx1_rst_n``   ``rx_lclk1``  lane 1 capture, write side
 =====================  ==============  ============  =========================
 
 Core reset pipeline
@@ -136,9 +136,9 @@ are free.
 ``rx0_rst_n``. The PHY holds it low while ``rx_lclk0`` is unstable or stopped.
 Lane 0 capture and the buffer's write side reset on ``rx_lclk0`` edges, and
 the synchronizer holds them in reset for at least two edges after the clock
-restarts, whenever the pin is released. The synchronizer output also goes
-into ``core_clk`` through a ``sync_cell`` of the buffer as a flush request,
-which needs no ``rx_lclk0`` edge, and raises ``lane_reset_core``, which
+restarts, whenever the pin is released. The pin also goes into ``core_clk``
+through a ``sync_cell`` of the buffer as a flush request, which needs no
+``rx_lclk0`` edge, and raises ``lane_reset_core``, which
 empties the read side and clears lane 0's block sync, descrambler and deskew
 FIFO. Lane 0 loses block lock, so an ``ACTIVE`` link goes to ``TS1`` with a
 link event of cause 2. When the clock stops more than about six blocks

@@ -145,6 +145,7 @@ module buteo_tgx #(
     rx_elastic_buffer u_rx0_elastic_buffer (
         .rx_lclk         (rx_lclk0),
         .rx_reset        (~rx0_rst_sync_n),
+        .rx_reset_pin_n  (rx0_rst_n),
         .write_word      (rx0_word),
         .core_clk        (core_clk),
         .core_reset      (core_reset),
@@ -203,6 +204,7 @@ module buteo_tgx #(
     rx_elastic_buffer u_rx1_elastic_buffer (
         .rx_lclk         (rx_lclk1),
         .rx_reset        (~rx1_rst_sync_n),
+        .rx_reset_pin_n  (rx1_rst_n),
         .write_word      (rx1_word),
         .core_clk        (core_clk),
         .core_reset      (core_reset),

@@ -2,6 +2,7 @@
 module rx_elastic_buffer (
     input  wire        rx_lclk,
     input  wire        rx_reset,
+    input  wire        rx_reset_pin_n,    // lane reset pin, not synchronized
     input  wire [31:0] write_word,
     input  wire        core_clk,
     input  wire        core_reset,
@@ -25,7 +26,7 @@ module rx_elastic_buffer (
     wire       write_flush_seen;
     wire       write_ack_seen;
     wire       request_seen;
-    wire       lane_reset_seen;
+    wire       lane_reset_seen_n;
 
     genvar bit_index;
     generate
@@ -61,12 +62,15 @@ module rx_elastic_buffer (
         .data_out (request_seen)
     );
 
-    // The lane reset is also taken into core_clk directly, because the PHY
+    // The lane reset pin also goes into core_clk directly, because the PHY
     // can stop rx_lclk for the whole reset and write_flush then never rises.
+    // The pin is taken ahead of the reset_sync bypass mux. Synthesis makes
+    // the logic before a synchronizer free of pulses, which gave that mux a
+    // consensus term and let the raw pin through to every lane register.
     sync_cell u_lane_reset_sync (
         .clk      (core_clk),
-        .data_in  (rx_reset),
-        .data_out (lane_reset_seen)
+        .data_in  (rx_reset_pin_n),
+        .data_out (lane_reset_seen_n)
     );
 
     // WRITE SIDE
@@ -123,7 +127,7 @@ module rx_elastic_buffer (
         flush_state_next = flush_state;
         case (flush_state)
             STATE_RUN: begin
-                if (write_flush_seen | lane_reset_seen) begin
+                if (write_flush_seen | ~lane_reset_seen_n) begin
                     flush_state_next = STATE_REQUEST;
                 end
             end
@@ -133,7 +137,7 @@ module rx_elastic_buffer (
                 end
             end
             default: begin
-                if (~write_ack_seen & ~write_flush_seen & ~lane_reset_seen) begin
+                if (~write_ack_seen & ~write_flush_seen & lane_reset_seen_n) begin
                     flush_state_next = STATE_RUN;
                 end
             end
