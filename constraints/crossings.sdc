@@ -23,6 +23,12 @@ foreach lane {0 1} {
     set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins "$buffer.pointer_sync*.u_read_pointer_sync.stage1*/D $buffer.u_request_sync.stage1*/D"]
     # Hold of the same synchronizer inputs
     set_false_path -hold -from [get_clocks core_clk] -to [get_pins "$buffer.pointer_sync*.u_read_pointer_sync.stage1*/D $buffer.u_request_sync.stage1*/D"]
+
+    # Lane reset pin into core_clk. rxN_rst_n is also sampled on core_clk as
+    # a flush request, because the PHY may hold it with rx_lclkN stopped.
+    set_max_delay 800 -ignore_clock_latency -from [get_ports rx${lane}_rst_n] -to [get_pins $buffer.u_lane_reset_sync.stage1*/D]
+    # Hold of the lane reset pin into its synchronizer
+    set_false_path -hold -from [get_ports rx${lane}_rst_n] -to [get_pins $buffer.u_lane_reset_sync.stage1*/D]
 }
 
 # PHY STATUS AND SIDEBAND

@@ -500,7 +500,8 @@ the scheduler loop needs it.
 Crossings
 ~~~~~~~~~
 
-Gray pointers, reset handshakes and asynchronous inputs (``phy_pll_locked``,
+Gray pointers, reset handshakes, each lane reset pin into its buffer's
+``core_clk`` flush request, and asynchronous inputs (``phy_pll_locked``,
 ``phy_rx_detect``, ``sb_rx`` and the three reset pins) are bounded with
 ``set_max_delay -ignore_clock_latency`` at 800 ps, the faster clock's period,
 with hold cut. Elastic buffer data words are read only after the pointer has
