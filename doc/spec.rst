@@ -136,12 +136,14 @@ are free.
 ``rx0_rst_n``. The PHY holds it low while ``rx_lclk0`` is unstable or stopped.
 Lane 0 capture and the buffer's write side reset on ``rx_lclk0`` edges, and
 the synchronizer holds them in reset for at least two edges after the clock
-restarts, whenever the pin is released. The write side's reset crosses to
-``core_clk`` and raises ``lane_reset_core``, which empties the read side and
-clears lane 0's block sync, descrambler and deskew FIFO. Lane 0 loses block
-lock, so an ``ACTIVE`` link goes to ``TS1`` with a link event. When the clock
-stops first, lane 1's deskew FIFO overflows within about six blocks and the
-link has already left ``ACTIVE`` for lane skew. A packet cut
+restarts, whenever the pin is released. The pin also goes into ``core_clk``
+through a ``sync_cell`` of the buffer as a flush request, which needs no
+``rx_lclk0`` edge, and raises ``lane_reset_core``, which
+empties the read side and clears lane 0's block sync, descrambler and deskew
+FIFO. Lane 0 loses block lock, so an ``ACTIVE`` link goes to ``TS1`` with a
+link event of cause 2. When the clock stops more than about six blocks
+before the reset, lane 1's deskew FIFO has already overflowed and the link
+has left ``ACTIVE`` for lane skew (cause 4). A packet cut
 off in the checker is ended at the cut, and its received dwords are checked,
 counted and written back as at a normal end. The missing payload is not
 counted as errors. Slots, configuration, counters, trace and lane 1 are
@@ -512,7 +514,8 @@ the scheduler loop needs it.
 Crossings
 ~~~~~~~~~
 
-Gray pointers, reset handshakes and asynchronous inputs (``phy_pll_locked``,
+Gray pointers, reset handshakes, each lane reset pin into its buffer's
+``core_clk`` flush request, and asynchronous inputs (``phy_pll_locked``,
 ``phy_rx_detect``, ``sb_rx`` and the three reset pins) are bounded with
 ``set_max_delay -ignore_clock_latency`` at 800 ps, the faster clock's period,
 with hold cut. Elastic buffer data words are read only after the pointer has

@@ -148,18 +148,22 @@ Runs
        70,000 cycles after the reset. Later three invalid headers 20 blocks
        apart, then eight in a row. Last, both lane clocks stopped and
        restarted together and both lane resets released between the same
-       two edges, with the partner's TS1 on both lanes from a block boundary
+       two edges, with the partner's TS1 on both lanes from a block boundary.
+       Then the lane clock stopped until the link leaves ``ACTIVE``, and the
+       lane reset held for 4,000 cycles with the clock still stopped
      - no lane lock in STATUS (read every 100 cycles) while the headers are
        broken, and the lane skew error in every read, because the stopped
-       lane lets the other lane's deskew FIFO overflow before the reset
-       arrives. ``TRAIN_RETRIES`` 1 and then 0 after the clearing read,
-       link events ``ACTIVE`` to ``TS1`` (cause 4) to ``ACTIVE``, no header
+       lane lets the other lane's deskew FIFO overflow. ``TRAIN_RETRIES`` 1
+       and then 0 after the clearing read,
+       link events ``ACTIVE`` to ``TS1`` (cause 2) to ``ACTIVE``, no header
        error and no payload error across the cut, TX traffic resumes, exact counters
        afterwards, lock kept through the three invalid headers with no link
        event, lost after the eight with a retrain of cause 2. After the
        reset of both lanes, ``STATUS`` read back to back first shows each
        lane's lock in the same read, then the retrain with its link events
-       and no header error
+       and no header error. With the reset held after the clock stop, link
+       events of cause 4, that lane unlocked and the other locked in
+       ``STATUS`` and at sideband address ``8'h01``, link in ``TS1``
    * - ``+then=credit_retrain`` after ``test=lane_reset +lane=1``
      - one slot with credit limit 4 and a gap of 24 cycles sending 3-dword
        packets, a grant of one credit per packet, cut ones included, and
@@ -258,14 +262,19 @@ Runs
        chain's span between its two done events grows beside the looping
        slots by at most 135 cycles (9 fetches x 15), and by more than 0
    * - ``test=sideband``
-     - bit time 16 cycles, requests from the partner and from the host
+     - bit time 16 cycles, requests from the partner and from the host.
+       Last, two core resets, each after a host write to scratch 3 that the
+       partner answered with sequence bit 0
      - identification, link state, scratch write and read, a repeated
        sequence bit answered with the previous response, a bad checksum
        dropped, unknown address and type, answers within 4 bit times, a
        retry after a dropped frame, a bad answer and a wrong sequence bit
        dropped, ``TIMEOUT`` after four frames, the read of ``8'h00`` before
        the next request after each of two time-outs, requests from both ends
-       at once, ``LANE_INIT`` retraining with the partner late into ``TS2``
+       at once, ``LANE_INIT`` retraining with the partner late into ``TS2``.
+       After each core reset the read of ``8'h00`` with bit 0 ahead of the
+       next host write (to scratch 3, then 4), which completes ``OK`` with
+       the partner holding the new data
    * - ``test=workload +ppm=-300 +skew=3 +seed=2``
      - the workload with the partner 300 ppm slow and lane 1 three blocks
        late. Then the partner's own stream on two HopIDs at 4, 5, 6 and 3
@@ -304,6 +313,10 @@ Review findings and cases
      - ``test=core_reset``
    * - R11, lane reset with its clock stopped
      - ``test=lane_reset +lane=0`` and ``+lane=1``
+   * - lane reset held with its clock stopped after a lane skew exit
+     - ``test=lane_reset +lane=0`` and ``+lane=1``
+   * - host sideband request after a core reset
+     - ``test=sideband``
    * - R12, counter read in the first cycle the sweep allows
      - ``test=core_reset``
    * - R13, grant to eligibility from the ports

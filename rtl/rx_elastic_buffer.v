@@ -2,6 +2,7 @@
 module rx_elastic_buffer (
     input  wire        rx_lclk,
     input  wire        rx_reset,
+    input  wire        rx_reset_pin_n,    // lane reset pin, not synchronized
     input  wire [31:0] write_word,
     input  wire        core_clk,
     input  wire        core_reset,
@@ -25,6 +26,7 @@ module rx_elastic_buffer (
     wire       write_flush_seen;
     wire       write_ack_seen;
     wire       request_seen;
+    wire       lane_reset_seen_n;
 
     genvar bit_index;
     generate
@@ -58,6 +60,17 @@ module rx_elastic_buffer (
         .clk      (rx_lclk),
         .data_in  (flush_request),
         .data_out (request_seen)
+    );
+
+    // The lane reset pin also goes into core_clk directly, because the PHY
+    // can stop rx_lclk for the whole reset and write_flush then never rises.
+    // The pin is taken ahead of the reset_sync bypass mux. Synthesis makes
+    // the logic before a synchronizer free of pulses, which gave that mux a
+    // consensus term and let the raw pin through to every lane register.
+    sync_cell u_lane_reset_sync (
+        .clk      (core_clk),
+        .data_in  (rx_reset_pin_n),
+        .data_out (lane_reset_seen_n)
     );
 
     // WRITE SIDE
@@ -106,7 +119,7 @@ module rx_elastic_buffer (
     // FLUSH HANDSHAKE
     // The core side requests a flush after either reset and keeps its read
     // pointer at zero until the write side has acknowledged, the request has
-    // been withdrawn, and the write side has left its flush.
+    // been withdrawn, and the write side has left its flush and its reset.
     reg  [1:0] flush_state;
     reg  [1:0] flush_state_next;
 
@@ -114,7 +127,7 @@ module rx_elastic_buffer (
         flush_state_next = flush_state;
         case (flush_state)
             STATE_RUN: begin
-                if (write_flush_seen) begin
+                if (write_flush_seen | ~lane_reset_seen_n) begin
                     flush_state_next = STATE_REQUEST;
                 end
             end
@@ -124,7 +137,7 @@ module rx_elastic_buffer (
                 end
             end
             default: begin
-                if (~write_ack_seen & ~write_flush_seen) begin
+                if (~write_ack_seen & ~write_flush_seen & lane_reset_seen_n) begin
                     flush_state_next = STATE_RUN;
                 end
             end
