@@ -169,7 +169,7 @@ Runs
        packets, a grant of one credit per packet, cut ones included, and
        eight lane resets with the lane clock stopped in mid-traffic
      - at least 8 packets in the 400 cycles after each retrain, link events
-       of cause 4 for each, and the unbind of the stopped slot ``OK`` once
+       of cause 2 for each, and the unbind of the stopped slot ``OK`` once
        every grant has arrived
    * - ``test=back_to_back``
      - one HopID looped at 2 dwords (300 packets) then 65 dwords (40), then
