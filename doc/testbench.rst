@@ -177,10 +177,11 @@ Runs
        then one HopID at full rate at 2, 65 and mixed lengths. One HopID
        has PRBS seed 5, so its start state is zero at sequence number 5.
        Last, 1,200 header-only packets from one slot with limit 255 and a
-       grant per packet
+       grant per packet, then 400 from each of three slots at one priority
      - 11,440 bytes and no error on the looped HopID, exact counters on
        every HopID, ``RX_DWORDS`` delta equal to the dwords sent, no idle
-       dword among 1,000 header-only packets
+       dword among 1,000 header-only packets of one slot nor among about 900
+       of three
    * - ``test=trace``
      - 2-dword packets for about 3,000 cycles with ``trace_enable``, and
        every bank read out with ``m_axis_tready`` high 40% of cycles
