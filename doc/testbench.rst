@@ -420,7 +420,7 @@ are in phase with fixed phases against ``core_clk``, every synchronizer
 resolves on the same edge on both lanes, and the test asks for the same
 lock cycle on both, which needs no such figure. This is stricter than the
 interface and holds only for these phases. We see both locks in the same
-read, 1,368 cycles after the release. A word from before
+read, 2,124 cycles after the release. A word from before
 the flush ahead of one lane's stream moves that lane's search by at least
 32 bits, and its lock by tens of blocks.
 
