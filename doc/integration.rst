@@ -156,7 +156,9 @@ Resets
 * ``rx0_rst_n`` and ``rx1_rst_n`` come from the PHY. Each is held low while
   its lane's forwarded clock is unstable or stopped and may be released at
   any time, since the block holds the lane in reset for two clock edges after
-  the clock restarts.
+  the clock restarts. Each pin is also synchronized into ``core_clk``, so
+  that a lane held in reset with its clock stopped loses block lock. The
+  constraints bound that path at one ``core_clk`` period and cut its hold.
 * The three resets are independent and may be asserted and released in any
   order.
 * At power-up the memory contents are undefined. The host writes the
