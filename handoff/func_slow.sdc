@@ -8,10 +8,10 @@
 # corner, nearest the mean arrival. The port delays count from it.
 proc at_reference_pin {clock} {
     set pins {
-        core_clk  {u_tx_framer.pattern_left[5]$_SDFFE_PP0P_/CLK}
-        rx_lclk0  {u_rx0_elastic_buffer.entries[6][13]$_SDFFE_PP0P_/CLK}
-        rx_lclk1  {u_rx1_capture.word[11]$_SDFF_PP0_/CLK}
-        tx_lclk   {u_tx0_lane.word_low[14]$_SDFF_PP0_/CLK}
+        core_clk  {u_tx_framer.pattern_data_q[46]$_SDFFE_PP0P_/CLK}
+        rx_lclk0  {u_rx0_elastic_buffer.entries[4][4]$_SDFFE_PP0P_/CLK}
+        rx_lclk1  {u_rx1_elastic_buffer.entries[3][17]$_SDFFE_PP0P_/CLK}
+        tx_lclk   {u_tx0_lane.word_low[13]$_SDFF_PP0_/CLK}
     }
     return [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]
 }
@@ -154,6 +154,12 @@ foreach lane {0 1} {
     set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins "$buffer.pointer_sync*.u_read_pointer_sync.stage1*/D $buffer.u_request_sync.stage1*/D"]
     # Hold of the same synchronizer inputs
     set_false_path -hold -from [get_clocks core_clk] -to [get_pins "$buffer.pointer_sync*.u_read_pointer_sync.stage1*/D $buffer.u_request_sync.stage1*/D"]
+
+    # Lane reset pin into core_clk. rxN_rst_n is also sampled on core_clk as
+    # a flush request, because the PHY may hold it with rx_lclkN stopped.
+    set_max_delay 800 -ignore_clock_latency -from [get_ports rx${lane}_rst_n] -to [get_pins $buffer.u_lane_reset_sync.stage1*/D]
+    # Hold of the lane reset pin into its synchronizer
+    set_false_path -hold -from [get_ports rx${lane}_rst_n] -to [get_pins $buffer.u_lane_reset_sync.stage1*/D]
 }
 
 # PHY STATUS AND SIDEBAND
