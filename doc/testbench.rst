@@ -110,7 +110,10 @@ Checks in every run
   fourth edge as well. At power-up they are not judged, because the output
   registers need not have seen a lane clock edge.
 * Wherever a run waits for an active link, ``STATUS`` must also show the
-  lanes aligned and no lane skew error.
+  lanes aligned and no lane skew error, within 200 cycles of the first read
+  that finds the link ``ACTIVE``. The alignment point is the first data
+  block after the last TS2, which can come after the entry into ``ACTIVE``,
+  and a skew error from an earlier training stays until the alignment.
 * Link events are compared whole, with their cause, through the reference
   model.
 * At the end no command is left unanswered.
