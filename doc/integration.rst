@@ -134,7 +134,7 @@ clock             direction    supplied by and relation
 * In scan shift the chip drives ``core_clk``, ``rx_lclk0`` and ``rx_lclk1`` at
   100 MHz. The TX lane registers then shift on ``core_clk`` through the
   bypass muxes.
-* Inside the block, ``core_clk`` reaches 4,803 of its 10,296 register and
+* Inside the block, ``core_clk`` reaches 4,900 of its 10,519 register and
   SRAM clock pins through 17 clock gates (``ICGx1``, release 1.3), each
   with ``scan_en`` as its test enable. The gated registers are clocked within the ``core_clk`` tree's
   skew, so the gates are not seen at the pins. The hand-off model carries
@@ -306,10 +306,10 @@ The chip reads the file of the corner it times. In ``func``:
 =============  ========================================================  ===============================================================
 clock          reference register (clock pin) at SS                      at FF
 =============  ========================================================  ===============================================================
-``core_clk``   ``u_tx_framer.pattern_left[5]$_SDFFE_PP0P_/CLK``          ``u_rx_deskew_merge.deskew[0].entries[1][69]$_SDFFE_PP0P_/CLK``
-``tx_lclk``    ``u_tx0_lane.word_low[14]$_SDFF_PP0_/CLK``                ``u_tx0_lane.out_low[13]$_SDFF_PP0_/CLK``
-``rx_lclk0``   ``u_rx0_elastic_buffer.entries[6][13]$_SDFFE_PP0P_/CLK``  ``u_rx0_elastic_buffer.entries[4][16]$_SDFFE_PP0P_/CLK``
-``rx_lclk1``   ``u_rx1_capture.word[11]$_SDFF_PP0_/CLK``                 ``u_rx1_elastic_buffer.entries[5][22]$_SDFFE_PP0P_/CLK``
+``core_clk``   ``u_tx_framer.pattern_data_q[46]$_SDFFE_PP0P_/CLK``       ``u_descriptor_engine.remaining[14][2]$_SDFFE_PP0P_/CLK``
+``tx_lclk``    ``u_tx0_lane.word_low[13]$_SDFF_PP0_/CLK``                ``u_tx1_lane.word_low[0]$_SDFF_PP0_/CLK``
+``rx_lclk0``   ``u_rx0_elastic_buffer.entries[4][4]$_SDFFE_PP0P_/CLK``   ``u_rx0_elastic_buffer.entries[0][22]$_SDFFE_PP0P_/CLK``
+``rx_lclk1``   ``u_rx1_elastic_buffer.entries[3][17]$_SDFFE_PP0P_/CLK``  ``u_rx1_elastic_buffer.entries[5][10]$_SDFFE_PP0P_/CLK``
 =============  ========================================================  ===============================================================
 
 ``scripts/handoff_sdc_check.tcl`` reads each file on the signed-off layout
@@ -326,29 +326,29 @@ Scan
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a
 clock domain. The lengths were traced with ``scripts/scan_chains.py`` in the
-netlist of the release 1.3 layout.
+netlist of the release 1.3.2 layout.
 
 =====  ================  =====  ====================  ========
 chain  shift clock       flops  contents              output
 =====  ================  =====  ====================  ========
-0      ``core_clk``      1,144  core registers        true
-1      ``core_clk``      1,144  core registers        true
-2      ``core_clk``      1,144  core registers        true
-3      ``core_clk``      1,144  core registers        true
-4      ``core_clk``      1,144  core registers        true
-5      ``core_clk``      1,144  core registers        true
-6      ``core_clk``      1,144  core registers        true
-7      ``core_clk``      1,144  core registers        true
-8      ``core_clk``      1,136  core registers        true
+0      ``core_clk``      1,168  core registers        true
+1      ``core_clk``      1,168  core registers        true
+2      ``core_clk``      1,168  core registers        true
+3      ``core_clk``      1,168  core registers        true
+4      ``core_clk``      1,168  core registers        true
+5      ``core_clk``      1,168  core registers        true
+6      ``core_clk``      1,168  core registers        true
+7      ``core_clk``      1,168  core registers        true
+8      ``core_clk``      1,167  core registers        inverted
 9      ``core_clk``      128    TX lane registers     true
 10     ``rx_lclk0``      340    RX lane 0 registers   true
 11     ``rx_lclk1``      340    RX lane 1 registers   true
 =====  ================  =====  ====================  ========
 
-The chains hold all 11,096 scan flops of the layout, the 49 spare
+The chains hold all 11,319 scan flops of the layout, the 49 spare
 registers among them. Every scan flop has only an inverted output, and the
 inverters that repair adds on the chains come in pairs, so a chain of odd
-length returns the pattern inverted; every chain of 1.3 has an even length.
+length returns the pattern inverted, as chain 8 of 1.3.2 does.
 Within each ``core_clk`` chain the flops follow one leaf net of the clock
 tree after another. ``div_fall`` of ``tx_clock_gen``, the copy of
 ``core_reset`` that resets it (``u_tx_clock_gen.div_reset_copy``) and the
@@ -489,6 +489,43 @@ by master: 96 ``INVx2``, 98 ``BUFx2``, 96 ``NAND2x1``, 97 ``NOR2x1``, 48
 ``AOI22x1``, 48 ``OAI22x1``, 49 ``XOR2x2``, 48 ``SDFHx1`` and 49
 ``TIELOx1``.
 
+Release 1.3.2
+-------------
+
+Release 1.3.2 is a new layout of the RTL with six defects of 1.3.1 mended,
+on the outline, abstract and pins of 1.3. Every mask changes.
+
+=============================  =============================================
+view                           change from 1.3.1
+=============================  =============================================
+abstract (LEF)                 none: byte for byte that of 1.3
+pin table, pin order           every row equal to 1.3's (the tables name the
+                               new layout's digest)
+GDS                            every layer new
+timing models                  rebuilt from the new layout, 404 of 404 items
+                               within 2 ps of the flat timing
+constraints                    rebuilt, one file a mode and corner; new
+                               reference registers, and the path from each
+                               lane reset pin into ``core_clk``
+scan                           the same twelve chains; lengths in Scan
+function                       the mends below; ``ID`` unchanged
+=============================  =============================================
+
+What software and the far end see differently:
+
+* Header-only packets of a slot with work and credit go back to back.
+* The first ``SB_REQUEST`` after a core reset is preceded by a read of
+  ``8'h00``, as after a ``TIMEOUT``.
+* Slots at one priority take the round-robin turns among themselves,
+  whatever the picks at other priorities.
+* The far end's stream is checked from its first data block, also when the
+  far end leaves ``TS2`` first.
+* While the link is not ``ACTIVE`` every bound slot's credit is held at its
+  limit, so a retrain leaves no path without credit.
+* A lane held in reset shows no block lock, also with its clock stopped. A
+  reset within about six blocks of the clock stop gives a link event of
+  cause 2 rather than 4.
+
 Release 1.4: north variant
 --------------------------
 
@@ -497,7 +534,8 @@ copy below its port's SerDes. The PHY lanes leave on the north edge and the
 host streams on the south edge. Its function is that of release 1.3.1
 (``ID`` ``32'h4254_0002`` and ``STATUS`` bit 11), and its views are in
 ``handoff/north``, one set as for the east layout. The east layout of 1.3
-and 1.3.1 is unchanged.
+and 1.3.1 is unchanged. The variant is deferred: its views are those of
+commit 3747c66, from the 1.3.1 function, without the mends of 1.3.2.
 
 =====================  ======================================================
 item                   north variant
@@ -559,7 +597,7 @@ Known limitations
 * In ``shift``, ``scan_en`` holds the test enable of every clock gate at 1,
   and OpenSTA then passes no clock edge through an ``ICGx1``. A chip-level
   run in OpenSTA with the ``shift`` constraints leaves the gated registers untimed
-  (4,803 behind 17 gates in 1.3; in 1.1 the constraints check counted
+  (4,900 behind 17 gates in 1.3.2; in 1.1 the constraints check counted
   4,905 unconstrained endpoints, with the project's constraints and the
   hand-off file alike). Sign-off times them
   in shift, and its shift-mode slack passes.

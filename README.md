@@ -6,12 +6,11 @@ transport-layer traffic over two 20 Gb/s lanes, checks what comes back, and
 is driven by the host over two 32-bit AXI4-Stream ports. It is implemented
 flat in ASAP7 at a 1.25 GHz core clock with seven single-port SRAMs, with
 source-synchronous DDR lanes on the east edge and the host streams on the
-west edge. Release 1.4, in preparation, adds a north variant of the block,
-a layout of its own with the PHY lanes on the north edge and the host
-streams on the south edge, for a chip that places the block below its
-SerDes. It is not signed off yet: two items stand open (below).
+west edge. Release 1.3.2 mends six defects of the 1.3.1 RTL on a new layout
+with the outline, abstract and pins of 1.3. The north variant of release
+1.4 is deferred.
 
-![Newest layout: the north variant of release 1.4, run r32](doc/layout_north.png)
+![Layout of release 1.3.2, run r33](doc/layout.png)
 
 Each release's changes, sign-off runs, targets against the release before
 and pictures are in the release notes (`doc/release_notes.rst`).
@@ -24,34 +23,29 @@ checked, and what integration must know, is in the integration notes
 
 ## Targets of the newest release
 
-One column a variant. East, 1.3.1 is the metal-only ECO of release 1.3
-(commit 24ab491); North, 1.4 is the north variant at commit 3747c66, built
-from a clean clone in run r32, which also rebuilt release 1.3 with its DEF
-digest unchanged (7d182079) and passed its sign-off again. Each figure
-names the run that made it, at SS unless named.
+Release 1.3.2, figures of run r33 (the work build of the release layout,
+final DEF digest 7be5f76a), at SS unless named. The clean clone of the
+release commit is run r34 (release notes).
 
-| target | specification | East, 1.3.1 | North, 1.4 |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 checks (lock included), 15 of 15 own checks, abstract and pin rows, kept wires, layer comparison and the fault cases pass; release run PASS, 31 checks (r29) | FAIL, 27 of 29 checks pass (lock included); `rtl` (one register, `div_fall`, through the unpaired reset copy) and `electrical` (6 pins at 0.3298 ns against 0.32 at SS) are open; 15 of 15 own checks and the fault cases of the floorplan check, spare report and GDS merge pass; release run not made (r32) |
-| metal only | no cell added, removed, resized or moved; only the layers the routes need | 0, 0, 0, 0 (`cells_added`, `cells_removed`, `cells_resized`, `cells_moved`); `frozen` 19 of 19 with base layers, placement, clock tree, ports, pins, pin order, outline and M4 to M9, V3 to V8 held; 20 nets rerouted; GDS layers changed: M1, V1, M2, V2, M3 only (r29) | not a metal change: a layout of its own |
-| wires kept | every net the ECO does not route | 55,635 of 55,648 nets word for word, 7 more with their wires kept ahead of a branch (`make metal-kept`, r29) | not applicable |
-| core clock | 800 ps, both modes, every corner | setup +4.9 ps (`m_axis_tready` to `m_axis_tdata[17]`), hold +13.6 ps (FF, `m_axis_tready` to `m_axis_tdata[21]`); all 39 slack items pass (r29) | setup +13.0 ps (`m_axis_tready` to `m_axis_tdata[25]`), hold +16.5 ps (FF, an RX capture scan hop), so the host ready paths hold at least +16.5 ps; every slack item passes (r32) |
-| new paths | in the 800 ps cycle at SS and FF | setup at least 53.5 ps (SS, the `ID` select into bit 1), hold at least 54.0 ps (FF, the new register into bit 11) (r28, the same DEF digest as r29) | the 1.3.1 function is synthesized with the rest; every slack item passes (r32) |
-| standard-cell power on the workload | at most 17.0 mW | 14.664 mW, total 52.109 mW (r29) | 14.626 mW, total 52.070 mW (r32) |
-| static IR drop | 3% per rail, of which the block takes 1.5% | 1.37% (r29) | 1.44% (VSS, at the path configuration macro; VDD 0.97%) (r32) |
-| utilization, SLVT share | 54% of the core, routed, +- 1 point; at most 25% of cells | 53.9%, 6.2% (r29) | 53.4%, 5.9% (r32) |
-| placed cells | about 48,000 | 47,424 synthesized and 54,518 by sign-off's count, of which 637 spares: 53,881 without them, about 12% over (release 1.3, r27); the ECO adds and removes no cell (r29) | 48,064 synthesized (patched RTL), 54,818 by sign-off's count, of which 715 spares (r32) |
-| outline, pins, pin order | 1 : 1.4 (east: short edges east and west, those of 1.3; north: short edges north and south), die at most 29,900 um2 | LEF byte for byte, every pin row equal, order check passes (r29); die 202.608 x 144.720 um, 1 : 1.4000 (r19) | die 145.044 x 203.040 um, 1 : 1.3999 (1.4 times as tall), 29,450 um2; 79 pins on the north edge and 106 on the south edge, on M5; order check passes (r32) |
-| clock skew and insertion | 80 ps; 350 ps, 420 ps for `tx_lclk` | `core_clk` 40.4 / 191.1 ps, SRAMs 153.2 to 168.0 ps; `tx_lclk` 5.2 / 243.7 ps, `rx_lclk0` 4.2 / 64.0 ps, `rx_lclk1` 4.2 / 63.3 ps; forwarded clock 78.7 ps behind `tx_lclk` (at most 80) (r29) | `core_clk` 50.8 / 200.8 ps, SRAMs 150.0 to 155.4 ps; `tx_lclk` 4.2 / 237.3 ps, `rx_lclk0` 4.6 / 67.2 ps, `rx_lclk1` 4.6 / 67.9 ps; forwarded clock 78.0 ps behind `tx_lclk` (at most 80) (r32) |
-| RX capture skew, TX lane skew | 30 ps, 200 ps | RX 0.7 ps (lane 0), 3.9 ps (lane 1); TX 6.4 ps (r29) | RX 4.3 ps (lane 0), 4.6 ps (lane 1); TX 16.2 ps (r32) |
-| PHY windows per bit | 260 ps RX, 250 ps TX, every bit, both corners | RX setup 60.2 ps, TX setup 20.1, hold 32.9 ps; FF passes (r29) | RX setup 34.5 ps, TX setup 8.1, hold 35.4 ps; FF passes (r32) |
-| hand-off model against the layout | every RX and TX bit on both clock edges and every host port within 2 ps of the flat timing, at SS and FF | 404 of 404 at each, largest 0.99 ps (SS), 1.17 ps (FF) (r29) | 404 of 404 at each, largest 0.69 ps (SS), 0.43 ps (FF) (r32) |
-| hand-off constraints | read without the sign-off procedures and time as signed off | `func` and `shift` pass at SS and FF (r29) | `func` and `shift` pass at SS and FF (r32) |
-| scan chains | every flop on a chain of its own domain (east: order and lengths of 1.3) | 1,144 x 8, 1,136, 128, 340, 340; every chain shifts (r29) | 1,144 x 8, 1,143, 128, 340, 340; every chain shifts (r32) |
-| spare cells | - | 8 taken, 629 left, each left one placed, tied and untouched against 1.3 (spare report, r29) | 715 in 55 clusters, each placed, tied and untouched (spare report, r32) |
-| throughput, grant to eligibility | at least 96.9%; at most 6 cycles | 96.970% TX, 96.961% RX, 3 cycles (patched bench, r29) | 96.970% TX, 96.961% RX, 3 cycles (r32) |
-| lane skew beyond the deskew range | the host is told | link retrains with link events of cause 4 and `STATUS` bit 7 (bench, r19); bit 11 holds the error until `STATUS` is read (patched bench, r29) | as 1.3.1, on the patched bench (r32) |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 98.56% lines, 97.18% branches; 30 of 30 (100%), 18 of 20 (90%); survivors 91 and 109 as in 1.3 (r29) | 98.556% lines, 97.18% branches; 30 of 30, 18 of 20 (r32) |
+| target | specification | 1.3.2 |
+|---|---|---|
+| sign-off | SIGNOFF PASS | see the release notes for the release run (r34) |
+| core clock | 800 ps, both modes, every corner | setup +8.7 ps (the TX output `tx0_data[12]`), hold +3.1 ps (FF, `m_axis_tready` to `m_axis_tdata[24]`); all 39 slack items pass |
+| standard-cell power on the workload | at most 17.0 mW | 14.756 mW, total 52.201 mW |
+| static IR drop | 3% per rail, of which the block takes 1.5% | 1.37% |
+| utilization, SLVT share | 54% of the core, routed, +- 1 point; at most 25% of cells | 54.5%, 6.5% |
+| placed cells | about 48,000 | 48,394 synthesized and 55,342 by sign-off's count, of which 637 spares |
+| outline, pins, pin order | 1 : 1.4, short edges east and west, die at most 29,900 um2 | die 202.608 x 144.720 um (29,321 um2), 1 : 1.4000; LEF byte for byte that of 1.3, every pin row equal, order check passes |
+| clock skew and insertion | 80 ps; 350 ps, 420 ps for `tx_lclk` | `core_clk` 46.2 / 183.9 ps, SRAMs 137.7 to 161.3 ps; `tx_lclk` 5.6 / 240.9 ps, `rx_lclk0` 3.5 / 63.3 ps, `rx_lclk1` 3.5 / 63.0 ps; forwarded clock 67.7 ps behind `tx_lclk` (at most 80) |
+| RX capture skew, TX lane skew | 30 ps, 200 ps | RX 1.8 ps (lane 0), 3.3 ps (lane 1); TX 2.0 ps |
+| PHY windows per bit | 260 ps RX, 250 ps TX, every bit, both corners | RX setup 68.9 ps, TX setup 8.7, hold 42.2 ps; FF passes |
+| hand-off model against the layout | every RX and TX bit on both clock edges and every host port within 2 ps of the flat timing, at SS and FF | 404 of 404 at each, largest 0.85 ps (SS), 0.78 ps (FF) |
+| hand-off constraints | read without the sign-off procedures and time as signed off | `func` and `shift` pass at SS and FF |
+| scan chains | every flop on a chain of its own domain | 1,168 x 8, 1,167, 128, 340, 340; every chain shifts |
+| spare cells | - | 637 in 49 clusters, each placed and tied (spare report) |
+| throughput, grant to eligibility | at least 96.9%; at most 6 cycles | 96.970% TX, 96.961% RX, 3 cycles; header-only packets with no idle dword among 1,000 of one slot and about 900 of three |
+| lane skew beyond the deskew range | the host is told | link retrains with link events of cause 4, `STATUS` bit 7, and bit 11 until `STATUS` is read (bench) |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | see the release notes (r34) |
 
 ## Closed and open
 
@@ -175,63 +169,27 @@ its commit at the layout tool's fixed thread count.
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It checks that the
-tools are installed, then runs five branches side by side:
+tools are installed, then runs three branches side by side:
 
 * the sign-off command's lock, design, bench and coverage checks
-  (`make bench-coverage`, 8 cores), whose bench runs the snapshot test
-  after the core reset test (`+test=core_reset +then=snapshot`);
+  (`make bench-coverage`, 8 cores);
 * its mutant check, in a run of its own (`make mutants`, 15 cores);
 * synthesis, the layout through placement, the equivalence proofs of the
   synthesized and placed netlists, early sign-off on the placed layout and
-  the floorplan check with its outline fault (8 threads);
-* the lock, design and bench checks of the release 1.3.1 configuration on
-  the patched copy (`make metal-bench`, 4 cores), whose bench runs the lane
-  skew test after the backpressure test (`+test=backpressure
-  +then=skew_seen`);
-* the north variant of release 1.4 through placement, its early sign-off
-  and its floorplan check with the outline and wrong-edge faults
-  (`make VARIANT=north ...`, 8 threads; 3 minutes alone on a clean clone).
+  the floorplan check with its swapped-lanes, outline and wrong-edge
+  faults (8 threads).
 
 Every bench build of the sign-off command spends about nine minutes
 compiling one large file of the testbench on a single core, whatever the
 core count, so the mutant check starts its own build at once in a run of its
-own. `make bench-mutants` still runs the four checks in one run.
-
-A clean clone of commit 3747c66, which adds the north branch, passed
-`.ci/run` with an empty HOME in 20 minutes 46 seconds (1,246 s) beside run
-r32's sign-off of the three configurations, just over the 20-minute aim;
-it was not timed on an idle machine, and which branch set the time was not
-recorded. The north branch alone took 3 minutes on a clean clone. The
-release 1.3.1 commit 24ab491 passed in 18 minutes 11 seconds (1,091 s) on
-an idle machine, where the bench of the patched copy set the time. The times of each
-release, branch by branch, are in the release notes.
+own. `make bench-mutants` still runs the four checks in one run. The CI
+time of each release is in the release notes.
 
 Other targets:
 
 * `make signoff` rebuilds every stage from a clean checkout to GDS and runs
-  the full sign-off and the project's own checks for release 1.3, then
-  makes the metal ECO of release 1.3.1 on it and runs its sign-off
-  (`signoff/buteo_tgx_metal.toml`), the own checks on the ECO layout and
-  the ECO's own checks (abstract and pin rows, kept wires, the GDS layer
-  comparison and its faults, the spare report's faults). Beside that
-  branch (under `-j3`) it builds the north variant of release 1.4 in
-  `build/north` and runs its sign-off (`signoff/buteo_tgx_north.toml`), its
-  own checks and the fault cases of its floorplan check, spare report and
-  GDS merge. `SIGNOFF_FLAGS=--record` writes the runs' figures to
-  `runs/signoff.csv`.
-* `VARIANT=north` selects the north variant for any layout target, for
-  example `make VARIANT=north flow-final`, `make VARIANT=north
-  handoff-views` (views in `build/north/handoff/views`, committed in
-  `handoff/north/` by `make VARIANT=north handoff-update`), `make
-  VARIANT=north own-checks` and `make VARIANT=north picture`
-  (`doc/layout_north.png`).
-* `make metal-layout` builds the ECO layout of release 1.3.1 in
-  `build/metal/flow`, `make metal-views` its hand-off views and
-  `make metal-views-update` copies them to `eco/handoff/`;
-  `make metal-masks` compares its GDS with 1.3's layer by layer,
-  `make metal-picture` draws it (`doc/layout_metal.png`), and
-  `make metal-equivalence` runs the undecided proof of the connected
-  netlist.
+  the full sign-off and the project's own checks. `SIGNOFF_FLAGS=--record`
+  writes the run's figures to `runs/signoff.csv`.
 * `make flow-final` builds the layout to GDS (clock tree, routing, ECO and
   finish stages after placement). `make handoff-views` rebuilds the text
   views of `handoff/` into `build/handoff/views`, and `make handoff` adds
@@ -262,11 +220,26 @@ Other targets:
   workload run of the RTL and writes the table that the specification
   includes (`doc/gate_duty.rst`, compared by sign-off).
 
+Files kept in the tree that the head's make and CI no longer run, since the
+function they patched is now part of the RTL and the north variant is
+deferred, run at commit a3991ba:
+
+* the metal ECO of release 1.3.1 (`eco/`, `flow/metal_*.tcl`,
+  `signoff/buteo_tgx_metal.toml`, `scripts/metal_kept.py`,
+  `scripts/metal_splice.py`, `scripts/gds_layers.py`): `make metal-layout`,
+  `make metal-views`, `make metal-masks`, `make metal-picture`;
+* the north variant of release 1.4 (`flow/settings_north.tcl`,
+  `signoff/buteo_tgx_north.toml`, `handoff/north/`): `make VARIANT=north
+  flow-final` and the other layout targets with `VARIANT=north`. At the head
+  `VARIANT=north` still selects its settings, on the mended RTL, for which
+  its frozen core was not sized.
+
 The project needs these tools on the machine:
 
 * `signoff`, the project's sign-off command. Only its SIGNOFF PASS counts as
-  signed off. `tb/pending` lists the open items (sign-off keeps one list);
-  it holds only the locked row `*`.
+  signed off. `tb/pending` lists the open items (sign-off keeps one list,
+  which is locked); its rows name the north variant and the metal ECO,
+  which the head does not sign off.
 * the synthesis, layout, simulation and equivalence tools, with their versions
   and the step each runs, in `tools/README.rst`.
 * OpenROAD (pictures, the floorplan check), KLayout (GDS merge), Verilator,
@@ -283,8 +256,8 @@ The project needs these tools on the machine:
 | `flow/` | the layout stages: floorplan, power grid, placement, spare cells, scan, clock tree, routing, ECO, finish and hand-off views |
 | `scripts/` | the project's own checks, the hand-off view writers and the layout picture |
 | `handoff/` | the committed hand-off views: LEF, Liberty at SS and FF, SDC for each mode and corner, pin table (generated, see the integration notes); those of the north variant in `handoff/north/` |
-| `signoff/` | the sign-off configurations (east 1.3, metal ECO 1.3.1, north 1.4) and the locked limits |
+| `signoff/` | the sign-off configuration of the block and the locked limits; those of the metal ECO 1.3.1 and the north variant 1.4, which run at commit a3991ba |
 | `doc/` | specification, interface, integration notes, design review, testbench and model notes, release notes |
-| `eco/` | release 1.3.1: the RTL and bench patches, the connections list of the metal ECO, its make include and its committed hand-off views |
+| `eco/` | release 1.3.1: the RTL and bench patches (now part of `rtl/`, `tb/` and `model/`), the connections list of the metal ECO, its make include and its committed hand-off views, which run at commit a3991ba |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
