@@ -6,8 +6,132 @@ targets against the release before it, newest first. The README gives the
 targets of the newest release, what is closed and what is open, and the
 table of releases with their commits, from which each release is rebuilt.
 
-Release 1.4 (not released)
---------------------------
+Release 1.3.2
+-------------
+
+.. image:: layout.png
+   :alt: Layout of release 1.3.2, run r33
+
+The picture is the routed layout of release 1.3.2 (``make picture``), with
+the 637 spare cells in cyan.
+
+**Release 1.3.2 mends six defects of the 1.3.1 RTL** and lays the RTL out
+again on the outline, abstract and pins of 1.3. The RTL, testbench and
+model patches of the 1.3.1 metal ECO are now part of ``rtl/``, ``tb/`` and
+``model/``, and the mends are made there:
+
+* the TX framer's queue holds five packets, so header-only packets go back
+  to back through a lane stall;
+* the sideband requester comes out of every core reset out of step, so its
+  first request is preceded by the resynchronizing read;
+* each priority has its own round-robin pointer, so a slot at one priority
+  is not starved by the picks at another;
+* the return checker takes the merged stream in ``TS2`` as well as
+  ``ACTIVE``, so a far end that leaves ``TS2`` first is checked from its
+  first data block;
+* every bound slot's credit is held at its limit while the link is not
+  ``ACTIVE``, so a retrain leaves no path without credit;
+* each lane reset pin is synchronized into ``core_clk`` as a flush request,
+  so a lane held in reset with its clock stopped loses block lock.
+
+Each mend has a test in one of the twelve runs that fails on the 1.3.1 RTL
+and passes after it (run record r33). The interface and the specification
+give the behaviour of the mended RTL, and the integration notes list what
+software and the far end see differently (Release 1.3.2). ``ID`` keeps the
+value of 1.3.1. The layout is made by the same scripts as 1.3, with the
+floorplan's growth factor measured again (1.216) and the framer queue held
+to five entries, so the core of 1.3 takes the larger netlist at 54.5%. The
+LEF is byte for byte that of 1.3, and every pin row is equal; the Liberty
+and SDC views are rebuilt. The metal ECO's scripts and patches and the
+north variant stay in the tree and run at commit a3991ba.
+
+**Release 1.3.2 is commit df69c53.** In a clean clone of it (run r34),
+``make signoff`` rebuilt the layout with the final DEF digest 7be5f76a of
+the work build (run r33) and ran the own checks, 15 of 15 passing, with
+every view and own-check log equal to the work build's. Its sign-off was
+given ``--release --record`` together, which the command refuses (SIGNOFF
+ERROR: the record is written in a run of its own), so ``signoff run
+signoff/buteo_tgx.toml --record`` followed on the same build: SIGNOFF PASS,
+29 checks, in 55 minutes, with the same two mutant survivors as 1.3.1.
+The release run (``--release``) on the same build is not made yet.
+
+Release 1.3.2 against 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.3.2 column is from run r33 (the work build of the release layout,
+final DEF digest 7be5f76a, which run r34 rebuilt with the same digest), at
+SS unless named; the 1.3.1 column from run r29.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - 1.3.2
+     - 1.3.1
+   * - core clock
+     - 800 ps, both modes, every corner
+     - setup +8.7 ps (the TX output ``tx0_data[12]``), hold +3.1 ps (FF, ``m_axis_tready`` to ``m_axis_tdata[24]``); all 39 slack items pass
+     - setup +4.9 ps, hold +13.6 ps (FF)
+   * - standard-cell power on the workload
+     - at most 17.0 mW
+     - 14.756 mW (total 52.201)
+     - 14.664 mW (52.109)
+   * - static IR drop
+     - 1.5% block share
+     - 1.37%
+     - 1.37%
+   * - utilization, SLVT share
+     - 54% +- 1 point; at most 25%
+     - 54.5%, 6.5%
+     - 53.9%, 6.2%
+   * - cells
+     - about 48,000
+     - 48,394 synthesized, 55,342 by sign-off's count with 637 spares
+     - 47,424 synthesized (1.3), 54,518
+   * - outline, pins
+     - 1 : 1.4, die at most 29,900 um2
+     - 202.608 x 144.720 um; LEF byte for byte that of 1.3, pin rows equal
+     - the same
+   * - ``core_clk`` skew and insertion
+     - 80 ps, 350 ps
+     - 46.2 / 183.9 ps, SRAMs 137.7 to 161.3 ps
+     - 40.4 / 191.1 ps, SRAMs 153.2 to 168.0 ps
+   * - ``tx_lclk``, forwarded clock lag
+     - 80 / 420 ps; at most 80 ps
+     - 5.6 / 240.9 ps; 67.7 ps
+     - 5.2 / 243.7 ps; 78.7 ps
+   * - RX capture skew, TX lane skew
+     - 30 ps, 200 ps
+     - 1.8 and 3.3 ps; 2.0 ps
+     - 0.7 and 3.9 ps; 6.4 ps
+   * - PHY windows at SS
+     - 260 ps RX, 250 ps TX, every bit
+     - RX setup 68.9 ps; TX setup 8.7, hold 42.2 ps
+     - RX setup 60.2 ps; TX setup 20.1, hold 32.9 ps
+   * - hand-off model
+     - within 2 ps at SS and FF
+     - 404 of 404, 0.85 ps (SS), 0.78 ps (FF)
+     - 404 of 404, 0.99 ps, 1.17 ps
+   * - scan chains
+     - every flop on a chain of its own domain
+     - 1,168 x 8, 1,167, 128, 340, 340
+     - 1,144 x 8, 1,136, 128, 340, 340
+   * - throughput, grant to eligibility
+     - at least 96.9%; at most 6 cycles
+     - 96.970% TX, 96.961% RX, 3 cycles; no idle dword between header-only packets
+     - 96.970%, 96.961%, 3 cycles; 32 idle dwords in 1,000 header-only packets
+   * - coverage
+     - 90% of lines and branches
+     - 98.556%, 97.097%
+     - 98.56%, 97.18%
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 18 of 20 (survivors 91 and 109)
+     - 30 of 30, 18 of 20
+
+Release 1.4 (deferred)
+----------------------
 
 .. image:: layout_north.png
    :alt: North variant of release 1.4, run r32
@@ -22,8 +146,18 @@ release 1.3 with its DEF digest unchanged and passed its sign-off, and the
 north variant met every target but two sign-off items, which are open: the RTL check's report on ``div_fall`` through the
 unpaired reset copy, and six pins of one net at 0.3298 ns of slew against
 0.32. The release run of the north configuration is not made, and 1.4 has
-no release commit yet. Its figures against the east layout are in the
-README and the run record.
+no release commit. The variant is deferred, and its scripts and settings
+stay in the tree; they ran last at commit a3991ba, from the 1.3.1 patches,
+and the head neither builds it nor signs it off. Its figures of run r32,
+at SS unless named: setup +13.0 ps (``m_axis_tready`` to
+``m_axis_tdata[25]``), hold +16.5 ps (FF), standard-cell power 14.626 mW,
+IR drop 1.44% (VSS), utilization 53.4%, SLVT 5.9%, die 145.044 x
+203.040 um (29,450 um2), ``core_clk`` skew 50.8 ps and insertion
+200.8 ps, forwarded clock 78.0 ps behind ``tx_lclk``, RX setup 34.5 ps, TX
+setup 8.1 and hold 35.4 ps, model check 404 of 404 (0.69 ps SS, 0.43 ps FF),
+scan 1,144 x 8, 1,143, 128, 340, 340, and 715 spares in 55 clusters. The
+north variant has more spare clusters than the east layout, since the
+same rules give a second cluster to more control tiles on its outline.
 
 Release 1.3.1
 -------------
@@ -56,6 +190,24 @@ ECO's own checks passing and exit 0, in 132 minutes, with the CI run
 beside it for 20 of them;
 ``signoff run signoff/buteo_tgx_metal.toml --release`` then passed on the
 same build (SIGNOFF PASS, 31 checks with the record, 44 minutes).
+
+Open at release 1.3.1, and carried no further, since release 1.3.2 is a
+new layout:
+
+* the equivalence checker did not decide the connected ECO netlist against
+  the patched RTL in five jobs of up to an hour, so the ECO stage has no
+  proof of its own before routing; sign-off's ``equiv`` and ``rtl`` checks
+  of the final netlist passed (r28 record);
+* sign-off's DRC ran on 63 of 315 windows of the ECO layout, as on every
+  layout, and they held 216 of the 759 wire pieces of the ECO's nets (r28);
+  the rest is covered by the router's own rule check of the whole spliced
+  layout, which counts no violation, and not by the kit's deck;
+* two inverters of 1.3 (``_054092_``, ``_054198_``), which drove bits 1 and
+  11, stay placed with no load;
+* the ECO layout, rebuilt in run r32 with its DEF digest unchanged
+  (4a43d777), failed sign-off's ``rtl`` check on ``div_fall`` through the
+  unpaired ``div_reset_copy``, where the same layout passed it in r29 (run
+  record r30).
 
 Release 1.3.1 against 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -373,6 +373,28 @@ cell area without taps, fill or decap.
      - 0
      - not recorded
      - :doc:`r30_north`
+   * - r33
+     - work tree, 4822c25 to 85758b3
+     - release 1.3.2 development: trial layouts of the mended RTL, the last one the release layout (DEF digest 7be5f76a); full sign-off FAIL on ``bench``, ``gatesim`` (one run, the wait for an active link), ``rtl`` (``div_fall``), with ``coverage`` and ``mutants`` unjudged after the bench failure, 15 of 15 own checks; ``rtl`` alone 6 of 6 with ``div_fall`` listed as retimed
+     - 48,394 synthesized, 55,342 placed
+     - +8.7
+     - 0
+     - +3.1 (FF)
+     - none
+     - 0
+     - 8,534 (with taps)
+     - :doc:`r33_mends`
+   * - r34
+     - df69c53 (clean clone, empty build)
+     - release 1.3.2 (DEF digest 7be5f76a, as r33): ``make signoff`` with ``--release --record`` stopped at SIGNOFF ERROR (the record needs a run of its own), 15 of 15 own checks; then ``--record`` on the same build, SIGNOFF PASS, 29 checks
+     - 48,394 synthesized, 55,342 placed
+     - +8.7
+     - 0
+     - +3.1 (FF)
+     - none
+     - 0
+     - 8,534 (with taps)
+     - :doc:`r33_mends`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

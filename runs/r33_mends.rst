@@ -106,3 +106,68 @@ layout (final DEF digest 7be5f76a). Sign-off's slack check read it at
 ``m_axis_tready`` to ``m_axis_tdata[24]``). The ECO stage's hold repair
 left the host ready paths at +5.1 ps on its own extraction, with
 RSZ-0064, since padding them costs their setup at SS (run record r25).
+
+Sign-off in the work build
+--------------------------
+
+The full sign-off of the release layout in the work build (commit
+8bdf184 with the views rebuilt) failed on three checks, with 24 passing
+and 15 of 15 own checks::
+
+    FAIL  bench        16 of 17 items passed
+    FAIL  gatesim      22 of 24 items passed
+    FAIL  rtl          5 of 6 items passed
+          fail registers: 1 of 11326 registers' next states differ from the RTL: u_tx_clock_gen.div_fall
+          note: 1 registers of the final netlist have no partner: u_tx_clock_gen.div_reset_copy
+
+``coverage`` and ``mutants`` could not be judged, since a run failed with no
+mutant in. The failing run was ``test=workload +ppm=-300 +skew=3 +seed=2``
+in Verilator and at every gate-level start, and it passed in the simulator::
+
+    48023600 BENCH ERROR: link active without deskew alignment or with a lane skew error, STATUS 00000c8f
+
+``STATUS`` 0xc8f is ``ACTIVE`` with the lanes not aligned and the skew error
+of the six-block trainings before it. The skew error is cleared by the
+alignment, and the alignment point is the first data block after the last
+TS2, which can come after the entry into ``ACTIVE``. The bench read
+``STATUS`` once, at the first poll that found the link ``ACTIVE``, and on
+the mended RTL that read fell in the gap. The wait now gives the alignment
+200 cycles from that read before it judges the same two bits (testbench
+notes). The run passes in the simulator with the change; its result in
+Verilator is in run r34.
+
+The RTL check pairs each register of the final netlist with the RTL.
+``div_reset_copy``, the clone of ``core_reset``'s register that the clock
+tree stage puts in front of ``div_fall`` (specification, Watched paths),
+has no RTL partner, and the check left ``div_fall`` unproved through it, as
+in the north and metal configurations of run r32. The equivalence check,
+which compares the final netlist with the synthesized one, passed 6 of 6
+with the clone. ``div_fall`` is now listed under ``[[retimed]]`` with that
+reason, and ``signoff run signoff/buteo_tgx.toml --only rtl`` on the same
+layout then passed 6 of 6 in 146 s.
+
+What stays open or unchecked from the development:
+
+* the host ready paths hold the worst hold, +3.1 ps at FF (1.3.1: +13.6 ps);
+* the filed input of defect 1 gives a credit limit of 8, at which the grant
+  round trip (about 58 cycles) makes the slot wait for credit on either
+  RTL, so the test uses a limit of 255;
+* the protocol models document assumes ``pick_ready`` low for at most one
+  cycle in a row; a cycle model of the framer's count showed two-cycle lows
+  before and after the mend, not checked on the RTL;
+* the held lane reset case runs on idle blocks, not under traffic as filed;
+  both lanes reset together now lock 2,124 cycles after the release
+  (1,368 before), since the link leaves ``ACTIVE`` when the resets are
+  asserted;
+* ``credit_retrain`` cuts a packet only once in its eight retrains, so the
+  grant of a cut packet is exercised once; a far end that retrains while
+  this end is in ``TS2`` is covered by argument only, since the link
+  partner has no ``TS2`` time-out;
+* ``skew_episode`` still holds the partner's packets across the lane skew
+  retrains, which the mended checker no longer needs;
+* the bypass mux of ``u_core_reset_sync`` has a consensus term in 1.3.1 and
+  now, and passes the crossings check only because its output feeds
+  nothing but its own chain;
+* the binding rule's grant window in the interface (4 or 5 cycles after the
+  command's last dword) is derived from the RTL and was not simulated;
+* ``ID`` keeps the value of 1.3.1.

@@ -10,7 +10,7 @@ west edge. Release 1.3.2 mends six defects of the 1.3.1 RTL on a new layout
 with the outline, abstract and pins of 1.3. The north variant of release
 1.4 is deferred.
 
-![Layout of release 1.3.2, run r33](doc/layout.png)
+![Layout of release 1.3.2, runs r33 and r34](doc/layout.png)
 
 Each release's changes, sign-off runs, targets against the release before
 and pictures are in the release notes (`doc/release_notes.rst`).
@@ -23,13 +23,13 @@ checked, and what integration must know, is in the integration notes
 
 ## Targets of the newest release
 
-Release 1.3.2, figures of run r33 (the work build of the release layout,
-final DEF digest 7be5f76a), at SS unless named. The clean clone of the
-release commit is run r34 (release notes).
+Release 1.3.2 is commit df69c53, signed off in run r34, a clean clone of
+it that rebuilt the layout with the final DEF digest 7be5f76a of run r33.
+Figures are from r34, at SS unless named.
 
 | target | specification | 1.3.2 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | see the release notes for the release run (r34) |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (lock included), 15 of 15 own checks, with the run's figures recorded (r34); the release run (`--release`) on the same build is not made yet |
 | core clock | 800 ps, both modes, every corner | setup +8.7 ps (the TX output `tx0_data[12]`), hold +3.1 ps (FF, `m_axis_tready` to `m_axis_tdata[24]`); all 39 slack items pass |
 | standard-cell power on the workload | at most 17.0 mW | 14.756 mW, total 52.201 mW |
 | static IR drop | 3% per rail, of which the block takes 1.5% | 1.37% |
@@ -45,7 +45,7 @@ release commit is run r34 (release notes).
 | spare cells | - | 637 in 49 clusters, each placed and tied (spare report) |
 | throughput, grant to eligibility | at least 96.9%; at most 6 cycles | 96.970% TX, 96.961% RX, 3 cycles; header-only packets with no idle dword among 1,000 of one slot and about 900 of three |
 | lane skew beyond the deskew range | the host is told | link retrains with link events of cause 4, `STATUS` bit 7, and bit 11 until `STATUS` is read (bench) |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | see the release notes (r34) |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 98.556% lines, 97.097% branches; 30 of 30 (100%), 18 of 20 (90%), survivors 91 and 109 as in 1.3.1 |
 
 ## Closed and open
 
@@ -71,59 +71,49 @@ Closed:
   own that holds every cell, the clock tree, the pins and every layer above
   M3 (run r29); the GDS differs from 1.3's on M1, V1, M2, V2 and M3 only.
 
-* 1.4, in part: the north variant is laid out and closed on every target
-  but two sign-off items, with the east layouts rebuilt unchanged by the
-  same scripts (run r32, run record r30); the GDS merge fails with its own
-  message on a bad input (`make merge-fault`); the README split into this
-  page and the release notes; the testbench notes agree with the interface
-  on cut TX packets.
+* 1.3.2: six defects of the 1.3.1 RTL mended at their cause, each with a
+  test that fails on the 1.3.1 RTL, on a new layout with the outline,
+  abstract and pins of 1.3, and every target met (run r34, run record
+  r33); the documents made true of the design on fifteen points.
+* 1.4, in part (deferred): the north variant laid out and closed on every
+  target but two sign-off items (run r32, run record r30); the GDS merge
+  fails with its own message on a bad input (`make merge-fault`).
 
 Open, or not judged:
 
-* the north variant of release 1.4 is not signed off: sign-off's `rtl`
-  check reports `u_tx_clock_gen.div_fall` as differing from the RTL
-  through `u_tx_clock_gen.div_reset_copy`, the root-clocked copy of
-  `core_reset` that the clock tree stage adds, for which it finds no
-  partner (the east copy, which drives the gate through an inverter,
-  passes; `equiv` proves every register of the north netlist equal to the
-  synthesized one, and the gate-level runs pass); and six pins of one net,
-  driven by an `INVx1` over about 120 um, reach 0.3298 ns of slew at SS
-  against 0.32 (run r32; sign-off keeps a single list of open items, the locked `tb/pending`, so they are listed here and in the run record). The release run of the north
-  configuration and the release commit of 1.4 are not made yet;
-* the metal ECO of release 1.3.1, rebuilt in run r32 with its DEF digest
-  unchanged (4a43d777), failed sign-off's `rtl` check on the same register
-  (`div_fall` through the unpaired `div_reset_copy`), where the same
-  layout passed it in r29: the check's result on that register changes
-  from run to run, and why has not been analysed (run record r30);
-* the north variant's margins are below the east layout's: TX window setup
-  8.1 ps (east 20.1), RX setup 34.5 ps (east 60.2), forwarded clock lag
-  78.0 ps of 80 after the routed trim (r32); the lag trim aims at 70 ps on
-  the router's extraction, which has read 5 to 8 ps under the final one;
-* the north variant has 715 spare cells in 55 clusters, where the east
-  layout has 637 in 49, since the same rules give a second cluster to more
-  control tiles on its outline;
-
-* the equivalence checker did not decide the connected ECO netlist against
-  the patched RTL in five jobs of up to an hour, so the ECO stage has no
-  proof of its own before routing; sign-off's `equiv` and `rtl` checks of
-  the final netlist pass (r28 record);
-* sign-off's DRC ran on 63 of 315 windows of the ECO layout, as on every
-  layout, and they held 216 of the 759 wire pieces of the ECO's nets (r28);
-  the rest is covered by the router's own rule check of the whole spliced
-  layout, which counts no violation, and not by the kit's deck;
-* two inverters of 1.3 (`_054092_`, `_054198_`), which drove bits 1 and 11,
-  stay placed with no load;
+* the north variant of release 1.4 is deferred and not signed off; at
+  commit 3747c66 sign-off failed on `rtl` (`div_fall`) and `electrical`
+  (six pins at 0.3298 ns of slew against 0.32), and its margins were below
+  the east layout's (release notes, Release 1.4; run record r30). Its rows
+  stay in `tb/pending`, with the metal ECO's `rtl` row of run r32;
+* the RTL check does not pair `div_reset_copy`, the clone of
+  `core_reset`'s register that the clock tree stage puts in front of
+  `div_fall`, and left `div_fall` unproved through it in runs r32 and
+  r33 (it passed in r27 and r29). `div_fall` is listed as retimed in the
+  sign-off configuration, so it rests on the equivalence check against the
+  synthesized netlist and on the random runs (run record r33);
+* the host ready paths (`m_axis_tready` to the egress output registers)
+  hold the worst hold, +3.1 ps at FF (+13.6 ps in 1.3.1), since padding them
+  for hold at FF costs their setup at SS (r25 record); the worst setup is
+  +8.7 ps on a TX output;
+* the TX window at SS is 8.7 ps on the setup side against 42.2 ps on the
+  hold side, with the forwarded clock 67.7 ps behind `tx_lclk` (1.3.1:
+  20.1 and 32.9 ps at 78.7 ps), so it stands about 17 ps off its centre;
+* `ID` reads `32'h4254_0002` in 1.3.1 and 1.3.2 alike, so software cannot
+  tell the mended release from it by `ID`;
+* weaknesses of the new tests (run record r33): the header-only test uses a
+  credit limit of 255, since at the filed limit of 8 the grant round trip
+  holds the slot on either RTL; the held lane reset runs on idle blocks;
+  the credit retrain test cuts one packet in eight retrains; a far end that
+  retrains while this end is in `TS2` is covered by argument only; the
+  binding rule's grant window in the interface is derived from the RTL and
+  not simulated; the protocol models document's bound of one cycle for a
+  low `pick_ready` was not checked on the RTL;
 * the bench does not clear `link_enable` while bit 11 is set, because the
   link partner then finds packets out of sequence (testbench notes);
-* the host ready paths (`m_axis_tready` to the egress output registers)
-  hold both the worst setup (+4.9 ps at SS) and the worst hold (+13.6 ps at
-  FF in 1.3.1, +13.8 ps in 1.3), because padding them for hold at FF costs
-  setup at SS (r25 record);
-* the forwarded clock lag is 78.7 ps at SS against the clock report's
-  80 ps, and the TX window stays about 6 ps off its centre for it;
-* the RX capture setup margin at SS fell from 78.9 to 60.2 ps, since the
-  shift hold padding of the RX data inputs now takes the kit's hold cells
-  (r25 record); every bit passes at both corners;
+* the wait for an active link now gives the deskew 200 cycles from the
+  first read in `ACTIVE` to align and clear a skew error, where it judged
+  that read alone (testbench notes, run record r33);
 * the spares reach every `core_clk` register within 28 um, and the
   control units' registers within 10 um at the median; a fix farther than
   about 15 um from a cluster costs more than 40 ps of detour (specification,
@@ -141,8 +131,9 @@ Open, or not judged:
 * a mutant whose equivalence proof is not decided in the time limit counts
   as a survivor, so one run can count one mutant more than another
   (testbench notes);
-* the size is about 12% over the estimate of 48,000 cells with the spares
-  left out (release notes, Size against the estimate);
+* the size is about 14% over the estimate of 48,000 cells with the spares
+  left out (54,705 of sign-off's 55,342; 1.3 was 12% over, release notes,
+  Size against the estimate);
 * the model's TX arcs were measured at the slew that the constraints give
   `core_clk` and do not vary with it;
 * host access to the checker memories gets one cycle in 33 under full-rate
@@ -158,7 +149,8 @@ Open, or not judged:
 | 1.2 | ebf176d | 2026-12-24 | counter snapshot, registers 13 to 15, as an ECO on the 1.1.1 database: 96 scan registers behind a 17th clock gate, ECO logic in front of 43 released registers, 2,261 buffers downsized in place; LEF and pin rows unchanged, Liberty and SDC rebuilt | runs r23 (2848fba) and r24 (ebf176d) |
 | 1.3 | 7402331 | 2026-12-24 | base-layer respin: new layout from the RTL with the snapshot, outline, pins and pin order of 1.2 (LEF unchanged, pin rows equal); 637 spare cells in 49 clusters; hold buffers 5,775 to 1,528; core_clk chains balanced and stitched by leaf; Liberty and GDS rebuilt, SDC one file a mode and corner | run r27 |
 | 1.3.1 | 24ab491 | 2026-12-24 | metal-only ECO on the 1.3 database: `STATUS` bit 11 (lane skew error seen) and `ID` 0x4254_0002; eight spares rewired, 20 nets routed or branched on M2 and M3, masks M1, V1, M2, V2, M3; LEF and pin rows unchanged, Liberty and SDC rebuilt | run r29 |
-| 1.4 | not released | - | north variant, a layout of its own with the PHY lanes on the north edge, from the same scripts; at 3747c66 two sign-off items are open | not signed off (run r32) |
+| 1.3.2 | df69c53 | 2026-12-25 | six RTL defects of 1.3.1 mended, with a test each; new layout on the outline, abstract and pins of 1.3; LEF and pin rows unchanged, Liberty and SDC rebuilt; the metal ECO and the north variant leave the build | run r34 |
+| 1.4 | deferred | - | north variant, a layout of its own with the PHY lanes on the north edge, from the same scripts; at 3747c66 two sign-off items are open | not signed off (run r32) |
 
 The repository holds no release tags. Each release is rebuilt from its
 commit in a clean clone. Release 1.0, for example: `git clone` this repository, `git checkout
