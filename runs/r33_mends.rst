@@ -171,3 +171,29 @@ What stays open or unchecked from the development:
 * the binding rule's grant window in the interface (4 or 5 cycles after the
   command's last dword) is derived from the RTL and was not simulated;
 * ``ID`` keeps the value of 1.3.1.
+
+Run r34
+-------
+
+A clean clone of df69c53 with an empty build ran ``make signoff
+SIGNOFF_FLAGS="--release --record"``. The layout came out with the final
+DEF digest 7be5f76a of the work build, and every hand-off view, the gate
+duty table and every own-check log were equal to the work build's. The
+sign-off command refused the two flags together::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of its own
+
+and the own checks passed 15 of 15. ``signoff run signoff/buteo_tgx.toml
+--record`` then ran on the same build::
+
+    PASS  rtl          6 of 6 items passed, 2324 s
+    PASS  mutants      2 of 2 items passed, 2426 s
+    PASS  bench        17 of 17 items passed, 3200 s
+    PASS  ir           2 of 2 items passed, 3312 s
+    SIGNOFF PASS buteo_tgx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The bench and every gate-level start passed the drift run with the
+changed wait, and the RTL check passed with ``div_fall`` listed as
+retimed. The mutant check caught 30 of 30 and 18 of 20 in control, with
+survivors 91 and 109 as in 1.3.1. Coverage was 98.556% of lines and
+97.097% of branches.
