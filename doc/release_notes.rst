@@ -130,6 +130,16 @@ SS unless named; the 1.3.1 column from run r29.
      - 30 of 30, 18 of 20 (survivors 91 and 109)
      - 30 of 30, 18 of 20
 
+CI time of release 1.3.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of cd40c93, whose build files are those of the release
+commit df69c53, passed ``.ci/run`` with an empty HOME in 30 minutes
+17 seconds (1,817 s), beside run r34's release run on the same machine and
+not on an idle one. CI now runs three branches; the mutant check ended at
+1,813 s, bench and coverage at 1,801 s, and the layout branch in about
+seven minutes.
+
 Release 1.4 (deferred)
 ----------------------
 
