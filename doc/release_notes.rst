@@ -53,7 +53,9 @@ given ``--release --record`` together, which the command refuses (SIGNOFF
 ERROR: the record is written in a run of its own), so ``signoff run
 signoff/buteo_tgx.toml --record`` followed on the same build: SIGNOFF PASS,
 29 checks, in 55 minutes, with the same two mutant survivors as 1.3.1.
-The release run (``--release``) on the same build is not made yet.
+``signoff run signoff/buteo_tgx.toml --release`` then passed on the same
+build, at commit cd40c93 with the record: SIGNOFF PASS, 30 checks, with
+the record compared 20 of 20, in 60 minutes.
 
 Release 1.3.2 against 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

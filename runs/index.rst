@@ -386,7 +386,7 @@ cell area without taps, fill or decap.
      - :doc:`r33_mends`
    * - r34
      - df69c53 (clean clone, empty build)
-     - release 1.3.2 (DEF digest 7be5f76a, as r33): ``make signoff`` with ``--release --record`` stopped at SIGNOFF ERROR (the record needs a run of its own), 15 of 15 own checks; then ``--record`` on the same build, SIGNOFF PASS, 29 checks
+     - release 1.3.2 (DEF digest 7be5f76a, as r33): ``make signoff`` with ``--release --record`` stopped at SIGNOFF ERROR (the record needs a run of its own), 15 of 15 own checks; then ``--record`` on the same build, SIGNOFF PASS, 29 checks; then ``--release`` on it with the record, SIGNOFF PASS, 30 checks
      - 48,394 synthesized, 55,342 placed
      - +8.7
      - 0

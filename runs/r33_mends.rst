@@ -197,3 +197,9 @@ changed wait, and the RTL check passed with ``div_fall`` listed as
 retimed. The mutant check caught 30 of 30 and 18 of 20 in control, with
 survivors 91 and 109 as in 1.3.1. Coverage was 98.556% of lines and
 97.097% of branches.
+
+With the record committed (cd40c93, pulled into the clone), ``signoff run
+signoff/buteo_tgx.toml --release`` on the same build passed::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS buteo_tgx: 30 passed; not applicable: frozen, antenna, levels, faults

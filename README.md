@@ -29,7 +29,7 @@ Figures are from r34, at SS unless named.
 
 | target | specification | 1.3.2 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 29 checks (lock included), 15 of 15 own checks, with the run's figures recorded (r34); the release run (`--release`) on the same build is not made yet |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (lock included), 15 of 15 own checks, with the run's figures recorded (r34); release run (`--release`) on the same build PASS, 30 checks with the record compared |
 | core clock | 800 ps, both modes, every corner | setup +8.7 ps (the TX output `tx0_data[12]`), hold +3.1 ps (FF, `m_axis_tready` to `m_axis_tdata[24]`); all 39 slack items pass |
 | standard-cell power on the workload | at most 17.0 mW | 14.756 mW, total 52.201 mW |
 | static IR drop | 3% per rail, of which the block takes 1.5% | 1.37% |
