@@ -375,6 +375,11 @@ module buteo_tgx #(
     wire [31:0]          grant_unmatched;
     wire                 grant_unmatched_clear;
     wire                 scheduler_sweep_done;
+    wire                 recount_clear;
+    wire                 recount_valid;
+    wire [7:0]           recount_hop;
+    wire                 recount_busy;
+    wire                 recount_stall;
 
     credit_scheduler #(
         .N_SLOTS (N_SLOTS)
@@ -398,6 +403,11 @@ module buteo_tgx #(
         .grant_hop             (grant_hop),
         .grant_count           (grant_count),
         .grant_timestamp       (grant_timestamp),
+        .recount_clear         (recount_clear),
+        .recount_valid         (recount_valid),
+        .recount_hop           (recount_hop),
+        .recount_busy          (recount_busy),
+        .recount_stall         (recount_stall),
         .host_path_valid       (host_path_valid),
         .host_path_write       (host_path_write),
         .host_path_index       (host_path_index),
@@ -520,7 +530,13 @@ module buteo_tgx #(
         .ordered_set_slot   (tx_os_slot),
         .lane_ready         (lane_ready),
         .tx_dword           (tx_dword),
-        .tx_dwords          (tx_dwords)
+        .tx_dwords          (tx_dwords),
+        .link_active        (link_active),
+        .recount_stall      (recount_stall),
+        .recount_clear      (recount_clear),
+        .recount_valid      (recount_valid),
+        .recount_hop        (recount_hop),
+        .recount_busy       (recount_busy)
     );
 
     // TX LANES

@@ -24,6 +24,12 @@ module credit_scheduler #(
     input  wire [7:0]                 grant_count,
     input  wire [31:0]                grant_timestamp,
 
+    input  wire                       recount_clear,
+    input  wire                       recount_valid,
+    input  wire [7:0]                 recount_hop,
+    input  wire                       recount_busy,
+    output wire                       recount_stall,
+
     input  wire                       host_path_valid,
     input  wire                       host_path_write,
     input  wire [7:0]                 host_path_index,
@@ -162,8 +168,12 @@ module credit_scheduler #(
     assign pick_slot   = encode_slot(pick_vector);
 
     // GRANT MATCH, CYCLE 1
+    // The credit recount after a link exit shares the HopID compare, and a
+    // grant in the same cycle holds the recount for a cycle.
+    wire [7:0]         match_hop;
     wire [N_SLOTS-1:0] hop_match;
     wire [N_SLOTS-1:0] grant_match;
+    wire [N_SLOTS-1:0] recount_match;
     reg                grant_valid_q;
     reg  [N_SLOTS-1:0] grant_match_q;
     reg                grant_matched_q;
@@ -177,11 +187,13 @@ module credit_scheduler #(
     genvar slot;
     generate
         for (slot = 0; slot < N_SLOTS; slot = slot + 1) begin : g_hop_match
-            assign hop_match[slot] = bound[slot] & (slot_hop[slot] == grant_hop);
+            assign hop_match[slot] = bound[slot] & (slot_hop[slot] == match_hop);
         end
     endgenerate
 
-    assign grant_match = hop_match & {N_SLOTS{grant_valid}};
+    assign match_hop     = grant_valid ? grant_hop : recount_hop;
+    assign grant_match   = hop_match & {N_SLOTS{grant_valid}};
+    assign recount_stall = grant_valid;
 
     always @(posedge core_clk) begin
         if (core_reset) begin
@@ -415,7 +427,9 @@ module credit_scheduler #(
                         new_select_q[slot_index] <= (config_wdata_q[29:24] == slot_index[5:0]);
                         old_select_q[slot_index] <= (config_old_q[29:24] == slot_index[5:0]);
                     end
-                    config_state <= STATE_APPLY;
+                    if (~recount_busy) begin
+                        config_state <= STATE_APPLY;
+                    end
                 end
                 default: begin
                     config_done_q    <= 1'b1;
@@ -464,11 +478,16 @@ module credit_scheduler #(
     );
 
     // CREDIT REFILL
-    // The far end's buffers are empty after training, so every slot's credit
-    // is held at its limit while the link is not ACTIVE. This returns the
-    // credit of cut packets and of grants lost in a retrain. No pick is made
-    // then, so only the idle outcome takes it.
+    // The far end's buffers are empty after training, so while the link is
+    // not ACTIVE every slot's credit returns to its limit less the packets
+    // of its HopID that still wait in the framer. This returns the credit of
+    // cut packets and of grants lost in a retrain, and grants are not
+    // applied then. No pick is made, so the recount takes the picked outcome
+    // and the clear the idle one.
     wire credit_refill = ~link_active;
+    wire refill_clear  = credit_refill & recount_clear;
+
+    assign recount_match = hop_match & {N_SLOTS{credit_refill & recount_valid & ~grant_valid}};
 
     // SLOT UPDATE
     // Every slot computes its next credit and eligibility for both pick
@@ -501,13 +520,13 @@ module credit_scheduler #(
             assign last_at_pointer[slot] = (slot_run[slot] == 8'd0);
             assign level_picked          = level_top[slot_priority[slot]];
 
-            assign grant_add           = grant_match_q[slot] & grant_count_nonzero_q;
+            assign grant_add           = grant_match_q[slot] & grant_count_nonzero_q & link_active;
             assign limit_nonzero[slot] = |slot_limit[slot];
             assign less_count          = {1'b0, slot_headroom[slot]} - {1'b0, grant_count_q};
             assign less_count_less_one = {1'b0, slot_headroom[slot]} - {1'b0, grant_count_less_one_q};
             assign headroom_plus_one   = slot_headroom[slot] + 8'd1;
 
-            assign headroom_if_idle   = credit_refill       ? 8'd0
+            assign headroom_if_idle   = refill_clear        ? 8'd0
                                       : ~grant_add          ? slot_headroom[slot]
                                       : less_count[8]          ? 8'd0
                                       : less_count[7:0];
@@ -539,7 +558,7 @@ module credit_scheduler #(
                     slot_headroom[slot]  <= 8'd0;
                     report[slot]         <= 1'b0;
                 end else begin
-                    slot_headroom[slot] <= pick_vector[slot] ? headroom_if_picked : headroom_if_idle;
+                    slot_headroom[slot] <= (pick_vector[slot] | recount_match[slot]) ? headroom_if_picked : headroom_if_idle;
                     report[slot]        <= grant_match_q[slot] | (report[slot] & ~pick_vector[slot]);
                     if (level_picked) begin
                         slot_run[slot] <= (pick_vector[slot] & ~last_at_pointer[slot]) ? slot_run[slot] - 8'd1 : slot_weight[slot];
@@ -602,6 +621,9 @@ module credit_scheduler #(
                 || (eligible_any[slot] && (!pick_allowed || pick_valid)));
         end
     endgenerate
+
+    recount_before_active: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+        $rose(link_active) |-> !recount_busy);
 
     pick_onehot_check: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
         ((pick_vector & (pick_vector - 1'b1)) == {N_SLOTS{1'b0}}) && (pick_valid == |pick_vector));

@@ -25,7 +25,14 @@ module tx_framer #(
     input  wire                       ordered_set_slot,
     input  wire                       lane_ready,
     output wire [31:0]                tx_dword,
-    output wire [31:0]                tx_dwords
+    output wire [31:0]                tx_dwords,
+
+    input  wire                       link_active,
+    input  wire                       recount_stall,
+    output wire                       recount_clear,
+    output wire                       recount_valid,
+    output wire [7:0]                 recount_hop,
+    output wire                       recount_busy
 );
 
     localparam [31:0] PRBS_TAPS = 32'h8020_0003;
@@ -433,5 +440,64 @@ module tx_framer #(
 
     assign tx_dword  = tx_dword_q;
     assign tx_dwords = sent_count;
+
+    // CREDIT RECOUNT
+    // Packets that wait here at a link exit are sent after the retrain, so
+    // their credit stays spent. While the link is down the scheduler clears
+    // every slot's spent credit and takes one back for the HopID of each
+    // waiting packet, the five entries and then a header held in the output
+    // register. Any change of the queue restarts the walk.
+    localparam [2:0] HELD_INDEX = DEPTH;
+
+    reg        link_active_q;
+    reg        recount_clear_q;
+    reg        recount_walk;
+    reg  [2:0] recount_index;
+    integer    position;
+    wire       packet_taken;
+    wire       recount_start;
+    wire       recount_last;
+
+    assign packet_taken  = header_held & lane_ready & ~ordered_set_slot;
+    assign recount_start = ~link_active & (link_active_q | enqueue | dequeue | packet_taken);
+    assign recount_last  = (recount_index == HELD_INDEX);
+
+    always @(posedge core_clk) begin
+        if (core_reset) begin
+            link_active_q   <= 1'b0;
+            recount_clear_q <= 1'b0;
+            recount_walk    <= 1'b0;
+            recount_index   <= 3'd0;
+        end else begin
+            link_active_q   <= link_active;
+            recount_clear_q <= recount_start;
+            if (recount_start) begin
+                recount_walk  <= 1'b1;
+                recount_index <= 3'd0;
+            end else if (recount_walk & ~recount_clear_q & ~recount_stall) begin
+                recount_walk  <= ~recount_last;
+                recount_index <= recount_index + 3'd1;
+            end
+        end
+    end
+
+    reg       walk_waiting;
+    reg [7:0] walk_hop;
+
+    always @(*) begin
+        walk_waiting = header_held;
+        walk_hop     = tx_dword_q[27:20];
+        for (position = 0; position < DEPTH; position = position + 1) begin
+            if (recount_index == position[2:0]) begin
+                walk_waiting = entry_used[position];
+                walk_hop     = entry_header[position][27:20];
+            end
+        end
+    end
+
+    assign recount_clear = recount_clear_q;
+    assign recount_valid = recount_walk & ~recount_clear_q & walk_waiting;
+    assign recount_hop   = walk_hop;
+    assign recount_busy  = recount_walk;
 
 endmodule
