@@ -320,69 +320,6 @@ foreach lane {0 1} {
 # SCAN ENABLE TREE
 repair_design
 
-# RESET COPY FOR THE FALLING DIVIDER
-# div_fall takes core_reset through a gate within half a cycle, and it is
-# clocked from the root about 200 ps ahead of core_reset's register, deep in
-# the tree. Through the reset's buffer tree that path missed setup by 33 to
-# 36 ps, and by 7 ps with a tap of its own on the register's output. The
-# gate's reset input therefore takes a copy of the register, clocked from
-# the root beside the dividers and placed at the gate.
-set divider_flop [$block findInst {u_tx_clock_gen.div_fall$_SDFF_NP0_}]
-foreach iterm [[[$divider_flop findITerm D] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set divider_gate [$iterm getInst]
-  }
-}
-set reset_register [$block findInst {core_reset$_DFF_P_}]
-foreach input [$divider_gate getITerms] {
-  if {![$input isInputSignal]} {
-    continue
-  }
-  set net [$input getNet]
-  set inversions 0
-  set driver NULL
-  while {$net != "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver == "NULL" || $driver eq $reset_register || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      break
-    }
-    if {[string match INV* [[$driver getMaster] getName]]} {
-      incr inversions
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  if {$driver ne $reset_register} {
-    continue
-  }
-  lassign [$divider_gate getLocation] x y
-  set copy [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] u_tx_clock_gen.div_reset_copy]
-  set copy_net [odb::dbNet_create $block divider_reset_copy]
-  [$copy findITerm D] connect [[$reset_register findITerm D] getNet]
-  [$copy findITerm CLK] connect $root_buffer_net
-  [$copy findITerm QN] connect $copy_net
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  $divider_gate setDoNotTouch 0
-  $input disconnect
-  if {$inversions % 2} {
-    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] u_tx_clock_gen.div_reset_inverter]
-    set inverter_net [odb::dbNet_create $block divider_reset]
-    [$inverter findITerm A] connect $copy_net
-    [$inverter findITerm Y] connect $inverter_net
-    $input connect $inverter_net
-    $inverter setLocation $x $y
-    $inverter setPlacementStatus PLACED
-  } else {
-    $input connect $copy_net
-  }
-  $copy setDoNotTouch 1
-  utl::info FLW 68 "[$divider_gate getName]/[[$input getMTerm] getName] on a copy of core_reset clocked from the root, [expr {$inversions % 2 ? "inverted" : "direct"}]"
-}
 detailed_placement
 estimate_parasitics -placement
 

@@ -94,8 +94,9 @@ set scan_chain_count 12
 # The falling-edge divider copy takes core_clk from the root, about 180 ps
 # ahead of the tree. At the head of chain 0 it was the scan_in[0] port
 # register and broke the 40 ps port skew limit, and as in the rest of
-# tx_clock_gen, test_mode bypasses its output. It stays a plain flop.
-set scan_excluded {u_tx_clock_gen.div_fall*}
+# tx_clock_gen, test_mode bypasses its output. It stays a plain flop, and so
+# does the dividers' reset copy beside it.
+set scan_excluded {u_tx_clock_gen.div_fall* u_tx_clock_gen.divider_reset*}
 set scan_root_clocked {u_tx_clock_gen.*}   ;# never at the head of a chain
 set scan_chain_shape serpentine ;# or loop, out and back to the south edge
 

@@ -115,11 +115,11 @@ module buteo_tgx #(
 
     // TX CLOCKS
     tx_clock_gen u_tx_clock_gen (
-        .core_clk   (core_clk),
-        .core_reset (core_reset),
-        .test_mode  (test_mode),
-        .tx_lclk    (tx_lclk),
-        .tx_lclk_q  (tx_lclk_q)
+        .core_clk    (core_clk),
+        .reset_stage (core_reset_stage),
+        .test_mode   (test_mode),
+        .tx_lclk     (tx_lclk),
+        .tx_lclk_q   (tx_lclk_q)
     );
 
     // RX LANE 0
