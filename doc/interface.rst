@@ -894,7 +894,8 @@ the cycle of an unbind right after ``STOP_SLOT``.
 Descriptors. ``START_SLOT`` sets a bound slot running at a descriptor.
 While running, the slot sends ``packet count`` data packets of the
 descriptor's length with its pattern, leaving at least ``gap`` cycles
-between its own packet starts. When the count is done, a descriptor with
+between its own picks. A packet starts on the lanes after those picked
+before it, so the starts of one slot can come closer than ``gap``. When the count is done, a descriptor with
 ``chain`` = 1 continues at ``next descriptor``, and otherwise the slot stops.
 A packet count of 0 sends nothing. ``START_SLOT`` on an unbound or running
 slot completes with ``REFUSED``. ``STOP_SLOT`` stops the slot after the
@@ -939,7 +940,7 @@ set no error or trace flag.
 
 After a header error the checker drops every dword, idle ones included,
 until the next data header of length 64 or less or grant with a good HEC,
-or until the link leaves ``ACTIVE``. Errors in that time are neither counted
+or until the link leaves ``TS2`` or ``ACTIVE``. Errors in that time are neither counted
 nor logged.
 
 Trace. With ``trace_enable`` = 1, every header with a good HEC is logged with
