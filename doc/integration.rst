@@ -351,8 +351,9 @@ inverters that repair adds on the chains come in pairs, so a chain of odd
 length returns the pattern inverted, as chain 8 of 1.3.2 does.
 Within each ``core_clk`` chain the flops follow one leaf net of the clock
 tree after another. ``div_fall`` of ``tx_clock_gen``, the copy of
-``core_reset`` that resets it (``u_tx_clock_gen.div_reset_copy``) and the
-two stages of each of the four reset synchronizers are not on any chain.
+``core_reset`` that resets the dividers (``u_tx_clock_gen.divider_reset``)
+and the two stages of each of the four reset synchronizers are not on any
+chain.
 
 In test mode (``test_mode`` = 1) the TX dividers and the reset synchronizers
 are bypassed, so the tester controls the resets through the reset pins.

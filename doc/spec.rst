@@ -321,7 +321,8 @@ TX lanes
 ~~~~~~~~
 
 The divider flop ``div_rise`` toggles on ``core_clk`` rising edges and is
-reset by ``core_reset``, and ``div_fall`` copies it on the falling edge.
+reset by ``divider_reset``, a copy of ``core_reset`` beside it, and
+``div_fall`` copies it on the falling edge.
 Each lane takes its 16-bit half of the framer dword in every cycle with
 ``ready``, eight halves per block, and starts an ordered set at a block
 boundary while ``os_request`` is nonzero (1 TS1, 2 TS2). ``ready`` is high in
@@ -840,11 +841,12 @@ Scan
 ----
 
 The design is full scan with synchronous resets. The eight reset synchronizer
-flops and ``div_fall`` of ``tx_clock_gen`` are the only non-scan registers.
-``test_mode`` lets the reset pins through the synchronizers and bypasses both
-divider outputs. ``div_fall`` takes ``core_clk`` from the root, well ahead of
-the tree, so it is left out of the chains rather than made the port register
-of a scan input. Every clock gate takes ``scan_en`` as its test enable, so
+flops and ``div_fall`` and ``divider_reset`` of ``tx_clock_gen`` are the only
+non-scan registers. ``test_mode`` lets the reset pins through the
+synchronizers and bypasses both divider outputs. ``div_fall`` and
+``divider_reset`` take ``core_clk`` from the root, well ahead of the tree, so
+they are left out of the chains rather than made the port register of a scan
+input. Every clock gate takes ``scan_en`` as its test enable, so
 it passes the clock in shift, and in capture its registers load on their
 functional enable.
 
@@ -1241,16 +1243,13 @@ Watched paths
   register deep in the tree (about 260 ps at SS in the flow's timing) to a
   falling-edge flop clocked from the root (34 ps). It failed by 32.6 ps on
   the head's layout under the 1.2 flow and passed by 13.6 ps in 1.1.1, so
-  the layout's repair alone decided it. In 1.3 the gate in front of
-  ``div_fall`` takes its reset from ``u_tx_clock_gen.div_reset_copy``, a
-  copy of ``core_reset``'s register that the layout adds after the tree,
-  clocked from the root beside the dividers and placed at the gate, with an
-  inverter where the reset tree inverted. Its D is ``core_reset``'s own D,
-  so it holds the same value every cycle; the path from it to ``div_fall``
-  runs root to root, and the path into it, launched in the tree and
-  captured at the root, still has about 600 ps at SS. The
-  copy is not on a scan chain, like ``div_fall``. Sign-off's equivalence
-  and RTL checks take it as a cloned register.
+  the layout's repair alone decided it. Both dividers therefore take their
+  reset from ``u_tx_clock_gen.divider_reset``, a register of
+  ``tx_clock_gen`` that loads ``core_reset``'s own D and so holds the same
+  value every cycle. It is clocked from the root with the dividers, so the
+  path from it to ``div_fall`` runs root to root, and the path into it,
+  launched in the tree and captured at the root, has about 600 ps at SS. It
+  is not on a scan chain, like ``div_fall``.
 * The worst ``func`` setup of 1.2 (+0.8 ps, ``scan_in[6]`` through its
   shift hold buffers) and the TX window off its centre (setup 7.9, hold
   37.6 ps at SS) were carried. The window comes out nearer its centre in
