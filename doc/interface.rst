@@ -320,8 +320,8 @@ the exit. Clearing
 A packet that the TX framer is sending when the link leaves ``ACTIVE`` is
 cut there and never resumed, because the far end's checker ends it at the
 cut. Packets that were picked but not yet started are sent whole once the
-link is ``ACTIVE`` again. The credit of a cut packet is refilled as given
-under Traffic, Credits.
+link is ``ACTIVE`` again, and their credit stays spent. The credit of a cut
+packet is refilled as given under Traffic, Credits.
 
 Block lock. The search starts at bit 0 of the first word received after the
 lane's reset or its buffer's flush. The receiver slips one bit at a time
@@ -879,8 +879,9 @@ credit limit, setting its credit to the limit and its sequence number to 0.
 slot is bound to another HopID or is running, or when the slot is bound and
 its credit is below its limit or a grant to it is in the checker's pipeline.
 Rewriting the entry of the slot's own HopID follows the same rule. A retrain
-refills the credit of every bound slot (Credits), so a slot that stopped
-with credit out can be unbound after one. A ``WRITE_PATH`` that gives a bound HopID another slot moves it: the
+refills the credit of every bound slot but for its packets still waiting to
+be sent (Credits), so a slot that stopped with credit out can be unbound
+after one once those have started. A ``WRITE_PATH`` that gives a bound HopID another slot moves it: the
 old slot is unbound and the new one bound, and both must pass the rule, so
 a HopID is never bound to two slots. "A grant to it in the checker's
 pipeline" covers a decoded grant with the slot's HopID that has not yet been
@@ -917,11 +918,18 @@ consecutive picks at its priority (weight 0 counts as 1), after which the
 pointer moves past it. Each pick takes one credit.
 
 Credits. A grant adds its count to the credit of the slot bound to its HopID,
-up to the slot's limit. While the link is not ``ACTIVE`` the credit of every
-bound slot is held at its limit, because the far end's buffers are empty
-after training. This returns the credit of cut packets and of grants lost in
-a retrain, and a grant that arrives after the link is ``ACTIVE`` again still
-adds only up to the limit. A grant header that enters the return checker in
+up to the slot's limit. While the link is not ``ACTIVE``, grants are not
+applied and the credit of every bound slot is held at its limit less its
+packets that were picked and not yet started, because the far end's buffers
+are empty after training and those packets are sent after it. This returns
+the credit of cut packets and of grants lost in a retrain. After a retrain
+the far end therefore receives at most a slot's limit of its packets before
+it returns a grant, and it must grant only packets received after the
+retrain. A grant that arrives after the link is ``ACTIVE`` again still adds
+only up to the limit. The held credit is counted again within eight cycles
+of the exit and of every later change of the framer's queue (a cycle more
+for each grant that arrives meanwhile), and a ``WRITE_PATH`` made meanwhile
+completes after the count. A grant header that enters the return checker in
 cycle 0 makes its slot eligible in cycle 4 at the latest, so the slot can be
 picked in cycle 4. A grant and a pick on one slot in one cycle both apply.
 A grant to a HopID bound to no slot is counted in ``GRANT_UNMATCHED``.

@@ -228,6 +228,11 @@ Scheduler, engine and framer
 * In the next cycle the engine pulses ``packet_valid`` with slot, length,
   pattern and sequence number, the scheduler gives ``pick_hop_q``, and the
   framer enqueues them.
+* While the link is down the framer drives the credit recount:
+  ``recount_clear`` in the walk's first cycle, then ``recount_valid`` with
+  ``recount_hop`` for each waiting packet, and ``recount_busy`` until the
+  walk ends. The scheduler's ``recount_stall``, high with a grant, holds the
+  walk.
 * ``slot_bound`` tells the engine which slots are bound. A ``slot_rebind``
   pulse stops the slot and clears its sequence number.
 * Slot commands are held until ``slot_command_done``. ``START_SLOT`` is
@@ -245,10 +250,21 @@ nonzero, and the pick selects one. A grant and a pick on one slot in one
 cycle both apply, and the credit becomes the lower of the limit and
 credit + count - 1.
 
-While ``link_active`` is low the idle outcome of every slot's credit is its
-limit, because the far end's buffers are empty after training. No pick is
-made then, so the refill stays off the pick path, and the credit of cut
-packets and of grants lost in a retrain comes back without a host command.
+While ``link_active`` is low, grants are not applied and every slot's
+credit is its limit less the packets of its HopID that wait in the TX
+framer, because the far end's buffers are empty after training and those
+packets are sent after it. The framer walks its five queue entries and then
+a header held in its output register, after the exit and again after every
+change of its queue. The walk's first cycle clears every slot's spent
+credit, and each waiting packet then takes one credit back through the grant
+HopID compare, one entry a cycle (a grant in the same cycle holds the walk
+for a cycle). No pick is made then, so the count takes the picked outcome
+and stays off the pick path. The walk ends seven cycles after the last
+change, long before training can end (an assertion checks that it is idle
+when ``link_active`` rises), and ``WRITE_PATH`` waits in its decode step
+while it runs, so the binding rule sees the counted credit. The credit of
+cut packets and of grants lost in a retrain comes back without a host
+command.
 
 A slot may change its HopID, by unbinding or by rewriting its own HopID's
 entry, only when it is not running, its credit is back at its limit and no
