@@ -153,8 +153,17 @@ source flow/scan_order.tcl
 # A divider output is a clock net, which hold repair leaves alone. Its scan
 # loads get a buffer of their own, so that the chain into the core tree,
 # clocked about 200 ps later, can be padded.
-foreach name {u_tx_clock_gen.div_rise$_SDFF_PP0_ u_tx_clock_gen.div_fall$_SDFF_NP0_} {
-  set output_net [[[$block findInst $name] findITerm QN] getNet]
+set dividers {}
+foreach inst [$block getInsts] {
+  if {[string match {u_tx_clock_gen.div_rise$*} [$inst getName]] || [string match {u_tx_clock_gen.div_fall$*} [$inst getName]]} {
+    lappend dividers $inst
+  }
+}
+if {[llength $dividers] != 2} {
+  utl::error FLW 69 "[llength $dividers] divider flops found in u_tx_clock_gen, not 2"
+}
+foreach divider $dividers {
+  set output_net [[$divider findITerm QN] getNet]
   set scan_loads {}
   set kept {}
   foreach iterm [$output_net getITerms] {
