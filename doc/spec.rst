@@ -1273,7 +1273,10 @@ Watched paths
   ``tx_lclk_q`` is now aimed at 66 ps in the layout tool, which times gate
   inputs one by one, and lands at 78.7 ps routed against the clock
   report's 80 ps. Centring it fully would need about 6 ps more lag, which
-  the 80 ps limit does not leave.
+  the 80 ps limit does not leave. The aim at the tree rests on placement
+  estimates, which the routed lag exceeded by 8.7 to 13.9 ps in later
+  layouts, so the ECO stage now trims the routed lag as in the north
+  variant (Release 1.4, Flow), in the east layout too.
 
 Release 1.3.1: metal-only ECO
 -----------------------------
@@ -1558,8 +1561,8 @@ pin register, whose clocks arrive early near the root at the south edge.
 Routed database
 ~~~~~~~~~~~~~~~
 
-Two steps of the ECO stage are set for the north variant only, since the
-east layout is released and keeps its database:
+Two steps of the ECO stage were set for the north variant only. The second
+now serves the east layout as well:
 
 * A buffer that placement repair put between a TX output register and its
   fixed output logic is taken out, because placement repair works before

@@ -284,7 +284,11 @@ set route_setup_margin 10       ;# ps kept at global route for the detailed wire
 # repairs to a margin above that.
 set eco_setup_margin 8          ;# ps
 set unbuffer_tx_outputs 0       ;# the north variant sets it
-set trim_tx_lag 0               ;# the north variant sets it
+# The forwarded clock lag is set at the tree on placement estimates, and
+# came out 8.7 and 13.9 ps above them routed in the last two layouts (67.7
+# and 82.3 ps, against 80). The routed database trims it to 70 ps on the
+# router's extraction, about 5 ps under the final one.
+set trim_tx_lag 1
 set tx_routed_lag 70            ;# ps, routed aim of the trim, against 80
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
