@@ -65,7 +65,8 @@ enters ``TS2`` first, and with the design's own rule (``ts2_send_count``
 then starts in its first data block, which the partner ahead run uses.
 
 With ``grant_cut_packets`` set, the partner grants a packet cut by a retrain
-as it would a whole one.
+as it would a whole one. The grants of one HopID can be stopped at once,
+which drops those queued and leaves its later packets ungranted.
 
 The partner can also replace the sync header of one block in every N on a
 lane with ``4'b0000``, for a given number of blocks or without end.
@@ -193,6 +194,19 @@ Runs
        order and with rising timestamps, also where the read-out stalls,
        grant flags, logged plus ``TRACE_OVERFLOW`` equal to the headers
        sent
+   * - ``+then=credit_exit`` after ``test=trace``
+     - one slot with credit limit 7 sending 48-dword packets back to back
+       with a grant per packet, and four partner retrains with the grants
+       stopped 0, 120, 200 and 270 cycles ahead. Then one slot with limit 16
+       and 44-dword packets, and three resets of lane 0 in mid-traffic with the
+       grants stopped 0, 560 and 1,200 cycles ahead. After each exit one
+       grant of the whole limit, then a grant per packet again
+     - exactly the limit of packets after each exit, counted from the end
+       of the design's data blocks at the partner to 3,000 cycles after
+       ``ACTIVE``, whether picked packets waited at the exit or the slot had
+       run dry. Link events of cause 3 or 2, twice the limit sent within
+       3,000 cycles of the grants resuming, and each slot's unbind ``OK``
+       at the end
    * - ``test=backpressure``
      - ``m_axis_tready`` high 15% of cycles, the PLL unlocked for 300 cycles
        after ``link_enable``, 300 commands with known answers and a looping
