@@ -89,7 +89,7 @@ ordered sets again.
 A retrain cuts the TX packet that the design is sending when the link
 leaves ``ACTIVE``: the packet ends at the ordered sets and is never resumed,
 and its credit is refilled while the link retrains. Packets that were picked but not yet started are
-sent whole once the link is ``ACTIVE`` again (interface, Lane initialization
+sent whole once the link is ``ACTIVE`` again, with their credit still spent (interface, Lane initialization
 and link states). The partner drops a packet cut by ordered sets, spends its
 pick and sequence number, and parses the first dword of the data blocks
 after them as a header. A core reset, seen as ``phy_tx_enable`` falling,
@@ -464,6 +464,16 @@ Limits
   unless both halves come from headers of the same HopID.
 * The skew between three and five blocks is tried at one phase only (4
   blocks minus the phase offset), where the deskew absorbs it.
+* The number of packets waiting in the framer at a link exit is not
+  visible at the ports. The credit exit run infers it from the count on
+  the 1.3.2 RTL less the limit (four and five at the first exits at limits
+  7 and 16, down to none), so the filed counts of one waiting packet (8 and
+  17) are not reproduced at the exit itself. Only lane 0 is reset there.
+* After a retrain the partner still sends grants that it queued before it,
+  and with ``grant_cut_packets`` it grants a cut packet, though the
+  interface asks a far end to grant only packets received after the
+  retrain. The limit caps them and no run checks them. The credit exit run
+  stops the grants and is not affected.
 
 Surviving mutants
 -----------------
