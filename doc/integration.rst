@@ -134,7 +134,7 @@ clock             direction    supplied by and relation
 * In scan shift the chip drives ``core_clk``, ``rx_lclk0`` and ``rx_lclk1`` at
   100 MHz. The TX lane registers then shift on ``core_clk`` through the
   bypass muxes.
-* Inside the block, ``core_clk`` reaches 4,900 of its 10,519 register and
+* Inside the block, ``core_clk`` reaches 4,900 of its 10,526 register and
   SRAM clock pins through 17 clock gates (``ICGx1``, release 1.3), each
   with ``scan_en`` as its test enable. The gated registers are clocked within the ``core_clk`` tree's
   skew, so the gates are not seen at the pins. The hand-off model carries
@@ -306,10 +306,10 @@ The chip reads the file of the corner it times. In ``func``:
 =============  ========================================================  ===============================================================
 clock          reference register (clock pin) at SS                      at FF
 =============  ========================================================  ===============================================================
-``core_clk``   ``u_tx_framer.pattern_data_q[46]$_SDFFE_PP0P_/CLK``       ``u_descriptor_engine.remaining[14][2]$_SDFFE_PP0P_/CLK``
-``tx_lclk``    ``u_tx0_lane.word_low[13]$_SDFF_PP0_/CLK``                ``u_tx1_lane.word_low[0]$_SDFF_PP0_/CLK``
-``rx_lclk0``   ``u_rx0_elastic_buffer.entries[4][4]$_SDFFE_PP0P_/CLK``   ``u_rx0_elastic_buffer.entries[0][22]$_SDFFE_PP0P_/CLK``
-``rx_lclk1``   ``u_rx1_elastic_buffer.entries[3][17]$_SDFFE_PP0P_/CLK``  ``u_rx1_elastic_buffer.entries[5][10]$_SDFFE_PP0P_/CLK``
+``core_clk``   ``u_host_egress.queue_data0[25]$_SDFFE_PP0P_/CLK``       ``u_host_egress.event_time[4][15]$_SDFFE_PP0P_/CLK``
+``tx_lclk``    ``u_tx0_lane.word_high[10]$_SDFF_PP0_/CLK``               ``u_tx0_lane.word_low[7]$_SDFF_PP0_/CLK``
+``rx_lclk0``   ``u_rx0_elastic_buffer.entries[2][17]$_SDFFE_PP0P_/CLK``  ``u_rx0_elastic_buffer.entries[3][22]$_SDFFE_PP0P_/CLK``
+``rx_lclk1``   ``u_rx1_elastic_buffer.entries[7][15]$_SDFFE_PP0P_/CLK``  ``u_rx1_elastic_buffer.entries[4][3]$_SDFFE_PP0P_/CLK``
 =============  ========================================================  ===============================================================
 
 ``scripts/handoff_sdc_check.tcl`` reads each file on the signed-off layout
@@ -326,29 +326,29 @@ Scan
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a
 clock domain. The lengths were traced with ``scripts/scan_chains.py`` in the
-netlist of the release 1.3.2 layout.
+netlist of the release 1.3.3 layout.
 
 =====  ================  =====  ====================  ========
 chain  shift clock       flops  contents              output
 =====  ================  =====  ====================  ========
-0      ``core_clk``      1,168  core registers        true
-1      ``core_clk``      1,168  core registers        true
-2      ``core_clk``      1,168  core registers        true
-3      ``core_clk``      1,168  core registers        true
-4      ``core_clk``      1,168  core registers        true
-5      ``core_clk``      1,168  core registers        true
-6      ``core_clk``      1,168  core registers        true
-7      ``core_clk``      1,168  core registers        true
-8      ``core_clk``      1,167  core registers        inverted
+0      ``core_clk``      1,169  core registers        inverted
+1      ``core_clk``      1,169  core registers        inverted
+2      ``core_clk``      1,169  core registers        inverted
+3      ``core_clk``      1,169  core registers        inverted
+4      ``core_clk``      1,169  core registers        inverted
+5      ``core_clk``      1,169  core registers        inverted
+6      ``core_clk``      1,169  core registers        inverted
+7      ``core_clk``      1,169  core registers        inverted
+8      ``core_clk``      1,166  core registers        true
 9      ``core_clk``      128    TX lane registers     true
 10     ``rx_lclk0``      340    RX lane 0 registers   true
 11     ``rx_lclk1``      340    RX lane 1 registers   true
 =====  ================  =====  ====================  ========
 
-The chains hold all 11,319 scan flops of the layout, the 49 spare
+The chains hold all 11,326 scan flops of the layout, the 50 spare
 registers among them. Every scan flop has only an inverted output, and the
 inverters that repair adds on the chains come in pairs, so a chain of odd
-length returns the pattern inverted, as chain 8 of 1.3.2 does.
+length returns the pattern inverted, as chains 0 to 7 do.
 Within each ``core_clk`` chain the flops follow one leaf net of the clock
 tree after another. ``div_fall`` of ``tx_clock_gen``, the copy of
 ``core_reset`` that resets the dividers (``u_tx_clock_gen.divider_reset``)
@@ -489,6 +489,43 @@ two ``INVx2``, an ``AOI22x1``, a ``NOR2x1``, an ``OAI22x1`` and the
 by master: 96 ``INVx2``, 98 ``BUFx2``, 96 ``NAND2x1``, 97 ``NOR2x1``, 48
 ``AOI22x1``, 48 ``OAI22x1``, 49 ``XOR2x2``, 48 ``SDFHx1`` and 49
 ``TIELOx1``.
+
+Release 1.3.3
+-------------
+
+Release 1.3.3 is a new layout of the RTL with one defect of 1.3.2 mended,
+on the outline, abstract and pins of 1.3. Every mask changes.
+
+=============================  =============================================
+view                           change from 1.3.2
+=============================  =============================================
+abstract (LEF)                 none: byte for byte that of 1.3
+pin table, pin order           every row equal to 1.3's (the tables name the
+                               new layout's digest)
+GDS                            every layer new
+timing models                  rebuilt from the new layout, 404 of 404 items
+                               within 2 ps of the flat timing
+constraints                    rebuilt, one file a mode and corner; new
+                               reference registers
+scan                           the same twelve chains; lengths in Scan
+function                       the mend below; ``ID`` unchanged
+=============================  =============================================
+
+What the far end and software see differently:
+
+* After a retrain a slot sends at most its credit limit before the far
+  end's first grant, the packets picked before the exit included. A far
+  end must grant only the packets that it receives after the retrain.
+* A ``WRITE_PATH`` made within about eight cycles of a link exit, or of a
+  change of the framer's queue while the link is down, completes after the
+  credit is counted again.
+
+The spare cells follow the rules of 1.3 on the new placement: 50 clusters,
+650 cells, by unit nearest ``u_credit_scheduler`` 8, ``u_descriptor_engine``
+12, ``u_host_egress`` 8, ``u_host_ingress`` 3, ``u_link_trainer`` 2,
+``u_return_checker`` 5, ``u_rx0_block_sync`` 1, ``u_rx1_elastic_buffer`` 1,
+``u_rx_deskew_merge`` 5, ``u_tx0_lane`` 1, ``u_tx1_lane`` 2 and
+``u_tx_framer`` 2. The spare report of the build lists their sites.
 
 Release 1.3.2
 -------------
