@@ -6,14 +6,132 @@ targets against the release before it, newest first. The README gives the
 targets of the newest release, what is closed and what is open, and the
 table of releases with their commits, from which each release is rebuilt.
 
-Release 1.3.2
+Release 1.3.3
 -------------
 
 .. image:: layout.png
-   :alt: Layout of release 1.3.2, run r33
+   :alt: Layout of release 1.3.3, run r35
 
-The picture is the routed layout of release 1.3.2 (``make picture``), with
-the 637 spare cells in cyan.
+The picture is the routed layout of release 1.3.3 (``make picture``), with
+the 650 spare cells in cyan.
+
+**Release 1.3.3 mends one defect of the 1.3.2 RTL.** While the link was not
+``ACTIVE``, 1.3.2 returned every slot's credit to its limit, including the
+credit of packets that were picked before the exit and still waited in the
+TX framer, so a far end whose buffers were emptied by training could receive
+more than the limit of a path's packets before its first grant. The credit
+held while the link is down now leaves those packets' credit spent, since
+they are sent after the retrain, and a far end receives at most the limit
+before it grants (interface, Traffic, Credits). A new test in the
+``credit_exit`` run fails on the 1.3.2 RTL and passes after the mend (run
+record r35). The interface also states two things as the design does them:
+a slot's gap is kept between its picks, and its packet starts can come
+closer, and the drop after a header error ends when the link leaves
+``TS2`` or ``ACTIVE``.
+
+The TX dividers now take their reset from a register of the RTL,
+``u_tx_clock_gen.divider_reset``, where 1.3 to 1.3.2 had a copy that the
+clock tree stage added and the RTL check did not always pair. Sign-off's
+RTL check now proves ``div_fall`` with no register listed as retimed. The
+layout is made by the same scripts as 1.3.2 on the outline of 1.3, with
+the ECO stage's routed trim of the forwarded clock lag, which the north
+variant had, now set for the east layout too. The LEF is byte for byte that
+of 1.3, and every pin row is equal; the Liberty and SDC views are rebuilt.
+``ID`` keeps the value of 1.3.1.
+
+In the work build (run r35) every sign-off check passed in two runs of
+parts, the layout checks (24 of 24, with ``rtl`` passing and no register
+listed as retimed) and the function checks (bench 17 of 17, coverage,
+mutants, gatesim 24 of 24), and the own checks passed 15 of 15. The
+release run is made on a clean clone of the release commit (run r36).
+
+Release 1.3.3 against 1.3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.3.3 column is from run r35 (the work build of the release layout,
+final DEF digest 92c4f84e, which run r36 rebuilt with the same digest), at
+SS unless named; the 1.3.2 column from run r34.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - 1.3.3
+     - 1.3.2
+   * - core clock
+     - 800 ps, both modes, every corner
+     - setup +1.2 ps (``m_axis_tready`` to ``u_host_egress.queue_read[1]``), hold +16.9 ps (FF, a scan shift path); all 39 slack items pass
+     - setup +8.7 ps, hold +3.1 ps (FF)
+   * - standard-cell power on the workload
+     - at most 17.0 mW
+     - 14.845 mW (total 52.290)
+     - 14.756 mW (52.201)
+   * - static IR drop
+     - 1.5% block share
+     - 1.37%
+     - 1.37%
+   * - utilization, SLVT share
+     - 54% +- 1 point; at most 25%
+     - 54.7%, 6.7%
+     - 54.5%, 6.5%
+   * - cells
+     - about 48,000
+     - 47,905 synthesized, 55,529 by sign-off's count with 650 spares
+     - 48,394 synthesized, 55,342 with 637 spares
+   * - outline, pins
+     - 1 : 1.4, die at most 29,900 um2
+     - 202.608 x 144.720 um; LEF byte for byte that of 1.3, pin rows equal
+     - the same
+   * - ``core_clk`` skew and insertion
+     - 80 ps, 350 ps
+     - 38.0 / 197.9 ps, SRAMs 169.5 to 176.6 ps
+     - 46.2 / 183.9 ps, SRAMs 137.7 to 161.3 ps
+   * - ``tx_lclk``, forwarded clock lag
+     - 80 / 420 ps; at most 80 ps
+     - 5.6 / 239.5 ps; 76.4 ps
+     - 5.6 / 240.9 ps; 67.7 ps
+   * - RX capture skew, TX lane skew
+     - 30 ps, 200 ps
+     - 0.6 and 3.3 ps; 6.9 ps
+     - 1.8 and 3.3 ps; 2.0 ps
+   * - PHY windows at SS
+     - 260 ps RX, 250 ps TX, every bit
+     - RX setup 69.7 ps; TX setup 15.3, hold 40.1 ps
+     - RX setup 68.9 ps; TX setup 8.7, hold 42.2 ps
+   * - hand-off model
+     - within 2 ps at SS and FF
+     - 404 of 404, 0.87 ps (SS), 0.88 ps (FF)
+     - 404 of 404, 0.85 ps (SS), 0.78 ps (FF)
+   * - scan chains
+     - every flop on a chain of its own domain
+     - 1,169 x 8, 1,166, 128, 340, 340
+     - 1,168 x 8, 1,167, 128, 340, 340
+   * - throughput, grant to eligibility
+     - at least 96.9%; at most 6 cycles
+     - 96.970% TX, 96.961% RX, 3 cycles
+     - 96.970%, 96.961%, 3 cycles
+   * - packets after a retrain with no grant
+     - at most the limit
+     - the limit after each of seven exits
+     - the limit plus the packets waiting at the exit (up to 11 at limit 7)
+   * - coverage
+     - 90% of lines and branches
+     - 98.573%, 97.024%
+     - 98.556%, 97.097%
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 18 of 20 (survivors 91 and 109)
+     - 30 of 30, 18 of 20 (survivors 91 and 109)
+
+Open at release 1.3.3: the worst setup of +1.2 ps at SS on a host ready
+path, the TX window 15.3 / 40.1 ps off its centre, ``ID`` unchanged, and
+the test weaknesses that the README lists (run record r35).
+
+Release 1.3.2
+-------------
+
+The layout picture of release 1.3.2 is ``doc/layout.png`` at its commit.
 
 **Release 1.3.2 mends six defects of the 1.3.1 RTL** and lays the RTL out
 again on the outline, abstract and pins of 1.3. The RTL, testbench and

@@ -395,6 +395,17 @@ cell area without taps, fill or decap.
      - 0
      - 8,534 (with taps)
      - :doc:`r33_mends`
+   * - r35
+     - work tree, from 064d93c to the release commit of 1.3.3
+     - release 1.3.3 development: the layout of the mended RTL (forwarded clock lag 82.3 ps, own clock report FAIL), then with the routed lag trim the release layout (DEF digest 92c4f84e); sign-off's layout checks 24 of 24 with ``rtl`` passing and no register retimed, function checks (bench, coverage, mutants, gatesim) passing, own checks 15 of 15
+     - 47,905 synthesized, 55,529 placed
+     - +1.2
+     - 0
+     - +16.9 (FF)
+     - none
+     - 0
+     - 8,590 (with taps)
+     - :doc:`r35_refill`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:
