@@ -39,11 +39,16 @@ variant had, now set for the east layout too. The LEF is byte for byte that
 of 1.3, and every pin row is equal; the Liberty and SDC views are rebuilt.
 ``ID`` keeps the value of 1.3.1.
 
-In the work build (run r35) every sign-off check passed in two runs of
-parts, the layout checks (24 of 24, with ``rtl`` passing and no register
-listed as retimed) and the function checks (bench 17 of 17, coverage,
-mutants, gatesim 24 of 24), and the own checks passed 15 of 15. The
-release run is made on a clean clone of the release commit (run r36).
+**Release 1.3.3 is commit 4c9b126.** In the work build (run r35) every
+sign-off check passed in two runs of parts, and the own checks 15 of 15. In
+a clean clone of the release commit (run r36), ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` rebuilt the layout with the final DEF digest
+92c4f84e of the work build, with every hand-off view, the gate duty table
+and every own-check log equal to the work build's, and ended in SIGNOFF
+PASS, 29 checks, with 15 of 15 own checks, in 76 minutes. With the record committed (5edad90, pulled into
+the clone), ``signoff run signoff/buteo_tgx.toml --release`` on the same
+build passed: SIGNOFF PASS, 30 checks, with the record compared 20 of 20,
+in 62 minutes.
 
 Release 1.3.3 against 1.3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,6 +132,14 @@ SS unless named; the 1.3.2 column from run r34.
 Open at release 1.3.3: the worst setup of +1.2 ps at SS on a host ready
 path, the TX window 15.3 / 40.1 ps off its centre, ``ID`` unchanged, and
 the test weaknesses that the README lists (run record r35).
+
+CI time of release 1.3.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of 5edad90, whose build files are those of the release
+commit 4c9b126, passed ``.ci/run`` with an empty HOME in 30 minutes
+18 seconds (1,818 s), beside run r36's release run on the same machine and
+not on an idle one.
 
 Release 1.3.2
 -------------

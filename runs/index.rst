@@ -406,6 +406,17 @@ cell area without taps, fill or decap.
      - 0
      - 8,590 (with taps)
      - :doc:`r35_refill`
+   * - r36
+     - 4c9b126 (clean clone, empty build)
+     - release 1.3.3 (DEF digest 92c4f84e, as r35): ``make signoff`` with ``--record``, SIGNOFF PASS, 29 checks, 15 of 15 own checks; then ``--release`` on it with the record, SIGNOFF PASS, 30 checks
+     - 47,905 synthesized, 55,529 placed
+     - +1.2
+     - 0
+     - +16.9 (FF)
+     - none
+     - 0
+     - 8,590 (with taps)
+     - :doc:`r35_refill`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

@@ -147,3 +147,32 @@ What stays open or unchecked:
 * the bound of eight cycles for the walk is argued from the RTL and held by
   the assertion in every run, not measured at the ports;
 * ``ID`` keeps the value of 1.3.1.
+
+Run r36
+-------
+
+A clean clone of 4c9b126 with an empty build ran ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` in 76 minutes. The layout came out with the final
+DEF digest 92c4f84e of the work build, and every hand-off view, the gate
+duty table and every own-check log were equal to the work build's::
+
+    PASS  rtl          6 of 6 items passed, 1772 s
+    PASS  mutants      2 of 2 items passed, 2181 s
+    PASS  gatesim      24 of 24 items passed, 3180 s
+    PASS  ir           2 of 2 items passed, 3554 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS buteo_tgx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    15 of 15 own checks passed
+
+The RTL check passed with no register listed as retimed, and the mutant
+check caught 30 of 30 and 18 of 20 in control, with survivors 91 and 109.
+
+With the record committed (5edad90, pulled into the clone), ``signoff run
+signoff/buteo_tgx.toml --release`` on the same build passed in 62 minutes::
+
+    PASS  mutants      2 of 2 items passed, 3592 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS buteo_tgx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A clean clone of 5edad90 passed ``.ci/run`` with an empty HOME in 1,818 s
+beside the release run.

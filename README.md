@@ -23,12 +23,13 @@ checked, and what integration must know, is in the integration notes
 
 ## Targets of the newest release
 
-Figures are from run r35, the work build of the release layout (final DEF
-digest 92c4f84e), at SS unless named.
+Release 1.3.3 is commit 4c9b126, signed off in run r36, a clean clone of
+it that rebuilt the layout with the final DEF digest 92c4f84e of run r35.
+Figures are from r36, at SS unless named.
 
 | target | specification | 1.3.3 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | every check passes in the work build (r35), in two runs of parts: 24 layout checks (frozen, antenna and levels N/A) and bench, coverage, mutants and gatesim; 15 of 15 own checks; the release run is made on a clean clone |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (lock included, `rtl` with no register listed as retimed), 15 of 15 own checks, with the run's figures recorded (r36); release run (`--release`) on the same build PASS, 30 checks with the record compared 20 of 20 |
 | core clock | 800 ps, both modes, every corner | setup +1.2 ps (`m_axis_tready` to `u_host_egress.queue_read[1]`), hold +16.9 ps (FF, a scan shift path into a synchronizer of `u_link_trainer`); all 39 slack items pass |
 | standard-cell power on the workload | at most 17.0 mW | 14.845 mW, total 52.290 mW |
 | static IR drop | 3% per rail, of which the block takes 1.5% | 1.37% |
@@ -165,7 +166,7 @@ Open, or not judged:
 | 1.3 | 7402331 | 2026-12-24 | base-layer respin: new layout from the RTL with the snapshot, outline, pins and pin order of 1.2 (LEF unchanged, pin rows equal); 637 spare cells in 49 clusters; hold buffers 5,775 to 1,528; core_clk chains balanced and stitched by leaf; Liberty and GDS rebuilt, SDC one file a mode and corner | run r27 |
 | 1.3.1 | 24ab491 | 2026-12-24 | metal-only ECO on the 1.3 database: `STATUS` bit 11 (lane skew error seen) and `ID` 0x4254_0002; eight spares rewired, 20 nets routed or branched on M2 and M3, masks M1, V1, M2, V2, M3; LEF and pin rows unchanged, Liberty and SDC rebuilt | run r29 |
 | 1.3.2 | df69c53 | 2026-12-25 | six RTL defects of 1.3.1 mended, with a test each; new layout on the outline, abstract and pins of 1.3; LEF and pin rows unchanged, Liberty and SDC rebuilt; the metal ECO and the north variant leave the build | run r34 |
-| 1.3.3 | see the release notes | 2026-12-25 | the credit of packets waiting in the framer kept across a retrain, with a test; the dividers' reset copy in the RTL and no register listed as retimed; new layout on the outline, abstract and pins of 1.3 with the forwarded clock lag trimmed routed; LEF and pin rows unchanged, Liberty and SDC rebuilt | run r36 (clean clone) |
+| 1.3.3 | 4c9b126 | 2026-12-25 | the credit of packets waiting in the framer kept across a retrain, with a test; the dividers' reset copy in the RTL and no register listed as retimed; new layout on the outline, abstract and pins of 1.3 with the forwarded clock lag trimmed routed; LEF and pin rows unchanged, Liberty and SDC rebuilt | run r36 |
 | 1.4 | deferred | - | north variant, a layout of its own with the PHY lanes on the north edge, from the same scripts; at 3747c66 two sign-off items are open | not signed off (run r32) |
 
 The repository holds no release tags. Each release is rebuilt from its
