@@ -1656,7 +1656,8 @@ The workload run prints ``FIGURE tx_throughput_pct`` and
 ``FIGURE grant_to_eligible_cycles``, the largest difference between a grant
 event's timestamp and the next pick event's timestamp of that slot with one
 slot active, which must not exceed 6. An assertion in ``credit_scheduler``
-checks every matched grant against cycle 4.
+checks every grant matched and applied with the link ``ACTIVE`` against
+cycle 4.
 
 Project scripts cover what sign-off does not measure: utilization, skew and
 insertion per domain, RX capture skew, TX lane-to-lane skew, the SLVT share

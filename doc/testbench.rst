@@ -68,6 +68,12 @@ With ``grant_cut_packets`` set, the partner grants a packet cut by a retrain
 as it would a whole one. The grants of one HopID can be stopped at once,
 which drops those queued and leaves its later packets ungranted.
 
+A test can script the dwords of the partner's next block pairs in
+``ACTIVE``, eight a pair, in place of its stream, and have the partner send
+TS1 on both lanes from the pair after the last of them, keeping the blocks
+already queued. The grant exit run places a grant at a chosen dword this
+way, with the link's exit right behind it.
+
 The partner can also replace the sync header of one block in every N on a
 lane with ``4'b0000``, for a given number of blocks or without end.
 
@@ -279,6 +285,25 @@ Runs
        response for memory 5, every register value. For every slot the
        chain's span between its two done events grows beside the looping
        slots by at most 135 cycles (9 fetches x 15), and by more than 0
+   * - ``+then=grant_exit`` after ``test=descriptors``
+     - two slots (HopIDs 3D and 3E, slots 14 and 15) with credit limit 12
+       on looping chains of 0 to 3 dword packets with gaps of 0 to 6
+       cycles, and no grant until each has sent its limit. Then 47 link
+       exits, each right after one grant of 1 to HopID 3D (every other
+       round also one to HopID 3E two dwords or more ahead of it): 16
+       partner retrains with the grant at each dword of the last pair but
+       one before the partner's TS1, twice each; 16 resets of lane 0, 8 to
+       23 cycles after the grant's block went on the lane; 15 clears of
+       ``link_enable``, 0 to 14 cycles after it, each set again 50 cycles
+       later. Last, a grant of the whole limit to each, then a grant per
+       packet
+     - the credit scheduler's ``grant_to_eligible`` assertion on every
+       grant, exactly 12 packets of each HopID after each exit with no
+       grant (from the end of the design's data blocks at the partner to
+       800 cycles after ``ACTIVE``), link events of cause 3, cause 2, or
+       ``ACTIVE`` to ``DISABLED`` and back, every packet checked by the
+       partner, twice the limit within 3,000 cycles of the grants resuming,
+       and both unbinds ``OK``
    * - ``test=sideband``
      - bit time 16 cycles, requests from the partner and from the host.
        Last, two core resets, each after a host write to scratch 3 that the
@@ -469,6 +494,27 @@ Limits
   the 1.3.2 RTL less the limit (four and five at the first exits at limits
   7 and 16, down to none), so the filed counts of one waiting packet (8 and
   17) are not reproduced at the exit itself. Only lane 0 is reset there.
+* The grant exit run places each exit by its distance in cycles from the
+  grant's block on the lane, not from the cycle in which the grant is
+  matched, which the ports do not show. Read once in the simulator from
+  the scheduler's grant match and ``link_active`` (a probe that is not part
+  of the bench), the partner's TS1 falls 0 to 7 cycles after the match,
+  the lane reset 0 to 9 cycles and the cleared ``link_enable`` 0 to 3
+  cycles, so that each kind has the link leave ``ACTIVE`` in the cycle
+  right after a match at least once. The run does not check that it does.
+  ``LANE_INIT`` and lost block lock by bad sync headers are not tried
+  there, and no grant meets an exit while the slot is being picked in a
+  stream of grants.
+* ``link_enable`` is cleared in the grant exit run only up to 14 cycles
+  after the grant's block went on the lane, where no packet is picked
+  ahead of the clear. With a packet picked in the cycles before it, the
+  design sends the packet into the lanes while the link is ``DISABLED``,
+  and it never reaches the far end, though the interface has packets that
+  were picked and not yet started sent whole once the link is ``ACTIVE``
+  again. ``+test=descriptors +then=enable_pick`` clears it 15 to 18 cycles
+  after the grant's block and fails on this RTL (the partner finds the
+  lost sequence numbers missing). It is a listed miss and not among the
+  sign-off runs.
 * After a retrain the partner still sends grants that it queued before it,
   and with ``grant_cut_packets`` it grants a cut packet, though the
   interface asks a far end to grant only packets received after the
@@ -771,12 +817,10 @@ Limits of the bit 11 checks
 * The lane reset with bit 11 set resets both lanes with their clocks
   stopped. A reset of one lane overflows the other lane's FIFO, which sets
   bit 11 again and would hide a reset that cleared it.
-* Clearing ``link_enable`` with bit 11 set is not tried. A first version of
-  the test cleared and set it under TX traffic, and the partner then found
-  TX packets out of sequence (one missing on one slot, three on the other).
-  The partner starts its parse afresh when ``phy_tx_enable`` falls and
-  spends no sequence number for a packet cut there, so this is taken to be
-  the partner's, but it was not followed up.
+* Clearing ``link_enable`` with bit 11 set is not tried. Cleared under TX
+  traffic, it loses the packets that are picked and not yet started, which
+  the design sends into the lanes while the link is ``DISABLED`` (Limits,
+  and the enable pick run), so the partner finds them missing.
 * Reads of ``STATUS`` that complete ``BAD_COMMAND``, ``BAD_KEEP`` or
   ``REFUSED`` (index 18, whose low bits are 2) are not tried with bit 11
   set.

@@ -609,13 +609,16 @@ module credit_scheduler #(
     endgenerate
 
     // GRANT TO ELIGIBILITY CHECK
-    // A matched grant seen in cycle 1 must leave its slot eligible in
-    // cycle 4 when the slot had work and was not picked in cycles 2 and 3,
-    // and an eligible slot must then be picked unless picks are held.
+    // A matched grant seen in cycle 1 and applied in cycle 2, with the link
+    // ACTIVE, must leave its slot eligible in cycle 4 when the slot had work
+    // and was not picked in cycles 2 and 3, and an eligible slot must then be
+    // picked unless picks are held. A grant met by a link exit is not applied,
+    // and the recount returns the slot's credit instead.
     generate
         for (slot = 0; slot < N_SLOTS; slot = slot + 1) begin : g_grant_check
             grant_to_eligible: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
                 !($past(grant_match[slot], 3) && $past(grant_count != 8'd0, 3) && $past(limit_nonzero[slot], 3)
+                  && $past(link_active, 2)
                   && $past(work_if_idle[slot], 2) && !$past(pick_vector[slot], 2)
                   && $past(work_if_idle[slot], 1) && !$past(pick_vector[slot], 1))
                 || (eligible_any[slot] && (!pick_allowed || pick_valid)));
