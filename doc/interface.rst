@@ -881,7 +881,7 @@ its credit is below its limit or a grant to it is in the checker's pipeline.
 Rewriting the entry of the slot's own HopID follows the same rule. A retrain
 refills the credit of every bound slot but for its packets still waiting to
 be sent (Credits), so a slot that stopped with credit out can be unbound
-after one once those have started. A ``WRITE_PATH`` that gives a bound HopID another slot moves it: the
+after one, once the far end has granted those. A ``WRITE_PATH`` that gives a bound HopID another slot moves it: the
 old slot is unbound and the new one bound, and both must pass the rule, so
 a HopID is never bound to two slots. "A grant to it in the checker's
 pipeline" covers a decoded grant with the slot's HopID that has not yet been
@@ -930,8 +930,9 @@ only up to the limit. The held credit is counted again within eight cycles
 of the exit and of every later change of the framer's queue (a cycle more
 for each grant that arrives meanwhile), and a ``WRITE_PATH`` made meanwhile
 completes after the count. A grant header that enters the return checker in
-cycle 0 makes its slot eligible in cycle 4 at the latest, so the slot can be
-picked in cycle 4. A grant and a pick on one slot in one cycle both apply.
+cycle 0 while the link stays ``ACTIVE`` makes its slot eligible in cycle 4 at
+the latest, so the slot can be picked in cycle 4. A grant and a pick on one
+slot in one cycle both apply.
 A grant to a HopID bound to no slot is counted in ``GRANT_UNMATCHED``.
 
 Checking. For every data packet of length 1 or more on any HopID, the
