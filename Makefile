@@ -190,8 +190,8 @@ floorplan-check: $(FLOW_DIR)/2_place.def
 	grep -E "^FAIL  pin_sides .*tx0_data\[3\] on the (east|south) edge" $(BUILD_DIR)/floorplan_fault/wrong_edge.log
 
 # CONTINUOUS INTEGRATION
-# Six branches side by side. Every bench build spends about nine minutes
-# compiling one large testbench file on a single core, so the mutant check
+# Six branches side by side. Every bench build spends most of its time
+# compiling one large testbench function on a single core, so the mutant check
 # runs on its own and starts its build at once rather than after the bench.
 # Sign-off books four cores for a build that keeps one busy, so the counts
 # below add up past 15 while the load stays under it. The mutant runs come

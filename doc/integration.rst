@@ -326,7 +326,7 @@ Scan
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a
 clock domain. The lengths were traced with ``scripts/scan_chains.py`` in the
-netlist of the release 1.3.3 layout.
+netlist of the release 1.3.3 layout, which release 1.3.4 keeps.
 
 =====  ================  =====  ====================  ========
 chain  shift clock       flops  contents              output
@@ -490,6 +490,18 @@ by master: 96 ``INVx2``, 98 ``BUFx2``, 96 ``NAND2x1``, 97 ``NOR2x1``, 48
 ``AOI22x1``, 48 ``OAI22x1``, 49 ``XOR2x2``, 48 ``SDFHx1`` and 49
 ``TIELOx1``.
 
+Release 1.3.4
+-------------
+
+Release 1.3.4 has the netlist, the layout and every view of release 1.3.3.
+Synthesis of its RTL gives the 1.3.3 netlist byte for byte, because only an
+assertion of ``credit_scheduler`` changed, and assertions are not
+synthesized. Neither the far end nor software sees a change. The interface
+states two things more exactly: a slot stopped with credit out can be
+unbound after a retrain once the far end has granted its packets that left
+after the exit, and a grant makes its slot eligible within four cycles
+only while the link stays ``ACTIVE``.
+
 Release 1.3.3
 -------------
 
@@ -644,3 +656,13 @@ Known limitations
   it. A chip clock with a much slower edge at the block's pin moves the TX
   arrivals by a few picoseconds that the model does not show.
 * Sign-off power does not count glitches.
+* Clearing ``link_enable`` while slots run loses the packets that are
+  picked and not yet started: the TX framer sends them into the lanes while
+  the link is ``DISABLED``, so they never reach the far end, and a checker
+  there finds the sequence numbers of the data packets among them missing.
+  The interface has them sent whole once the link is ``ACTIVE`` again, as
+  after any other exit. Their credit is counted again, so no slot is left
+  short. Stopping every slot
+  and letting its packets leave before clearing ``link_enable`` leaves none
+  waiting; that order follows from the design and was not run on the
+  bench.

@@ -818,7 +818,7 @@ Before release 1.3.1, bit 11 read 0 with bits 31:12, which still read 0.
 Identification
 ~~~~~~~~~~~~~~
 
-``ID`` gives the release of the design's function. Releases 1.3.2 and 1.3.3
+``ID`` gives the release of the design's function. Releases 1.3.2 to 1.3.4
 keep the value of 1.3.1:
 
 .. list-table::
@@ -828,7 +828,7 @@ keep the value of 1.3.1:
      - ``ID``
    * - 1.0 to 1.3
      - ``32'h4254_0001``
-   * - 1.3.1 to 1.3.3
+   * - 1.3.1 to 1.3.4
      - ``32'h4254_0002``
 
 Memories

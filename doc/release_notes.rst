@@ -6,14 +6,98 @@ targets against the release before it, newest first. The README gives the
 targets of the newest release, what is closed and what is open, and the
 table of releases with their commits, from which each release is rebuilt.
 
-Release 1.3.3
+Release 1.3.4
 -------------
 
 .. image:: layout.png
-   :alt: Layout of release 1.3.3, run r35
+   :alt: Layout of releases 1.3.3 and 1.3.4, drawn in run r35
 
-The picture is the routed layout of release 1.3.3 (``make picture``), with
-the 650 spare cells in cyan.
+The picture is the routed layout of releases 1.3.3 and 1.3.4 (``make
+picture``, final DEF digest 92c4f84e), with the 650 spare cells in cyan.
+
+**Release 1.3.4 mends one defect of the 1.3.3 RTL, in an assertion.** 1.3.3
+applies no grant while the link is not ``ACTIVE``, but the credit
+scheduler's ``grant_to_eligible`` assertion still asked for the slot's
+eligibility four cycles after every matched grant, so the simulation
+stopped when the link left ``ACTIVE`` in the cycle after a grant was
+matched, though the slot's credit comes back through the recount a cycle
+later. The assertion now judges only grants applied with the link
+``ACTIVE``. A new run, ``+then=grant_exit`` after ``test=descriptors``,
+meets a grant with 47 link exits (partner retrains, lane 0 resets and
+clears of ``link_enable``); the sign-off bench fails it on the 1.3.3 RTL
+and passes it after the mend (run record r37). The interface states two
+things as the design does them: a slot stopped with credit out can be
+unbound after a retrain once the far end has granted its packets that
+left after the exit, and a grant makes its slot eligible in cycle 4 only
+while the link stays ``ACTIVE``.
+
+Assertions are not synthesized, and synthesis of the 1.3.4 RTL gives the
+1.3.3 netlist byte for byte. The flow rebuilt the layout with the final
+DEF digest 92c4f84e of 1.3.3, so every view of 1.3.3 stands: LEF, pin
+table, Liberty, SDC and GDS. ``ID`` keeps the value of 1.3.1.
+
+The grant exit sweep found a defect that 1.3.4 does not mend: clearing
+``link_enable`` loses the packets that are picked and not yet started,
+which the framer sends into the lanes while the link is ``DISABLED``. The
+README lists it as open, and ``+then=enable_pick`` shows it and fails; it
+is not among the sign-off runs.
+
+In the work build (run r37) one sign-off run passed every check (SIGNOFF
+PASS, 30 checks, with the record of r36 compared 20 of 20), and the own
+checks passed 15 of 15. The release run is made on a clean clone of the
+release commit.
+
+Release 1.3.4 against 1.3.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.3.4 column is from run r37, the 1.3.3 column from run r36, both at
+SS unless named. The layout is the same (final DEF digest 92c4f84e), and
+so is every layout figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - 1.3.4
+     - 1.3.3
+   * - core clock
+     - 800 ps, both modes, every corner
+     - setup +1.2 ps, hold +16.9 ps (FF); all 39 slack items pass
+     - the same
+   * - standard-cell power on the workload
+     - at most 17.0 mW
+     - 14.845 mW (total 52.290)
+     - the same
+   * - cells
+     - about 48,000
+     - 47,905 synthesized, 55,529 by sign-off's count with 650 spares
+     - the same
+   * - throughput, grant to eligibility
+     - at least 96.9%; at most 6 cycles
+     - 96.970% TX, 96.961% RX, 3 cycles
+     - the same
+   * - a grant met by a link exit
+     - not applied, the slot's credit counted again
+     - 47 exits, no assertion failing, the limit after each
+     - the simulation stops at the first exit in the cycle after a grant's match (bench FAIL)
+   * - coverage
+     - 90% of lines and branches
+     - 98.573%, 97.024%
+     - 98.573%, 97.024%
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 18 of 20 (survivors 91 and 109)
+     - the same
+
+Open at release 1.3.4: those of 1.3.3, the packets lost when
+``link_enable`` is cleared, and the grant exit test's weaknesses that the
+README lists (run record r37).
+
+Release 1.3.3
+-------------
+
+The picture of release 1.3.4 is the routed layout of release 1.3.3 too.
 
 **Release 1.3.3 mends one defect of the 1.3.2 RTL.** While the link was not
 ``ACTIVE``, 1.3.2 returned every slot's credit to its limit, including the

@@ -523,8 +523,9 @@ cycle  action
 =====  ========================================================================
 
 The budget is eligibility in cycle 4, which meets the specification's
-6 cycles with 2 to spare. The scheduler applies the count in cycle 2 and
-registers eligibility at its end, so the slot is eligible from cycle 3. The
+6 cycles with 2 to spare. With the link ``ACTIVE`` in cycle 2 the scheduler
+applies the count then and registers eligibility at its end, so the slot is
+eligible from cycle 3; a grant met by a link exit is not applied. The
 cycle left over can take a register stage between the match and the add if
 the scheduler loop needs it.
 

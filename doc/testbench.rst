@@ -290,7 +290,8 @@ Runs
        on looping chains of 0 to 3 dword packets with gaps of 0 to 6
        cycles, and no grant until each has sent its limit. Then 47 link
        exits, each right after one grant of 1 to HopID 3D (every other
-       round also one to HopID 3E two dwords or more ahead of it): 16
+       round also one to HopID 3E, two dwords ahead of it in a partner
+       retrain from the third dword on, right behind it otherwise): 16
        partner retrains with the grant at each dword of the last pair but
        one before the partner's TS1, twice each; 16 resets of lane 0, 8 to
        23 cycles after the grant's block went on the lane; 15 clears of
@@ -513,8 +514,8 @@ Limits
   were picked and not yet started sent whole once the link is ``ACTIVE``
   again. ``+test=descriptors +then=enable_pick`` clears it 15 to 18 cycles
   after the grant's block and fails on this RTL (the partner finds the
-  lost sequence numbers missing). It is a listed miss and not among the
-  sign-off runs.
+  lost packets missing from the descriptor chain). It is a listed miss and
+  not among the sign-off runs.
 * After a retrain the partner still sends grants that it queued before it,
   and with ``grant_cut_packets`` it grants a cut packet, though the
   interface asks a far end to grant only packets received after the

@@ -417,6 +417,17 @@ cell area without taps, fill or decap.
      - 0
      - 8,590 (with taps)
      - :doc:`r35_refill`
+   * - r37
+     - work tree at 1694bc8 (the assertion mend, the grant exit run, the interface statements)
+     - release 1.3.4 development: synthesis gives the 1.3.3 netlist byte for byte and the flow the final DEF digest 92c4f84e; one sign-off run, SIGNOFF PASS, 30 checks with the record of r36 compared 20 of 20; own checks 15 of 15
+     - 47,905 synthesized, 55,529 placed
+     - +1.2
+     - 0
+     - +16.9 (FF)
+     - none
+     - 0
+     - 8,590 (with taps)
+     - :doc:`r37_grant_exit`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

@@ -6,11 +6,12 @@ transport-layer traffic over two 20 Gb/s lanes, checks what comes back, and
 is driven by the host over two 32-bit AXI4-Stream ports. It is implemented
 flat in ASAP7 at a 1.25 GHz core clock with seven single-port SRAMs, with
 source-synchronous DDR lanes on the east edge and the host streams on the
-west edge. Release 1.3.3 keeps the credit of packets that wait in the TX
-framer across a retrain, on a new layout with the outline, abstract and
-pins of 1.3. The north variant of release 1.4 is deferred.
+west edge. Release 1.3.4 mends an assertion of 1.3.3 that stopped the
+simulation when a link exit met a grant, and keeps the netlist and layout
+of 1.3.3, with the outline, abstract and pins of 1.3. The north variant of
+release 1.4 is deferred.
 
-![Layout of release 1.3.3, runs r35 and r36](doc/layout.png)
+![Layout of releases 1.3.3 and 1.3.4 (final DEF digest 92c4f84e), drawn in run r35](doc/layout.png)
 
 Each release's changes, sign-off runs, targets against the release before
 and pictures are in the release notes (`doc/release_notes.rst`).
@@ -23,13 +24,12 @@ checked, and what integration must know, is in the integration notes
 
 ## Targets of the newest release
 
-Release 1.3.3 is commit 4c9b126, signed off in run r36, a clean clone of
-it that rebuilt the layout with the final DEF digest 92c4f84e of run r35.
-Figures are from r36, at SS unless named.
+Figures are from run r37, the work build of release 1.3.4, whose layout
+has the final DEF digest 92c4f84e of release 1.3.3, at SS unless named.
 
-| target | specification | 1.3.3 |
+| target | specification | 1.3.4 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 29 checks (lock included, `rtl` with no register listed as retimed), 15 of 15 own checks, with the run's figures recorded (r36); release run (`--release`) on the same build PASS, 30 checks with the record compared 20 of 20 |
+| sign-off | SIGNOFF PASS | PASS, 30 checks in one run of the work build (r37), with the record of r36 compared 20 of 20; 15 of 15 own checks; the release run is made on a clean clone |
 | core clock | 800 ps, both modes, every corner | setup +1.2 ps (`m_axis_tready` to `u_host_egress.queue_read[1]`), hold +16.9 ps (FF, a scan shift path into a synchronizer of `u_link_trainer`); all 39 slack items pass |
 | standard-cell power on the workload | at most 17.0 mW | 14.845 mW, total 52.290 mW |
 | static IR drop | 3% per rail, of which the block takes 1.5% | 1.37% |
@@ -45,6 +45,7 @@ Figures are from r36, at SS unless named.
 | spare cells | - | 650 in 50 clusters, each placed and tied (spare report) |
 | throughput, grant to eligibility | at least 96.9%; at most 6 cycles | 96.970% TX, 96.961% RX, 3 cycles; header-only packets with no idle dword among 1,000 of one slot and about 900 of three |
 | packets after a retrain | at most the limit before the far end's first grant (interface, Credits) | exactly the limit after each of seven exits with none to five packets waiting (bench) |
+| a grant met by a link exit | not applied; the slot's credit counted again (interface, Credits) | 47 exits right after a grant (partner TS1, lane 0 reset, `link_enable` cleared): no assertion fails, exactly the limit after each (bench) |
 | lane skew beyond the deskew range | the host is told | link retrains with link events of cause 4, `STATUS` bit 7, and bit 11 until `STATUS` is read (bench) |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 98.573% lines, 97.024% branches; 30 of 30 (100%), 18 of 20 (90%), survivors 91 and 109 as in 1.3.2 |
 
@@ -83,6 +84,12 @@ Closed:
   layout; every target met on a new layout with the outline, abstract and
   pins of 1.3 (run r36, run record r35); two statements of the interface
   made true of the design (a slot's gap, the drop after a header error).
+* 1.3.4: the grant-to-eligibility assertion judges only grants applied
+  with the link `ACTIVE`, with a test that fails on the 1.3.3 RTL; the
+  netlist and layout of 1.3.3 kept (synthesis gives the same netlist, the
+  flow the same final DEF digest); two statements of the interface made
+  true of the design (unbinding after a retrain, grant to eligibility at a
+  link exit).
 * 1.4, in part (deferred): the north variant laid out and closed on every
   target but two sign-off items (run r32, run record r30); the GDS merge
   fails with its own message on a bad input (`make merge-fault`).
@@ -104,8 +111,15 @@ Open, or not judged:
   hold side, with the forwarded clock 76.4 ps behind `tx_lclk` (1.3.2: 8.7
   and 42.2 ps at 67.7 ps); centring it would need about 12 ps more lag,
   which the 80 ps limit does not leave;
-* `ID` reads `32'h4254_0002` in 1.3.1, 1.3.2 and 1.3.3 alike, so software
-  cannot tell the mended releases apart by `ID`;
+* clearing `link_enable` while slots run loses the packets that are picked
+  and not yet started: the TX framer sends them into the lanes while the
+  link is `DISABLED`, so they never reach the far end, where the interface
+  has them sent after the link is `ACTIVE` again (integration notes, Known
+  limitations). `+test=descriptors +then=enable_pick` shows it and fails
+  (four packets lost in four clears, run record r37); it is not among the
+  sign-off runs;
+* `ID` reads `32'h4254_0002` in 1.3.1 to 1.3.4 alike, so software cannot
+  tell the mended releases apart by `ID`;
 * weaknesses of the credit exit test (run record r35): the number of packets
   waiting at each exit is inferred from the counts on 1.3.2, and the filed
   counts of one waiting packet are not reproduced at the exit itself; only
@@ -113,6 +127,12 @@ Open, or not judged:
   so its wait in the decode step is not covered (the one branch that
   coverage lists in the new code); the recount's bound of eight cycles is
   held by an assertion in every run, not measured at the ports;
+* weaknesses of the grant exit test (run record r37): each exit is placed
+  by its distance from the grant's block on the lane, and whether it falls
+  in the cycle after the grant's match was read once with a probe of the
+  scheduler, not checked by the bench; `LANE_INIT` and lost lock by bad
+  sync headers are not tried; no grant meets an exit inside a stream of
+  grants with the slot being picked;
 * the link partner sends grants that it queued before a retrain after it,
   and with `grant_cut_packets` grants a cut packet, which the interface's
   rule for the far end no longer allows; the limit caps them and no run
@@ -167,6 +187,7 @@ Open, or not judged:
 | 1.3.1 | 24ab491 | 2026-12-24 | metal-only ECO on the 1.3 database: `STATUS` bit 11 (lane skew error seen) and `ID` 0x4254_0002; eight spares rewired, 20 nets routed or branched on M2 and M3, masks M1, V1, M2, V2, M3; LEF and pin rows unchanged, Liberty and SDC rebuilt | run r29 |
 | 1.3.2 | df69c53 | 2026-12-25 | six RTL defects of 1.3.1 mended, with a test each; new layout on the outline, abstract and pins of 1.3; LEF and pin rows unchanged, Liberty and SDC rebuilt; the metal ECO and the north variant leave the build | run r34 |
 | 1.3.3 | 4c9b126 | 2026-12-25 | the credit of packets waiting in the framer kept across a retrain, with a test; the dividers' reset copy in the RTL and no register listed as retimed; new layout on the outline, abstract and pins of 1.3 with the forwarded clock lag trimmed routed; LEF and pin rows unchanged, Liberty and SDC rebuilt | run r36 |
+| 1.3.4 | see the release notes | 2026-12-26 | the grant-to-eligibility assertion judges only grants applied with the link `ACTIVE`, with a test; two interface statements; netlist, layout and every view of 1.3.3 | run r38 (clean clone) |
 | 1.4 | deferred | - | north variant, a layout of its own with the PHY lanes on the north edge, from the same scripts; at 3747c66 two sign-off items are open | not signed off (run r32) |
 
 The repository holds no release tags. Each release is rebuilt from its
@@ -188,10 +209,11 @@ tools are installed, then runs three branches side by side:
   the floorplan check with its swapped-lanes, outline and wrong-edge
   faults (8 threads).
 
-Every bench build of the sign-off command spends about nine minutes
-compiling one large file of the testbench on a single core, whatever the
-core count, so the mutant check starts its own build at once in a run of its
-own. `make bench-mutants` still runs the four checks in one run. The CI
+Every bench build of the sign-off command spends most of its time
+compiling one large function of the testbench on a single core, whatever
+the core count (26 minutes in run r36, 27 beside a sign-off run in r37),
+so the mutant check starts its own build at once in a run of its own.
+`make bench-mutants` still runs the four checks in one run. The CI
 time of each release is in the release notes.
 
 Other targets:
