@@ -42,17 +42,25 @@ which the framer sends into the lanes while the link is ``DISABLED``. The
 README lists it as open, and ``+then=enable_pick`` shows it and fails; it
 is not among the sign-off runs.
 
-In the work build (run r37) one sign-off run passed every check (SIGNOFF
-PASS, 30 checks, with the record of r36 compared 20 of 20), and the own
-checks passed 15 of 15. The release run is made on a clean clone of the
-release commit.
+**Release 1.3.4 is commit 4c1c2d1.** In the work build (run r37) one
+sign-off run passed every check (SIGNOFF PASS, 30 checks, with the record
+of r36 compared 20 of 20), and the own checks passed 15 of 15. In a clean
+clone of the release commit (run r38), ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` rebuilt the layout with the final DEF digest
+92c4f84e, with every hand-off view equal to the committed one and every
+own-check log equal to the work build's, and ended in SIGNOFF PASS, 29
+checks, with 15 of 15 own checks, in 84 minutes. The 18 figures that it
+wrote to ``runs/signoff.csv`` were those of r36, so the file did not
+change. ``signoff run signoff/buteo_tgx.toml --release`` on the same build
+passed: SIGNOFF PASS, 30 checks, with the record compared 20 of 20, in 63
+minutes.
 
 Release 1.3.4 against 1.3.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 1.3.4 column is from run r37, the 1.3.3 column from run r36, both at
-SS unless named. The layout is the same (final DEF digest 92c4f84e), and
-so is every layout figure.
+The 1.3.4 column is from run r37 (run r38 gave the same figures), the
+1.3.3 column from run r36, both at SS unless named. The layout is the same
+(final DEF digest 92c4f84e), and so is every layout figure.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +101,13 @@ so is every layout figure.
 Open at release 1.3.4: those of 1.3.3, the packets lost when
 ``link_enable`` is cleared, and the grant exit test's weaknesses that the
 README lists (run record r37).
+
+CI time of release 1.3.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of the release commit 4c1c2d1 passed ``.ci/run`` with an
+empty HOME in 29 minutes 46 seconds (1,786 s), beside run r38's
+``make signoff`` on the same machine and not on an idle one.
 
 Release 1.3.3
 -------------

@@ -148,8 +148,40 @@ whole make target took 81 minutes.
 Run r38: the clean clone
 ------------------------
 
-Run r38 is made on a clean clone of the release commit; its figures are
-recorded when it has run.
+A clean clone of the release commit 4c1c2d1 under /var/cache, with an
+empty build folder and HOME set to an empty folder, ran ``make -j2 signoff
+SIGNOFF_FLAGS=--record``: synthesis, the layout from the floorplan to the
+GDS, the hand-off views, the gate duty table, sign-off and the own checks,
+in 84 minutes.
+
+::
+
+    PASS  rtl          6 of 6 items passed, 1748 s
+    PASS  bench        17 of 17 items passed, 2143 s
+    PASS  coverage     3 of 3 items passed, 2165 s
+    PASS  mutants      2 of 2 items passed, 2360 s
+    PASS  gatesim      24 of 24 items passed, 3686 s
+    PASS  ir           2 of 2 items passed, 3874 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS buteo_tgx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    15 of 15 own checks passed
+
+The final DEF digest is 92c4f84e; the LEF, both Liberty views, the four SDC
+files and the pin table are equal byte for byte to the committed hand-off
+views, and the fifteen own-check logs to the work build's. The 18 figures
+written to ``runs/signoff.csv`` equal r36's, so the file did not change and
+no record commit was needed. On the same build, ``signoff run
+signoff/buteo_tgx.toml --release``:
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS buteo_tgx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+in 63 minutes.
+
+A clean clone of 4c1c2d1 passed ``.ci/run`` with an empty HOME in 1,786 s
+beside the record run.
 
 Weaknesses
 ----------

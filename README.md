@@ -24,12 +24,13 @@ checked, and what integration must know, is in the integration notes
 
 ## Targets of the newest release
 
-Figures are from run r37, the work build of release 1.3.4, whose layout
-has the final DEF digest 92c4f84e of release 1.3.3, at SS unless named.
+Release 1.3.4 is commit 4c1c2d1, signed off in run r38, a clean clone of
+it that rebuilt the layout with the final DEF digest 92c4f84e of release
+1.3.3 and of the work build r37. Figures are from r38, at SS unless named.
 
 | target | specification | 1.3.4 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 checks in one run of the work build (r37), with the record of r36 compared 20 of 20; 15 of 15 own checks; the release run is made on a clean clone |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (lock included), 15 of 15 own checks, with the run's figures recorded, equal to r36's (r38); release run (`--release`) on the same build PASS, 30 checks with the record compared 20 of 20 |
 | core clock | 800 ps, both modes, every corner | setup +1.2 ps (`m_axis_tready` to `u_host_egress.queue_read[1]`), hold +16.9 ps (FF, a scan shift path into a synchronizer of `u_link_trainer`); all 39 slack items pass |
 | standard-cell power on the workload | at most 17.0 mW | 14.845 mW, total 52.290 mW |
 | static IR drop | 3% per rail, of which the block takes 1.5% | 1.37% |
@@ -89,7 +90,7 @@ Closed:
   netlist and layout of 1.3.3 kept (synthesis gives the same netlist, the
   flow the same final DEF digest); two statements of the interface made
   true of the design (unbinding after a retrain, grant to eligibility at a
-  link exit).
+  link exit); signed off in run r38, run record r37.
 * 1.4, in part (deferred): the north variant laid out and closed on every
   target but two sign-off items (run r32, run record r30); the GDS merge
   fails with its own message on a bad input (`make merge-fault`).
@@ -187,7 +188,7 @@ Open, or not judged:
 | 1.3.1 | 24ab491 | 2026-12-24 | metal-only ECO on the 1.3 database: `STATUS` bit 11 (lane skew error seen) and `ID` 0x4254_0002; eight spares rewired, 20 nets routed or branched on M2 and M3, masks M1, V1, M2, V2, M3; LEF and pin rows unchanged, Liberty and SDC rebuilt | run r29 |
 | 1.3.2 | df69c53 | 2026-12-25 | six RTL defects of 1.3.1 mended, with a test each; new layout on the outline, abstract and pins of 1.3; LEF and pin rows unchanged, Liberty and SDC rebuilt; the metal ECO and the north variant leave the build | run r34 |
 | 1.3.3 | 4c9b126 | 2026-12-25 | the credit of packets waiting in the framer kept across a retrain, with a test; the dividers' reset copy in the RTL and no register listed as retimed; new layout on the outline, abstract and pins of 1.3 with the forwarded clock lag trimmed routed; LEF and pin rows unchanged, Liberty and SDC rebuilt | run r36 |
-| 1.3.4 | see the release notes | 2026-12-26 | the grant-to-eligibility assertion judges only grants applied with the link `ACTIVE`, with a test; two interface statements; netlist, layout and every view of 1.3.3 | run r38 (clean clone) |
+| 1.3.4 | 4c1c2d1 | 2026-12-26 | the grant-to-eligibility assertion judges only grants applied with the link `ACTIVE`, with a test; two interface statements; netlist, layout and every view of 1.3.3 | run r38 |
 | 1.4 | deferred | - | north variant, a layout of its own with the PHY lanes on the north edge, from the same scripts; at 3747c66 two sign-off items are open | not signed off (run r32) |
 
 The repository holds no release tags. Each release is rebuilt from its
