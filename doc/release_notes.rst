@@ -54,6 +54,10 @@ wrote to ``runs/signoff.csv`` were those of r36, so the file did not
 change. ``signoff run signoff/buteo_tgx.toml --release`` on the same build
 passed: SIGNOFF PASS, 30 checks, with the record compared 20 of 20, in 63
 minutes.
+On a replaced machine of the same kind with the same tool versions, a
+clean clone (run r39) rebuilt the same netlist, final DEF digest and
+hand-off views, and both runs passed again (SIGNOFF PASS, 29 checks and
+15 of 15 own checks; 30 checks with the record compared 20 of 20).
 
 Release 1.3.4 against 1.3.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -108,6 +112,8 @@ CI time of release 1.3.4
 A clean clone of the release commit 4c1c2d1 passed ``.ci/run`` with an
 empty HOME in 29 minutes 46 seconds (1,786 s), beside run r38's
 ``make signoff`` on the same machine and not on an idle one.
+On the replaced machine of run r39, a clean clone of 6740b30 passed it
+in 3,014 s, beside r39's ``make signoff``.
 
 Release 1.3.3
 -------------

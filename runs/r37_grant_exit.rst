@@ -1,10 +1,11 @@
-r37 and r38: release 1.3.4, the grant-to-eligibility assertion at a link exit
-==============================================================================
+r37 to r39: release 1.3.4, the grant-to-eligibility assertion at a link exit
+=============================================================================
 
 Run r37 is the development of release 1.3.4 in the work tree: the credit
 scheduler's ``grant_to_eligible`` assertion mended, a test that meets a
 grant with a link exit, and sign-off of the unchanged layout in the work
-build. Run r38 is the clean clone of the release commit.
+build. Run r38 is the clean clone of the release commit, and run r39 the
+same on a replaced machine of the same kind.
 
 The defect
 ----------
@@ -182,6 +183,45 @@ in 63 minutes.
 
 A clean clone of 4c1c2d1 passed ``.ci/run`` with an empty HOME in 1,786 s
 beside the record run.
+
+Run r39: the release on a replaced machine
+------------------------------------------
+
+The machine of r37 and r38 was replaced by another of the same kind
+(Debian 13, 15 cores, 48 GiB), with the same versions of the synthesis,
+layout, simulation and equivalence tools (tools/README.rst) and signoff
+1.6d. A clean clone of 6740b30 (the record of r38; ``rtl/``, ``tb/``,
+``flow/``, ``constraints/`` and ``signoff/`` as at 4c1c2d1) under
+/var/cache, with an empty build folder and HOME set to an empty folder,
+ran ``make -j2 signoff SIGNOFF_FLAGS=--record``:
+
+::
+
+    PASS  rtl          6 of 6 items passed, 3119 s
+    PASS  coverage     3 of 3 items passed, 3404 s
+    PASS  bench        17 of 17 items passed, 3469 s
+    PASS  ir           2 of 2 items passed, 3801 s
+    PASS  gatesim      24 of 24 items passed, 5718 s
+    PASS  mutants      2 of 2 items passed, 5985 s
+    SIGNOFF PASS buteo_tgx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    15 of 15 own checks passed
+
+in 125 minutes, beside a CI run on another clone. Synthesis wrote the
+netlist of 1.3.3 (sha256 1923ee68...), the flow the final DEF digest
+92c4f84e, and the LEF, both Liberty views, the four SDC files and the pin
+table equal byte for byte to the committed ones. The figures written to
+``runs/signoff.csv`` were those of r36 again, so the file did not change.
+``signoff run signoff/buteo_tgx.toml --release`` on the same build, alone
+on the machine:
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS buteo_tgx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+in 100 minutes, of which the gate-level runs took most. A clean clone of
+6740b30 passed ``.ci/run`` with an empty HOME in 3,014 s, beside r39's
+``make signoff``.
 
 Weaknesses
 ----------

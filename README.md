@@ -26,7 +26,9 @@ checked, and what integration must know, is in the integration notes
 
 Release 1.3.4 is commit 4c1c2d1, signed off in run r38, a clean clone of
 it that rebuilt the layout with the final DEF digest 92c4f84e of release
-1.3.3 and of the work build r37. Figures are from r38, at SS unless named.
+1.3.3 and of the work build r37; run r39 rebuilt it the same on a
+replaced machine and passed both runs again. Figures are from r38, at SS
+unless named.
 
 | target | specification | 1.3.4 |
 |---|---|---|
