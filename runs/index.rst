@@ -450,6 +450,17 @@ cell area without taps, fill or decap.
      - 0
      - 8,590 (with taps)
      - :doc:`r37_grant_exit`
+   * - r40
+     - afdfd62 (clean clone, empty build, second replaced machine; design files as at 4c1c2d1)
+     - release 1.3.4 rebuilt (DEF digest 92c4f84e, as r38): ``make signoff`` with ``--record``, SIGNOFF PASS, 29 checks, 15 of 15 own checks; no ``--release`` run
+     - 47,905 synthesized, 55,529 placed
+     - +1.2
+     - 0
+     - +16.9 (FF)
+     - none
+     - 0
+     - 8,590 (with taps)
+     - :doc:`r37_grant_exit`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

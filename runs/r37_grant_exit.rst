@@ -1,11 +1,11 @@
-r37 to r39: release 1.3.4, the grant-to-eligibility assertion at a link exit
+r37 to r40: release 1.3.4, the grant-to-eligibility assertion at a link exit
 =============================================================================
 
 Run r37 is the development of release 1.3.4 in the work tree: the credit
 scheduler's ``grant_to_eligible`` assertion mended, a test that meets a
 grant with a link exit, and sign-off of the unchanged layout in the work
-build. Run r38 is the clean clone of the release commit, and run r39 the
-same on a replaced machine of the same kind.
+build. Run r38 is the clean clone of the release commit, and runs r39 and
+r40 the same on replaced machines of the same kind.
 
 The defect
 ----------
@@ -222,6 +222,34 @@ on the machine:
 in 100 minutes, of which the gate-level runs took most. A clean clone of
 6740b30 passed ``.ci/run`` with an empty HOME in 3,014 s, beside r39's
 ``make signoff``.
+
+Run r40: the release on a second replaced machine
+-------------------------------------------------
+
+The machine of r39 was replaced by another of the same kind (Debian 13,
+15 cores, 47 GiB), again with the tool versions of tools/README.rst and
+signoff 1.6d. A clean clone of afdfd62 (the record of r39; the design
+files as at 4c1c2d1) under /var/cache, with an empty build folder, ran
+``make -j2 signoff SIGNOFF_FLAGS=--record``:
+
+::
+
+    PASS  rtl          6 of 6 items passed, 3660 s
+    PASS  coverage     3 of 3 items passed, 4047 s
+    PASS  bench        17 of 17 items passed, 4216 s
+    PASS  ir           2 of 2 items passed, 4527 s
+    PASS  mutants      2 of 2 items passed, 6640 s
+    PASS  gatesim      24 of 24 items passed, 6716 s
+    SIGNOFF PASS buteo_tgx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    15 of 15 own checks passed
+
+in 145 minutes, beside a CI run on another clone. Synthesis wrote the
+netlist of 1.3.3 (sha256 1923ee68...), the flow the final DEF digest
+92c4f84e, and the LEF, both Liberty views and the four SDC files equal
+byte for byte to the committed ones. ``runs/signoff.csv`` did not change.
+No ``--release`` run was made on this build. A clean clone of afdfd62
+passed ``.ci/run`` with an empty HOME in 3,477 s, beside r40's ``make
+signoff``.
 
 Weaknesses
 ----------
