@@ -346,6 +346,7 @@ module tx_framer #(
     reg         tx_data_q;
     reg  [31:0] sent_count;
     reg         header_held;    // tx_dword_q holds a header the lane has not taken
+    wire        header_kept;    // the held header waits for the link to be ACTIVE
     wire        head_ready;
     wire [31:0] head_header;
     wire [6:0]  head_length;
@@ -354,7 +355,16 @@ module tx_framer #(
     assign head_ready  = entry_used[head] & entry_ready[head];
     assign head_header = entry_header[head];
     assign head_length = entry_length[head];
-    assign dequeue     = lane_ready & (phase == PHASE_HEADER) & head_ready;
+    // No packet starts while the link is not ACTIVE: the queue is not read,
+    // and a header held in the output register stays there while the lane
+    // is given idle dwords in its place. In DISABLED and WAIT_PHY every
+    // block is a data slot, and so are the slots between an exit and the
+    // first ordered set, so without this the waiting packets would go into
+    // lanes that the far end does not receive. They are sent whole once the
+    // link is ACTIVE again, and their credit stays spent. A packet already
+    // started at the exit goes on until the first ordered set cuts it.
+    assign header_kept = header_held & ~link_active;
+    assign dequeue     = lane_ready & (phase == PHASE_HEADER) & head_ready & link_active;
 
     assign pattern_next = (send_mode == 2'd0) ? prbs_advance(pattern_value)
                         : (send_mode == 2'd2) ? pattern_value
@@ -382,7 +392,7 @@ module tx_framer #(
                 tx_dword_q <= 32'd0;
                 tx_data_q  <= 1'b0;
             end
-        end else if (lane_ready) begin
+        end else if (lane_ready & ~header_kept) begin
             case (phase)
                 PHASE_SEQ: begin
                     tx_dword_q <= seq_dword;
@@ -403,7 +413,7 @@ module tx_framer #(
                     end
                 end
                 default: begin
-                    if (head_ready) begin
+                    if (head_ready & link_active) begin
                         tx_dword_q    <= head_header;
                         tx_data_q     <= 1'b1;
                         pattern_left  <= (head_length == 7'd0) ? 7'd0 : head_length - 7'd1;
@@ -425,20 +435,20 @@ module tx_framer #(
     always @(posedge core_clk) begin
         if (core_reset) begin
             header_held <= 1'b0;
-        end else if (lane_ready & ~ordered_set_slot) begin
-            header_held <= (phase == PHASE_HEADER) & head_ready;
+        end else if (lane_ready & ~ordered_set_slot & ~header_kept) begin
+            header_held <= (phase == PHASE_HEADER) & head_ready & link_active;
         end
     end
 
     always @(posedge core_clk) begin
         if (core_reset) begin
             sent_count <= 32'd0;
-        end else if (lane_ready & tx_data_q) begin
+        end else if (lane_ready & tx_data_q & ~header_kept) begin
             sent_count <= sent_count + 32'd1;
         end
     end
 
-    assign tx_dword  = tx_dword_q;
+    assign tx_dword  = header_kept ? 32'd0 : tx_dword_q;
     assign tx_dwords = sent_count;
 
     // CREDIT RECOUNT
@@ -458,7 +468,7 @@ module tx_framer #(
     wire       recount_start;
     wire       recount_last;
 
-    assign packet_taken  = header_held & lane_ready & ~ordered_set_slot;
+    assign packet_taken  = header_held & lane_ready & ~ordered_set_slot & link_active;
     assign recount_start = ~link_active & (link_active_q | enqueue | dequeue | packet_taken);
     assign recount_last  = (recount_index == HELD_INDEX);
 
@@ -499,5 +509,11 @@ module tx_framer #(
     assign recount_valid = recount_walk & ~recount_clear_q & walk_waiting;
     assign recount_hop   = walk_hop;
     assign recount_busy  = recount_walk;
+
+    // NO START WHILE DOWN CHECK
+    // In a cycle in which the lane takes data with the link not ACTIVE, the
+    // queue is not read and a held header does not reach the lane.
+    start_needs_active: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+        (lane_ready && !ordered_set_slot && !link_active) |-> (!dequeue && (!header_held || tx_dword == 32'd0)));
 
 endmodule
