@@ -42,7 +42,7 @@
     "inc": ["tb"],
     "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=core_reset +then=snapshot", "+test=lane_reset +lane=0", "+test=lane_reset +lane=1 +then=credit_retrain",
+    "plusargs": ["+test=workload", "+test=core_reset +then=snapshot", "+test=lane_reset +lane=0 +then=enable_exit", "+test=lane_reset +lane=1 +then=credit_retrain",
                  "+test=back_to_back", "+test=trace +then=credit_exit", "+test=backpressure +then=skew_seen", "+test=fast_partner +ppm=300 +then=partner_ahead",
                  "+test=credit", "+test=descriptors +then=grant_exit", "+test=sideband", "+test=workload +ppm=-300 +skew=3 +seed=2"]
   },
