@@ -195,8 +195,8 @@ requirement was eased.
    * - C6
      - When the link left ``ACTIVE``, the TX framer could take a packet off its queue and load its header in the last data slot before the first ordered set, which then cleared the register. The packet was lost with no dword sent and its sequence number spent, against the rule that a picked packet that has not started is sent whole.
      - high
-     - The framer marks a header that the lane has not taken yet. An ordered-set slot leaves such a packet in place, and it goes out whole after the retrain.
-     - ``test=lane_reset +lane=1`` (failed before the fix)
+     - The framer marks a header that the lane has not taken yet, and starts a packet only while the link is ``ACTIVE``. After an exit it takes no entry off its queue, and a marked header stays in its output register while the lane is given idle dwords in its place, through the data slots before the first ordered set and through ``DISABLED`` and ``WAIT_PHY``, which send no ordered sets; an ordered-set slot leaves it in place too. Such packets go out whole after the retrain, and the assertion ``start_needs_active`` watches every run.
+     - ``test=lane_reset +lane=1`` (failed before the fix); ``test=lane_reset +lane=0 +then=enable_exit`` and ``test=descriptors +then=grant_exit``
      - bench passes
    * - C7
      - ``.ci/run`` and the Makefile named the synthesis, layout and equivalence tools outside ``tools/``.

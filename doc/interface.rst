@@ -321,7 +321,13 @@ A packet that the TX framer is sending when the link leaves ``ACTIVE`` is
 cut there and never resumed, because the far end's checker ends it at the
 cut. Packets that were picked but not yet started are sent whole once the
 link is ``ACTIVE`` again, and their credit stays spent. The credit of a cut
-packet is refilled as given under Traffic, Credits.
+packet is refilled as given under Traffic, Credits. No packet starts while
+the link is not ``ACTIVE``. The rest of the cut packet still leaves the
+framer until the first ordered set or its end: after a clear of
+``link_enable`` it goes into lanes that are off, and where ``link_enable``
+is set again before the packet's end, its last dwords can go out in the
+data blocks of ``WAIT_PHY``, which a far end that is retraining does not
+take.
 
 Block lock. The search starts at bit 0 of the first word received after the
 lane's reset or its buffer's flush. The receiver slips one bit at a time

@@ -150,7 +150,10 @@ counted as errors. Slots, configuration, counters, trace and lane 1 are
 untouched, and the credit of every bound slot is at its limit while the link
 retrains. On the TX side the packet being sent when the link leaves
 ``ACTIVE`` is cut and dropped, so that the far end's checker, which ends it
-at the cut, sees a header as the first dword after retraining.
+at the cut, sees a header as the first dword after retraining. No other
+packet starts until the link is ``ACTIVE`` again (Scheduler, engine and
+framer), so the packets waiting in the framer are sent whole after the
+retrain.
 
 The first access after release is a word at the lane 0 pins on the first
 ``rx_lclk0`` edge. Neither side of the buffer moves its pointer until both
@@ -228,6 +231,20 @@ Scheduler, engine and framer
 * In the next cycle the engine pulses ``packet_valid`` with slot, length,
   pattern and sequence number, the scheduler gives ``pick_hop_q``, and the
   framer enqueues them.
+* The framer starts a packet only while ``link_active`` is high. While it
+  is low, the framer takes no entry off its queue, and a header held in its
+  output register stays there while the lane is given idle dwords in its
+  place, which ``TX_DWORDS`` does not count. Both act only in cycles in
+  which the lane takes data, so no dword is replaced before the lane has
+  taken it. The link trainer requests no ordered set in ``DISABLED`` and
+  ``WAIT_PHY``, so every block there is a data slot, and so are the slots
+  between any exit from ``ACTIVE`` and the first ordered set; the waiting
+  packets stay in the framer through all of them and go out whole once the
+  link is ``ACTIVE``. The packet being sent at the exit goes on until the
+  first ordered set cuts it or it ends, in ``DISABLED`` into lanes that are
+  off, and after a short ``DISABLED`` into ``WAIT_PHY``'s data blocks. The
+  assertion ``start_needs_active`` checks in every run that no queue entry
+  is read and no held header reaches the lane while ``link_active`` is low.
 * While the link is down the framer drives the credit recount:
   ``recount_clear`` in the walk's first cycle, then ``recount_valid`` with
   ``recount_hop`` for each waiting packet, and ``recount_busy`` until the

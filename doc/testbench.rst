@@ -99,7 +99,11 @@ sent whole once the link is ``ACTIVE`` again, with their credit still spent (int
 and link states). The partner drops a packet cut by ordered sets, spends its
 pick and sequence number, and parses the first dword of the data blocks
 after them as a header. A core reset, seen as ``phy_tx_enable`` falling,
-starts the parse afresh.
+starts the parse afresh, and so does a clear of ``link_enable``. A packet
+that the design started before its lanes were turned off may go into them
+whole, so the partner sees none of it; a run that allows this names the
+sequence number of that one packet, and the partner passes it over once,
+only if the next packet of its HopID comes with a later number.
 
 Checks in every run
 -------------------
@@ -174,6 +178,24 @@ Runs
        and no header error. With the reset held after the clock stop, link
        events of cause 4, that lane unlocked and the other locked in
        ``STATUS`` and at sideband address ``8'h01``, link in ``TS1``
+   * - ``+then=enable_exit`` after ``test=lane_reset +lane=0``
+     - HopID 33 on slot 3 with credit limit 8, descriptor 60 of three
+       64-dword packets started, and ``link_enable`` cleared 0, 8, 16 and
+       24 cycles after the ``START_SLOT`` response, so that at most the
+       first packet has started: four rounds with ``DISABLED`` held 400 to
+       600 cycles, and three with ``phy_pll_locked`` low from before the
+       start and two ``CONTROL`` writes back to back (clear, then set), so
+       that the link waits in ``WAIT_PHY`` until ``phy_pll_locked`` rises
+       400 to 600 cycles later. After each retrain descriptor 61 (eight
+       2-dword packets) with no grant, then a grant of every packet since
+       the retrain. Last, the HopID unbound
+     - no link exit when ``phy_pll_locked`` falls in ``ACTIVE``; link
+       events ``ACTIVE`` to ``DISABLED`` to ``WAIT_PHY`` to ``TS1`` to
+       ``TS2`` to ``ACTIVE``; no packet received before the exit, and after
+       the retrain the three packets, or the second and third with the
+       first lost at the exit and no other loss; then exactly the limit
+       less the packets sent since the retrain from descriptor 61, the rest
+       after the grant, and the unbind ``OK``
    * - ``+then=credit_retrain`` after ``test=lane_reset +lane=1``
      - one slot with credit limit 4 and a gap of 24 cycles sending 3-dword
        packets, a grant of one credit per packet, cut ones included, and
@@ -288,15 +310,16 @@ Runs
    * - ``+then=grant_exit`` after ``test=descriptors``
      - two slots (HopIDs 3D and 3E, slots 14 and 15) with credit limit 12
        on looping chains of 0 to 3 dword packets with gaps of 0 to 6
-       cycles, and no grant until each has sent its limit. Then 47 link
+       cycles, and no grant until each has sent its limit. Then 51 link
        exits, each right after one grant of 1 to HopID 3D (every other
        round also one to HopID 3E, two dwords ahead of it in a partner
        retrain from the third dword on, right behind it otherwise): 16
        partner retrains with the grant at each dword of the last pair but
        one before the partner's TS1, twice each; 16 resets of lane 0, 8 to
-       23 cycles after the grant's block went on the lane; 15 clears of
-       ``link_enable``, 0 to 14 cycles after it, each set again 50 cycles
-       later. Last, a grant of the whole limit to each, then a grant per
+       23 cycles after the grant's block went on the lane; 19 clears of
+       ``link_enable``, 0 to 18 cycles after it, each set again 50 cycles
+       later (from 15 cycles on a packet of the granted slot is picked
+       ahead of the clear). Last, a grant of the whole limit to each, then a grant per
        packet
      - the credit scheduler's ``grant_to_eligible`` assertion on every
        grant, exactly 12 packets of each HopID after each exit with no
@@ -501,21 +524,27 @@ Limits
   the scheduler's grant match and ``link_active`` (a probe that is not part
   of the bench), the partner's TS1 falls 0 to 7 cycles after the match,
   the lane reset 0 to 9 cycles and the cleared ``link_enable`` 0 to 3
-  cycles, so that each kind has the link leave ``ACTIVE`` in the cycle
-  right after a match at least once. The run does not check that it does.
+  cycles (at the first 15 distances), so that each kind has the link leave
+  ``ACTIVE`` in the cycle right after a match at least once. The run does
+  not check that it does, nor that the last four clears come after the
+  pick of the granted slot, which the same probe found.
   ``LANE_INIT`` and lost block lock by bad sync headers are not tried
   there, and no grant meets an exit while the slot is being picked in a
   stream of grants.
-* ``link_enable`` is cleared in the grant exit run only up to 14 cycles
-  after the grant's block went on the lane, where no packet is picked
-  ahead of the clear. With a packet picked in the cycles before it, the
-  design sends the packet into the lanes while the link is ``DISABLED``,
-  and it never reaches the far end, though the interface has packets that
-  were picked and not yet started sent whole once the link is ``ACTIVE``
-  again. ``+test=descriptors +then=enable_pick`` clears it 15 to 18 cycles
-  after the grant's block and fails on this RTL (the partner finds the
-  lost packets missing from the descriptor chain). It is a listed miss and
-  not among the sign-off runs.
+* Whether the framer starts a packet after an exit is visible at the
+  ports only where the packet is then missing after the retrain, as in the
+  enable exit run and the clears of the grant exit run. In the data slots
+  between a partner's TS1 and this end's first ordered set, a packet given
+  to the lane there is cut by that ordered set, which the ports cannot
+  tell from a packet started before the exit; the RTL assertion
+  ``start_needs_active`` checks it in every run of the simulators, and
+  gate-level runs have no such assertion.
+* The enable exit run cannot see what the lanes carry in ``WAIT_PHY``,
+  since the partner locks only on ordered sets; it judges the packets
+  received after the retrain. In all seven rounds of the simulator run the
+  first packet had started and was lost at the exit, so the case of all
+  three waiting is not reached. One slot is tried, and ``TX_DWORDS`` is
+  not compared with the dwords received around an exit.
 * After a retrain the partner still sends grants that it queued before it,
   and with ``grant_cut_packets`` it grants a cut packet, though the
   interface asks a far end to grant only packets received after the
@@ -818,10 +847,7 @@ Limits of the bit 11 checks
 * The lane reset with bit 11 set resets both lanes with their clocks
   stopped. A reset of one lane overflows the other lane's FIFO, which sets
   bit 11 again and would hide a reset that cleared it.
-* Clearing ``link_enable`` with bit 11 set is not tried. Cleared under TX
-  traffic, it loses the packets that are picked and not yet started, which
-  the design sends into the lanes while the link is ``DISABLED`` (Limits,
-  and the enable pick run), so the partner finds them missing.
+* Clearing ``link_enable`` with bit 11 set is not tried.
 * Reads of ``STATUS`` that complete ``BAD_COMMAND``, ``BAD_KEEP`` or
   ``REFUSED`` (index 18, whose low bits are 2) are not tried with bit 11
   set.
