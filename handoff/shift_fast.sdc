@@ -8,10 +8,10 @@
 # corner, nearest the mean arrival. The port delays count from it.
 proc at_reference_pin {clock} {
     set pins {
-        core_clk  {u_return_checker.trace_wait_time[14]$_SDFFE_PP0P_/CLK}
-        rx_lclk0  {u_rx0_elastic_buffer.entries[3][22]$_SDFFE_PP0P_/CLK}
-        rx_lclk1  {u_rx1_elastic_buffer.entries[4][3]$_SDFFE_PP0P_/CLK}
-        tx_lclk   {u_tx0_lane.word_low[7]$_SDFF_PP0_/CLK}
+        core_clk  {u_credit_scheduler.pick_q[0]$_SDFF_PP0_/CLK}
+        rx_lclk0  {u_rx0_elastic_buffer.entries[7][18]$_SDFFE_PP0P_/CLK}
+        rx_lclk1  {u_rx1_elastic_buffer.entries[4][31]$_SDFFE_PP0P_/CLK}
+        tx_lclk   {u_tx0_lane.out_low[13]$_SDFF_PP0_/CLK}
     }
     return [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]
 }

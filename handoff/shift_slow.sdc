@@ -8,10 +8,10 @@
 # corner, nearest the mean arrival. The port delays count from it.
 proc at_reference_pin {clock} {
     set pins {
-        core_clk  {u_host_ingress.control[4]$_SDFFE_PP0P_/CLK}
-        rx_lclk0  {u_rx0_elastic_buffer.entries[2][17]$_SDFFE_PP0P_/CLK}
-        rx_lclk1  {u_rx1_elastic_buffer.entries[7][15]$_SDFFE_PP0P_/CLK}
-        tx_lclk   {u_tx0_lane.word_low[7]$_SDFF_PP0_/CLK}
+        core_clk  {u_host_egress.queue_data1[25]$_SDFFE_PP0P_/CLK}
+        rx_lclk0  {u_rx0_elastic_buffer.entries[2][20]$_SDFFE_PP0P_/CLK}
+        rx_lclk1  {u_rx1_elastic_buffer.entries[6][22]$_SDFFE_PP0P_/CLK}
+        tx_lclk   {u_tx0_lane.word_low[12]$_SDFF_PP0_/CLK}
     }
     return [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]
 }
