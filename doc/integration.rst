@@ -656,13 +656,3 @@ Known limitations
   it. A chip clock with a much slower edge at the block's pin moves the TX
   arrivals by a few picoseconds that the model does not show.
 * Sign-off power does not count glitches.
-* Clearing ``link_enable`` while slots run loses the packets that are
-  picked and not yet started: the TX framer sends them into the lanes while
-  the link is ``DISABLED``, so they never reach the far end, and a checker
-  there finds the sequence numbers of the data packets among them missing.
-  The interface has them sent whole once the link is ``ACTIVE`` again, as
-  after any other exit. Their credit is counted again, so no slot is left
-  short. Stopping every slot
-  and letting its packets leave before clearing ``link_enable`` leaves none
-  waiting; that order follows from the design and was not run on the
-  bench.

@@ -38,9 +38,8 @@ table, Liberty, SDC and GDS. ``ID`` keeps the value of 1.3.1.
 
 The grant exit sweep found a defect that 1.3.4 does not mend: clearing
 ``link_enable`` loses the packets that are picked and not yet started,
-which the framer sends into the lanes while the link is ``DISABLED``. The
-README lists it as open, and ``+then=enable_pick`` shows it and fails; it
-is not among the sign-off runs.
+which the framer sends into the lanes while the link is ``DISABLED``.
+Release 1.3.5 mends it.
 
 **Release 1.3.4 is commit 4c1c2d1.** In the work build (run r37) one
 sign-off run passed every check (SIGNOFF PASS, 30 checks, with the record

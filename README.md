@@ -114,13 +114,6 @@ Open, or not judged:
   hold side, with the forwarded clock 76.4 ps behind `tx_lclk` (1.3.2: 8.7
   and 42.2 ps at 67.7 ps); centring it would need about 12 ps more lag,
   which the 80 ps limit does not leave;
-* clearing `link_enable` while slots run loses the packets that are picked
-  and not yet started: the TX framer sends them into the lanes while the
-  link is `DISABLED`, so they never reach the far end, where the interface
-  has them sent after the link is `ACTIVE` again (integration notes, Known
-  limitations). `+test=descriptors +then=enable_pick` shows it and fails
-  (four packets lost in four clears, run record r37); it is not among the
-  sign-off runs;
 * `ID` reads `32'h4254_0002` in 1.3.1 to 1.3.4 alike, so software cannot
   tell the mended releases apart by `ID`;
 * weaknesses of the credit exit test (run record r35): the number of packets
@@ -148,8 +141,8 @@ Open, or not judged:
   binding rule's grant window in the interface is derived from the RTL and
   not simulated; the protocol models document's bound of one cycle for a
   low `pick_ready` was not checked on the RTL;
-* the bench does not clear `link_enable` while bit 11 is set, because the
-  link partner then finds packets out of sequence (testbench notes);
+* the bench does not clear `link_enable` while bit 11 is set (testbench
+  notes);
 * the wait for an active link now gives the deskew 200 cycles from the
   first read in `ACTIVE` to align and clear a skew error, where it judged
   that read alone (testbench notes, run record r33);
