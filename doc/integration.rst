@@ -303,14 +303,14 @@ corners; on the 1.3 layout no register came within 1 ps of both corners'
 own choices (1.11 ps at best, at FF), so the files were split by corner.
 The chip reads the file of the corner it times. In ``func``:
 
-=============  ========================================================  ===============================================================
-clock          reference register (clock pin) at SS                      at FF
-=============  ========================================================  ===============================================================
-``core_clk``   ``u_host_egress.queue_data0[25]$_SDFFE_PP0P_/CLK``       ``u_host_egress.event_time[4][15]$_SDFFE_PP0P_/CLK``
-``tx_lclk``    ``u_tx0_lane.word_high[10]$_SDFF_PP0_/CLK``               ``u_tx0_lane.word_low[7]$_SDFF_PP0_/CLK``
-``rx_lclk0``   ``u_rx0_elastic_buffer.entries[2][17]$_SDFFE_PP0P_/CLK``  ``u_rx0_elastic_buffer.entries[3][22]$_SDFFE_PP0P_/CLK``
-``rx_lclk1``   ``u_rx1_elastic_buffer.entries[7][15]$_SDFFE_PP0P_/CLK``  ``u_rx1_elastic_buffer.entries[4][3]$_SDFFE_PP0P_/CLK``
-=============  ========================================================  ===============================================================
+============  ==============================================================  ========================================================
+clock         reference register (clock pin) at SS                            at FF
+============  ==============================================================  ========================================================
+``core_clk``  ``u_rx_deskew_merge.deskew[1].entries[0][3]$_SDFFE_PP0P_/CLK``  ``u_host_egress.event_word[5][21]$_SDFFE_PP0P_/CLK``
+``tx_lclk``   ``u_tx0_lane.word_high[14]$_SDFF_PP0_/CLK``                     ``u_tx0_lane.word_low[14]$_SDFF_PP0_/CLK``
+``rx_lclk0``  ``u_rx0_elastic_buffer.entries[2][20]$_SDFFE_PP0P_/CLK``        ``u_rx0_elastic_buffer.entries[7][18]$_SDFFE_PP0P_/CLK``
+``rx_lclk1``  ``u_rx1_elastic_buffer.entries[6][22]$_SDFFE_PP0P_/CLK``        ``u_rx1_elastic_buffer.entries[4][31]$_SDFFE_PP0P_/CLK``
+============  ==============================================================  ========================================================
 
 ``scripts/handoff_sdc_check.tcl`` reads each file on the signed-off layout
 with none of those procedures loaded, and compares its timing with that of
@@ -326,7 +326,7 @@ Scan
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses a
 clock domain. The lengths were traced with ``scripts/scan_chains.py`` in the
-netlist of the release 1.3.3 layout, which release 1.3.4 keeps.
+netlist of the release 1.3.5 layout (run r41).
 
 =====  ================  =====  ====================  ========
 chain  shift clock       flops  contents              output
@@ -339,16 +339,16 @@ chain  shift clock       flops  contents              output
 5      ``core_clk``      1,169  core registers        inverted
 6      ``core_clk``      1,169  core registers        inverted
 7      ``core_clk``      1,169  core registers        inverted
-8      ``core_clk``      1,166  core registers        true
+8      ``core_clk``      1,165  core registers        inverted
 9      ``core_clk``      128    TX lane registers     true
 10     ``rx_lclk0``      340    RX lane 0 registers   true
 11     ``rx_lclk1``      340    RX lane 1 registers   true
 =====  ================  =====  ====================  ========
 
-The chains hold all 11,326 scan flops of the layout, the 50 spare
+The chains hold all 11,325 scan flops of the layout, the 49 spare
 registers among them. Every scan flop has only an inverted output, and the
 inverters that repair adds on the chains come in pairs, so a chain of odd
-length returns the pattern inverted, as chains 0 to 7 do.
+length returns the pattern inverted, as chains 0 to 8 do.
 Within each ``core_clk`` chain the flops follow one leaf net of the clock
 tree after another. ``div_fall`` of ``tx_clock_gen``, the copy of
 ``core_reset`` that resets the dividers (``u_tx_clock_gen.divider_reset``)
@@ -489,6 +489,48 @@ two ``INVx2``, an ``AOI22x1``, a ``NOR2x1``, an ``OAI22x1`` and the
 by master: 96 ``INVx2``, 98 ``BUFx2``, 96 ``NAND2x1``, 97 ``NOR2x1``, 48
 ``AOI22x1``, 48 ``OAI22x1``, 49 ``XOR2x2``, 48 ``SDFHx1`` and 49
 ``TIELOx1``.
+
+Release 1.3.5
+-------------
+
+Release 1.3.5 is a new layout of the RTL with one defect of 1.3.4 mended,
+on the outline, abstract and pins of 1.3. Every mask changes.
+
+=============================  =============================================
+view                           change from 1.3.4
+=============================  =============================================
+abstract (LEF)                 none: byte for byte that of 1.3
+pin table, pin order           every row equal to 1.3's (the tables name the
+                               new layout's digest)
+GDS                            every layer new
+timing models                  rebuilt from the new layout, 404 of 404 items
+                               within 2 ps of the flat timing
+constraints                    rebuilt, one file a mode and corner; new
+                               reference registers
+scan                           the same twelve chains; lengths in Scan
+function                       the mend below; ``ID`` unchanged
+=============================  =============================================
+
+What the far end and software see differently:
+
+* Packets that were picked and not yet started when the link left
+  ``ACTIVE`` are sent whole once it is ``ACTIVE`` again, after a clear of
+  ``link_enable`` as after any other exit. Before, a clear sent them into
+  lanes that were off, and the far end never received them.
+* No packet starts in the data slots between an exit and the first
+  ordered set, nor in ``DISABLED`` or ``WAIT_PHY``. The packet being sent
+  at the exit is still cut, and where ``link_enable`` is cleared and set
+  again before its end, its last dwords can go out in ``WAIT_PHY``'s data
+  blocks.
+* ``TX_DWORDS`` counts no idle dword given to the lane in place of a
+  waiting header.
+
+The spare cells follow the rules of 1.3 on the new placement: 49 clusters,
+637 cells, by unit nearest ``u_credit_scheduler`` 6, ``u_descriptor_engine``
+17, ``u_host_egress`` 5, ``u_link_trainer`` 3, ``u_return_checker`` 5,
+``u_rx0_elastic_buffer`` 1, ``u_rx1_elastic_buffer`` 1,
+``u_rx_deskew_merge`` 5, ``u_tx0_lane`` 1, ``u_tx1_lane`` 2 and
+``u_tx_framer`` 3. The spare report of the build lists their sites.
 
 Release 1.3.4
 -------------

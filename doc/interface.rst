@@ -824,7 +824,7 @@ Before release 1.3.1, bit 11 read 0 with bits 31:12, which still read 0.
 Identification
 ~~~~~~~~~~~~~~
 
-``ID`` gives the release of the design's function. Releases 1.3.2 to 1.3.4
+``ID`` gives the release of the design's function. Releases 1.3.2 to 1.3.5
 keep the value of 1.3.1:
 
 .. list-table::
@@ -834,7 +834,7 @@ keep the value of 1.3.1:
      - ``ID``
    * - 1.0 to 1.3
      - ``32'h4254_0001``
-   * - 1.3.1 to 1.3.4
+   * - 1.3.1 to 1.3.5
      - ``32'h4254_0002``
 
 Memories

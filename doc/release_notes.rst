@@ -6,14 +6,132 @@ targets against the release before it, newest first. The README gives the
 targets of the newest release, what is closed and what is open, and the
 table of releases with their commits, from which each release is rebuilt.
 
-Release 1.3.4
+Release 1.3.5
 -------------
 
 .. image:: layout.png
-   :alt: Layout of releases 1.3.3 and 1.3.4, drawn in run r35
+   :alt: Layout of release 1.3.5, drawn in run r41
 
-The picture is the routed layout of releases 1.3.3 and 1.3.4 (``make
-picture``, final DEF digest 92c4f84e), with the 650 spare cells in cyan.
+The picture is the routed layout of release 1.3.5 (``make picture``, final
+DEF digest 63ab99bd), with the 637 spare cells in cyan.
+
+**Release 1.3.5 mends one defect of the 1.3.4 RTL.** The TX framer took
+the next packet off its queue whenever the lane took data, and only an
+ordered-set slot stopped it. The link trainer sends no ordered set in
+``DISABLED`` and ``WAIT_PHY``, so a clear of ``link_enable`` sent the
+packets that were picked and not yet started into lanes that were off,
+or, with ``link_enable`` set again at once, into the data blocks of
+``WAIT_PHY`` while the far end retrained; after any other exit a waiting
+header could reach the lane in the data slots before this end's first
+ordered set, which then cut it. The credit recount gave their credit
+back, and nothing sent them again. The framer now starts no packet while
+the link is not ``ACTIVE``: it reads no queue entry, and a header held in
+its output register stays there while the lane gets idle dwords, which
+``TX_DWORDS`` does not count. The waiting packets go out whole once the
+link is ``ACTIVE`` again, with their credit spent, as the interface has
+it. The packet being sent at the exit is still cut there.
+
+A new run, ``+then=enable_exit`` after ``test=lane_reset +lane=0``, clears
+``link_enable`` with three packets started, seven times, holding
+``DISABLED`` or ``WAIT_PHY``; the grant exit run clears it up to 18 cycles
+after the grant's block (51 rounds), so that the granted slot's pick comes
+ahead of the clear, and a new assertion in the framer,
+``start_needs_active``, watches every cycle. The sign-off bench fails both
+runs on the 1.3.4 framer and passes them after the mend, and the
+simulator's assertion fails on the 1.3.4 framer in partner retrains, lane
+resets and clears (run record r41).
+
+The mended RTL synthesizes to 48,395 cells by sign-off's count (1.3.4:
+47,905). The layout is new, made by the same scripts on the outline of
+1.3; every mask changes.
+
+**Release 1.3.5 is commit cf88131.** In a clean clone of it (run r42),
+``make -j2 signoff SIGNOFF_FLAGS=--record`` rebuilt the layout with the
+final DEF digest 63ab99bd of the work build r41, with every hand-off view
+equal to the committed one, and ended in SIGNOFF PASS, 29 checks, with 15
+of 15 own checks, in 113 minutes. The 18 figures that it wrote to
+``runs/signoff.csv`` are committed with the run record.
+
+Release 1.3.5 against 1.3.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.3.5 column is from run r42, whose own-check logs equal those of the
+work build r41, the 1.3.4 column from run r38, both at SS unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - 1.3.5
+     - 1.3.4
+   * - core clock
+     - 800 ps, both modes, every corner
+     - setup +10.9 ps, hold +17.1 ps (FF); all 39 slack items pass
+     - setup +1.2 ps, hold +16.9 ps (FF)
+   * - standard-cell power on the workload
+     - at most 17.0 mW
+     - 14.881 mW (total 52.326)
+     - 14.845 mW (total 52.290)
+   * - static IR drop
+     - 1.5% for the block
+     - 1.37%
+     - 1.37%
+   * - utilization, SLVT share
+     - 54% +- 1 point; at most 25%
+     - 54.7%, 9.5%
+     - 54.7%, 6.7%
+   * - cells
+     - about 48,000
+     - 48,395 synthesized, 55,179 by sign-off's count with 637 spares
+     - 47,905 synthesized, 55,529 with 650 spares
+   * - clocks
+     - skew 80 ps, insertion 350 ps
+     - ``core_clk`` 56.3 / 192.8 ps; forwarded clock lag 76.0 ps
+     - ``core_clk`` 38.0 / 197.9 ps; lag 76.4 ps
+   * - PHY windows
+     - 260 ps RX, 250 ps TX
+     - RX setup 49.0 ps; TX setup 17.4, hold 32.8 ps
+     - RX setup 69.7 ps; TX setup 15.3, hold 40.1 ps
+   * - hand-off model
+     - within 2 ps of the flat timing
+     - 404 of 404, 0.76 ps (SS), 0.71 ps (FF)
+     - 404 of 404, 0.87 ps (SS), 0.88 ps (FF)
+   * - throughput, grant to eligibility
+     - at least 96.9%; at most 6 cycles
+     - 96.970% TX, 96.961% RX, 3 cycles
+     - the same
+   * - packets waiting at a ``link_enable`` clear
+     - sent whole after the retrain, credit spent
+     - seven clears: the second and third packet after each retrain, the
+       first cut at the exit, then the limit less those two
+     - none sent after the retrain (bench FAIL)
+   * - coverage
+     - 90% of lines and branches
+     - 98.573%, 97.137%
+     - 98.573%, 97.024%
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 18 of 20 (survivors 91 and 109)
+     - the same
+
+Open at release 1.3.5: those of 1.3.4 but the lost packets, and the
+weaknesses of the enable exit test that the README lists (run record
+r41).
+
+CI time of release 1.3.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of the release commit cf88131 passed ``.ci/run`` with an
+empty HOME in 2,516 s, beside run r42's ``make signoff`` on the same
+machine and not on an idle one.
+
+Release 1.3.4
+-------------
+
+The layout picture of releases 1.3.3 and 1.3.4 is ``doc/layout.png`` at
+commit 4c1c2d1 (``make picture``, final DEF digest 92c4f84e), with the 650
+spare cells in cyan.
 
 **Release 1.3.4 mends one defect of the 1.3.3 RTL, in an assertion.** 1.3.3
 applies no grant while the link is not ``ACTIVE``, but the credit
@@ -117,7 +235,7 @@ in 3,014 s, beside r39's ``make signoff``.
 Release 1.3.3
 -------------
 
-The picture of release 1.3.4 is the routed layout of release 1.3.3 too.
+The layout picture of release 1.3.3 is that of release 1.3.4 (above).
 
 **Release 1.3.3 mends one defect of the 1.3.2 RTL.** While the link was not
 ``ACTIVE``, 1.3.2 returned every slot's credit to its limit, including the
@@ -562,11 +680,9 @@ and coverage at 909 s and the layout branch at 192 s.
 Release 1.3
 -----------
 
-.. image:: layout.png
-   :alt: Routed layout of release 1.3, run r27
-
-The picture is the routed layout of release 1.3 (run r27; r25's trial t5 and
-r26 gave the same DEF digest), made by ``make picture``: SRAMs in green, M7
+The layout picture of release 1.3 is ``doc/layout.png`` at its commit
+7402331, the routed layout of run r27 (r25's trial t5 and r26 gave the
+same DEF digest), made by ``make picture``: SRAMs in green, M7
 straps in red, the 637 spare cells in cyan (49 clusters of 13), and every
 pin as a bar outside the die edge, coloured by group (host ingress blue,
 host egress green, ``core_clk`` and ``core_rst_n`` red, TX lanes orange, PHY

@@ -461,6 +461,28 @@ cell area without taps, fill or decap.
      - 0
      - 8,590 (with taps)
      - :doc:`r37_grant_exit`
+   * - r41
+     - work tree at f0e743c (the framer mend, the enable exit run, the new layout and views)
+     - release 1.3.5 development: new layout on the frozen outline, DEF digest 63ab99bd; sign-off's slack and electrical checks and the bench pass; own checks 15 of 15
+     - 48,395 synthesized, 55,179 placed
+     - +10.9
+     - 0
+     - +17.1 (FF)
+     - none
+     - 0
+     - 8,593 (with taps)
+     - :doc:`r41_enable_exit`
+   * - r42
+     - cf88131 (clean clone, empty build)
+     - release 1.3.5 (DEF digest 63ab99bd, as r41): ``make signoff`` with ``--record``, SIGNOFF PASS, 29 checks, 15 of 15 own checks
+     - 48,395 synthesized, 55,179 placed
+     - +10.9
+     - 0
+     - +17.1 (FF)
+     - none
+     - 0
+     - 8,593 (with taps)
+     - :doc:`r41_enable_exit`
 
 r05 was made from layout changes that were committed later as 0e8a41c.
 Sign-off on it:

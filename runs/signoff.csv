@@ -3,20 +3,20 @@ buteo_tgx,bench_cycles,33037
 buteo_tgx,bench_grant_to_eligible_cycles,3
 buteo_tgx,bench_rx_throughput_pct,96.961
 buteo_tgx,bench_tx_throughput_pct,96.97
-buteo_tgx,cell_area_um2,8589.78
-buteo_tgx,cell_power_mw,14.845
+buteo_tgx,cell_area_um2,8592.62
+buteo_tgx,cell_power_mw,14.8807
 buteo_tgx,core_area_um2,28142.9
 buteo_tgx,die_area_um2,29321.4
 buteo_tgx,excepted_endpoints,418
 buteo_tgx,exceptions,19
-buteo_tgx,hold_slack_ns,0.016914
+buteo_tgx,hold_slack_ns,0.017137
 buteo_tgx,max_delays_ns,0.8
 buteo_tgx,period_ns,0.8
-buteo_tgx,power_mw,52.2903
-buteo_tgx,setup_slack_ns,0.001183
-buteo_tgx,synth_cells,47905
-buteo_tgx,timed_endpoints,46571
-buteo_tgx,wire_length_um,421788
+buteo_tgx,power_mw,52.3259
+buteo_tgx,setup_slack_ns,0.010888
+buteo_tgx,synth_cells,48395
+buteo_tgx,timed_endpoints,46569
+buteo_tgx,wire_length_um,407064
 buteo_tgx_eco,bench_cycles,33086
 buteo_tgx_eco,bench_grant_to_eligible_cycles,3
 buteo_tgx_eco,bench_rx_throughput_pct,96.961

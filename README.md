@@ -6,12 +6,12 @@ transport-layer traffic over two 20 Gb/s lanes, checks what comes back, and
 is driven by the host over two 32-bit AXI4-Stream ports. It is implemented
 flat in ASAP7 at a 1.25 GHz core clock with seven single-port SRAMs, with
 source-synchronous DDR lanes on the east edge and the host streams on the
-west edge. Release 1.3.4 mends an assertion of 1.3.3 that stopped the
-simulation when a link exit met a grant, and keeps the netlist and layout
-of 1.3.3, with the outline, abstract and pins of 1.3. The north variant of
-release 1.4 is deferred.
+west edge. Release 1.3.5 mends the TX framer, which sent packets that
+were picked and not yet started into the lanes while the link was not
+`ACTIVE`, on a new layout with the outline, abstract and pins of 1.3. The
+north variant of release 1.4 is deferred.
 
-![Layout of releases 1.3.3 and 1.3.4 (final DEF digest 92c4f84e), drawn in run r35](doc/layout.png)
+![Layout of release 1.3.5 (final DEF digest 63ab99bd), drawn in run r41](doc/layout.png)
 
 Each release's changes, sign-off runs, targets against the release before
 and pictures are in the release notes (`doc/release_notes.rst`).
@@ -24,33 +24,33 @@ checked, and what integration must know, is in the integration notes
 
 ## Targets of the newest release
 
-Release 1.3.4 is commit 4c1c2d1, signed off in run r38, a clean clone of
-it that rebuilt the layout with the final DEF digest 92c4f84e of release
-1.3.3 and of the work build r37; run r39 rebuilt it the same on a
-replaced machine and passed both runs again. Figures are from r38, at SS
-unless named.
+Release 1.3.5 is commit cf88131, signed off in run r42, a clean clone of
+it that rebuilt the layout with the final DEF digest 63ab99bd of the work
+build r41, with every own-check log equal to r41's. Figures are from r42,
+at SS unless named.
 
-| target | specification | 1.3.4 |
+| target | specification | 1.3.5 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 29 checks (lock included), 15 of 15 own checks, with the run's figures recorded, equal to r36's (r38); release run (`--release`) on the same build PASS, 30 checks with the record compared 20 of 20 |
-| core clock | 800 ps, both modes, every corner | setup +1.2 ps (`m_axis_tready` to `u_host_egress.queue_read[1]`), hold +16.9 ps (FF, a scan shift path into a synchronizer of `u_link_trainer`); all 39 slack items pass |
-| standard-cell power on the workload | at most 17.0 mW | 14.845 mW, total 52.290 mW |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (lock included), 15 of 15 own checks, with the run's figures recorded (r42) |
+| core clock | 800 ps, both modes, every corner | setup +10.9 ps (`scan_in[4]` to `u_tx_framer.in_length_q[6]`; the host ready paths +17.8 ps), hold +17.1 ps (FF, a scan chain path from `u_host_egress.state[2]` into `u_return_checker`); all 39 slack items pass |
+| standard-cell power on the workload | at most 17.0 mW | 14.881 mW, total 52.326 mW |
 | static IR drop | 3% per rail, of which the block takes 1.5% | 1.37% |
-| utilization, SLVT share | 54% of the core, routed, +- 1 point; at most 25% of cells | 54.7%, 6.7% |
-| placed cells | about 48,000 | 47,905 synthesized and 55,529 by sign-off's count, of which 650 spares |
+| utilization, SLVT share | 54% of the core, routed, +- 1 point; at most 25% of cells | 54.7%, 9.5% |
+| placed cells | about 48,000 | 48,395 synthesized and 55,179 by sign-off's count, of which 637 spares |
 | outline, pins, pin order | 1 : 1.4, short edges east and west, die at most 29,900 um2 | die 202.608 x 144.720 um (29,321 um2), 1 : 1.4000; LEF byte for byte that of 1.3, every pin row equal, order check passes |
-| clock skew and insertion | 80 ps; 350 ps, 420 ps for `tx_lclk` | `core_clk` 38.0 / 197.9 ps, SRAMs 169.5 to 176.6 ps; `tx_lclk` 5.6 / 239.5 ps, `rx_lclk0` 3.7 / 64.0 ps, `rx_lclk1` 3.7 / 65.9 ps; forwarded clock 76.4 ps behind `tx_lclk` (at most 80) |
-| RX capture skew, TX lane skew | 30 ps, 200 ps | RX 0.6 ps (lane 0), 3.3 ps (lane 1); TX 6.9 ps |
-| PHY windows per bit | 260 ps RX, 250 ps TX, every bit, both corners | RX setup 69.7 ps, TX setup 15.3, hold 40.1 ps; FF passes |
-| hand-off model against the layout | every RX and TX bit on both clock edges and every host port within 2 ps of the flat timing, at SS and FF | 404 of 404 at each, largest 0.87 ps (SS), 0.88 ps (FF) |
+| clock skew and insertion | 80 ps; 350 ps, 420 ps for `tx_lclk` | `core_clk` 56.3 / 192.8 ps, SRAMs 136.5 to 159.8 ps; `tx_lclk` 4.3 / 240.0 ps, `rx_lclk0` 4.6 / 63.6 ps, `rx_lclk1` 4.3 / 63.3 ps; forwarded clock 76.0 ps behind `tx_lclk` (at most 80) |
+| RX capture skew, TX lane skew | 30 ps, 200 ps | RX 3.9 ps (lane 0), 4.3 ps (lane 1); TX 4.9 ps |
+| PHY windows per bit | 260 ps RX, 250 ps TX, every bit, both corners | RX setup 49.0 ps, TX setup 17.4, hold 32.8 ps; FF passes |
+| hand-off model against the layout | every RX and TX bit on both clock edges and every host port within 2 ps of the flat timing, at SS and FF | 404 of 404 at each, largest 0.76 ps (SS), 0.71 ps (FF) |
 | hand-off constraints | read without the sign-off procedures and time as signed off | `func` and `shift` pass at SS and FF |
-| scan chains | every flop on a chain of its own domain | 1,169 x 8, 1,166, 128, 340, 340; every chain shifts |
-| spare cells | - | 650 in 50 clusters, each placed and tied (spare report) |
+| scan chains | every flop on a chain of its own domain | 1,169 x 8, 1,165, 128, 340, 340; every chain shifts |
+| spare cells | - | 637 in 49 clusters, each placed and tied (spare report) |
 | throughput, grant to eligibility | at least 96.9%; at most 6 cycles | 96.970% TX, 96.961% RX, 3 cycles; header-only packets with no idle dword among 1,000 of one slot and about 900 of three |
 | packets after a retrain | at most the limit before the far end's first grant (interface, Credits) | exactly the limit after each of seven exits with none to five packets waiting (bench) |
-| a grant met by a link exit | not applied; the slot's credit counted again (interface, Credits) | 47 exits right after a grant (partner TS1, lane 0 reset, `link_enable` cleared): no assertion fails, exactly the limit after each (bench) |
+| a grant met by a link exit | not applied; the slot's credit counted again (interface, Credits) | 51 exits right after a grant (partner TS1, lane 0 reset, `link_enable` cleared, the last four after the granted slot's pick): no assertion fails, exactly the limit after each (bench) |
+| packets waiting at a link exit | sent whole once the link is `ACTIVE` again, credit spent (interface, Lane initialization and link states) | seven clears of `link_enable` with three 64-dword packets started, `DISABLED` held in four and `WAIT_PHY` in three: after each retrain the second and third packet, the first cut at the exit, then exactly the limit less those two (bench); no packet starts with the link down (assertion `start_needs_active`, every RTL run) |
 | lane skew beyond the deskew range | the host is told | link retrains with link events of cause 4, `STATUS` bit 7, and bit 11 until `STATUS` is read (bench) |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 98.573% lines, 97.024% branches; 30 of 30 (100%), 18 of 20 (90%), survivors 91 and 109 as in 1.3.2 |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 98.573% lines, 97.137% branches; 30 of 30 (100%), 18 of 20 (90%), survivors 91 and 109 as in 1.3.2 |
 
 ## Closed and open
 
@@ -93,6 +93,11 @@ Closed:
   flow the same final DEF digest); two statements of the interface made
   true of the design (unbinding after a retrain, grant to eligibility at a
   link exit); signed off in run r38, run record r37.
+* 1.3.5: the TX framer starts no packet while the link is not `ACTIVE`, so
+  packets picked and not yet started wait through `DISABLED`, `WAIT_PHY`
+  and the data slots after any exit and are sent whole after the retrain,
+  with tests that fail on the 1.3.4 RTL; every target met on a new layout
+  with the outline, abstract and pins of 1.3 (run r42, run record r41).
 * 1.4, in part (deferred): the north variant laid out and closed on every
   target but two sign-off items (run r32, run record r30); the GDS merge
   fails with its own message on a bad input (`make merge-fault`).
@@ -104,17 +109,19 @@ Open, or not judged:
   (six pins at 0.3298 ns of slew against 0.32), and its margins were below
   the east layout's (release notes, Release 1.4; run record r30). Its rows
   stay in `tb/pending`, with the metal ECO's `rtl` row of run r32;
-* the worst setup is +1.2 ps at SS on a host ready path (`m_axis_tready`
-  to `u_host_egress.queue_read[1]`), where the ECO stage's repair stopped
-  at +7.7 ps on the router's extraction; padding these paths for hold at FF
-  costs their setup at SS (r25 record). The worst hold is now +16.9 ps at
-  FF on a scan shift path, so these paths hold more than that (1.3.2: setup
-  +8.7 ps on a TX output, hold +3.1 ps on these paths);
-* the TX window at SS is 15.3 ps on the setup side against 40.1 ps on the
-  hold side, with the forwarded clock 76.4 ps behind `tx_lclk` (1.3.2: 8.7
-  and 42.2 ps at 67.7 ps); centring it would need about 12 ps more lag,
+* the worst setup is +10.9 ps at SS, on a scan input path, and the host
+  ready paths (`m_axis_tready` to `u_host_egress`) have +17.8 ps; padding
+  these paths for hold at FF costs their setup at SS (r25 record). The
+  worst hold is +17.1 ps at FF on a scan chain path (1.3.4: setup +1.2 ps
+  on a host ready path, hold +16.9 ps);
+* the TX window at SS is 17.4 ps on the setup side against 32.8 ps on the
+  hold side, with the forwarded clock 76.0 ps behind `tx_lclk` (1.3.4: 15.3
+  and 40.1 ps at 76.4 ps); centring it would need about 8 ps more lag,
   which the 80 ps limit does not leave;
-* `ID` reads `32'h4254_0002` in 1.3.1 to 1.3.4 alike, so software cannot
+* the RX setup margin at SS is 49.0 ps, against 69.7 ps in 1.3.4, on the
+  same scripts; `core_clk` skew is 56.3 ps against 38.0 ps, within the 80 ps
+  limit (run record r41);
+* `ID` reads `32'h4254_0002` in 1.3.1 to 1.3.5 alike, so software cannot
   tell the mended releases apart by `ID`;
 * weaknesses of the credit exit test (run record r35): the number of packets
   waiting at each exit is inferred from the counts on 1.3.2, and the filed
@@ -129,6 +136,17 @@ Open, or not judged:
   scheduler, not checked by the bench; `LANE_INIT` and lost lock by bad
   sync headers are not tried; no grant meets an exit inside a stream of
   grants with the slot being picked;
+* weaknesses of the enable exit test and the framer's assertion (run record
+  r41): the partner cannot see what the lanes carry in `WAIT_PHY`, so the
+  run judges the packets after the retrain; in all seven rounds the first
+  packet had started, so all three waiting is not reached; one slot only;
+  `TX_DWORDS` is not compared around an exit; the case of a packet given
+  to the lane in the data slots before this end's first ordered set shows
+  only in the RTL assertion, which gate-level runs do not have;
+* the rest of a packet cut by a clear of `link_enable` can go out in the
+  data blocks of `WAIT_PHY` when `link_enable` is set again before its end
+  (interface, Lane initialization and link states); no run looks at those
+  blocks;
 * the link partner sends grants that it queued before a retrain after it,
   and with `grant_cut_packets` grants a cut packet, which the interface's
   rule for the far end no longer allows; the limit caps them and no run
@@ -147,7 +165,7 @@ Open, or not judged:
   first read in `ACTIVE` to align and clear a skew error, where it judged
   that read alone (testbench notes, run record r33);
 * the spares reach every `core_clk` register within 28.1 um, and the
-  control units' registers within 10 um at the median; a fix farther than
+  control units' registers within 10.8 um at the median; a fix farther than
   about 15 um from a cluster costs more than 40 ps of detour (specification,
   Spare cells);
 * in `shift`, OpenSTA passes no clock through a gate whose test enable is
@@ -164,7 +182,7 @@ Open, or not judged:
   as a survivor, so one run can count one mutant more than another
   (testbench notes);
 * the size is about 14% over the estimate of 48,000 cells with the spares
-  left out (54,879 of sign-off's 55,529; 1.3 was 12% over, release notes,
+  left out (54,542 of sign-off's 55,179; 1.3 was 12% over, release notes,
   Size against the estimate);
 * the model's TX arcs were measured at the slew that the constraints give
   `core_clk` and do not vary with it;
@@ -184,6 +202,7 @@ Open, or not judged:
 | 1.3.2 | df69c53 | 2026-12-25 | six RTL defects of 1.3.1 mended, with a test each; new layout on the outline, abstract and pins of 1.3; LEF and pin rows unchanged, Liberty and SDC rebuilt; the metal ECO and the north variant leave the build | run r34 |
 | 1.3.3 | 4c9b126 | 2026-12-25 | the credit of packets waiting in the framer kept across a retrain, with a test; the dividers' reset copy in the RTL and no register listed as retimed; new layout on the outline, abstract and pins of 1.3 with the forwarded clock lag trimmed routed; LEF and pin rows unchanged, Liberty and SDC rebuilt | run r36 |
 | 1.3.4 | 4c1c2d1 | 2026-12-26 | the grant-to-eligibility assertion judges only grants applied with the link `ACTIVE`, with a test; two interface statements; netlist, layout and every view of 1.3.3 | run r38 |
+| 1.3.5 | cf88131 | 2026-12-26 | the TX framer starts no packet while the link is not `ACTIVE`, with tests; new layout on the outline, abstract and pins of 1.3; LEF and pin rows unchanged, Liberty and SDC rebuilt | run r42 |
 | 1.4 | deferred | - | north variant, a layout of its own with the PHY lanes on the north edge, from the same scripts; at 3747c66 two sign-off items are open | not signed off (run r32) |
 
 The repository holds no release tags. Each release is rebuilt from its
