@@ -50,7 +50,10 @@ The mended RTL synthesizes to 48,395 cells by sign-off's count (1.3.4:
 final DEF digest 63ab99bd of the work build r41, with every hand-off view
 equal to the committed one, and ended in SIGNOFF PASS, 29 checks, with 15
 of 15 own checks, in 113 minutes. The 18 figures that it wrote to
-``runs/signoff.csv`` are committed with the run record.
+``runs/signoff.csv`` are committed with the run record (25b8a30). With that
+record pulled into the clone, ``signoff run signoff/buteo_tgx.toml
+--release`` on the same build passed: SIGNOFF PASS, 30 checks, with the
+record compared 20 of 20, in 103 minutes.
 
 Release 1.3.5 against 1.3.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,7 +127,8 @@ CI time of release 1.3.5
 
 A clean clone of the release commit cf88131 passed ``.ci/run`` with an
 empty HOME in 2,516 s, beside run r42's ``make signoff`` on the same
-machine and not on an idle one.
+machine and not on an idle one. A clean clone of 25b8a30 (the record of
+r42) passed it in 3,409 s, beside r42's release run.
 
 Release 1.3.4
 -------------

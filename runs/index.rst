@@ -474,7 +474,7 @@ cell area without taps, fill or decap.
      - :doc:`r41_enable_exit`
    * - r42
      - cf88131 (clean clone, empty build)
-     - release 1.3.5 (DEF digest 63ab99bd, as r41): ``make signoff`` with ``--record``, SIGNOFF PASS, 29 checks, 15 of 15 own checks
+     - release 1.3.5 (DEF digest 63ab99bd, as r41): ``make signoff`` with ``--record``, SIGNOFF PASS, 29 checks, 15 of 15 own checks; then ``--release`` on it, SIGNOFF PASS, 30 checks with the record compared 20 of 20
      - 48,395 synthesized, 55,179 placed
      - +10.9
      - 0

@@ -191,8 +191,28 @@ synthesized cells, wire length 407,064 um; from the report also IR drop
 and 97.137% of branches, mutants 100% and 90%, throughput 96.970% TX and
 96.961% RX, grant to eligibility 3 cycles.
 
+In the gate-level runs of the synthesized and final netlists (four starts
+each) the enable exit run printed seven rounds with the first packet lost
+in each, and the grant exit run 51 rounds, as in the RTL run.
+
+With the record committed (25b8a30) and pulled into the clone,
+``signoff run signoff/buteo_tgx.toml --release --out
+build/signoff/release`` on the same build::
+
+    PASS  rtl          6 of 6 items passed, 3338 s
+    PASS  bench        17 of 17 items passed, 3706 s
+    PASS  coverage     3 of 3 items passed, 3771 s
+    PASS  mutants      2 of 2 items passed, 4046 s
+    PASS  gatesim      24 of 24 items passed, 5957 s
+    PASS  ir           2 of 2 items passed, 6180 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS buteo_tgx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+in 103 minutes, beside a CI run for most of it.
+
 A clean clone of cf88131 passed ``.ci/run`` with an empty HOME in 2,516 s,
-beside r42.
+beside r42's ``make signoff``, and a clean clone of 25b8a30 in 3,409 s,
+beside the release run.
 
 Weaknesses
 ----------

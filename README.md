@@ -31,7 +31,7 @@ at SS unless named.
 
 | target | specification | 1.3.5 |
 |---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 29 checks (lock included), 15 of 15 own checks, with the run's figures recorded (r42) |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (lock included), 15 of 15 own checks, with the run's figures recorded (r42); release run (`--release`) on the same build PASS, 30 checks with the record compared 20 of 20 |
 | core clock | 800 ps, both modes, every corner | setup +10.9 ps (`scan_in[4]` to `u_tx_framer.in_length_q[6]`; the host ready paths +17.8 ps), hold +17.1 ps (FF, a scan chain path from `u_host_egress.state[2]` into `u_return_checker`); all 39 slack items pass |
 | standard-cell power on the workload | at most 17.0 mW | 14.881 mW, total 52.326 mW |
 | static IR drop | 3% per rail, of which the block takes 1.5% | 1.37% |
